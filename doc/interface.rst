@@ -1,0 +1,445 @@
+Ibiza-PRS interface
+===================
+
+This document gives what you see at the ports and registers of
+``ibiza_prs``, fully enough to drive and check the block. The structure and the
+arithmetic behind it are in the Ibiza-PRS design plan.
+
+Ports
+-----
+
+Every input is driven by a BUFx2_ASAP7_75t_R and every output sees 5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - clk_hi
+     - in
+     - 1
+     -
+     - main PLL clock, 1228.8 MHz
+   * - clk_lo
+     - in
+     - 1
+     -
+     - low-power PLL clock, 614.4 MHz
+   * - clk_sel
+     - in
+     - 1
+     - async
+     - 0 selects clk_hi (full rate), 1 selects clk_lo (half rate)
+   * - aclk
+     - in
+     - 1
+     -
+     - AXI clock, 614.4 MHz
+   * - clk_sleep
+     - in
+     - 1
+     -
+     - sleep oscillator, 32.768 kHz
+   * - scan_clk
+     - in
+     - 1
+     -
+     - test clock, 100 MHz
+   * - rst_core_n
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - aresetn
+     - in
+     - 1
+     - async
+     - AXI reset, active low
+   * - rst_sleep_n
+     - in
+     - 1
+     - async
+     - sleep-domain reset, active low
+   * - re_data
+     - in
+     - 32
+     - clk_core
+     - RE, I in bits 15:0 and Q in bits 31:16
+   * - re_valid
+     - in
+     - 1
+     - clk_core
+     - re_data, re_index and re_sos are valid
+   * - re_index
+     - in
+     - 12
+     - clk_core
+     - subcarrier index k of the RE, 0 .. N-1
+   * - re_sos
+     - in
+     - 1
+     - clk_core
+     - with re_valid: this RE is the first of a new symbol
+   * - rpt_data
+     - out
+     - 64
+     - clk_core
+     - report
+   * - rpt_valid
+     - out
+     - 1
+     - clk_core
+     - rpt_data is valid
+   * - rpt_ready
+     - in
+     - 1
+     - clk_core
+     - the report is taken when rpt_valid and rpt_ready are both high
+   * - s_axi_*
+     - 
+     - 
+     - aclk
+     - AXI4-Lite slave, 12-bit address, 32-bit data, no protection signals
+   * - scan_in
+     - in
+     - 16
+     - scan_clk
+     - scan chain inputs
+   * - scan_out
+     - out
+     - 16
+     - scan_clk
+     - scan chain outputs, low until the chains are stitched
+   * - scan_en
+     - in
+     - 1
+     - scan_clk
+     - shift enable
+   * - test_mode
+     - in
+     - 1
+     - static
+     - test mode: scan_clk drives every register
+
+clk_core is clk_hi (full rate) or clk_lo (half rate), switched inside the
+block. The RE and report ports are timed to clk_core because the FFT and the
+report consumer switch with it.
+
+RE input
+~~~~~~~~
+
+At most one RE arrives per cycle, and there is no backpressure. An RE with
+re_sos high starts a new symbol. Within a symbol re_index must rise strictly;
+an RE whose index is not above the previous one of its symbol is dropped and
+sets RE_ORDER in STATUS. REs are taken only while a window is active, and
+never while the core is in reset. An RE that the FFT does not deliver reads
+as 0.
+
+Report output
+~~~~~~~~~~~~~
+
+A report is presented with rpt_valid high and held until rpt_ready is high at
+a rising edge of clk_core. Reports come out in TRP order after the end of each
+window, one for each TRP that accumulated at least one profile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:61
+     - TRP
+   * - 60
+     - drift prediction valid for the window
+   * - 59:56
+     - accumulator exponent E
+   * - 55:48
+     - first arrival τ_first
+   * - 47:40
+     - peak τ_peak
+   * - 39:32
+     - number of profiles accumulated (saturates at 255)
+   * - 31:0
+     - peak power P_max
+
+The queue holds eight reports. A report that finds the queue full is dropped
+and counted in REPORT_DROPS.
+
+Registers
+---------
+
+Addresses are byte addresses. Accesses must be 32 bits wide and aligned;
+s_axi_wstrb selects the bytes written. Unmapped addresses read as 0, ignore
+writes and answer OKAY. Registers marked *core* need clk_core: the access
+answers SLVERR while the core is in reset, while aresetn is low, while
+clk_core is stopped, or while the block recovers from a stopped clock
+(STATUS.CORE_READY low).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x49505253
+     - block identifier
+   * - 0x004
+     - CMD
+     - WO, core
+     - 0
+     - bit 0 COMMIT, bit 1 START, bit 2 END. Reads return 0
+   * - 0x008
+     - STATUS
+     - RO
+     - see below
+     - live and sticky status
+   * - 0x00C
+     - STATUS_CLR
+     - W1C
+     -
+     - writing 1 clears the sticky bit of the same position in STATUS
+   * - 0x010
+     - WINDOW_CFG
+     - RW
+     - 0
+     - 7:0 symbol count S (0: until END), 11:8 threshold shift, 16:12 start
+       slot slot0 (0 .. 19), 23:20 start symbol l0 (0 .. 13)
+   * - 0x014
+     - DRIFT_CFG
+     - RW
+     - 0
+     - bit 0 drift correction enable, bit 1 measurement enable, 4:2 m
+       (2^m sleep periods, 0 .. 6), 9:5 gain shift g, 14:12 reference TRP
+   * - 0x018
+     - PS_REGION
+     - RW
+     - 0
+     - bit 0: region of the profile store seen in the read window
+   * - 0x01C
+     - REPORT_DROPS
+     - RO
+     - 0
+     - reports dropped (16 bits, saturating), cleared by a core reset
+   * - 0x020
+     - WINDOW_COUNT
+     - RO
+     - 0
+     - windows completed (16 bits), cleared by a core reset
+   * - 0x024
+     - PERIOD
+     - RO
+     - 0x927C0000
+     - sleep period estimate P_s, clk_hi cycles with 16 fractional bits
+   * - 0x028
+     - PHASE_STEP
+     - RO
+     - 0
+     - Δφ of the current or last window
+   * - 0x02C
+     - DRIFT
+     - RO
+     - 0
+     - bits 47:16 of the predicted drift d of the current or last window
+   * - 0x030
+     - MAX_PROFILE
+     - RO
+     - 0
+     - longest profile in clk_core cycles since the core reset
+   * - 0x100 + 16t
+     - TRP_CTRL(t)
+     - RW
+     - 0
+     - bit 0 enable, 2:1 comb (0: 2, 1: 4, 2: 6, 3: 12), 7:4 comb offset,
+       11:8 l_start, 13:12 L_PRS (0: 2, 1: 4, 2: 6, 3: 12)
+   * - 0x104 + 16t
+     - TRP_SEQ(t)
+     - RW
+     - 0
+     - 11:0 sequence identity n_ID
+   * - 0x108 + 16t
+     - TRP_BAND(t)
+     - RW
+     - 0
+     - 11:0 first subcarrier k_start, 24:16 n_PRB (1 .. 272)
+   * - 0x10C + 16t
+     - TRP_WIN(t)
+     - RW
+     - 0
+     - 11:0 window start w_0
+   * - 0x800 .. 0xFFF
+     - PS_WINDOW
+     - RO, core
+     -
+     - profile-store word {PS_REGION, a[10:4]}, bits 32 a[3:2] + 31 .. 32 a[3:2]
+
+STATUS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Kind
+     - Meaning
+   * - 0
+     - CORE_READY
+     - live
+     - the core is out of reset, clk_core runs, and core accesses are served
+   * - 1
+     - CLK_LO_ACTIVE
+     - live
+     - clk_core is taken from clk_lo
+   * - 2
+     - WINDOW_ACTIVE
+     - live
+     - a window is in progress
+   * - 3
+     - PREDICTION_INVALID
+     - live
+     - the current or last window had no valid drift prediction
+   * - 8
+     - WINDOW_DONE
+     - sticky
+     - a window completed its end-of-window steps
+   * - 9
+     - COMMIT_REFUSED
+     - sticky
+     - a commit was refused
+   * - 10
+     - OVERRUN
+     - sticky
+     - a symbol boundary came before the previous symbol was processed
+   * - 11
+     - RE_ORDER
+     - sticky
+     - an RE was dropped for its index
+   * - 12
+     - CLK_ABORT
+     - sticky
+     - clk_sel changed during a window, which was aborted
+   * - 13
+     - SLEEP_RESTART
+     - sticky
+     - the sleep domain was reset since the last window start
+   * - 14
+     - REPORT_DROP
+     - sticky
+     - a report was dropped
+
+The live and sticky core bits and the RO core counters reach aclk through a
+held status word, so they lag the core by up to 16 aclk cycles. Sticky bits
+are held in the aclk domain and cleared by STATUS_CLR or aresetn.
+
+Commands
+~~~~~~~~
+
+A write to CMD is answered only after the core has acted on it, within 40
+aclk cycles. BRESP is OKAY when every command bit that was set was accepted,
+and SLVERR otherwise. Commands act in the order COMMIT, START, END.
+
+* COMMIT copies the shadow registers (WINDOW_CFG, DRIFT_CFG and the TRP
+  registers) into holding registers in aclk, then into the working set in
+  clk_core. It is refused, and the working set is kept, while a window is
+  active, when more than four enabled TRPs occupy one symbol of the slot, or
+  when an enabled TRP has k_start + 12 n_PRB > 4096, n_PRB = 0, or a comb
+  offset not below its comb size.
+* START starts a window with the working set. It is refused while a window is
+  active, or when no commit has been accepted since the core reset.
+* END ends the active window at a final symbol boundary. It is refused when
+  no window is active.
+
+Profile-store reads
+~~~~~~~~~~~~~~~~~~~
+
+A read of PS_WINDOW is answered after the core has read the macro, within 40
+aclk cycles, with RRESP OKAY, or with SLVERR when the core is unavailable.
+End-of-window compression has priority over these reads. A read of a word
+that the compression is writing returns either the old or the new word: the
+order is free, so read after WINDOW_DONE.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - write and read of one register accepted at the same edge
+     - the read returns the value before the write
+   * - COMMIT during a window
+     - refused, COMMIT_REFUSED set, the window continues unchanged
+   * - a fifth TRP in one symbol
+     - the commit is refused
+   * - profile-store read during compression
+     - old or new word, order free
+   * - report queue full
+     - the report is dropped and counted
+   * - RE index not above the previous one
+     - the RE is dropped, RE_ORDER set
+   * - symbol boundary while the previous symbol is still processed
+     - the TRP in its load step is abandoned, the remaining TRPs of that
+       symbol are skipped, a TRP past its load step completes, and OVERRUN
+       is set
+   * - clk_sel change during a window
+     - the window is aborted at once, with no reports, compression or drift
+       update, and CLK_ABORT is set
+   * - START during a window, END outside one
+     - refused
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What a reset of this domain alone does
+   * - rst_core_n
+     - clk_core stops after its current high phase. Core units idle, RE
+       buffer halves and report queue empty, rpt_valid low, RE input ignored.
+       The profile store, the working set and the period estimate keep their
+       values. Accesses that need the core answer SLVERR until CORE_READY is
+       set
+   * - aresetn
+     - AXI ready and valid outputs low, shadow registers and sticky bits to
+       their defaults. The holding registers and the core's working set keep
+       their values, so a window in progress completes unchanged
+   * - rst_sleep_n
+     - sleep counter to zero, and SLEEP_RESTART is raised at the next window
+       start. That window's drift prediction is invalid, and no rotation is
+       applied until a new measurement has completed
+
+First transfer after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* aresetn: s_axi_awready, s_axi_wready and s_axi_arready are low while
+  aresetn is low and stay low at the first two rising edges of aclk after it
+  rises. A beat presented from then on is accepted at the third rising edge
+  after the release.
+* rst_core_n: clk_core restarts within four cycles of the selected clock
+  after the release, and the core leaves reset at the sixth edge of clk_core.
+  CORE_READY rises within 24 aclk cycles after that; until then a core access
+  answers SLVERR. rpt_valid stays low until a report is queued, and REs are
+  taken only after a START has been accepted.
+* rst_sleep_n: the sleep counter counts from the third clk_sleep edge after
+  the release.
+
+Integration rules
+-----------------
+
+* Keep both clk_hi and clk_lo running from a change of clk_sel, and from the
+  assertion of rst_core_n, until four cycles of clk_lo have passed. Change
+  clk_sel only between windows.
+* Hold rst_core_n low for at least four cycles of clk_lo with both clocks
+  running at power-up.
+* Deliver every RE of a symbol within one symbol time of its re_sos.
+* Read the profile store after WINDOW_DONE.
