@@ -1,0 +1,186 @@
+Design review
+=============
+
+The plan was reviewed before any RTL was written, by reviewers who had only
+the requirements and the plan and who worked concrete cases through it. A
+second round of cases followed later. Each entry below gives the failing case,
+its severity, what changed in the plan, and the test or run that covers it.
+Where that test does not exist yet, the entry says so.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Choosing the IFFT lanes by cell count picks two lanes. A profile then
+       takes 2,048 + 6 x 2,060 + 512 = 14,920 cycles, and four TRPs need
+       59,680 of the 43,840 cycles in a symbol. Three lanes exceed 8,192
+       cycles in the passes alone.
+     - serious
+     - Four lanes, the only value that keeps four TRPs in a symbol at both
+       rates. The cell estimate follows the first synthesis.
+     - workload and half runs (profile_cycles_full, profile_cycles_half);
+       cell counts per unit in the run records
+   * - R2
+     - The last symbol of a window is never processed, because nothing
+       follows its ``re_sos``. The end-of-window steps could also read the
+       accumulator while its last writes are still pending.
+     - serious
+     - The end of a window is a final symbol boundary. End-of-window steps
+       wait for an idle scheduler and the last accumulator write.
+     - last_symbol case in the limits run
+   * - R3
+     - An asynchronous reset of the switch's enables shortly after a clk_lo
+       edge cuts a clk_core pulse to about 140 ps.
+     - serious
+     - rst_core_n enters each leg's enable synchroniser as data, so a leg
+       turns off only after a whole high phase. clk_core stops during reset.
+     - clock-switch unit test (pulse widths with random-phase resets); rst_core run
+   * - R4
+     - A reset of one side of a toggle handshake leaves a phantom request:
+       after aresetn alone the core commits default settings in mid-window.
+     - serious
+     - Four-phase handshakes whose flip-flops are reset by both resets. SLVERR
+       while either side is in reset.
+     - rst_axi and rst_core runs
+   * - R5
+     - An access that needs the core hangs while clk_core is stopped between
+       windows, and stalls the bus.
+     - serious
+     - A clk_core activity toggle, watched in aclk, declares the clock stopped
+       after 16 aclk cycles. Such accesses get SLVERR.
+     - axi run (profile-store read with both core clocks stopped)
+   * - R6
+     - A sleep-domain reset during sleep makes the elapsed time look short,
+       and the drift is mispredicted by about 1,900 samples.
+     - serious
+     - A sticky restart flag marks the next prediction invalid. No rotation
+       is applied until a new measurement.
+     - rst_sleep run
+   * - R7
+     - Clock insertion delay has no margin: about 357 ps against 350 ps from
+       the south-west entry.
+     - serious
+     - SLVT clock cells, an M7 trunk toward the north-east sinks, corner sinks
+       tapped near the root, and a stage budget.
+     - not built yet: clock-tree measurement script after the first tree
+   * - R8
+     - With a plain in-place layout a strided pass writes its first word about
+       17 cycles after its first read, because fakeram has no write mask.
+     - minor
+     - Words hold the outputs of two butterflies, and the address generator
+       follows the permutation.
+     - assertion in the IFFT on the first write of each pass
+   * - R9
+     - Comb 12 at half rate repeats every 170.7 taps, so an earlier alias of
+       a late path is reported.
+     - minor
+     - The search covers the first floor(N/K) taps of the window.
+     - half case (comb 12, path beyond tap 171)
+   * - R10
+     - A phase ramp on the unsigned subcarrier index splits the peak at a
+       drift of half a sample.
+     - minor
+     - The ramp uses the signed index.
+     - model test with a fractional drift; drift run
+   * - R11
+     - The rotator and power unit were sized for four samples a cycle, twice
+       what the combs and the store banks can supply.
+     - minor
+     - Two comb REs a cycle in the descrambler and rotator.
+     - cell counts per unit in the run records
+   * - R12
+     - The kit's fakeram model ORs each write into the old word.
+     - minor
+     - Plain-write models of both macros, named as the macros' models.
+     - every simulation on RTL and netlists
+   * - R13
+     - East-edge pins on vertical layers cannot be routed.
+     - minor
+     - East and west pins on M4 (M6 behind a macro), north and south on M5
+       and M7.
+     - floorplan check in CI
+   * - R14
+     - The switch cannot leave a stopped clock, the core cannot see a clk_sel
+       change, and scan_en is unconstrained in the functional modes.
+     - minor
+     - Both clocks run during a switch, a clk_sel synchroniser into the core
+       aborts a window, clk_core is a combinational generated clock on the
+       switch's output pin, and scan_en and test_mode are held by case
+       analysis.
+     - limits run (clk_sel change in a window); early sign-off in CI
+   * - R15
+     - The drift run would take hundreds of millions of cycles with the core
+       clock running through a paging gap.
+     - minor
+     - The bench stops the core clocks between windows, and the measurement
+       spans 2^m sleep periods.
+     - drift run
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - An asynchronously reset enable cuts a clk_core pulse to about 150 ps
+       when rst_core_n falls 100 ps into a clk_hi high phase.
+     - serious
+     - As R3: rst_core_n is data in each leg's synchroniser, and both clocks
+       must run during the power-up reset.
+     - clock-switch unit test with resets at random phase
+   * - S2
+     - A profile-store read issued just after clk_core stops is left pending
+       and is served at the next wake, answering a later read with the wrong
+       word.
+     - serious
+     - Four-phase handshakes. A declared stop answers SLVERR, clears the
+       request and holds the core side of the handshake in reset until
+       clk_core runs again.
+     - axi run (read five aclk cycles after the stop, then a read after the
+       restart)
+   * - S3
+     - The asynchronous assertion of the core reset reaches synchronous-reset
+       flip-flops inside their setup window, and a mixed address can
+       overwrite a profile-store word.
+     - serious
+     - Two plain clk_core flip-flops after the reset synchroniser feed every
+       synchronous reset, and the reset lasts four edges after the restart.
+     - not shown by simulation (zero-delay); the reset chain is in the plan
+       and the crossings check holds its structure
+   * - S4
+     - A change between full and half rate between windows doubles the
+       predicted interval and fakes a 50-tap shift.
+     - serious
+     - Every drift quantity is kept in clk_hi cycles, whatever the rate.
+     - drift run with a full-to-half window pair
+   * - S5
+     - With a configured symbol count, the last symbol has no defined end:
+       either it is cut short or the window waits for a ``re_sos`` that never
+       comes.
+     - serious
+     - The window ends one symbol time after the last counted ``re_sos``, or
+       at the next ``re_sos`` if earlier.
+     - last_symbol case
+   * - S6
+     - An aresetn during a commit changes the shadow registers under the
+       core's load, giving a mixed working set.
+     - serious
+     - The crossing is driven from holding registers that aresetn does not
+       reset and that load only at a new commit.
+     - rst_axi run (reset in mid-commit)
