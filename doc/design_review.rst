@@ -184,3 +184,12 @@ Second round
      - The crossing is driven from holding registers that aresetn does not
        reset and that load only at a new commit.
      - rst_axi run (reset in mid-commit)
+   * - S7
+     - With DC at grid index 0, a PRS band that covers the carrier centre
+       wraps past N and cannot be configured, and the signed index jumps at
+       N/2 in the middle of such a band.
+     - serious
+     - The grid index has DC at N/2, so every band is contiguous, and the
+       rotation uses k - N/2. The descrambler output saturates to 16 bits.
+     - model test with a fractional drift over a band across DC; workload
+       case (band across DC)

@@ -77,7 +77,7 @@ Every input is driven by a BUFx2_ASAP7_75t_R and every output sees 5 fF.
      - in
      - 12
      - clk_core
-     - subcarrier index k of the RE, 0 .. N-1
+     - grid index k of the RE, 0 .. N-1, DC at N/2
    * - re_sos
      - in
      - 1
@@ -134,9 +134,10 @@ RE input
 At most one RE arrives per cycle, and there is no backpressure. An RE with
 re_sos high starts a new symbol. Within a symbol re_index must rise strictly;
 an RE whose index is not above the previous one of its symbol is dropped and
-sets RE_ORDER in STATUS. REs are taken only while a window is active, and
-never while the core is in reset. An RE that the FFT does not deliver reads
-as 0.
+sets RE_ORDER in STATUS. REs are taken only while a window is active, from
+its first re_sos on, and never while the core is in reset. An RE that the FFT
+does not deliver reads as 0. The grid index counts subcarriers from the lower
+edge of the grid, with DC at N/2.
 
 Report output
 ~~~~~~~~~~~~~
@@ -348,9 +349,9 @@ and SLVERR otherwise. Commands act in the order COMMIT, START, END.
 * COMMIT copies the shadow registers (WINDOW_CFG, DRIFT_CFG and the TRP
   registers) into holding registers in aclk, then into the working set in
   clk_core. It is refused, and the working set is kept, while a window is
-  active, when more than four enabled TRPs occupy one symbol of the slot, or
-  when an enabled TRP has k_start + 12 n_PRB > 4096, n_PRB = 0, or a comb
-  offset not below its comb size.
+  active, when slot0 > 19 or l0 > 13, when more than four enabled TRPs occupy
+  one symbol of the slot, or when an enabled TRP has k_start + 12 n_PRB >
+  4096, n_PRB = 0, l_start > 13, or a comb offset not below its comb size.
 * START starts a window with the working set. It is refused while a window is
   active, or when no commit has been accepted since the core reset.
 * END ends the active window at a final symbol boundary. It is refused when

@@ -20,7 +20,9 @@ arithmetic that the reference model and the RTL both follow bit for bit.
 
 In what follows N is the grid size (4096 or 2048), K the comb size of a TRP
 (2, 4, 6 or 12) and a *tap* one sample of the delay profile (10 cycles of
-clk_hi at full rate, 20 at half rate).
+clk_hi at full rate, 20 at half rate). The grid index k of an RE counts
+subcarriers from the lower band edge, with the carrier centre (DC) at
+k = N/2, so that a band that covers DC is contiguous.
 
 Units
 -----
@@ -294,16 +296,17 @@ Comb RE m (m = 0 .. M-1, M = 12 n_PRB / K) lies at grid index
 k_m = k_start + m K + k'. Its sequence bits are a = 1 - 2c(2m) and
 b = 1 - 2c(2m+1), and the descrambled RE is
 
-  I_d = rshift(a I + b Q, 1),  Q_d = rshift(a Q - b I, 1)
+  I_d = sat16(rshift(a I + b Q, 1)),  Q_d = sat16(rshift(a Q - b I, 1))
 
-which is the RE times the conjugate of (a + jb) scaled by one half.
+which is the RE times the conjugate of (a + jb) scaled by one half. Only
+I = Q = -32768 with a = b = -1 saturates.
 
 Rotation
 ~~~~~~~~
 
 u_drift gives a phase step Δφ (32 bits, in units of 2^-32 turn). For a comb
-RE at grid index k, the signed index is k_s = k for k < N/2 and k - N
-otherwise, and
+RE at grid index k, the signed index is k_s = k - N/2, the subcarrier's
+offset from DC, and
 
   θ = (-k_s Δφ) mod 2^32,  ψ = θ >> 22
 
@@ -387,8 +390,8 @@ E (set to e by the TRP's first profile in the window), the contribution is
   c = P >> (4 + 2(E - e))                   for e < E (0 when the shift is 32 or more)
 
 The first profile of a TRP in a window writes c; later ones write
-min(2^32 - 1, A + c) over the old value A. E is at most 15: a profile with
-e - E > 15 saturates every non-zero tap.
+min(2^32 - 1, A + c) over the old value A. The block shifts bound e to 13 at
+full rate and 12 at half rate, and P to below 2^30.
 
 First arrival and report
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -425,8 +428,10 @@ is the tap >> x (truncated). The profile-store word is
    * - 127:125
      - window count mod 8
 
-A TRP without a profile in the window gets a word with zero mantissas and
-exponent and valid = 0, so each window rewrites its whole region.
+A TRP without a profile in the window gets words with zero mantissas and
+exponent and valid = 0 (TRP, group and window count filled in), so each
+window rewrites its whole region. Window w, counted from 0 after the core
+reset, writes region w mod 2 with window count w mod 8.
 
 Drift predictor
 ~~~~~~~~~~~~~~~
@@ -440,7 +445,8 @@ stored value. At half rate a clk_core cycle counts as two.
   counts clk_core cycles C from the first change of the synchronised sleep
   counter after the window starts to the 2^m-th change after that, and sets
   P_meas = (C x rate) << (16 - m), rate being 1 at full rate and 2 at half
-  rate (m = 0 .. 6). P_s takes P_meas at the end of the window.
+  rate (m = 0 .. 6). At the end of the window P_s takes P_meas, when the
+  measurement completed, before the rate correction below.
 * **Prediction.** At each window start, with Δs the sleep cycles since the
   previous window start (24 bits, modulo 2^24), the drift is
   d = Δs x (P_s - 37,500 x 2^16), 48 bits two's complement, in clk_hi cycles
@@ -448,14 +454,16 @@ stored value. At half rate a clk_core cycle counts as two.
   2^32, since one sample at either rate is 1/40,960 turn per subcarrier over
   N for a drift of one clk_hi cycle. The prediction is valid only when a
   previous window start was recorded, a period has been measured since the
-  last sleep restart, and drift correction is enabled; otherwise Δφ = 0 and
-  the prediction-invalid status is set.
+  last sleep restart, and drift correction is enabled. Otherwise d = 0,
+  Δφ = 0 and the prediction-invalid status is set. Every window start is
+  recorded as the previous start for the next window.
 * **Rate correction.** At the end of a window in which the prediction was
   valid and the reference TRP (drift configuration) reported, the peak
   position in clk_hi cycles is p = (w_0 + τ_peak) x (10 or 20), and the
   residual r = p - p_ref (20 bits signed) corrects the period:
-  P_s = P_s + ((r << 16) >>> g), with g from the drift configuration. p_ref
-  takes p whenever the reference TRP reported.
+  P_s = P_s + ((r << 16) >>> g) modulo 2^32, with g from the drift
+  configuration. No correction is made before p_ref has a value. p_ref takes
+  p whenever the reference TRP reported.
 * **Sleep restart.** A reset of the sleep domain sets a sticky flag that the
   core reads at the next window start. The prediction of that window is
   invalid, the previous start is forgotten and P_s is kept but needs a new
