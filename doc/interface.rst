@@ -427,7 +427,7 @@ First transfer after a reset
   rises. A beat presented from then on is accepted at the third rising edge
   after the release.
 * rst_core_n: clk_core restarts within four cycles of the selected clock
-  after the release, and the core leaves reset at the sixth edge of clk_core.
+  after the release, and the fifth edge of clk_core is the first out of reset.
   CORE_READY rises within 24 aclk cycles after that; until then a core access
   answers SLVERR. rpt_valid stays low until a report is queued, and REs are
   taken only after a START has been accepted.

@@ -256,8 +256,9 @@ assertion, release after two clk_core edges) and then two plain clk_core
 flip-flops. The synchronous resets of the core use only the output of these
 two flip-flops, so an assertion of rst_core_n never reaches a flip-flop's D
 input inside its setup window. Because clk_core stops during the reset, the
-core sees the reset at the second edge after clk_core restarts and is held in
-reset for four edges after that. The core may run two cycles of its old
+core sees the reset from the first or second edge after clk_core restarts
+through the fourth, and the fifth edge is its first normal one. The core may
+run up to two cycles of its old
 operation after the restart; these continue the state that it had, so the
 profile store is written only at addresses that the interrupted operation was
 already writing. ``rpt_valid`` and RE capture are gated directly by

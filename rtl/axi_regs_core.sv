@@ -1,0 +1,326 @@
+// Register interface, core side
+module axi_regs_core
+  import ibiza_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   core_rst,
+  input  logic                   rst_core_n,
+  input  logic                   aresetn,
+  input  logic                   test_mode,
+
+  input  logic                   request,
+  input  logic                   request_ps,
+  input  logic [2:0]             request_cmd,
+  input  logic [7:0]             request_ps_addr,
+  input  logic [1:0]             request_ps_word,
+  input  trp_cfg_t [NUM_TRP-1:0] hold_trp,
+  input  win_cfg_t               hold_win,
+  output logic                   answer,
+  output logic [2:0]             answer_ok,
+  output logic [31:0]            answer_data,
+
+  output logic                   status_request,
+  output core_status_t           status_held,
+  input  logic                   status_ack,
+
+  output logic                   activity,
+  input  logic                   cancel,
+
+  output trp_cfg_t [NUM_TRP-1:0] trp_cfg,
+  output win_cfg_t               win_cfg,
+  input  logic                   win_active,
+  output logic                   cmd_start,
+  output logic                   cmd_end,
+  input  core_status_t           core_status,
+  output logic                   ps_rd_req,
+  output logic [7:0]             ps_rd_addr,
+  input  logic                   ps_rd_ack,
+  input  logic [127:0]           ps_rd_data
+);
+
+  typedef enum logic [3:0] {
+    STATE_IDLE,
+    STATE_COMMIT,
+    STATE_CHECK,
+    STATE_LOAD,
+    STATE_START,
+    STATE_SETTLE,
+    STATE_END,
+    STATE_ANSWER,
+    STATE_HOLD,
+    STATE_PS_ISSUE,
+    STATE_PS_WAIT
+  } state_t;
+
+  // resets of the link
+  logic core_alive_n;
+  logic axi_alive_n;
+  logic run_n;
+  logic link_rst;
+
+  rst_sync u_core_sync (
+    .clk       (clk),
+    .rst_n_in  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_alive_n)
+  );
+
+  rst_sync u_axi_sync (
+    .clk       (clk),
+    .rst_n_in  (aresetn),
+    .test_mode (test_mode),
+    .rst_n_out (axi_alive_n)
+  );
+
+  // The cancel acts while clk_core is stopped, through the asynchronous
+  // assertion of this synchroniser, so nothing left over runs at the restart.
+  rst_sync u_run_sync (
+    .clk       (clk),
+    .rst_n_in  (~cancel),
+    .test_mode (test_mode),
+    .rst_n_out (run_n)
+  );
+
+  assign link_rst = core_rst | ~core_alive_n | ~axi_alive_n | ~run_n;
+
+  // activity toggle, only while the core is out of reset
+  logic [1:0] activity_count;
+  logic       activity_enable;
+
+  assign activity_enable = core_alive_n & ~core_rst;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      activity_count <= '0;
+      activity       <= 1'b0;
+    end else if (activity_enable) begin
+      activity_count <= activity_count + 2'd1;
+      if (activity_count == 2'd3) begin
+        activity <= ~activity;
+      end
+    end
+  end
+
+  // crossings from aclk
+  logic request_seen;
+  logic status_ack_seen;
+
+  sync_bits u_request_sync (
+    .clk (clk),
+    .rst (link_rst),
+    .d   (request),
+    .q   (request_seen)
+  );
+
+  sync_bits u_status_ack_sync (
+    .clk (clk),
+    .rst (link_rst),
+    .d   (status_ack),
+    .q   (status_ack_seen)
+  );
+
+  // status word toward aclk
+  always_ff @(posedge clk) begin
+    if (link_rst) begin
+      status_request <= 1'b0;
+    end else if (!status_request && !status_ack_seen) begin
+      status_request <= 1'b1;
+    end else if (status_request && status_ack_seen) begin
+      status_request <= 1'b0;
+    end
+  end
+
+  // sample a fresh word each time a request is raised
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      status_held <= '0;
+    end else if (!status_request && !status_ack_seen) begin
+      status_held <= core_status;
+    end
+  end
+
+  // command and read sequencer
+  state_t                 state;
+  logic [2:0]             op_cmd;
+  logic [7:0]             op_ps_addr;
+  logic [1:0]             op_ps_word;
+  logic [1:0]             accepted;
+  logic                   end_taken;
+  logic                   started;
+  logic                   settle_count;
+  logic                   committed;
+  logic                   load_pending;
+  logic                   start_pending;
+  logic                   end_pending;
+  logic                   check_start;
+  logic                   check_done;
+  logic                   check_pass;
+  logic                   ps_busy;
+
+  // take the request's fields
+  always_ff @(posedge clk) begin
+    if (link_rst) begin
+      op_cmd     <= '0;
+      op_ps_addr <= '0;
+      op_ps_word <= '0;
+    end else if (state == STATE_IDLE && request_seen && !answer) begin
+      op_cmd     <= request_cmd;
+      op_ps_addr <= request_ps_addr;
+      op_ps_word <= request_ps_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (link_rst) begin
+      state         <= STATE_IDLE;
+      accepted      <= '0;
+      started       <= 1'b0;
+      settle_count  <= 1'b0;
+      load_pending  <= 1'b0;
+      start_pending <= 1'b0;
+      end_pending   <= 1'b0;
+      check_start   <= 1'b0;
+      answer        <= 1'b0;
+      answer_ok     <= '0;
+      answer_data   <= '0;
+    end else begin
+      load_pending  <= 1'b0;
+      start_pending <= 1'b0;
+      end_pending   <= 1'b0;
+      check_start   <= 1'b0;
+      case (state)
+        STATE_IDLE: begin
+          if (request_seen && !answer) begin
+            accepted <= '0;
+            started  <= 1'b0;
+            state    <= request_ps ? STATE_PS_ISSUE : STATE_COMMIT;
+          end
+        end
+        STATE_COMMIT: begin
+          if (!op_cmd[0] || win_active) begin
+            state <= STATE_START;
+          end else begin
+            check_start <= 1'b1;
+            state       <= STATE_CHECK;
+          end
+        end
+        STATE_CHECK: begin
+          if (check_done) begin
+            if (check_pass) begin
+              load_pending <= 1'b1;
+              accepted[0]  <= 1'b1;
+              state        <= STATE_LOAD;
+            end else begin
+              state <= STATE_START;
+            end
+          end
+        end
+        STATE_LOAD: begin
+          state <= STATE_START;
+        end
+        STATE_START: begin
+          if (op_cmd[1] && !win_active && committed) begin
+            start_pending <= 1'b1;
+            accepted[1]   <= 1'b1;
+            started       <= 1'b1;
+            settle_count  <= 1'b0;
+            state         <= STATE_SETTLE;
+          end else begin
+            state <= STATE_END;
+          end
+        end
+        // give ctx two cycles to raise win_active before END is weighed
+        STATE_SETTLE: begin
+          settle_count <= 1'b1;
+          if (settle_count) begin
+            state <= STATE_END;
+          end
+        end
+        STATE_END: begin
+          end_pending <= end_taken;
+          answer      <= 1'b1;
+          answer_ok   <= {end_taken, accepted};
+          state       <= STATE_HOLD;
+        end
+        STATE_ANSWER: begin
+          answer    <= 1'b1;
+          answer_ok <= '0;
+          state     <= STATE_HOLD;
+        end
+        STATE_HOLD: begin
+          if (!request_seen) begin
+            answer <= 1'b0;
+            state  <= STATE_IDLE;
+          end
+        end
+        STATE_PS_ISSUE: begin
+          if (!ps_busy) begin
+            state <= STATE_PS_WAIT;
+          end
+        end
+        STATE_PS_WAIT: begin
+          if (ps_rd_ack) begin
+            answer_data <= ps_rd_data[32*op_ps_word +: 32];
+            state       <= STATE_ANSWER;
+          end
+        end
+        default: begin
+          state <= STATE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign end_taken = op_cmd[2] & (win_active | started);
+
+  // Loads and pulses decided before a clock stop must not act at the restart,
+  // because aclk has already answered them with SLVERR.
+  assign cmd_start = start_pending & run_n;
+  assign cmd_end   = end_pending & run_n;
+
+  axi_regs_check u_check (
+    .clk   (clk),
+    .rst   (link_rst),
+    .start (check_start),
+    .trp   (hold_trp),
+    .done  (check_done),
+    .pass  (check_pass)
+  );
+
+  // Load the working set from the holding registers, which aclk keeps
+  // still until the answer; the working set is kept through every reset.
+  always_ff @(posedge clk) begin
+    if (load_pending & run_n) begin
+      trp_cfg <= hold_trp;
+      win_cfg <= hold_win;
+    end
+  end
+
+  // a commit accepted since the core reset
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      committed <= 1'b0;
+    end else if (load_pending & run_n) begin
+      committed <= 1'b1;
+    end
+  end
+
+  // Profile-store reads always run to their acknowledge, even when the link is
+  // reset, so a late acknowledge can never answer a newer read.
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      ps_busy    <= 1'b0;
+      ps_rd_addr <= '0;
+    end else if (ps_busy) begin
+      if (ps_rd_ack) begin
+        ps_busy <= 1'b0;
+      end
+    end else if (state == STATE_PS_ISSUE) begin
+      ps_busy    <= 1'b1;
+      ps_rd_addr <= op_ps_addr;
+    end
+  end
+
+  assign ps_rd_req = ps_busy;
+
+endmodule

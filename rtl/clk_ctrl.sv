@@ -1,0 +1,106 @@
+// Clock and reset control
+module clk_ctrl (
+  input  logic clk_hi,
+  input  logic clk_lo,
+  input  logic scan_clk,
+  input  logic clk_sel,
+  input  logic test_mode,
+  input  logic rst_core_n,
+  input  logic aresetn,
+  input  logic rst_sleep_n,
+  input  logic aclk,
+  input  logic clk_sleep,
+  output logic clk_core,
+  output logic aclk_int,
+  output logic clk_sleep_int,
+  output logic clk_lo_active,
+  output logic core_rst,
+  output logic axi_rst,
+  output logic sleep_rst
+);
+
+  logic       clk_function;
+  logic       test_mode_n;
+  logic       core_sync_n;
+  logic [1:0] core_delay;
+  logic       axi_sync_n;
+  logic       sleep_sync_n;
+
+  // clk_hi and clk_lo switch
+  clk_mux u_mux (
+    .clk_hi    (clk_hi),
+    .clk_lo    (clk_lo),
+    .sel_lo    (clk_sel),
+    .rst_n     (rst_core_n),
+    .clk_out   (clk_function),
+    .lo_active (clk_lo_active)
+  );
+
+  // test selects
+  INVx1_ASAP7_75t_R u_test_invert (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  // The output pin of this cell is the source of the generated clock clk_core.
+  AO22x2_ASAP7_75t_R u_core_select (
+    .A1 (clk_function),
+    .A2 (test_mode_n),
+    .B1 (scan_clk),
+    .B2 (test_mode),
+    .Y  (clk_core)
+  );
+
+  AO22x2_ASAP7_75t_R u_aclk_select (
+    .A1 (aclk),
+    .A2 (test_mode_n),
+    .B1 (scan_clk),
+    .B2 (test_mode),
+    .Y  (aclk_int)
+  );
+
+  AO22x2_ASAP7_75t_R u_sleep_select (
+    .A1 (clk_sleep),
+    .A2 (test_mode_n),
+    .B1 (scan_clk),
+    .B2 (test_mode),
+    .Y  (clk_sleep_int)
+  );
+
+  // core reset chain
+  rst_sync u_core_sync (
+    .clk       (clk_core),
+    .rst_n_in  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_sync_n)
+  );
+
+  // Two more stages keep the asynchronous assertion away from every core D input.
+  always_ff @(posedge clk_core) begin
+    core_delay[0] <= core_sync_n;
+    core_delay[1] <= core_delay[0];
+  end
+
+  assign core_rst = ~core_delay[1];
+
+  // AXI reset
+  rst_sync u_axi_sync (
+    .clk       (aclk_int),
+    .rst_n_in  (aresetn),
+    .test_mode (test_mode),
+    .rst_n_out (axi_sync_n)
+  );
+
+  assign axi_rst = ~axi_sync_n;
+
+  // sleep reset
+  rst_sync u_sleep_sync (
+    .clk       (clk_sleep_int),
+    .rst_n_in  (rst_sleep_n),
+    .test_mode (test_mode),
+    .rst_n_out (sleep_sync_n)
+  );
+
+  assign sleep_rst = ~sleep_sync_n;
+
+endmodule

@@ -1,0 +1,28 @@
+// Bit synchroniser
+module sync_bits #(
+  parameter int WIDTH  = 1,
+  parameter int STAGES = 2
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [STAGES-1:0][WIDTH-1:0] stage;
+
+  // shift each bit through its own chain
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage <= '0;
+    end else begin
+      stage[0] <= d;
+      for (int i = 1; i < STAGES; i++) begin
+        stage[i] <= stage[i-1];
+      end
+    end
+  end
+
+  assign q = stage[STAGES-1];
+
+endmodule
