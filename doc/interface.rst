@@ -407,8 +407,8 @@ Resets
    * - rst_core_n
      - clk_core stops after its current high phase. Core units idle, RE
        buffer halves and report queue empty, rpt_valid low, RE input ignored.
-       The profile store, the working set and the period estimate keep their
-       values. Accesses that need the core answer SLVERR until CORE_READY is
+       The drift predictor returns to its reset state. The profile store and
+       the working set keep their values. Accesses that need the core answer SLVERR until CORE_READY is
        set
    * - aresetn
      - AXI ready and valid outputs low, shadow registers and sticky bits to

@@ -264,9 +264,10 @@ profile store is written only at addresses that the interrupted operation was
 already writing. ``rpt_valid`` and RE capture are gated directly by
 rst_core_n.
 
-A core reset sets the units idle and empties both RE buffer halves and the
-report queue. The profile store, the working set and u_drift's period
-estimate keep their values.
+A core reset sets the units idle, empties both RE buffer halves and the
+report queue, and returns u_drift to its reset state (period estimate
+37,500 x 2^16, no previous start, no measurement, no reference peak). The
+profile store and the working set keep their values.
 
 Datapath arithmetic
 -------------------

@@ -6,6 +6,7 @@ module axi_regs_check
   input  logic                   rst,
   input  logic                   start,
   input  trp_cfg_t [NUM_TRP-1:0] trp,
+  input  win_cfg_t               win,
   output logic                   done,
   output logic                   pass
 );
@@ -122,6 +123,7 @@ module axi_regs_check
         second_crowded[lane]    <= first_valid & (occupied_count[lane] > 4'd4);
         second_bad[lane]        <= first_has_trp & first_trp[lane].enable &
                                    ((first_trp[lane].n_prb == 9'd0) |
+                                    (first_trp[lane].l_start > 4'd13) |
                                     (first_trp[lane].comb_offset >= comb_size(first_trp[lane].comb)));
         second_band_check[lane] <= first_has_trp & first_trp[lane].enable;
         second_k_start[lane]    <= first_trp[lane].k_start;
@@ -143,7 +145,11 @@ module axi_regs_check
     end
   end
 
-  assign failed_now = |(second_crowded | second_bad | band_over);
+  // window start outside the frame
+  logic start_bad;
+
+  assign start_bad  = (win.slot0 > 5'd19) | (win.l0 > 4'd13);
+  assign failed_now = |(second_crowded | second_bad | band_over) | (second_valid & start_bad);
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -283,6 +283,7 @@ module axi_regs_core
     .rst   (link_rst),
     .start (check_start),
     .trp   (hold_trp),
+    .win   (hold_win),
     .done  (check_done),
     .pass  (check_pass)
   );

@@ -529,6 +529,7 @@ module axi_regs_tb;
     end
     for (int t = 0; t < NUM_TRP; t++) begin
       if (trp[t].enable) begin
+        if (trp[t].l_start > 4'd13) return 1'b0;
         if (int'(trp[t].k_start) + 12 * int'(trp[t].n_prb) > 4096) return 1'b0;
         if (trp[t].n_prb == 0) return 1'b0;
         if (int'(trp[t].comb_offset) >= prs_length(trp[t].comb)) return 1'b0;
@@ -888,8 +889,8 @@ module axi_regs_tb;
       cfg.comb_offset = 4'd5;
       program_trp(0, cfg);
       commit(OKAY);
-      // l_start 14 and 15 count modulo 14: four TRPs on symbols 13 and 0,
-      // then a fifth on symbols 1 and 2 (l_start 15) or 0 and 1 (l_start 14)
+      // four TRPs on symbols 13 and 0, then a fifth with l_start 15 or 14,
+      // which is refused as a symbol outside the slot
       for (int t = 0; t < NUM_TRP; t++) begin
         cfg = random_trp(1'b1);
         cfg.enable = (t < 5);
@@ -897,7 +898,7 @@ module axi_regs_tb;
         cfg.l_prs = 2'd0;
         program_trp(t, cfg);
       end
-      commit(OKAY);
+      commit(SLVERR);
       cfg = shadow_trp[4];
       cfg.l_start = 4'd14;
       program_trp(4, cfg);
@@ -905,6 +906,22 @@ module axi_regs_tb;
       cfg.enable = 1'b0;
       program_trp(4, cfg);
       commit(OKAY);
+
+      // window start outside the frame
+      begin
+        win_cfg_t window;
+        window = random_window();
+        window.slot0 = 5'd20;
+        program_window(window);
+        commit(SLVERR);
+        window.slot0 = 5'd19;
+        window.l0 = 4'd14;
+        program_window(window);
+        commit(SLVERR);
+        window.l0 = 4'd13;
+        program_window(window);
+        commit(OKAY);
+      end
 
       // random sets, about half of them refused
       for (int round = 0; round < 60; round++) begin
