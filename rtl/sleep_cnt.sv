@@ -1,0 +1,61 @@
+// Sleep counter
+module sleep_cnt (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        restart_clear,
+  output logic [23:0] gray,
+  output logic        restart
+);
+
+  // free-running count with a registered Gray copy
+  logic [23:0] count;
+  logic [23:0] count_next;
+  logic [23:0] gray_count;
+  logic        restart_flag;
+
+  assign count_next = count + 24'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count      <= '0;
+      gray_count <= '0;
+    end else begin
+      count      <= count_next;
+      gray_count <= count_next ^ (count_next >> 1);
+    end
+  end
+
+  // The reset also forces both outputs directly, because its assertion is
+  // asynchronous and a window may start before the first clk_sleep edge.
+  // Both fall back to their flip-flops at a clk_sleep edge, without a glitch.
+  assign gray    = rst ? 24'd0 : gray_count;
+  assign restart = rst | restart_flag;
+
+  // clear request from the core
+  logic clear_sync;
+  logic clear_seen;
+
+  sync_bits #(
+    .WIDTH  (1),
+    .STAGES (2)
+  ) u_clear_sync (
+    .clk (clk),
+    .rst (rst),
+    .d   (restart_clear),
+    .q   (clear_sync)
+  );
+
+  // restart flag, held from reset until a clear request
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      restart_flag <= 1'b1;
+      clear_seen   <= 1'b0;
+    end else begin
+      clear_seen <= clear_sync;
+      if (clear_sync != clear_seen) begin
+        restart_flag <= 1'b0;
+      end
+    end
+  end
+
+endmodule
