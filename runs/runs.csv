@@ -1,0 +1,7 @@
+run,netlist,change,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+1,first complete RTL,first layout,placement,-6.5,-12.5,17.9,,,32877
+2,RTL update,scan chains stitched after global placement,placement,-914859.6,-915057.1,18.0,,,33008
+3,same as 2,SI paths false in full and half,placement,1.6,0.0,17.1,0.0993 / 70,,32976
+4,RTL update,scan ports constrained; SI paths timed; RE pins over the RE channels,placement,-6.3,-9.5,13.5,0.1000 / 125,,32976
+5,same as 4,RE pins over the RE buffer banks,placement,-21.1,-39.5,8.6,/ 43,,32972
+6,same as 4,buffers on long scan hops,placement,1.9,0.0,8.8,0.0988 / 55,,32973
