@@ -300,8 +300,8 @@ b = 1 - 2c(2m+1), and the descrambled RE is
 
   I_d = sat16(rshift(a I + b Q, 1)),  Q_d = sat16(rshift(a Q - b I, 1))
 
-which is the RE times the conjugate of (a + jb) scaled by one half. Only
-I = Q = -32768 with a = b = -1 saturates.
+which is the RE times the conjugate of (a + jb) scaled by one half. A sum
+of 65,535 or more, which needs a full-scale negative input, saturates.
 
 Rotation
 ~~~~~~~~
