@@ -252,9 +252,7 @@ module axi_regs_bus
 
   // status copy
   core_status_t status_copy;
-  logic         status_primed;
   logic         status_take;
-  logic [5:0]   event_last;
   logic [5:0]   event_now;
   logic [5:0]   event_flip;
 
@@ -265,13 +263,7 @@ module axi_regs_bus
                         status_held.ev_re_order,
                         status_held.ev_overrun,
                         status_held.ev_window_done};
-  assign event_last  = {status_copy.ev_report_drop,
-                        status_copy.ev_sleep_restart,
-                        status_copy.ev_clk_abort,
-                        status_copy.ev_re_order,
-                        status_copy.ev_overrun,
-                        status_copy.ev_window_done};
-  assign event_flip  = (status_take & status_primed) ? (event_now ^ event_last) : 6'd0;
+  assign event_flip  = status_take ? event_now : 6'd0;
 
   always_ff @(posedge aclk) begin
     if (link_rst) begin
@@ -280,15 +272,6 @@ module axi_regs_bus
       status_ack <= 1'b1;
     end else if (!status_seen) begin
       status_ack <= 1'b0;
-    end
-  end
-
-  // The first copy after a reset only sets the reference for the event toggles.
-  always_ff @(posedge aclk) begin
-    if (link_rst) begin
-      status_primed <= 1'b0;
-    end else if (status_take) begin
-      status_primed <= 1'b1;
     end
   end
 

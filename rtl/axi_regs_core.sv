@@ -130,12 +130,50 @@ module axi_regs_core
     end
   end
 
+  // Collect the units' event toggles as pending flags, so that two events
+  // between two status words cannot cancel; a word carries the flags raised
+  // since the previous word.
+  logic [5:0] event_toggle;
+  logic [5:0] event_toggle_last;
+  logic [5:0] event_pending;
+  logic [5:0] event_word;
+  logic       status_sample;
+
+  assign event_toggle  = {core_status.ev_report_drop,
+                          core_status.ev_sleep_restart,
+                          core_status.ev_clk_abort,
+                          core_status.ev_re_order,
+                          core_status.ev_overrun,
+                          core_status.ev_window_done};
+  assign event_word    = event_pending | (event_toggle ^ event_toggle_last);
+  assign status_sample = !status_request && !status_ack_seen;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      event_toggle_last <= '0;
+      event_pending     <= '0;
+    end else begin
+      event_toggle_last <= event_toggle;
+      if (status_sample) begin
+        event_pending <= '0;
+      end else begin
+        event_pending <= event_word;
+      end
+    end
+  end
+
   // sample a fresh word each time a request is raised
   always_ff @(posedge clk) begin
     if (core_rst) begin
       status_held <= '0;
-    end else if (!status_request && !status_ack_seen) begin
-      status_held <= core_status;
+    end else if (status_sample) begin
+      status_held                  <= core_status;
+      status_held.ev_report_drop   <= event_word[5];
+      status_held.ev_sleep_restart <= event_word[4];
+      status_held.ev_clk_abort     <= event_word[3];
+      status_held.ev_re_order      <= event_word[2];
+      status_held.ev_overrun       <= event_word[1];
+      status_held.ev_window_done   <= event_word[0];
     end
   end
 

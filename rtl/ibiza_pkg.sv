@@ -29,7 +29,8 @@ package ibiza_pkg;
     logic [2:0] ref_trp;
   } win_cfg_t;
 
-  // core status mirrored to aclk; each ev_ bit flips once for every event
+  // core status mirrored to aclk; each unit flips an ev_ bit once for every
+  // event, and the held word sent to aclk carries them as raised flags
   typedef struct packed {
     logic        window_active;
     logic        prediction_invalid;

@@ -569,9 +569,9 @@ module ifft #(
     end
   end
 
-  read_to_write : assert property (@(posedge clk) disable iff (rst) first_write |-> int'(read_age) <= READ_TO_WRITE_LIMIT);
+  read_to_write : assert property (@(posedge clk) disable iff (rst !== 1'b0) first_write |-> int'(read_age) <= READ_TO_WRITE_LIMIT);
 
-  one_command : assert property (@(posedge clk) disable iff (rst) !(read_issue && write_issue));
+  one_command : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(read_issue && write_issue));
 
   four_lanes : assert property (@(posedge clk) LANES == 4);
 
