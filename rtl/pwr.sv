@@ -261,8 +261,10 @@ module pwr
   assign group_done = add_valid & (add_tau[2:0] == 3'd7);
 
   always_ff @(posedge gclk) begin
-    if (add_valid && !group_done) begin
-      group_word[32 * add_tau[2:0] +: 32] <= acc_result;
+    for (int lane = 0; lane < 7; lane++) begin
+      if (add_valid && add_tau[2:0] == 3'(lane)) begin
+        group_word[32 * lane +: 32] <= acc_result;
+      end
     end
     if (group_done) begin
       mem_wdata  <= {acc_result, group_word};
