@@ -336,7 +336,9 @@ STATUS:
      - a report was dropped
 
 The live and sticky core bits and the RO core counters reach aclk through a
-held status word, so they lag the core by up to 16 aclk cycles. Sticky bits
+held status word, so they lag the core by up to 16 aclk cycles. DRIFT and
+PHASE_STEP of a window read their new values within 120 aclk cycles after
+its START is answered. Sticky bits
 are held in the aclk domain and cleared by STATUS_CLR or aresetn.
 
 Commands

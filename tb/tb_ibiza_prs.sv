@@ -146,7 +146,7 @@ module tb_ibiza_prs;
   // bench state
 
   // bus cycles allowed from START to the window's DRIFT and PHASE_STEP
-  localparam int PREDICTION_CYCLES = 200;
+  localparam int PREDICTION_CYCLES = 120;
 
   string test_name = "workload";
   bit    test_ready = 1'b0;
@@ -1174,14 +1174,12 @@ module tb_ibiza_prs;
       int first;
       logic [1:0] response;
       logic [31:0] data;
-      logic [31:0] period_before;
       real released;
       real ready_bound;
       longint start_cycle;
       longint reset_cycle;
 
       power_up(1'b0);
-      read_reg(REG_PERIOD, period_before);
       start_case("last_symbol");
       first = reports.size();
       start_cycle = core_cycle;
@@ -1230,7 +1228,7 @@ module tb_ibiza_prs;
           expect_reg(REG_STATUS, 32'd0, 32'd1 << ST_WINDOW_ACTIVE, "WINDOW_ACTIVE after core reset");
           expect_reg(REG_WINDOW_COUNT, 32'd0, 32'hFFFF, "WINDOW_COUNT after core reset");
           expect_reg(REG_REPORT_DROPS, 32'd0, 32'hFFFF, "REPORT_DROPS after core reset");
-          expect_reg(REG_PERIOD, period_before, '1, "PERIOD after core reset");
+          expect_reg(REG_PERIOD, PERIOD_RESET, '1, "PERIOD after core reset");
           command(CMD_START, RESP_SLVERR, "start without a commit since the core reset");
         end
       join
