@@ -879,8 +879,10 @@ module tb_ibiza_prs;
       wait_window_done(40 * 8192, what);
     endtask
 
-    // every report of a bench-made window: TRP order, single-path peak
-    task automatic check_single_paths(int first, int expected_count, string what, int tolerance = 0);
+    // every report of a bench-made window: TRP order, single-path peak, one
+    // profile for each symbol that the TRP occupies
+    task automatic check_single_paths(int first, int expected_count, string what, int tolerance = 0,
+                                      int profiles = 1);
       int received;
       int peak;
       wait_reports(first + expected_count, 2000, what);
@@ -893,6 +895,8 @@ module tb_ibiza_prs;
           fail($sformatf("%s: report of TRP %0d out of TRP order", what, reports[i][63:61]));
         if (reports[i][47:40] > peak + tolerance || reports[i][47:40] + tolerance < peak)
           fail($sformatf("%s: %s, expected peak at %0d", what, report_text(reports[i]), peak));
+        else if (reports[i][39:32] != profiles)
+          fail($sformatf("%s: %s, expected %0d profiles", what, report_text(reports[i]), profiles));
         else
           note($sformatf("%s: %s", what, report_text(reports[i])));
       end
@@ -963,14 +967,47 @@ module tb_ibiza_prs;
         fail($sformatf("%s: DRIFT %08h and PHASE_STEP %08h match no sleep count near %0d with PERIOD %08h (expected %08h and %08h)",
                        what, drift_reg, phase_reg, delta_s, period, drift_value(delta_s, period) >> 16,
                        phase_value(drift_value(delta_s, period))));
+      else
+        expect_final_prediction(drift_reg, phase_reg, what);
       phase_step = phase_reg;
     endtask
 
+    // An early match may still be the previous window's values, so both
+    // registers are read again once the bound after START has passed.
+    task automatic expect_final_prediction(logic [31:0] drift_reg, logic [31:0] phase_reg, string what);
+      logic [31:0] drift_final;
+      logic [31:0] phase_final;
+      if (u_axi.edge_count < start_edge + PREDICTION_CYCLES)
+        wait_bus_cycles(int'(start_edge + PREDICTION_CYCLES - u_axi.edge_count));
+      read_reg(REG_DRIFT, drift_final);
+      read_reg(REG_PHASE_STEP, phase_final);
+      check(drift_final === drift_reg && phase_final === phase_reg,
+            $sformatf("%s: DRIFT %08h and PHASE_STEP %08h after %0d bus cycles, %08h and %08h read before",
+                      what, drift_final, phase_final, PREDICTION_CYCLES, drift_reg, phase_reg));
+    endtask
+
     // a new window start, with the sleep cycles since the last one
+    longint start_edge = 0;
+
     task automatic start_measured(output longint delta_s);
       command(CMD_START, RESP_OKAY, "start");
+      start_edge = u_axi.edge_count;
       delta_s = sleep_edges - start_sleep_edges;
       start_sleep_edges = sleep_edges;
+    endtask
+
+    // Wait at least the given sleep periods, and on until the sleep count
+    // since the last start has an odd number of ones, because with an even
+    // number an error that flips the top bit of the drift once for each one
+    // would cancel. The count is read a nanosecond after each edge, once the
+    // edge counter has taken it.
+    task automatic wait_odd_sleep_count(int minimum);
+      wait_sleep_edges(minimum);
+      #1;
+      while ($countones(sleep_edges - start_sleep_edges) % 2 == 0) begin
+        wait_sleep_edges(1);
+        #1;
+      end
     endtask
 
     // Status from the core lags by up to 16 aclk cycles, so the first read
@@ -1357,7 +1394,7 @@ module tb_ibiza_prs;
     endtask
 
     task automatic run_rst_sleep();
-      int first[6];
+      int first[7];
       longint delta_s;
       logic [31:0] period;
       logic [31:0] phase_step;
@@ -1389,7 +1426,7 @@ module tb_ibiza_prs;
 
       // valid prediction across a stop of the core clocks
       stop_core_clocks();
-      wait_sleep_edges(6);
+      wait_odd_sleep_count(6);
       restart_core_clocks(1'b0);
       start_measured(delta_s);
       expect_prediction(1'b1, "window 2");
@@ -1454,6 +1491,15 @@ module tb_ibiza_prs;
       sleep_window(0, "window 5", first[5]);
       expect_report_flag(first[5], 1'b0, "window 5");
       check(reports[first[5]] === reports[first[1]], "window 5 report differs from the unrotated window 1 report");
+
+      // Window 5 was too short to measure, so the window after it still has
+      // no valid prediction.
+      check(sleep_edges - start_sleep_edges < 2, "window 5 spanned two sleep edges and may have measured a period");
+      start_measured(delta_s);
+      expect_prediction(1'b0, "window 6");
+      sleep_window(0, "window 6", first[6]);
+      expect_report_flag(first[6], 1'b0, "window 6");
+      check(reports[first[6]] === reports[first[1]], "window 6 report differs from the unrotated window 1 report");
     endtask
 
     // ------------------------------------------------------------------
@@ -1571,6 +1617,8 @@ module tb_ibiza_prs;
           read_reg(REG_PHASE_STEP, phase_step);
           find_candidate(period[1], drift_reg, phase_step, period_after, candidate_delta);
         end
+        if (candidate_delta >= 0)
+          expect_final_prediction(drift_reg, phase_step, "window 2");
       end
       case_settings["end"] = case_value("window2_end");
       finish_case("drift", "re2.hex");
@@ -1596,7 +1644,7 @@ module tb_ibiza_prs;
 
       // window 3 at full rate on the same path: w0 + tap is 2200 full-rate samples
       stop_core_clocks();
-      wait_sleep_edges(12);
+      wait_odd_sleep_count(12);
       restart_core_clocks(1'b1);
       switch_rate(1'b0);
       clear_trps();
@@ -1624,7 +1672,7 @@ module tb_ibiza_prs;
 
       // window 4 back at half rate
       stop_core_clocks();
-      wait_sleep_edges(12);
+      wait_odd_sleep_count(12);
       restart_core_clocks(1'b1);
       switch_rate(1'b1);
       hi_running = 1'b0;
@@ -1858,6 +1906,7 @@ module tb_ibiza_prs;
     task automatic run_limits();
       int first;
       int clean;
+      int weak_report;
       logic [63:0] expected[$];
       logic [31:0] data;
       logic [31:0] count_before;
@@ -1913,7 +1962,8 @@ module tb_ibiza_prs;
       command(CMD_END, RESP_SLVERR, "END outside a window");
       clear_sticky();
 
-      // RE index out of order: the repeated and the lower index are dropped
+      // RE index out of order: the repeated and the lower index are dropped.
+      // RE_ORDER is cleared between the two pairs and must be set again.
       first = reports.size();
       command(CMD_START, RESP_OKAY, "start");
       build_symbol(0, 1'b1);
@@ -1931,6 +1981,17 @@ module tb_ibiza_prs;
           if (sent == 100 || sent == 400) begin
             drive_re(1'b1, 1'b0, 12'(k), 32'h7FFF_7FFF);
             drive_re(1'b1, 1'b0, 12'(k - 40), 32'h8001_8001);
+          end
+          // Clear only once every status word of the pair has arrived.
+          if (sent == 100) begin
+            logic [31:0] status;
+            drive_re(1'b0, 1'b0, 12'(k), '0);
+            wait_status(ST_RE_ORDER, 1'b1, 40, "RE_ORDER after the first pair");
+            wait_bus_cycles(24);
+            write_reg(REG_STATUS_CLR, 32'd1 << ST_RE_ORDER);
+            wait_bus_cycles(24);
+            read_status(status);
+            check(status[ST_RE_ORDER] === 1'b0, "RE_ORDER still set after its W1C");
           end
         end
         drive_re(1'b0, 1'b0, '0, '0);
@@ -1991,6 +2052,30 @@ module tb_ibiza_prs;
       wait_window_done(8 * 8192, "window with an overrun");
       check_single_paths(first, 1, "window with an overrun");
       check(reports.size() > first && reports[first][63:61] == 0, "the TRP past its load step did not report");
+
+      // A weak TRP reports the same after a strong TRP of its symbol as after
+      // a silent one. The strong path is at sample 1023, which lands in the
+      // last word that the transform writes before the weak TRP starts.
+      clear_trps();
+      window_slot0 = 6;
+      window_l0 = 3;
+      single_trp(2, 3, 0, 0, 900, 1023.0);
+      trps[2].amplitude = 20000;
+      single_trp(5, 3, 0, 1, 70, 90.0);
+      trps[5].amplitude = 200;
+      program_window();
+      command(CMD_COMMIT, RESP_OKAY, "commit a strong and a weak TRP");
+      first = reports.size();
+      short_window(1, 0, 10, "weak TRP after a strong one");
+      wait_reports(first + 2, 2000, "weak TRP after a strong one");
+      weak_report = report_of(first, 5);
+      trps[2].amplitude = 0;
+      first = reports.size();
+      short_window(1, 0, 10, "weak TRP after a silent one");
+      check_single_paths(first + 1, 1, "weak TRP after a silent one");
+      check(weak_report >= 0 && reports[weak_report] === reports[first + 1],
+            $sformatf("weak TRP reports %016h after a strong TRP and %016h after a silent one",
+                      weak_report >= 0 ? reports[weak_report] : 64'd0, reports[first + 1]));
     endtask
 
     // ------------------------------------------------------------------
@@ -2026,20 +2111,27 @@ module tb_ibiza_prs;
       expect_reg(REG_ID, ID_VALUE, '1, "ID on scan_clk");
       check_rw(REG_WINDOW_CFG, MASK_WINDOW_CFG, "WINDOW_CFG on scan_clk");
 
+      // TRP 7 on the upper half of the grid, in two counted symbols that
+      // start an odd number of cycles apart, so that their boundaries fall on
+      // opposite phases of any two-cycle pattern in the scheduler
       clear_trps();
       window_slot0 = 9;
-      window_l0 = 4;
-      single_trp(2, 4, 0, 1, 300, 333.0);
+      window_l0 = 9;
+      window_symbols = 2;
+      single_trp(7, 9, 0, 1, 300, 333.0);
+      trps[7].k_start = 2056;
       program_window();
       command(CMD_COMMIT, RESP_OKAY, "commit");
       first = reports.size();
       ready_mode = 1;
-      short_window(1, 0, 10, "window on scan_clk");
-      check_single_paths(first, 1, "window on scan_clk");
+      command(CMD_START, RESP_OKAY, "start");
+      send_symbols(3, 9001);
+      wait_window_done(4 * 8192, "window on scan_clk");
+      check_single_paths(first, 1, "window on scan_clk", 0, 2);
       expect_reg(REG_WINDOW_COUNT, 32'd1, 32'hFFFF, "WINDOW_COUNT");
-      read_store_word({1'b0, 3'd2, 4'd0}, word, ok);
-      check(word[124] === 1'b1 && word[119:117] == 3'd2 && word[123:120] == 4'd0 && word[127:125] == 3'd0,
-            $sformatf("profile-store word of TRP 2 group 0 is %032h", word));
+      read_store_word({1'b0, 3'd7, 4'd0}, word, ok);
+      check(word[124] === 1'b1 && word[119:117] == 3'd7 && word[123:120] == 4'd0 && word[127:125] == 3'd0,
+            $sformatf("profile-store word of TRP 7 group 0 is %032h", word));
       read_store_word({1'b0, 3'd5, 4'd3}, word, ok);
       check(word[124] === 1'b0 && word[116:0] == '0 && word[119:117] == 3'd5,
             $sformatf("profile-store word of silent TRP 5 group 3 is %032h", word));
