@@ -36,14 +36,16 @@ First round
      - serious
      - The end of a window is a final symbol boundary. End-of-window steps
        wait for an idle scheduler and the last accumulator write.
-     - last_symbol case in the limits run
+     - last_symbol case, run in the axi, clkswitch, rst_core and rst_axi
+       runs
    * - R3
      - An asynchronous reset of the switch's enables shortly after a clk_lo
        edge cuts a clk_core pulse to about 140 ps.
      - serious
      - rst_core_n enters each leg's enable synchroniser as data, so a leg
        turns off only after a whole high phase. clk_core stops during reset.
-     - clock-switch unit test (pulse widths with random-phase resets); rst_core run
+     - clock-switch unit bench in ``make unit`` (pulse widths with
+       random-phase resets); rst_core run
    * - R4
      - A reset of one side of a toggle handshake leaves a phantom request:
        after aresetn alone the core commits default settings in mid-window.
@@ -71,7 +73,9 @@ First round
      - serious
      - SLVT clock cells, an M7 trunk toward the north-east sinks, corner sinks
        tapped near the root, and a stage budget.
-     - not built yet: clock-tree measurement script after the first tree
+     - clock report after each tree (``make clock-report``): insertion,
+       skew and the clk_hi and clk_lo match are met, the trunk stage is
+       over its budget (open item)
    * - R8
      - With a plain in-place layout a strided pass writes its first word about
        17 cycles after its first read, because fakeram has no write mask.
@@ -143,7 +147,8 @@ Second round
      - serious
      - As R3: rst_core_n is data in each leg's synchroniser, and both clocks
        must run during the power-up reset.
-     - clock-switch unit test with resets at random phase
+     - clock-switch unit bench in ``make unit``, with resets at random
+       phase
    * - S2
      - A profile-store read issued just after clk_core stops is left pending
        and is served at the next wake, answering a later read with the wrong
