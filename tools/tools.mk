@@ -13,6 +13,8 @@ SYNTHESIZE = mkdir -p $(1) && env TMPDIR=/tmp PLATFORM_DIR=$(PLATFORM_DIR) SYNTH
 	$(PIN) $(SYNTH_EXE) tools/synth.tcl > $(1)/synth.log 2>&1 || (tail -20 $(1)/synth.log; false)
 
 # The layout flow, with the router's own executable in place of OpenROAD
+# The clock set-up asks the router for equal clk_hi and clk_lo routes in a command of its own.
+export MATCH_LENGTH_TCL := $(abspath tools/match_length.tcl)
 LAYOUT = $(PIN) $(MAKE) -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) $(FLOW_ARGS)
 
 # A session of the router on a script
