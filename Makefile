@@ -28,8 +28,10 @@ FLOW_ARGS = DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
 STAGE_ENV = RESULTS_DIR=$(RESULTS) PLATFORM_DIR=$(PLATFORM_DIR)
 FLOOR_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl
 PLACE_SCRIPTS := flow/scan_stitch.tcl
+CTS_SCRIPTS := flow/pre_cts.tcl flow/post_cts.tcl
+ROUTE_SCRIPTS := flow/eco.tcl
 
-.PHONY: synth place route final signoff early ci check-floorplan clean
+.PHONY: synth place cts route final clock-report signoff early ci check-floorplan clean
 
 # Synthesis
 synth: $(NETLIST)
@@ -60,18 +62,52 @@ $(BUILD)/place.stamp: $(PLACE_SCRIPTS)
 	mkdir -p $(BUILD)
 	touch $@
 
+$(BUILD)/cts.stamp: $(CTS_SCRIPTS)
+	rm -f $(RESULTS)/4_1_cts.odb
+	mkdir -p $(BUILD)
+	touch $@
+
+$(BUILD)/route.stamp: $(ROUTE_SCRIPTS)
+	rm -f $(RESULTS)/5_2_route.odb
+	mkdir -p $(BUILD)
+	touch $@
+
 # Floorplan through global placement and detailed placement
 place: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(BUILD)/floorplan.stamp $(BUILD)/place.stamp
 	$(LAYOUT) place
 	$(STAGE_ENV) LAYOUT_STAGE=3_place $(LAYOUT_SCRIPT) flow/report_place.tcl | tee $(REPORTS)/place_timing.rpt
 
-# Clock tree and routing
-route: place
+# Clock tree
+# Each tree is measured in both functional modes at the slow corner. Routing goes on after a miss, which the
+# report prints.
+cts: place $(BUILD)/cts.stamp
+	$(LAYOUT) cts
+	-$(MAKE) clock-report CLOCK_STAGE=4_cts CLOCK_CORNERS=slow
+
+# Global and detailed routing, the routed-design ECO, and fill
+route: cts $(BUILD)/route.stamp
 	$(LAYOUT) route
 
-# Fill, final database, GDS and reports
+# Final database, DEF, GDS and reports
 final: route
 	$(LAYOUT) finish
+
+# Clock tree figures
+# Insertion, skew, the match of clk_hi and clk_lo, and the stage budget, for each functional mode and corner. The
+# reports for integration are written to $(CLOCK_REPORTS).
+CLOCK_STAGE ?= 6_final
+CLOCK_CORNERS ?= slow typical fast
+CLOCK_REPORTS := $(BUILD)/clock
+clock-report:
+	mkdir -p $(CLOCK_REPORTS)
+	for corner in $(CLOCK_CORNERS); do \
+	  for mode in full half; do \
+	    $(STAGE_ENV) LAYOUT_STAGE=$(CLOCK_STAGE) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_REPORTS=$(abspath $(CLOCK_REPORTS)) \
+	      $(LAYOUT_SCRIPT) scripts/clock_report.tcl > $(CLOCK_REPORTS)/$$mode.$$corner.log 2>&1 || exit 1; \
+	    grep '^Clock report' $(CLOCK_REPORTS)/$$mode.$$corner.log; \
+	  done; \
+	done
+	python3 scripts/clock_report.py $(CLOCK_REPORTS) --corners $(CLOCK_CORNERS)
 
 # Sign-off on the final layout
 signoff: final
@@ -92,4 +128,43 @@ ci:
 	$(MAKE) place early check-floorplan
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(BUILD)/floorplan.stamp $(BUILD)/place.stamp
+	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(BUILD)/floorplan.stamp $(BUILD)/place.stamp $(BUILD)/cts.stamp $(BUILD)/route.stamp
+
+# Checks of the RTL and the placed netlist
+# Each check builds in its own folder under CHECK_DIR. To see one fail, point CHECK_RTL at a changed copy of rtl/,
+# or SCAN_NETLIST at a changed copy of the netlist.
+include tools/sim.mk tools/eq.mk
+
+CHECK_DIR ?= /var/cache/ibiza_prs/work/checks
+CHECK_RTL ?= rtl
+UNIT_SEEDS ?= 1
+PLACED_NETLIST := $(CHECK_DIR)/place/$(TOP).v
+SCAN_NETLIST ?= $(PLACED_NETLIST)
+CLOCK_PORTS := $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("design.json"))["clocks"]))')
+CELL_LIBS := $(foreach vt,LVT RVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,AO_$(vt)_SS_nldm_211120.lib.gz \
+	INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib \
+	SIMPLE_$(vt)_SS_nldm_211120.lib.gz))
+MACRO_LIBS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+MACRO_MODELS := $(foreach macro,$(MACROS),tb/models/$(macro).v)
+
+.PHONY: unit xcheck scan-shift eqcheck
+
+# Unit testbenches and their comparisons with the reference model
+unit:
+	$(call UNIT_TESTS,$(CHECK_RTL),$(UNIT_SEEDS),$(CHECK_DIR)/unit)
+
+# The whole block from the unknown state
+xcheck:
+	$(call XCHECK,$(CHECK_RTL),$(MACRO_MODELS),$(CHECK_DIR)/xcheck)
+
+# Netlist of the placed layout, the last netlist of continuous integration
+$(PLACED_NETLIST): $(RESULTS)/3_place.odb
+	$(call WRITE_NETLIST,$<,$@)
+
+# Shift mode through every scan chain
+scan-shift: $(SCAN_NETLIST)
+	$(call SCAN_SHIFT,$(SCAN_NETLIST),$(CELL_LIBS),$(MACRO_MODELS),$(CHECK_DIR)/scan)
+
+# Equivalence of the placed netlist with the RTL in functional mode
+eqcheck: $(SCAN_NETLIST)
+	$(call EQUIVALENCE,$(SCAN_NETLIST),$(CELL_LIBS) $(MACRO_LIBS),scan_out,$(CHECK_DIR)/eq)

@@ -42,6 +42,41 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # Routing layers
+# Clock nets above the leaves run on M6 and M7, whose resistance is the lowest below the grid's top.
 export MIN_ROUTING_LAYER = M2
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M6
 export MAX_ROUTING_LAYER = M7
+
+# Timing corners
+# From placement on, repair sees the slow and the fast corner. The macros have a typical view only, so both corners
+# read it.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export HOLD_SLACK_MARGIN = 10
+
+# The flow's metric reports time the design again at every stage; the project's own reports follow the stages.
+export SKIP_REPORT_METRICS = 1
+
+# Clock tree
+# The constraints are read again once the tree stands, because the port budgets follow its mean arrival, and
+# timing is repaired only then.
+export LAYOUT_SDC = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export CLOCK_BUFFERS = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
+	BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+export CLOCK_MACRO_BUFFER = BUFx16f_ASAP7_75t_SL
+export CTS_ARGS = -buf_list {$(CLOCK_BUFFERS)} -root_buf BUFx24_ASAP7_75t_SL -no_inverters -apply_ndr none \
+	-max_skew 40 -max_slew 50
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_route.tcl
+
+# Routed-design ECO
+# Hold is repaired in all three modes on the extracted routes, as a step of its own after detailed routing.
+export CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints
+# The layout flow unsets HOLD_SLACK_MARGIN in the detailed routing stage, so the ECO reads a copy.
+export ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/eco.tcl

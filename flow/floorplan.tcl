@@ -38,6 +38,32 @@ set row_height [expr {[$site getHeight] / double($um)}]
 set core_area [expr {($macro_area + $cell_area * (1 + $::env(CELL_AREA_GROWTH))) / $::env(CORE_UTILIZATION_TARGET)}]
 set height [expr {sqrt($core_area / $::env(CORE_ASPECT))}]
 set height [expr {2 * $row_height * round($height / (2 * $row_height))}]
+
+# Keep the north row's pins on the M4 tracks
+# The north banks are flush with the top edge, so the height decides where their pins fall, and pins off the
+# tracks get no access from the router. The height grows by pairs of rows until the pins of a mirrored bank meet
+# the tracks that the platform makes on M4.
+regexp {make_tracks M4 [^\n]*-y_offset ([0-9.]+) -y_pitch ([0-9.]+)} [read [open $::env(MAKE_TRACKS)]] -> track_offset track_pitch
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match u_re_buf.* [$inst getName]]} {
+    set bank_master [$inst getMaster]
+  }
+}
+foreach mterm [$bank_master getMTerms] {
+  if {[$mterm getSigType] eq "SIGNAL"} {
+    set pin_box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    break
+  }
+}
+# A mirrored bank has its pins as far below the top edge as the master has them above its origin.
+set pin_from_top [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $um}]
+proc off_track {y offset pitch} {
+  set phase [expr {fmod($y - $offset, $pitch)}]
+  expr {min(abs($phase), abs($pitch - abs($phase))) > 0.001}
+}
+while {[off_track [expr {$height - $pin_from_top}] $track_offset $track_pitch]} {
+  set height [expr {$height + 2 * $row_height}]
+}
 set width [expr {$site_width * round($height * $::env(CORE_ASPECT) / $site_width)}]
 set ::env(DIE_AREA) "0 0 $width $height"
 set ::env(CORE_AREA) "0 0 $width $height"

@@ -5,3 +5,7 @@ run,netlist,change,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 4,RTL update,scan ports constrained; SI paths timed; RE pins over the RE channels,placement,-6.3,-9.5,13.5,0.1000 / 125,,32976
 5,same as 4,RE pins over the RE buffer banks,placement,-21.1,-39.5,8.6,/ 43,,32972
 6,same as 4,buffers on long scan hops,placement,1.9,0.0,8.8,0.0988 / 55,,32973
+7,RTL update,clock tree with SLVT buffers and the switch placed by script; routing; fill and GDS,sign-off,28.3,0.0,-67.6,- / 19,0,33583
+8,RTL update,port buffers; shift-mode hold ECO after detailed routing; macro clock buffers at register depth; 0.16 um trunk rule; north bank pins on track,sign-off (slack and electrical),-50.5,-890.5,1.2,- / 32,,33542
+9,same as 8,ECO times the three modes together and repairs slew hold and setup,routed,,,,- / 32,0,33542
+10,RTL update,same flow as 9 with a slew margin of 10% in the ECO,sign-off,11.8,0.0,3.2,- / 64,0,33546

@@ -1,0 +1,41 @@
+# Hold repair in every mode on the routed design
+
+# Time the three modes together
+# The flow repairs the full mode alone. In the shift mode scan_clk also clocks the AXI and sleep registers, so
+# crossings into the core that the functional modes bound by set_max_delay become hold checks there; their
+# buffers must not break those bounds, so the repair sees every mode at both corners.
+set ::clock_tree_built 1
+foreach mode {full half shift} {
+  set_mode $mode
+  read_sdc $::env(CONSTRAINTS_DIR)/$mode.sdc
+  set_propagated_clock [all_clocks]
+  if {$mode ne "full"} {
+    define_scene ${mode}_slow -mode $mode -liberty $::env(SLOW_LIB_FILES)
+    define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIB_FILES)
+  }
+}
+
+# Read the routed wires
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_eco.spef
+read_spef $::env(RESULTS_DIR)/5_2_eco.spef
+report_worst_slack -min -digits 1
+report_worst_slack -max -digits 1
+
+# Repair slew, hold and setup, and route the changes
+# The estimates that placement and global routing repaired by leave a few nets just over their slew limit once
+# the routes are extracted, so the repair keeps a small margin.
+global_route -start_incremental
+repair_design -slew_margin 10
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_timing -setup
+detailed_placement
+global_route -end_incremental
+detailed_route {*}$::all_args
+
+# Report what is left
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_eco.spef
+read_spef $::env(RESULTS_DIR)/5_2_eco.spef
+report_worst_slack -min -digits 1
+report_worst_slack -max -digits 1

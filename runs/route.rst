@@ -1,0 +1,295 @@
+Clock tree and routing
+======================
+
+These runs take the placed design through the clock tree, global and detailed
+routing, fill and GDS (``make final``), measure the tree with the project's
+own script (``make clock-report``) and run the sign-off. Runs 7, 8 and 10
+start from the RTL of their day, so their netlists differ by the RTL changes
+of the front-end units.
+
+.. image:: route.png
+   :width: 480
+
+Clock tree
+----------
+
+The clock switch is placed by ``flow/pre_cts.tcl`` before the tree is built.
+Its two legs are mirror images about the axis halfway between the clk_hi and
+clk_lo pins, so both sources reach their clock gate over equal wires, and the
+merge and the core select sit on that axis above them. Every switch cell
+lies within 2.6 um of the clock pins. The switch, the clock gates and the
+tree buffers are SLVT. The enable flip-flops of each leg hang on a buffer of
+their own, because sign-off refuses a clock port that drives two registers
+with no tree between.
+
+The macros' clock pins are taken off the net before the tree is built and
+hung on the register tree afterwards (``flow/post_cts.tcl``). Each macro gets
+a BUFx16f of its own beside its pin, fed from the input of the nearest leaf
+buffer, so it sits at the depth of the registers. In the first try of run 8
+the nearest "leaf" of two RE buffer banks was the buffer in front of a clock
+gate, four levels higher in the tree, and those banks were clocked 150 ps
+early:
+
+::
+
+   FAIL  skew/full/slow: 171.6 ps over 13979 sinks, limit 80
+   u_re_buf.g_bank[2].u_sram.u_macro/clk,macro,152.3,167.0,46.1,85.3,35.6
+
+Nets that feed only clock gates no longer count as leaves, and the skew fell
+to 23.9 ps at the same stage.
+
+The tree's nets above the leaves get a rule of 0.16 um width on M6 and M7
+(``flow/pre_route.tcl``). Three times the least width, as the plan asks, is
+not in the width table of either layer, so run 7's rule was drawn at the least
+width (``DRT-9973``). Run 8 draws 0.16 um, the next width of the table.
+
+The clock report (``scripts/clock_report.tcl`` for each mode and corner, then
+``scripts/clock_report.py``) splits each sink's insertion into the switch (the
+clk_hi or clk_lo port to the core select's output), the gate and leaf (the
+last cell before the sink with its net, and the clock gate's own delay where
+there is one) and the trunk between them. On a copy of run 8's tree with the
+clk_lo gate moved 60 um from its pin, the script failed as it should::
+
+   FAIL  stage/half/slow/u_clk: 155.4 ps at u_clk.u_core_sync.first$_DFF_PN0_/CLK, limit 115
+   FAIL  switch_place/half/slow: switch cells within 83.2 um of the clock pins, limit 20
+   FAIL  match/slow: clk_hi and clk_lo insertion 76.0 ps apart at u_rot.g_table[1].u_rom.cos_q[14]$_DFF_P_/CLK, limit 20
+
+Routed figures of run 10, late arrivals with the 5% derate (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Insertion, max
+     - Skew
+     - u_clk
+     - Trunk, max
+     - Gate and leaf, max
+   * - full
+     - SS
+     - 331.1
+     - 24.6
+     - 45.7
+     - 257.8
+     - 61.4
+   * - full
+     - TT
+     - 245.3
+     - 16.2
+     - 32.7
+     - 192.9
+     - 46.1
+   * - full
+     - FF
+     - 204.1
+     - 16.8
+     - 26.0
+     - 157.9
+     - 37.8
+   * - half
+     - SS
+     - 330.7
+     - 24.7
+     - 45.2
+     - 257.8
+     - 61.4
+   * - half
+     - TT
+     - 244.9
+     - 16.2
+     - 32.3
+     - 192.9
+     - 46.1
+   * - half
+     - FF
+     - 203.6
+     - 16.8
+     - 25.6
+     - 157.9
+     - 37.8
+
+clk_hi and clk_lo reach every sink within 0.5 ps of each other at all three
+corners. Insertion, skew, the switch's budget and the gate and leaf budget are
+met (run 8 missed the last by 3.5 ps at one rotator register). The trunk is not:
+for 14,000 sinks the tree builder puts four to six buffer levels of about
+30 ps each between the switch and the last cell, and the plan's budget
+counts one gate and one leaf after a trunk of repeaters. Three settings were
+tried on the placed design at SS before routing, with no gain in the trunk:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree settings
+     - Insertion, max
+     - Skew
+     - Trunk, max
+   * - SLVT buffers BUFx4f to BUFx24, slew 50 ps (kept)
+     - 331.1
+     - 39.0
+     - 238.5
+   * - the same with a slew of 70 ps
+     - 348.5
+     - 181.4
+     - 255.6
+   * - BUFx16f and BUFx24 only, slew 60 ps
+     - 330.4
+     - 159.4
+     - 241.7
+   * - the same as the first, wires estimated on M7
+     - 331.1
+     - 39.0
+     - 238.5
+
+Note that sign-off's clock latency figure (``clock_latency_ns`` 0.239 in
+run 7) starts at the core select's output: the constraints stop clk_hi and
+clk_lo there with ``set_sense``, and the timer then finds no way from the
+master to the generated clock's pin (``STA-1062``), so clk_core gets no
+source latency. The switch's 46 ps at SS is missing from that figure and from
+every clk_core path report, and the project's script adds it back.
+
+Routing
+-------
+
+Run 7 stopped in global routing: ``[ERROR DRT-0073] No access point for
+PIN/re_data[29]``. Two RE pins lay on M7 supply straps. ``flow/pre_route.tcl``
+now moves any M5 or M7 edge pin that lies on or beside a strap of its own
+layer to the nearest clear track (11 pins by 0.05 to 0.7 um).
+
+Run 8's smaller netlist shrank the core by one row pair, and global routing
+stopped again, on 3,138 pins of the north banks that missed the M4 tracks.
+The north banks are flush with the top edge, so the core height sets where
+their pins fall. The floorplan now grows the height by row pairs until a
+mirrored bank's pins meet the M4 tracks (206.28 um, as in run 7).
+
+Detailed routing ends with no violation in both runs. Global routing ends
+with no overflow against the real capacity; 19 (run 7), 32 (run 8) and 63
+(run 10) gcell edges exceed the capacity that the 0.25 layer adjustment
+leaves.
+
+Sign-off of run 7
+-----------------
+
+``signoff run signoff/ibiza_prs.toml -j 8 --out build/signoff_full`` took 40
+minutes. Note that synthesis of run 8 rewrote ``build/synth/ibiza_prs.v``
+while this run was going, which accounts for the ``rtl`` failure (12 registers
+of ``u_regs.u_bus.sticky``, changed in the RTL after the netlist was made).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, placement, size, design, coverage, grid, lvs, parasitics,
+       corners, bench, equiv, macros, routing, exceptions, clocks,
+       constrained, sdc, drc, goals
+     - pass (drc: 0 markers beyond the stock ones, on 131 of 651 windows)
+   * - slack
+     - full and half met at SS, TT and FF; shift misses hold by 67.6 ps
+   * - electrical
+     - 10 data inputs without a port buffer
+   * - gatesim
+     - synthesized netlist passes every test, routed netlist fails every test
+   * - power, ir
+     - not run: the workload fails on the routed netlist
+   * - structure, crossings, mutants
+     - configuration and RTL matters, listed as pending
+   * - record
+     - no row in ``runs/signoff.csv`` yet
+
+Worst paths of run 7 (ns)::
+
+   setup/full/SS  0.028316  u_ifft.g_twiddle[1].u_rom.cos_booth[9]$_DFF_P_/QN to u_ifft.g_twiddle[1].u_cmul.re_cos_low[12]$_DFF_P_/D
+   setup/half/SS  0.18378   u_clk.u_mux.hi_enable$_DFF_N_/QN to u_clk.u_mux.u_hi_gate.u_icg/ENA
+   hold/full/FF   0.005058  u_re_buf.bank_wdata[245]$_DFFE_PP_/QN to u_re_buf.g_bank[2].u_sram.u_macro/wd_in[245]
+   hold/half/FF   0.005058  u_re_buf.bank_wdata[245]$_DFFE_PP_/QN to u_re_buf.g_bank[2].u_sram.u_macro/wd_in[245]
+   hold/shift/FF  -0.067637 u_sleep.gray_count[9]$_DFF_P_/QN to u_drift.u_gray_sync.stage[9]$_SDFF_PP0_/D; 180 of 32612 endpoints miss
+
+The flow repairs the full mode only. In the shift mode scan_clk also clocks the
+AXI and sleep registers, so the crossings into the core become hold checks
+there.
+
+Run 8
+-----
+
+Run 8 buffers every data input that meets logic directly (18 ports, kept by
+``set_dont_touch``), and adds a routed-design ECO after detailed routing
+(``flow/eco.tcl``). Its first version repaired hold in the shift mode alone:
+hold in the shift mode went from -65.1 to +12.7 ps with 2,973 buffers, but
+the buffers at the synchroniser inputs took the full mode's bound from
+``rst_sleep_n`` and the core reset::
+
+   fail setup/full/SS: -0.050523 ns (at least 0), rst_sleep_n to u_drift.u_gray_sync.stage[20]$_SDFF_PP0_/D; 23 of 32595 endpoints miss
+
+The ECO now times the three modes together at both corners (``set_mode``
+and ``define_scene`` for half and shift), and repairs slew with a 10% margin,
+hold with 10 ps and then setup in one session before it routes the changes
+again. In run 9 the worst hold over all modes went from -122.6 to +12.0 ps and
+the worst setup stayed at +14.1 ps, by the flow's own extraction.
+
+Sign-off of run 10
+------------------
+
+Run 10 takes the RTL of its day through the whole flow with the ECO of run 9.
+``signoff run signoff/ibiza_prs.toml -j 8 --out build/signoff_full`` took 30
+minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run 7
+     - Run 8 (slack, electrical)
+     - Run 10
+   * - setup, full and half SS (ps)
+     - +28.3
+     - -50.5
+     - +11.8
+   * - hold, full and half FF (ps)
+     - +5.1
+     - +1.2
+     - +3.2
+   * - hold, shift FF (ps)
+     - -67.6
+     - +1.2
+     - +3.2
+   * - ports without a buffer
+     - 10
+     - 0
+     - 0
+   * - clock pins over the slew limit at SS
+     - 0
+     - 11 (325 ps, limit 320)
+     - 0
+   * - router and DRC markers
+     - 0 and 0
+     -
+     - 0 and 0
+
+slack, electrical, clocks, routing, drc, lvs, equiv, rtl and the rest of the
+layout checks pass. What fails is listed in the pending list: the testbench's
+test_clock run on the RTL (and with it coverage and mutants), the gate-level
+simulation of the routed netlist (and with it power and IR drop), and the
+structure, crossings and record entries of the configuration.
+
+Worst paths of run 10 (ns)::
+
+   setup/full/SS  0.011816  s_axi_awaddr[3] to u_regs.u_bus.aw_word[1]$_SDFFE_PP0P_/D
+   setup/half/FF  0.27587   u_clk.u_mux.hi_enable$_DFF_N_/QN to u_clk.u_mux.u_hi_gate.u_icg/ENA
+   hold/full/SS   0.031067  u_drift.period_estimate[3]$_SDFFE_PP0P_/QN to u_drift.correction[5]$_DFF_P_/SI
+   hold/full/FF   0.003188  u_re_buf.bank_wdata[159]$_DFFE_PP_/QN to u_re_buf.g_bank[3].u_sram.u_macro/wd_in[159]
+   hold/shift/SS  0.025062  scan_in[3] to u_regs.u_bus.hold_win[18]$_DFFE_PP_/SI
+
+The routed design has 82,107 placed cells, 4.8% of them SLVT
+(``scripts/slvt_share.py``), and 52.6% utilization (``scripts/utilization.py``).
+
+What was not checked
+--------------------
+
+The routed netlist fails every test of the gate-level simulation while the
+synthesized one passes and the two are proved equal register by register, so
+power and IR drop have no activity. A sign-off of the gate-level simulation
+alone on the placed design (``3_place``, before the clock tree) fails in the
+same way, so the cause lies before this stage. The clock trunk misses its
+budget. Figures on paths through the fakeram macros rest on their typical-only
+view with a 10% derate and are estimates.

@@ -1,0 +1,191 @@
+# Clock insertion report of one mode and corner
+
+set mode $::env(CLOCK_MODE)
+set corner $::env(CLOCK_CORNER)
+set stage $::env(LAYOUT_STAGE)
+set reports $::env(CLOCK_REPORTS)
+set project [file normalize [file join [file dirname [info script]] ..]]
+set platform $::env(PLATFORM_DIR)
+set master [dict get {full clk_hi half clk_lo} $mode]
+puts "Clock report: $mode mode at the $corner corner on $stage"
+
+# Read the corner's libraries and the layout
+set lib_corner [dict get {slow SS typical TT fast FF} $corner]
+set lib_dir $platform/lib/NLDM
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                 SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
+    read_liberty $lib_dir/asap7sc7p5t_[format $group $vt $lib_corner]
+  }
+}
+read_liberty $lib_dir/fakeram7_256x256.lib
+read_liberty $lib_dir/fakeram_256x128.lib
+read_db $::env(RESULTS_DIR)/$stage.odb
+
+# Read the mode's constraints on the built tree
+set ::clock_tree_built 1
+read_sdc $project/constraints/$mode.sdc
+source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
+
+# Take parasitics from the routes, or estimate them before routing
+set block [ord::get_db_block]
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  puts "Clock report: extracting the routed wires"
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $reports/routes.$mode.$corner.spef
+  read_spef $reports/routes.$mode.$corner.spef
+  file delete $reports/routes.$mode.$corner.spef
+} else {
+  puts "Clock report: estimating wires from the placement"
+  estimate_parasitics -placement
+}
+
+# Read the arrival of a rising clock edge at a pin, early and late, in ps
+proc arrival {pin clock} {
+  with_output_to_variable text { report_arrival -digits 3 $pin }
+  if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    return [list $early $late]
+  }
+  return {}
+}
+
+# Find the pin that drives the net of a pin
+proc driver_pin {pin} {
+  foreach other [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    return $other
+  }
+  return ""
+}
+
+proc input_of {inst} {
+  foreach name {A CLK} {
+    set pin [get_pins -quiet [get_full_name $inst]/$name]
+    if {[llength $pin]} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+# Time the switch
+# The master clock stops at the core select's output, where clk_core is defined, so the switch's part is the
+# master's arrival at the select's input plus the select's own late delay, with the constraints' late cell derate.
+set late_cell_derate 1.05
+set core_pin [get_pins u_clk.u_core_select/Y]
+set select_input ""
+foreach pin [get_pins u_clk.u_core_select/*] {
+  if {[get_property $pin direction] eq "input" && [llength [arrival $pin $master]]} {
+    set select_input $pin
+  }
+}
+if {$select_input eq ""} {
+  error "Clock report: $master does not reach [get_full_name $core_pin]"
+}
+with_output_to_variable text { report_dcalc -from $select_input -to $core_pin -max -digits 3 }
+regexp {\^ -> Y \^.*?Delay = ([0-9.]+)} $text -> select_delay
+set switch_late [expr {[lindex [arrival $select_input $master] 1] + $late_cell_derate * $select_delay}]
+set core_origin [lindex [arrival $core_pin clk_core] 1]
+puts [format "Clock report: %s reaches %s at %.1f ps" $master [get_full_name $core_pin] $switch_late]
+
+# Check where the switch stands
+# Every cell between the clock pins and clk_core lies within 20 um of both pins.
+set die_pins {}
+foreach port {clk_hi clk_lo} {
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  lappend die_pins [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+}
+set farthest 0.0
+foreach inst [get_cells -of_objects [get_pins {u_clk.u_mux.u_hi_gate.u_icg/CLK u_clk.u_mux.u_lo_gate.u_icg/CLK u_clk.u_mux.u_merge/Y u_clk.u_core_select/Y}]] {
+  lassign [[$block findInst [get_full_name $inst]] getLocation] x y
+  foreach pin $die_pins {
+    set farthest [expr {max($farthest, abs($x / 1000.0 - [lindex $pin 0]) + abs($y / 1000.0 - [lindex $pin 1]))}]
+  }
+}
+puts [format "Clock report: switch cells within %.1f um of the clock pins" $farthest]
+
+# Find the sinks
+# The registers of clk_core and the macros' clock pins; clock gates are part of the tree, not sinks.
+set sinks {}
+foreach pin [all_registers -clock [get_clocks clk_core] -clock_pins] {
+  if {![regexp {^(ICG|fakeram)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend sinks $pin register
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend sinks [get_pins [string map {\\ {}} [$inst getName]]/clk] macro
+  }
+}
+puts "Clock report: [expr {[llength $sinks] / 2}] sinks"
+
+# Measure each sink
+# Stages: the switch up to clk_core, the gate and leaf (the last cell before the sink with its net, and the
+# clock gate's own delay where there is one), and the trunk between them.
+proc gate_above {cell} {
+  while {$cell ne "" && [get_full_name $cell] ne "u_clk.u_core_select"} {
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      return [get_full_name $cell]
+    }
+    set input [input_of $cell]
+    set upstream [expr {$input eq "" ? "" : [driver_pin $input]}]
+    set cell [expr {$upstream eq "" ? "" : [get_cells -of_objects $upstream]}]
+  }
+  return ""
+}
+
+set leaves {}
+set gate_delay {}
+set rows {}
+set skipped 0
+foreach {pin kind} $sinks {
+  set times [arrival $pin clk_core]
+  if {![llength $times]} {
+    incr skipped
+    continue
+  }
+  lassign $times early late
+  set insertion [expr {$switch_late + $late - $core_origin}]
+
+  # Find the leaf cell's input arrival and the gate above it, once for each leaf
+  set leaf_cell [get_cells -of_objects [driver_pin $pin]]
+  set leaf_name [get_full_name $leaf_cell]
+  if {![dict exists $leaves $leaf_name]} {
+    set leaf_input [input_of $leaf_cell]
+    set leaf_start [expr {$leaf_input eq "" ? $late : [lindex [arrival $leaf_input clk_core] 1]}]
+    set gate [gate_above $leaf_cell]
+    if {$gate ne "" && ![dict exists $gate_delay $gate]} {
+      dict set gate_delay $gate [expr {[lindex [arrival [get_pins $gate/GCLK] clk_core] 1] - [lindex [arrival [get_pins $gate/CLK] clk_core] 1]}]
+    }
+    dict set leaves $leaf_name [list $leaf_start [expr {$gate eq "" ? 0.0 : [dict get $gate_delay $gate]}]]
+  }
+  lassign [dict get $leaves $leaf_name] leaf_start gate
+  set gate_leaf [expr {$late - $leaf_start + $gate}]
+  set trunk [expr {$insertion - $switch_late - $gate_leaf}]
+  lappend rows [list [get_full_name $pin] $kind [expr {$switch_late + $early - $core_origin}] $insertion $switch_late $trunk $gate_leaf]
+}
+if {$skipped} {
+  puts "Clock report: $skipped sinks have no rising clk_core edge"
+}
+puts "Clock report: [dict size $leaves] leaf cells, clock gates [dict keys $gate_delay]"
+
+# Write the sinks
+set out [open $reports/sinks.$mode.$corner.csv w]
+puts $out "# Clock insertion of every sink of clk_core, $mode mode, $corner corner, $stage; written by scripts/clock_report.tcl"
+puts $out "sink,kind,early_ps,late_ps,switch_ps,trunk_ps,gate_leaf_ps"
+foreach row $rows {
+  lassign $row name kind early late switch trunk gate_leaf
+  puts $out [format "%s,%s,%.1f,%.1f,%.1f,%.1f,%.1f" $name $kind $early $late $switch $trunk $gate_leaf]
+}
+close $out
+set out [open $reports/switch.$mode.$corner.txt w]
+puts $out [format "switch_ps %.1f\nswitch_distance_um %.1f\nmaster %s" $switch_late $farthest $master]
+close $out
+puts "Clock report: [llength $rows] sinks written to $reports/sinks.$mode.$corner.csv"
