@@ -135,7 +135,8 @@ clean:
 # or SCAN_NETLIST at a changed copy of the netlist.
 include tools/sim.mk tools/eq.mk
 
-CHECK_DIR ?= /var/cache/ibiza_prs/work/checks
+# The equivalence checker refuses a path through a symbolic link, so the folder is named by its real path.
+CHECK_DIR ?= $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/checks
 CHECK_RTL ?= rtl
 UNIT_SEEDS ?= 1
 PLACED_NETLIST := $(CHECK_DIR)/place/$(TOP).v
@@ -168,3 +169,16 @@ scan-shift: $(SCAN_NETLIST)
 # Equivalence of the placed netlist with the RTL in functional mode
 eqcheck: $(SCAN_NETLIST)
 	$(call EQUIVALENCE,$(SCAN_NETLIST),$(CELL_LIBS) $(MACRO_LIBS),scan_out,$(CHECK_DIR)/eq)
+
+# The test command of continuous integration
+# Every step runs, and the last line counts the steps that passed and failed.
+.PHONY: test model-test signoff-sources
+
+model-test:
+	python3 -m pytest -q model/tests
+
+signoff-sources:
+	signoff run $(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff_sources
+
+test:
+	scripts/run_checks.sh model-test unit xcheck signoff-sources place eqcheck early check-floorplan

@@ -108,3 +108,14 @@ reason = "the core synchronises clk_sel to abort a window on a change"
 scheme = "synchroniser"
 from = ["u_sleep.gray", "u_sleep.restart", "u_drift.restart_clear"]
 reason = "the Gray-coded sleep count and the restart flag enter clk_core, and the clear request enters clk_sleep, through two-flop synchronisers"
+
+# Structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (DLLx1) where a scan chain passes from one clock tree to the next; transparent only in shift"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "accesses are 32-bit aligned, so the two low address bits carry nothing; no register defines data bits 31:25"
