@@ -29,48 +29,51 @@ STAGE_ENV = RESULTS_DIR=$(RESULTS) PLATFORM_DIR=$(PLATFORM_DIR)
 FLOOR_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl
 PLACE_SCRIPTS := flow/scan_stitch.tcl
 CTS_SCRIPTS := flow/pre_cts.tcl flow/post_cts.tcl
-ROUTE_SCRIPTS := flow/eco.tcl
+ROUTE_SCRIPTS := flow/pre_route.tcl flow/eco.tcl constraints/half.sdc constraints/shift.sdc
 
 .PHONY: synth place cts route final clock-report signoff early ci check-floorplan clean
+
+# Stage inputs by content
+# A stamp holds the hashes of a stage's inputs and is written again only when one of them changes, so that a file
+# with a newer date and the same content redoes nothing. The second argument is the database that a change makes stale.
+CONTENT_STAMP = mkdir -p $(dir $@) && sha256sum $(1) > $@.new && \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; rm -f $(2); fi
+
+.PHONY: FORCE
+FORCE:
 
 # Synthesis
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl design.json
+$(BUILD)/synth.stamp: FORCE
+	@$(call CONTENT_STAMP,$(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl design.json,)
+
+$(NETLIST): $(BUILD)/synth.stamp
 	$(call SYNTHESIZE,$(SYNTH_DIR))
 	python3 flow/unit_cells.py $(NETLIST) | tee $(SYNTH_DIR)/unit_cells.txt
 
 # Hand the netlist and constraints to the layout flow
-# A newer netlist, constraint or floorplan script removes the databases that it invalidates.
+# A changed netlist or constraint file removes the databases that it makes stale, and an unchanged one is left as it
+# is, so that the flow keeps its stages.
 $(RESULTS)/1_2_yosys.v: $(NETLIST)
 	mkdir -p $(RESULTS)
-	cp $< $@
-	rm -f $(RESULTS)/1_synth.odb
+	cmp -s $< $@ || (cp $< $@ && rm -f $(RESULTS)/1_synth.odb)
 
 $(RESULTS)/1_2_yosys.sdc: $(SYNTH_SDC)
 	mkdir -p $(RESULTS)
-	cp $< $@
-	rm -f $(RESULTS)/1_synth.odb
+	cmp -s $< $@ || (cp $< $@ && rm -f $(RESULTS)/1_synth.odb)
 
-$(BUILD)/floorplan.stamp: $(FLOOR_SCRIPTS)
-	rm -f $(RESULTS)/2_1_floorplan.odb
-	mkdir -p $(BUILD)
-	touch $@
+$(BUILD)/floorplan.stamp: FORCE
+	@$(call CONTENT_STAMP,$(FLOOR_SCRIPTS),$(RESULTS)/2_1_floorplan.odb)
 
-$(BUILD)/place.stamp: $(PLACE_SCRIPTS)
-	rm -f $(RESULTS)/3_3_place_gp.odb
-	mkdir -p $(BUILD)
-	touch $@
+$(BUILD)/place.stamp: FORCE
+	@$(call CONTENT_STAMP,$(PLACE_SCRIPTS),$(RESULTS)/3_3_place_gp.odb)
 
-$(BUILD)/cts.stamp: $(CTS_SCRIPTS)
-	rm -f $(RESULTS)/4_1_cts.odb
-	mkdir -p $(BUILD)
-	touch $@
+$(BUILD)/cts.stamp: FORCE
+	@$(call CONTENT_STAMP,$(CTS_SCRIPTS),$(RESULTS)/4_1_cts.odb)
 
-$(BUILD)/route.stamp: $(ROUTE_SCRIPTS)
-	rm -f $(RESULTS)/5_2_route.odb
-	mkdir -p $(BUILD)
-	touch $@
+$(BUILD)/route.stamp: FORCE
+	@$(call CONTENT_STAMP,$(ROUTE_SCRIPTS),$(RESULTS)/5_2_route.odb)
 
 # Floorplan through global placement and detailed placement
 place: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(BUILD)/floorplan.stamp $(BUILD)/place.stamp
@@ -112,6 +115,29 @@ clock-report:
 # Sign-off on the final layout
 signoff: final
 	signoff run $(SIGNOFF)
+
+# Hand-off views
+# Each timing model is written in a session with one corner loaded, for each functional mode. The clock insertion
+# reports come from the clock report of the final layout, which writes them even where a clock target is missed.
+VIEW_DIR := $(BUILD)/views
+VIEW_CORNERS := SS TT FF
+
+.PHONY: views
+views: final
+	mkdir -p $(VIEW_DIR)
+	for mode in full half; do \
+	  for corner in $(VIEW_CORNERS); do \
+	    $(STAGE_ENV) VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(VIEW_DIR)) \
+	      VIEW_ALL=$$(test $$mode.$$corner = full.SS && echo 1 || echo 0) \
+	      $(LAYOUT_SCRIPT) flow/write_views.tcl > $(VIEW_DIR)/$$mode.$$corner.log 2>&1 || exit 1; \
+	    grep '^Views' $(VIEW_DIR)/$$mode.$$corner.log; \
+	  done; \
+	done
+	cp $(RESULTS)/6_final.gds $(VIEW_DIR)/$(TOP).gds
+	cp constraints/full.sdc constraints/half.sdc constraints/shift.sdc $(VIEW_DIR)/
+	-$(MAKE) clock-report CLOCK_CORNERS=slow
+	cp $(CLOCK_REPORTS)/insertion_full.rpt $(CLOCK_REPORTS)/insertion_half.rpt $(VIEW_DIR)/
+	ls -l $(VIEW_DIR)
 
 # Constraints and taps on the placed design
 early: place
@@ -182,3 +208,16 @@ signoff-sources:
 
 test:
 	scripts/run_checks.sh model-test unit xcheck signoff-sources place eqcheck early check-floorplan
+
+# The bench on the final netlist in the project's simulator
+# It stands in for the sign-off's own gate simulation of the routed netlist (see signoff/pending).
+FINAL_NETLIST := $(CHECK_DIR)/final/$(TOP).v
+GATE_TESTS ?= workload half axi limits
+
+.PHONY: gatesim
+
+$(FINAL_NETLIST): $(RESULTS)/6_final.odb
+	$(call WRITE_NETLIST,$<,$@)
+
+gatesim: $(FINAL_NETLIST)
+	$(call GATE_SIM,$(FINAL_NETLIST),$(CELL_LIBS),$(MACRO_MODELS),$(GATE_TESTS),$(CHECK_DIR)/gatesim)
