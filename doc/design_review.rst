@@ -198,3 +198,16 @@ Second round
        rotation uses k - N/2. The descrambler output saturates to 16 bits.
      - model test with a fractional drift over a band across DC; workload
        case (band across DC)
+   * - S8
+     - The AXI and sleep resets still reached their registers' D inputs
+       directly from the synchroniser's asynchronous assertion, so an
+       aresetn could change a holding register's load enable inside its
+       setup window. Found by the sign-off crossings check on the first
+       full layout.
+     - serious
+     - aresetn and rst_sleep_n get the core reset's two plain stages. The
+       AXI ports and the sleep counter's outputs drop with the reset input
+       itself, so both are still quiet for the whole reset.
+     - clk_ctrl and axi_regs unit benches (assertion at the second edge,
+       release at the fifth); rst_axi run (first transfer at the fifth
+       edge); crossings check

@@ -425,15 +425,15 @@ First transfer after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * aresetn: s_axi_awready, s_axi_wready and s_axi_arready are low while
-  aresetn is low and stay low at the first two rising edges of aclk after it
-  rises. A beat presented from then on is accepted at the third rising edge
+  aresetn is low and stay low at the first four rising edges of aclk after it
+  rises. A beat presented from then on is accepted at the fifth rising edge
   after the release.
 * rst_core_n: clk_core restarts within four cycles of the selected clock
   after the release, and the fifth edge of clk_core is the first out of reset.
   CORE_READY rises within 24 aclk cycles after that; until then a core access
   answers SLVERR. rpt_valid stays low until a report is queued, and REs are
   taken only after a START has been accepted.
-* rst_sleep_n: the sleep counter counts from the third clk_sleep edge after
+* rst_sleep_n: the sleep counter counts from the fifth clk_sleep edge after
   the release.
 
 Integration rules

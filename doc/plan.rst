@@ -264,6 +264,12 @@ profile store is written only at addresses that the interrupted operation was
 already writing. ``rpt_valid`` and RE capture are gated directly by
 rst_core_n.
 
+aresetn and rst_sleep_n take the same path in their own domains: a
+``rst_sync`` and two plain flip-flops on aclk and on clk_sleep. The AXI ready
+and valid outputs drop with aresetn itself, so that they are low for the whole
+reset, and the sleep counter's Gray count and restart flag are forced to zero
+and one by rst_sleep_n itself until the counter's own reset takes over.
+
 A core reset sets the units idle, empties both RE buffer halves and the
 report queue, and returns u_drift to its reset state (period estimate
 37,500 x 2^16, no previous start, no measurement, no reference peak). The

@@ -62,6 +62,7 @@ module axi_regs
   axi_regs_bus u_bus (
     .aclk            (aclk),
     .axi_rst         (axi_rst),
+    .aresetn         (aresetn),
     .rst_core_n      (rst_core_n),
     .test_mode       (test_mode),
     .s_axi_awaddr    (s_axi_awaddr),

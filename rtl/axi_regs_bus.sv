@@ -4,6 +4,7 @@ module axi_regs_bus
 (
   input  logic                   aclk,
   input  logic                   axi_rst,
+  input  logic                   aresetn,
   input  logic                   rst_core_n,
   input  logic                   test_mode,
 
@@ -192,16 +193,24 @@ module axi_regs_bus
   logic        write_respond;
   logic [1:0]  write_resp_next;
 
-  assign s_axi_awready = ~axi_rst & ~aw_full & ~b_valid;
-  assign s_axi_wready  = ~axi_rst & ~w_full & ~b_valid;
-  assign s_axi_bvalid  = ~axi_rst & b_valid;
+  logic        aw_ready;
+  logic        w_ready;
+
+  assign aw_ready = ~axi_rst & ~aw_full & ~b_valid;
+  assign w_ready  = ~axi_rst & ~w_full & ~b_valid;
+
+  // The ports drop with aresetn itself, because the synchronised reset
+  // reaches the registers only on the third aclk edge.
+  assign s_axi_awready = aresetn & aw_ready;
+  assign s_axi_wready  = aresetn & w_ready;
+  assign s_axi_bvalid  = aresetn & ~axi_rst & b_valid;
   assign s_axi_bresp   = b_resp;
 
   always_ff @(posedge aclk) begin
     if (axi_rst) begin
       aw_full <= 1'b0;
       aw_word <= '0;
-    end else if (s_axi_awvalid & s_axi_awready) begin
+    end else if (s_axi_awvalid & aw_ready) begin
       aw_full <= 1'b1;
       aw_word <= s_axi_awaddr[11:2];
     end else if (write_respond) begin
@@ -214,7 +223,7 @@ module axi_regs_bus
       w_full <= 1'b0;
       w_data <= '0;
       w_strb <= '0;
-    end else if (s_axi_wvalid & s_axi_wready) begin
+    end else if (s_axi_wvalid & w_ready) begin
       w_full <= 1'b1;
       w_data <= s_axi_wdata;
       w_strb <= s_axi_wstrb;
@@ -233,8 +242,11 @@ module axi_regs_bus
   logic [1:0]  read_resp_next;
   logic [31:0] read_data_next;
 
-  assign s_axi_arready = ~axi_rst & ~ar_full & ~r_valid;
-  assign s_axi_rvalid  = ~axi_rst & r_valid;
+  logic        ar_ready;
+
+  assign ar_ready      = ~axi_rst & ~ar_full & ~r_valid;
+  assign s_axi_arready = aresetn & ar_ready;
+  assign s_axi_rvalid  = aresetn & ~axi_rst & r_valid;
   assign s_axi_rresp   = r_resp;
   assign s_axi_rdata   = r_data;
 
@@ -242,7 +254,7 @@ module axi_regs_bus
     if (axi_rst) begin
       ar_full <= 1'b0;
       ar_word <= '0;
-    end else if (s_axi_arvalid & s_axi_arready) begin
+    end else if (s_axi_arvalid & ar_ready) begin
       ar_full <= 1'b1;
       ar_word <= s_axi_araddr[11:2];
     end else if (read_respond) begin

@@ -24,7 +24,9 @@ module clk_ctrl (
   logic       core_sync_n;
   logic [1:0] core_delay;
   logic       axi_sync_n;
+  logic [1:0] axi_delay;
   logic       sleep_sync_n;
+  logic [1:0] sleep_delay;
 
   // clk_hi and clk_lo switch
   clk_mux u_mux (
@@ -84,6 +86,8 @@ module clk_ctrl (
   assign core_rst = ~core_delay[1];
 
   // AXI reset
+  // The AXI and sleep resets get the same two plain stages as the core reset, and the ports that must drop at
+  // once take the reset input itself.
   rst_sync u_axi_sync (
     .clk       (aclk_int),
     .rst_n_in  (aresetn),
@@ -91,7 +95,12 @@ module clk_ctrl (
     .rst_n_out (axi_sync_n)
   );
 
-  assign axi_rst = ~axi_sync_n;
+  always_ff @(posedge aclk_int) begin
+    axi_delay[0] <= axi_sync_n;
+    axi_delay[1] <= axi_delay[0];
+  end
+
+  assign axi_rst = ~axi_delay[1];
 
   // sleep reset
   rst_sync u_sleep_sync (
@@ -101,6 +110,11 @@ module clk_ctrl (
     .rst_n_out (sleep_sync_n)
   );
 
-  assign sleep_rst = ~sleep_sync_n;
+  always_ff @(posedge clk_sleep_int) begin
+    sleep_delay[0] <= sleep_sync_n;
+    sleep_delay[1] <= sleep_delay[0];
+  end
+
+  assign sleep_rst = ~sleep_delay[1];
 
 endmodule

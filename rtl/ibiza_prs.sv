@@ -147,6 +147,7 @@ module ibiza_prs
   sleep_cnt u_sleep (
     .clk           (clk_sleep_int),
     .rst           (sleep_rst),
+    .rst_n_in      (rst_sleep_n),
     .restart_clear (restart_clear),
     .gray          (sleep_gray),
     .restart       (sleep_restart)

@@ -2,6 +2,7 @@
 module sleep_cnt (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_n_in,
   input  logic        restart_clear,
   output logic [23:0] gray,
   output logic        restart
@@ -25,11 +26,15 @@ module sleep_cnt (
     end
   end
 
-  // The reset also forces both outputs directly, because its assertion is
-  // asynchronous and a window may start before the first clk_sleep edge.
-  // Both fall back to their flip-flops at a clk_sleep edge, without a glitch.
-  assign gray    = rst ? 24'd0 : gray_count;
-  assign restart = rst | restart_flag;
+  // The reset input also forces both outputs directly, because a window may
+  // start before the synchronised reset reaches the flip-flops three
+  // clk_sleep edges later. Both fall back to their flip-flops at a clk_sleep
+  // edge, without a glitch.
+  logic hold;
+
+  assign hold    = rst | ~rst_n_in;
+  assign gray    = hold ? 24'd0 : gray_count;
+  assign restart = hold | restart_flag;
 
   // clear request from the core
   logic clear_sync;

@@ -281,7 +281,7 @@ module tb_ibiza_prs;
       outputs_known = 1'b1;
     endtask
 
-    // The sleep counter runs from the third clk_sleep edge after its reset,
+    // The sleep counter runs from the fifth clk_sleep edge after its reset,
     // and a window that starts earlier sees a counter that has not started.
     task automatic wait_sleep_counter();
       bit hi;
@@ -290,7 +290,7 @@ module tb_ibiza_prs;
       lo = lo_running;
       hi_running = 1'b0;
       lo_running = 1'b0;
-      repeat (4) @(posedge clk_sleep);
+      repeat (6) @(posedge clk_sleep);
       start_clocks(hi, lo, 1'b0, 1'b0);
       wait_core_ready(400);
       note("sleep counter running");
@@ -1344,8 +1344,8 @@ module tb_ibiza_prs;
           u_axi.present_at_release(REG_WINDOW_CFG, 32'h0000_0205, REG_ID, aw_edge, w_edge, ar_edge,
                                    write_response, read_response, data);
           note($sformatf("after the release: AW taken at edge %0d, W at %0d, AR at %0d", aw_edge, w_edge, ar_edge));
-          check(aw_edge == 3 && w_edge == 3 && ar_edge == 3,
-                $sformatf("first transfer after aresetn taken at edges %0d/%0d/%0d, expected 3", aw_edge, w_edge, ar_edge));
+          check(aw_edge == 5 && w_edge == 5 && ar_edge == 5,
+                $sformatf("first transfer after aresetn taken at edges %0d/%0d/%0d, expected 5", aw_edge, w_edge, ar_edge));
           check(write_response === RESP_OKAY && read_response === RESP_OKAY && data === ID_VALUE,
                 $sformatf("first transfer answered %b/%b with %08h", write_response, read_response, data));
 

@@ -624,12 +624,12 @@ module axi_regs_tb;
     arvalid = 1'b1;
     #(AXI_PERIOD * 0.3);
     aresetn = 1'b1;
-    for (int edge_index = 1; edge_index <= 3; edge_index++) begin
+    for (int edge_index = 1; edge_index <= 5; edge_index++) begin
       @(posedge aclk_int);
-      if (edge_index < 3) begin
+      if (edge_index < 5) begin
         check(awready === 1'b0 && wready === 1'b0 && arready === 1'b0, $sformatf("ready at edge %0d after aresetn", edge_index));
       end else begin
-        check(awready === 1'b1 && wready === 1'b1 && arready === 1'b1, "beat not accepted at the third edge after aresetn");
+        check(awready === 1'b1 && wready === 1'b1 && arready === 1'b1, "beat not accepted at the fifth edge after aresetn");
       end
     end
     @(negedge aclk_int);

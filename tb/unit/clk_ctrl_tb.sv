@@ -249,23 +249,25 @@ module clk_ctrl_tb;
     $display("clk_ctrl_tb: AXI and sleep reset release");
     @(negedge aclk);
     aresetn = 1'b0;
+    repeat (2) @(posedge aclk);
     #(1.0);
-    check(axi_rst === 1'b1, "axi_rst not asserted at once");
+    check(axi_rst === 1'b1, "axi_rst not asserted at the second aclk edge");
     #(AXI_PERIOD * 3.3);
     aresetn = 1'b1;
     count_reset_edges(aclk, axi_rst, axi_edges);
-    check(axi_edges == 2, $sformatf("axi_rst seen by %0d aclk edges after the release", axi_edges));
+    check(axi_edges == 4, $sformatf("axi_rst seen by %0d aclk edges after the release", axi_edges));
 
     // rst_sleep_n release, counted in clk_sleep edges
     rst_sleep_n = 1'b0;
+    repeat (2) @(posedge clk_sleep);
     #(1.0);
-    check(sleep_rst === 1'b1, "sleep_rst not asserted at once");
+    check(sleep_rst === 1'b1, "sleep_rst not asserted at the second clk_sleep edge");
     #(SLEEP_PERIOD * 2.2);
     rst_sleep_n = 1'b1;
     count_reset_edges(clk_sleep, sleep_rst, sleep_edges);
-    check(sleep_edges == 2, $sformatf("sleep_rst seen by %0d clk_sleep edges after the release", sleep_edges));
+    check(sleep_edges == 4, $sformatf("sleep_rst seen by %0d clk_sleep edges after the release", sleep_edges));
 
-    // test mode takes scan_clk and bypasses the synchronisers
+    // test mode takes scan_clk and bypasses the synchronisers, not the two plain stages
     $display("clk_ctrl_tb: test mode");
     monitor_on = 1'b0;
     test_mode = 1'b1;
@@ -277,11 +279,13 @@ module clk_ctrl_tb;
             "test mode does not select scan_clk");
     end
     aresetn = 1'b0;
+    repeat (2) @(posedge scan_clk);
     #(1.0);
-    check(axi_rst === 1'b1, "axi_rst not bypassed in test mode");
+    check(axi_rst === 1'b1, "axi_rst not asserted by the second scan_clk edge in test mode");
     aresetn = 1'b1;
+    repeat (2) @(posedge scan_clk);
     #(1.0);
-    check(axi_rst === 1'b0, "axi_rst release not bypassed in test mode");
+    check(axi_rst === 1'b0, "axi_rst not released by the second scan_clk edge in test mode");
     test_mode = 1'b0;
 
     $display("clk_ctrl_tb: %0d checks", checks);

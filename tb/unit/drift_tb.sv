@@ -72,6 +72,7 @@ module drift_tb;
   sleep_cnt u_sleep (
     .clk           (clk_sleep),
     .rst           (sleep_rst),
+    .rst_n_in      (~sleep_rst),
     .restart_clear (restart_clear),
     .gray          (sleep_gray),
     .restart       (sleep_restart)
