@@ -21,14 +21,17 @@ write_spef $::env(RESULTS_DIR)/5_2_eco.spef
 read_spef $::env(RESULTS_DIR)/5_2_eco.spef
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
+report_check_types -max_slew -violators
 
 # Repair slew, hold and setup, and route the changes
 # The estimates that placement and global routing repaired by leave a few nets just over their slew limit once
-# the routes are extracted, so the repair keeps a small margin.
+# the routes are extracted, so the repair keeps a margin. Setup repair drives new inverter trees from small cells,
+# so slew is repaired again after it.
 global_route -start_incremental
 repair_design -slew_margin 10
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 repair_timing -setup
+repair_design -slew_margin 15
 detailed_placement
 global_route -end_incremental
 detailed_route {*}$::all_args
@@ -39,3 +42,4 @@ write_spef $::env(RESULTS_DIR)/5_2_eco.spef
 read_spef $::env(RESULTS_DIR)/5_2_eco.spef
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
+report_check_types -max_slew -violators

@@ -67,26 +67,33 @@ from = ["rst_core_n", "aresetn", "rst_sleep_n"]
 reason = "test mode bypasses the reset synchronisers, and the resets are static while the chains shift"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["clk_sel", "u_clk.u_mux.hi_enable", "u_clk.u_mux.lo_enable"]
-gated_by = ["clk_sel", "u_clk.u_mux.hi_enable", "u_clk.u_mux.lo_enable"]
-reason = "each leg of the clock switch synchronises clk_sel, gated by the other leg's enable, on its own falling edge"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n", "aresetn", "rst_sleep_n", "u_regs.u_bus.cancel"]
-reason = "each reset, and the link cancel of a stopped clk_core, asserts at once and releases through a reset synchroniser"
-
-[[crossing]]
 scheme = "other"
 from = ["rst_core_n"]
 to = ["rpt_valid", "u_re_buf.*"]
 reason = "rst_core_n gates rpt_valid and RE capture directly; clk_core stops while it is low, and the core reset that follows clears what capture took"
 
 [[crossing]]
+scheme = "other"
+from = ["u_sleep.count*"]
+to = ["scan_out"]
+reason = "in the functional modes a scan output only repeats the last register of its chain, here a sleep counter bit, and the top reads it in the shift mode alone"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["clk_sel", "u_clk.u_mux.hi_enable", "u_clk.u_mux.lo_enable"]
+gated_by = ["clk_sel", "u_clk.u_mux.hi_enable", "u_clk.u_mux.lo_enable"]
+reason = "each leg of the clock switch synchronises clk_sel, gated by the other leg's enable, on its own falling edge; the core synchronises clk_sel to abort a window on a change"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "aresetn", "rst_sleep_n", "u_regs.u_bus.cancel"]
+reason = "each reset, and the link cancel of a stopped clk_core, asserts at once and releases through a reset synchroniser and two plain stages"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.u_bus.request", "u_regs.u_bus.status_ack", "u_regs.u_core.answer", "u_regs.u_core.status_request", "u_regs.u_core.activity", "u_clk.u_mux.lo_enable"]
-reason = "request, acknowledge and activity toggles and the active-leg status cross through two-flop synchronisers"
+gated_by = ["u_regs.u_bus.cancel"]
+reason = "request, acknowledge and activity toggles and the active-leg status cross through two-flop synchronisers; the cancel clears the answer and status synchronisers on the AXI side"
 
 [[crossing]]
 scheme = "qualified"
@@ -100,14 +107,9 @@ reason = "answer and status words stay unchanged until the AXI side has seen the
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["clk_sel"]
-to = ["u_rate.*"]
-reason = "the core synchronises clk_sel to abort a window on a change"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_sleep.gray", "u_sleep.restart", "u_drift.restart_clear"]
-reason = "the Gray-coded sleep count and the restart flag enter clk_core, and the clear request enters clk_sleep, through two-flop synchronisers"
+from = ["u_sleep.gray_count", "u_sleep.restart_flag", "u_drift.restart_clear"]
+gated_by = ["u_clk.sleep_delay"]
+reason = "the Gray-coded sleep count and the restart flag enter clk_core, and the clear request enters clk_sleep, through two-flop synchronisers; the sleep reset forces the count to zero and the flag high ahead of them"
 
 # Structure
 [[allow]]
