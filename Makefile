@@ -113,8 +113,11 @@ clock-report:
 	python3 scripts/clock_report.py $(CLOCK_REPORTS) --corners $(CLOCK_CORNERS)
 
 # Sign-off on the final layout
+# The project's own clock report and gate-level bench run even when the command fails, and a failure of either
+# fails the target.
 signoff: final
-	signoff run $(SIGNOFF)
+	signoff run $(SIGNOFF) --out $(BUILD)/signoff_full; status=$$?; \
+	scripts/run_checks.sh clock-report gatesim && exit $$status
 
 # Hand-off views
 # Each timing model is written in a session with one corner loaded, for each functional mode. The clock insertion
