@@ -293,3 +293,38 @@ alone on the placed design (``3_place``, before the clock tree) fails in the
 same way, so the cause lies before this stage. The clock trunk misses its
 budget. Figures on paths through the fakeram macros rest on their typical-only
 view with a 10% derate and are estimates.
+
+Run 12
+------
+
+Run 12 rebuilds the layout of commit d73eb7c from a clean checkout on a new
+machine (``make final``, 4 minutes 27 seconds on 8 threads) and runs
+``signoff run signoff/ibiza_prs.toml -j 8 --out build/signoff_full``. Its
+figures equal those recorded in ``runs/signoff.csv``. The sign-off ends in
+SIGNOFF FAIL::
+
+   FAIL  electrical   16 of 19 items passed
+           fail slew/full/SS: 11 pins over; worst rebuffer476/A 0.3252 ns (at most 0.32)
+   OPEN  crossings    6 of 13 items passed
+           fail reset/rst_core_n: aresetn to u_regs.u_bus.activity_last: stage 1 of 2
+           (u_regs.u_bus.activity_last) must feed one flip-flop of its own clock and nothing else ...
+   OPEN  gatesim      10 of 20 items passed
+   OPEN  power, ir    no activity from the gate-level workload
+   SIGNOFF FAIL ibiza_prs (not signed off): 23 passed; failed: electrical, record;
+   open: gatesim, crossings, power, ir
+
+The 11 slew pins are inverters of one tree that setup repair built from an
+INVx1, 5 ps over the limit after extraction. The crossings check showed a
+design fault: the AXI and sleep reset synchronisers fed their domains'
+synchronous resets directly, so the asynchronous assertion of aresetn or
+rst_sleep_n reached the D input of every aclk and clk_sleep register (1,283
+and 54 of them). The core reset already had two plain stages after its
+synchroniser. Commit b8e2001 gives both resets the same stages, and drives the
+AXI ready and valid outputs and the sleep counter's outputs from the reset
+inputs themselves, so both stay quiet for the whole reset. The bench, the
+unit benches and the X check pass with it. The ECO now repairs slew a second
+time after its setup repair.
+
+The sign-off's gate simulation of the routed netlist still fails every run
+in the command's own simulator, as in runs 7 to 10, and the synthesized
+netlist passes every run.
