@@ -69,8 +69,8 @@ reason = "test mode bypasses the reset synchronisers, and the resets are static 
 [[crossing]]
 scheme = "other"
 from = ["rst_core_n"]
-to = ["rpt_valid", "u_re_buf.*"]
-reason = "rst_core_n gates rpt_valid and RE capture directly; clk_core stops while it is low, and the core reset that follows clears what capture took"
+to = ["u_re_buf.*"]
+reason = "rst_core_n gates RE capture directly; clk_core stops while it is low, and the core reset that follows clears what capture took"
 
 [[crossing]]
 scheme = "other"
@@ -104,6 +104,11 @@ reason = "holding registers and request fields stay unchanged until the core ack
 scheme = "qualified"
 from = ["u_regs.u_core.answer_ok", "u_regs.u_core.answer_data", "u_regs.u_core.status_held"]
 reason = "answer and status words stay unchanged until the AXI side has seen the synchronised toggle"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clk.sleep_delay[1]"]
+reason = "the sleep reset, after its synchroniser and two plain stages, holds the sleep count at zero and the restart flag high into the core's synchronisers"
 
 [[crossing]]
 scheme = "synchroniser"
