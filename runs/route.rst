@@ -328,3 +328,31 @@ time after its setup repair.
 The sign-off's gate simulation of the routed netlist still fails every run
 in the command's own simulator, as in runs 7 to 10, and the synthesized
 netlist passes every run.
+
+Run 13
+------
+
+Run 13 takes the reset change of commit b8e2001 and the second slew repair of
+the ECO through the whole flow and the sign-off. The reset structure now
+passes the crossings check. Slack, clocks, DRC, LVS, equivalence, the RTL
+comparison, coverage and mutants pass::
+
+   OPEN  crossings    9 of 13 items passed
+           fail synchroniser/u_sleep.gray_count: u_drift.restart_clear to u_sleep.u_clear_sync.stage[0]:
+           stage 1 of 2 (u_sleep.u_clear_sync.stage[0]) must feed one flip-flop of its own clock and
+           nothing else, and feeds scan_out[4], u_sleep.u_clear_sync.stage[1]
+   OPEN  electrical   13 of 19 items passed
+           fail slew/full/SS: 1 pins over; worst u_re_buf.item_data[23]$_DFF_P_/D 0.3857 ns (at most 0.32)
+   FAIL  record       excepted_endpoints 5398, recorded as 12162
+   SIGNOFF FAIL ibiza_prs (not signed off): 23 passed; failed: record;
+   open: gatesim, crossings, power, ir, electrical
+
+Worst setup slack is +14.9 ps (full and half, SS), worst hold +8.8 ps (FF).
+The second slew repair cleared run 12's inverter tree, but one net into the
+RE buffer is over the limit once the ECO has routed its changes. The scan
+stitch ended chain 4 on the first stage of the sleep clear synchroniser; it
+must keep synchroniser first stages off chain ends. The clock report of the
+final layout (``make views``) gives 313.5 ps of insertion, 38.8 ps of skew,
+0.5 ps between clk_hi and clk_lo, and a trunk of 218.3 ps against the plan's
+110 ps. ``make views`` wrote every hand-off view of this layout in 2 minutes
+43 seconds.
