@@ -25,8 +25,8 @@ layout:
      - ibiza_prs_MODE_CORNER.lib
    * - netlist
      - ibiza_prs.v
-   * - parasitics, one file a corner
-     - ibiza_prs_CORNER.spef
+   * - parasitics, from the kit's one extraction rule set
+     - ibiza_prs.spef
    * - constraints, one file a mode
      - full.sdc, half.sdc, shift.sdc
    * - clock insertion, one file a functional mode
@@ -34,7 +34,9 @@ layout:
 
 Each timing model is written in a session with one corner loaded and from
 constraints without driving cells, so that the clock-to-output times of the
-fast view are the fast corner's own.
+fast view are the fast corner's own. The constraints source the sign-off
+command's helper for the port budgets, so read them where that helper is
+installed.
 
 Placement and pins
 ------------------
