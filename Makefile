@@ -117,7 +117,7 @@ clock-report:
 # fails the target.
 signoff: final
 	signoff run $(SIGNOFF) --out $(BUILD)/signoff_full; status=$$?; \
-	scripts/run_checks.sh clock-report gatesim && exit $$status
+	scripts/run_checks.sh clock-report gatesim scan-shift-final && exit $$status
 
 # Hand-off views
 # Each timing model is written in a session with one corner loaded, for each functional mode. The clock insertion
@@ -224,3 +224,8 @@ $(FINAL_NETLIST): $(RESULTS)/6_final.odb
 
 gatesim: $(FINAL_NETLIST)
 	$(call GATE_SIM,$(FINAL_NETLIST),$(CELL_LIBS),$(MACRO_MODELS),$(GATE_TESTS),$(CHECK_DIR)/gatesim)
+
+# Shift mode through every scan chain of the final netlist
+.PHONY: scan-shift-final
+scan-shift-final: $(FINAL_NETLIST)
+	$(call SCAN_SHIFT,$(FINAL_NETLIST),$(CELL_LIBS),$(MACRO_MODELS),$(CHECK_DIR)/scan_final)

@@ -16,12 +16,16 @@ foreach mode {full half shift} {
 }
 
 # Read the routed wires
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_2_eco.spef
-read_spef $::env(RESULTS_DIR)/5_2_eco.spef
-report_worst_slack -min -digits 1
-report_worst_slack -max -digits 1
-report_check_types -max_slew -violators
+proc extract_routes {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_2_eco.spef
+  read_spef $::env(RESULTS_DIR)/5_2_eco.spef
+  report_worst_slack -min -digits 1
+  report_worst_slack -max -digits 1
+  report_check_types -max_slew -violators
+}
+
+extract_routes
 
 # Repair slew, hold and setup, and route the changes
 # The estimates that placement and global routing repaired by leave a few nets just over their slew limit once
@@ -36,10 +40,18 @@ detailed_placement
 global_route -end_incremental
 detailed_route {*}$::all_args
 
-# Report what is left
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_2_eco.spef
-read_spef $::env(RESULTS_DIR)/5_2_eco.spef
-report_worst_slack -min -digits 1
-report_worst_slack -max -digits 1
-report_check_types -max_slew -violators
+# Extract the new routes and repair what is still over the slew limit
+# Wires that the ECO adds are repaired by estimate, and a long one can extract well above it (the layout of
+# run 13 had one 80 um net at 404 ps against 320). Each round repairs on the extracted wires and routes its
+# changes, until no pin is over the limit or three rounds have run.
+extract_routes
+for {set round 1} {$round <= 3 && [sta::max_slew_violation_count] > 0} {incr round} {
+  puts "ECO slew round $round: [sta::max_slew_violation_count] pins over the limit"
+  global_route -start_incremental
+  repair_design -slew_margin 15
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  detailed_placement
+  global_route -end_incremental
+  detailed_route {*}$::all_args
+  extract_routes
+}

@@ -1,7 +1,7 @@
 # Scan chain stitch
 
 # The flow sources this file inside a procedure, so the procedures below share these as globals.
-global block latch_master latch_count buffer_master buffer_count
+global block latch_master latch_count buffer_master buffer_count domain_of
 set block [ord::get_db_block]
 set db [ord::get_db]
 set um [$block getDbUnitsPerMicron]
@@ -35,6 +35,32 @@ foreach inst [$block getInsts] {
 set flop_count [llength $flops]
 puts "Scan stitch: $flop_count flip-flops in $chain_count chains of [expr {$flop_count / $chain_count}] or [expr {($flop_count + $chain_count - 1) / $chain_count}]"
 
+# Tell a synchroniser's first stage: stage[0] of a bit synchroniser, or first of a reset synchroniser
+# The database escapes the brackets in a name, so the backslashes are dropped before the match.
+proc first_stage {inst} {
+  set name [string map {\\ {}} [$inst getName]]
+  return [expr {[string match {*_sync.stage\[0\]*} $name] || [string match {*_sync.first*} $name]}]
+}
+
+# Tell whether a flip-flop may end a chain
+# scan_out is timed on clk_core in every mode, so the last flip-flop must be a clk_core register whose output
+# stays inside clk_core, and no synchroniser's first stage.
+proc chain_end {inst} {
+  global domain_of
+  set name [string map {\\ {}} [$inst getName]]
+  if {[dict get $domain_of $name] != 1 || [first_stage $inst]} {
+    return 0
+  }
+  set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+  foreach cell [get_fanout -from $output -endpoints_only -only_cells] {
+    set load [string map {\\ {}} [get_full_name $cell]]
+    if {![dict exists $domain_of $load] || [dict get $domain_of $load] != 1} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Cut the die into vertical stripes of equal flip-flop count, chain i above its own ports
 set flops [lsort -integer -index 2 $flops]
 set chains {}
@@ -54,10 +80,37 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend ordered [lindex $entry 3]
   }
 
-  # Keep a synchroniser's first stage off the end of a chain, where the tester would read it
-  while {[llength $ordered] > 1 && [string match {*sync.stage\[0\]*} [[lindex $ordered end] getName]]} {
-    set ordered [linsert [lrange $ordered 0 end-1] end-1 [lindex $ordered end]]
+  # End the chain on the last flip-flop in its order that may end it
+  set end [llength $ordered]
+  while {$end > 0 && ![chain_end [lindex $ordered [expr {$end - 1}]]]} {
+    incr end -1
   }
+  if {$end == 0} {
+    error "Scan stitch: chain $chain has no flip-flop that may end it"
+  }
+  set last [lindex $ordered [expr {$end - 1}]]
+  set ordered [concat [lreplace $ordered [expr {$end - 1}] [expr {$end - 1}]] [list $last]]
+
+  # Keep synchronisers' first stages away from the lockup latches
+  # A first stage must feed its second stage and nothing else, so where the clock tree changes after one, it
+  # trades places with the nearest flip-flop before it on the same clock.
+  for {set index 0} {$index < [llength $ordered] - 1} {incr index} {
+    set inst [lindex $ordered $index]
+    if {[dict get $inst_domain $inst] == [dict get $inst_domain [lindex $ordered $index+1]] || ![first_stage $inst]} {
+      continue
+    }
+    set other [expr {$index - 1}]
+    while {$other >= 0 && ([dict get $inst_domain [lindex $ordered $other]] != [dict get $inst_domain $inst]
+                           || [first_stage [lindex $ordered $other]])} {
+      incr other -1
+    }
+    if {$other < 0} {
+      error "Scan stitch: chain $chain has no place for [$inst getName] away from a lockup latch"
+    }
+    set ordered [lreplace $ordered $index $index [lindex $ordered $other]]
+    set ordered [lreplace $ordered $other $other $inst]
+  }
+
   lappend chains $ordered
 }
 

@@ -73,12 +73,6 @@ to = ["u_re_buf.*"]
 reason = "rst_core_n gates RE capture directly; clk_core stops while it is low, and the core reset that follows clears what capture took"
 
 [[crossing]]
-scheme = "other"
-from = ["u_sleep.count*"]
-to = ["scan_out"]
-reason = "in the functional modes a scan output only repeats the last register of its chain, here a sleep counter bit, and the top reads it in the shift mode alone"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["clk_sel", "u_clk.u_mux.hi_enable", "u_clk.u_mux.lo_enable"]
 gated_by = ["clk_sel", "u_clk.u_mux.hi_enable", "u_clk.u_mux.lo_enable"]
