@@ -117,7 +117,16 @@ clock-report:
 # fails the target.
 signoff: final
 	signoff run $(SIGNOFF) --out $(BUILD)/signoff_full; status=$$?; \
-	scripts/run_checks.sh clock-report gatesim scan-shift-final && exit $$status
+	scripts/run_checks.sh clock-report gatesim scan-shift-final xcheck slvt-share utilization && exit $$status
+
+# Threshold-voltage share and utilization of the final layout
+FINAL_DEF ?= $(RESULTS)/6_final.def
+.PHONY: slvt-share utilization
+slvt-share:
+	python3 scripts/slvt_share.py $(FINAL_DEF)
+
+utilization:
+	python3 scripts/utilization.py $(FINAL_DEF)
 
 # Hand-off views
 # Each timing model is written in a session with one corner loaded, for each functional mode. The clock insertion

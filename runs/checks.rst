@@ -1,0 +1,55 @@
+Own checks on bad inputs
+========================
+
+Each of the project's own checks was run once on an input with a known
+fault, to see that it fails. The inputs were copies made by hand from the
+layout of run 14 (commit 934309b) and from ``rtl/``; none of them is kept in
+the repository. The clock report was shown failing on a changed tree in
+run 8 (see the clock tree and routing record).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - ``make unit``
+     - ``pwr_queue`` reports itself non-empty only from two entries
+       (``count > 1``)
+     - ``unit: failed: pwr_tb seed 1, pwr_vectors seed 1``, 14 passed and
+       2 failed
+   * - ``make xcheck``
+     - ``pwr_queue`` count left out of the reset
+     - ``375308 samples of 22 control outputs, 375320 errors``
+       (``rpt_valid=x`` from the first edge after release)
+   * - ``make scan-shift``
+     - final netlist with the SI pin of
+       ``u_ctx.u_load.pick_re[1][17]`` (end of chain 6) tied low
+     - chain 6 trace, stitch and shift fail: ``not in a chain:
+       u_ctx.u_load.pick_re[1][17]``, ``scan_out[6] never follows
+       scan_in[6]``, 30 passed and 3 failed
+   * - ``make gatesim``
+     - final netlist with the D pin of ``u_re_buf.item_data[23]`` tied low
+     - ``workload FAIL``, report 0 power ``0079619e`` expected, ``00796ded``
+       read
+   * - ``make eqcheck``
+     - placed netlist with the D pin of ``u_pwr.acc_read_addr[0]`` tied
+       low
+     - no proof (``INCONCLUSIVE``, exit 2: no relation between the
+       registers was found), so the target fails; the checker gave no
+       counterexample
+   * - ``make check-floorplan``
+     - placed DEF with ``re_valid`` moved to the south edge
+     - ``FAIL  pin sides and layers of 261 pins: re_valid on the south
+       edge on M7``
+   * - ``make slvt-share``
+     - final DEF with every LVT and RVT cell renamed to its SLVT twin
+     - ``FAIL  slvt_share: 100.0% of 83239 cells, limit 28%``
+   * - ``make utilization``
+     - final DEF with the die 25% wider
+     - ``FAIL  utilization: 42.1% against 53% +- 3``
+
+Each check passes on the unchanged input of the same run (run 14 in
+``runs.csv``). Note that the equivalence checker ends a faulty netlist with
+no proof rather than a counterexample, which still fails the target but
+does not point at the fault.
