@@ -356,3 +356,45 @@ final layout (``make views``) gives 313.5 ps of insertion, 38.8 ps of skew,
 0.5 ps between clk_hi and clk_lo, and a trunk of 218.3 ps against the plan's
 110 ps. ``make views`` wrote every hand-off view of this layout in 2 minutes
 43 seconds.
+
+Run 14
+------
+
+Run 14 keeps the RTL of run 13 and changes the scan stitch and the ECO. The
+stitch had matched synchroniser first stages by the database's names, whose
+brackets are escaped, so the rule never applied. With the names matched
+without the escapes, the next layout ended chain 4 on
+``u_sleep.gray_count[2]``, the source of the sleep count's synchroniser, and
+then put a lockup latch behind ``u_sleep.u_clear_sync.stage[0]``. Both fail
+the crossings check, since scan_out is timed on clk_core and a first stage
+must feed its second stage alone. A chain now ends on a clk_core register
+whose fanout stays in clk_core, and a first stage never sits in front of a
+lockup latch. The ECO extracts its routes after routing its repairs and
+repairs slew again, for up to three rounds, while any pin is over the
+limit.
+
+The sign-off ran with ``--record`` and wrote the figures of this run into
+``runs/signoff.csv``::
+
+   PASS  crossings    13 of 13 items passed
+   FAIL  electrical   16 of 19 items passed
+           fail slew/full/SS: 1 pins over; worst rebuffer5890/A 0.321 ns (at most 0.32)
+   OPEN  gatesim      10 of 20 items passed
+   SIGNOFF FAIL ibiza_prs (not signed off): 24 passed; failed: electrical;
+   open: gatesim, power, ir
+
+Setup slack is +17.6 ps (full and half, SS) and hold slack +10.4 ps (FF).
+The one pin over the slew limit is on the scan_en tree, 1 ps over. The flow's
+own timing gives it 135 ps, because the modes hold scan_en at a constant and
+the timer then gives its net no transition; with scan_en and test_mode
+free, the flow's timer reads 321 ps on the sign-off's parasitics, as the
+sign-off does. The ECO now repairs and counts slew with the test ports free.
+
+The project's own checks on this layout: the scan shift through the 16
+chains of the final netlist (33 passed), the bench on the final netlist
+(workload, half, axi and limits pass), the X check, the SLVT share (4.2%)
+and the utilization (52.6%) pass. The clock report gives 326.2 ps of
+insertion at SS, 35.5 ps of skew, 0.5 ps between clk_hi and clk_lo, and a
+trunk of 250.6 ps at the RE buffer bank 2 macro's clock pin against the
+plan's 110 ps. The sign-off's gate simulation of the routed netlist fails
+every run as before.

@@ -1,15 +1,15 @@
 name,figure,value
 ibiza_prs,bench_profile_cycles_full,7719
 ibiza_prs,bench_profile_cycles_half,4135
-ibiza_prs,cell_area_um2,12423.6
+ibiza_prs,cell_area_um2,12446.1
 ibiza_prs,core_area_um2,63827.2
 ibiza_prs,die_area_um2,63827.2
-ibiza_prs,excepted_endpoints,12162
+ibiza_prs,excepted_endpoints,5398
 ibiza_prs,exceptions,51
-ibiza_prs,hold_slack_ns,0.00042
+ibiza_prs,hold_slack_ns,0.010364
 ibiza_prs,max_delays_ns,12.4414
 ibiza_prs,period_ns,0.813802
-ibiza_prs,setup_slack_ns,0.013389
-ibiza_prs,synth_cells,71485
-ibiza_prs,timed_endpoints,98186
-ibiza_prs,wire_length_um,609293
+ibiza_prs,setup_slack_ns,0.017646
+ibiza_prs,synth_cells,71359
+ibiza_prs,timed_endpoints,98220
+ibiza_prs,wire_length_um,610968
