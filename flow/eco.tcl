@@ -15,6 +15,21 @@ foreach mode {full half shift} {
   }
 }
 
+# Hold or free the test ports
+# Slew is judged with scan_en and test_mode free, as sign-off does, because the timer gives a net held at a
+# constant no transition, and the scan_en tree then looks clean while its far pins are over the limit (run 14:
+# 321 ps against 320 on one scan_en buffer). Timing repair keeps the modes' case analysis.
+proc test_ports {state} {
+  foreach {mode value} {full 0 half 0 shift 1} {
+    set_mode $mode
+    if {$state eq "held"} {
+      set_case_analysis $value [get_ports {test_mode scan_en}]
+    } else {
+      unset_case_analysis [get_ports {test_mode scan_en}]
+    }
+  }
+}
+
 # Read the routed wires
 proc extract_routes {} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -22,7 +37,9 @@ proc extract_routes {} {
   read_spef $::env(RESULTS_DIR)/5_2_eco.spef
   report_worst_slack -min -digits 1
   report_worst_slack -max -digits 1
+  test_ports free
   report_check_types -max_slew -violators
+  test_ports held
 }
 
 extract_routes
@@ -32,10 +49,14 @@ extract_routes
 # the routes are extracted, so the repair keeps a margin. Setup repair drives new inverter trees from small cells,
 # so slew is repaired again after it.
 global_route -start_incremental
+test_ports free
 repair_design -slew_margin 10
+test_ports held
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 repair_timing -setup
+test_ports free
 repair_design -slew_margin 15
+test_ports held
 detailed_placement
 global_route -end_incremental
 detailed_route {*}$::all_args
@@ -44,11 +65,20 @@ detailed_route {*}$::all_args
 # Wires that the ECO adds are repaired by estimate, and a long one can extract well above it (the layout of
 # run 13 had one 80 um net at 404 ps against 320). Each round repairs on the extracted wires and routes its
 # changes, until no pin is over the limit or three rounds have run.
+proc slew_misses {} {
+  test_ports free
+  set count [sta::max_slew_violation_count]
+  test_ports held
+  return $count
+}
+
 extract_routes
-for {set round 1} {$round <= 3 && [sta::max_slew_violation_count] > 0} {incr round} {
-  puts "ECO slew round $round: [sta::max_slew_violation_count] pins over the limit"
+for {set round 1} {$round <= 3 && [slew_misses] > 0} {incr round} {
+  puts "ECO slew round $round: [slew_misses] pins over the limit"
   global_route -start_incremental
+  test_ports free
   repair_design -slew_margin 15
+  test_ports held
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   detailed_placement
   global_route -end_incremental
