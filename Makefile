@@ -216,7 +216,7 @@ model-test:
 	python3 -m pytest -q model/tests
 
 signoff-sources:
-	signoff run $(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff_sources
+	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_sources
 
 test:
 	scripts/run_checks.sh model-test unit xcheck signoff-sources place eqcheck early check-floorplan

@@ -536,6 +536,33 @@ centre. Gaps between macros and edges are either zero or at least 14 um,
 because narrower rows get no taps. Clock pins sit within 20 um of the
 south-west corner.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen from commit b8e2001. After freeze an RTL change must name
+its reason in its commit: a sign-off or run report, a review finding or a
+failing test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - standard cells of the scan netlist
+     - 11,457 um2
+   * - eight macros
+     - 20,955 um2
+   * - allowance for taps, clock tree and repair
+     - 10% of the cells
+   * - area at 53% utilization
+     - 63,317 um2
+   * - height and width at 1.5:1, rounded to row pairs
+     - 205.20 x 308.18 um
+   * - core, grown until the north banks' pins meet the M4 tracks
+     - 309.42 x 206.28 um (63,827 um2)
+   * - routed cells and taps (run 14)
+     - 12,639 um2, 52.6% utilization with the macros
+
 Scan and clock gating
 ---------------------
 
