@@ -151,6 +151,16 @@ views: final
 	cp $(CLOCK_REPORTS)/insertion_full.rpt $(CLOCK_REPORTS)/insertion_half.rpt $(VIEW_DIR)/
 	ls -l $(VIEW_DIR)
 
+# Layout picture of the final layout for the README, drawn by OpenROAD's viewer and reduced to 32 colours
+LAYOUT_IMAGE ?= runs/route.png
+.PHONY: image
+image: final
+	mkdir -p $(BUILD)/image
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD))/image LAYOUT_DEF=$(RESULTS)/6_final.def \
+	  LAYOUT_IMAGE=$(abspath $(BUILD))/image/route.png LAYOUT_IMAGE_WIDTH=800 PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PIN) openroad -no_init -no_splash -exit flow/save_image.tcl > $(BUILD)/image/image.log 2>&1
+	convert $(BUILD)/image/route.png -colors 32 $(LAYOUT_IMAGE)
+
 # Constraints and taps on the placed design
 early: place
 	$(STAGE_ENV) LAYOUT_STAGE=3_place $(LAYOUT_SCRIPT) flow/write_def.tcl
@@ -186,7 +196,7 @@ CELL_LIBS := $(foreach vt,LVT RVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap
 MACRO_LIBS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 MACRO_MODELS := $(foreach macro,$(MACROS),tb/models/$(macro).v)
 
-.PHONY: unit xcheck scan-shift eqcheck
+.PHONY: unit xcheck scan-shift equivalence
 
 # Unit testbenches and their comparisons with the reference model
 unit:
@@ -205,7 +215,7 @@ scan-shift: $(SCAN_NETLIST)
 	$(call SCAN_SHIFT,$(SCAN_NETLIST),$(CELL_LIBS),$(MACRO_MODELS),$(CHECK_DIR)/scan)
 
 # Equivalence of the placed netlist with the RTL in functional mode
-eqcheck: $(SCAN_NETLIST)
+equivalence: $(SCAN_NETLIST)
 	$(call EQUIVALENCE,$(SCAN_NETLIST),$(CELL_LIBS) $(MACRO_LIBS),scan_out,$(CHECK_DIR)/eq)
 
 # The test command of continuous integration
@@ -219,7 +229,7 @@ signoff-sources:
 	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_sources
 
 test:
-	scripts/run_checks.sh model-test unit xcheck signoff-sources place eqcheck early check-floorplan
+	scripts/run_checks.sh model-test unit xcheck signoff-sources place equivalence early check-floorplan
 
 # The bench on the final netlist in the project's simulator
 # It stands in for the sign-off's own gate simulation of the routed netlist (see signoff/pending).

@@ -2,9 +2,10 @@ Own checks on bad inputs
 ========================
 
 Each of the project's own checks was run once on an input with a known
-fault, to see that it fails. The inputs were copies made by hand from the
-layout of run 14 (commit 934309b) and from ``rtl/``; none of them is kept in
-the repository. The clock report was shown failing on a changed tree in
+fault, to see that it fails. The inputs were changed copies of ``rtl/``, of
+the placed and final DEF of run 14, and of the final netlist of a layout
+built between runs 13 and 14 (the same RTL, with an earlier scan stitch).
+None of them is kept in the repository. The clock report was shown failing on a changed tree in
 run 8 (see the clock tree and routing record).
 
 .. list-table::
@@ -32,7 +33,7 @@ run 8 (see the clock tree and routing record).
      - final netlist with the D pin of ``u_re_buf.item_data[23]`` tied low
      - ``workload FAIL``, report 0 power ``0079619e`` expected, ``00796ded``
        read
-   * - ``make eqcheck``
+   * - ``make equivalence``
      - placed netlist with the D pin of ``u_pwr.acc_read_addr[0]`` tied
        low
      - no proof (``INCONCLUSIVE``, exit 2: no relation between the
@@ -49,7 +50,7 @@ run 8 (see the clock tree and routing record).
      - final DEF with the die 25% wider
      - ``FAIL  utilization: 42.1% against 53% +- 3``
 
-Each check passes on the unchanged input of the same run (run 14 in
-``runs.csv``). Note that the equivalence checker ends a faulty netlist with
+Each check passes on its unchanged input, and on the layouts of runs 14 and
+15. Note that the equivalence checker ends a faulty netlist with
 no proof rather than a counterexample, which still fails the target but
 does not point at the fault.
