@@ -9,4 +9,4 @@ read_lef $platform/lef/fakeram7_256x256.lef
 read_lef $platform/lef/fakeram_256x128.lef
 read_def $::env(LAYOUT_DEF)
 
-save_image -width 1400 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(LAYOUT_IMAGE)
+save_image -width $::env(LAYOUT_IMAGE_WIDTH) -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(LAYOUT_IMAGE)

@@ -398,3 +398,93 @@ insertion at SS, 35.5 ps of skew, 0.5 ps between clk_hi and clk_lo, and a
 trunk of 250.6 ps at the RE buffer bank 2 macro's clock pin against the
 plan's 110 ps. The sign-off's gate simulation of the routed netlist fails
 every run as before.
+
+Run 15
+------
+
+Run 15 rebuilds from the routing stage with the ECO that judges slew with
+scan_en and test_mode free. Its first extraction shows the scan_en pin at
+326.9 ps, the repair puts two buffers on the tree, and after the ECO no pin
+is over the limit in either the flow's timing or the sign-off's. The sign-off
+ran with ``--record``::
+
+   PASS  crossings    13 of 13 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        66 of 66 items passed
+   PASS  drc          3 of 3 items passed
+   OPEN  gatesim      10 of 20 items passed
+   OPEN  power        0 of 1 items passed
+   OPEN  ir           0 of 1 items passed
+   SIGNOFF OPEN ibiza_prs (not signed off): 25 passed; open: gatesim, power, ir
+
+Worst paths from the sign-off's timing reports (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Check
+     - Slack
+     - Path
+   * - full, SS
+     - setup, clk_core
+     - +35.4
+     - ``u_rot.real_high[1][1]`` to ``u_rot.real_shifted[1][17]``
+   * - full and half, SS
+     - setup, every group
+     - +17.6
+     - ``s_axi_wdata[4]`` to ``u_regs.u_bus.w_data[4]`` (aclk)
+   * - half, SS
+     - setup, clk_core
+     - +540.9
+     - ``rpt_ready`` to ``u_pwr.u_queue.count[3]``
+   * - shift, SS
+     - setup
+     - +202.3
+     - ``u_clk.u_mux.hi_enable`` to the clk_hi leg's clock gate
+   * - full and half, FF
+     - hold
+     - +10.4
+     - ``u_regs.u_bus.hold_trp[146]`` to ``u_regs.u_bus.hold_trp[88]`` (aclk)
+   * - shift, FF
+     - hold
+     - +10.4
+     - ``u_re_buf.bank_wdata[219]`` to RE buffer bank 3
+
+The project's own checks on this layout (``make signoff`` runs the same
+list): the scan shift through every chain of the final netlist (33 passed),
+the bench on the final netlist (workload, half, axi and limits pass), the X
+check, the SLVT share (4.2% of 83,240 cells) and the utilization (52.6%)
+pass. The clock report passes insertion (326.2 ps at SS), skew (35.5 ps) and
+the clk_hi to clk_lo match (0.5 ps), and misses the trunk budget with
+250.5 ps against 110 ps at the clock pin of RE buffer bank 2. Power and IR
+drop were not judged by the command (see the pending list), and the flow's
+static analysis at default activity reads 0.47% on VDD and 0.45% on VSS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 13
+     - Run 14
+     - Run 15
+   * - setup slack, SS
+     - +14.9 ps
+     - +17.6 ps
+     - +17.6 ps
+   * - hold slack, FF
+     - +8.8 ps
+     - +10.4 ps
+     - +10.4 ps
+   * - pins over the slew limit
+     - 1 (385.7 ps)
+     - 1 (321.0 ps)
+     - 0
+   * - crossings items failed
+     - 4
+     - 0
+     - 0
+   * - sign-off verdict
+     - FAIL
+     - FAIL
+     - OPEN

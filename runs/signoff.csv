@@ -9,7 +9,7 @@ ibiza_prs,exceptions,51
 ibiza_prs,hold_slack_ns,0.010364
 ibiza_prs,max_delays_ns,12.4414
 ibiza_prs,period_ns,0.813802
-ibiza_prs,setup_slack_ns,0.017646
+ibiza_prs,setup_slack_ns,0.017647
 ibiza_prs,synth_cells,71359
 ibiza_prs,timed_endpoints,98220
-ibiza_prs,wire_length_um,610968
+ibiza_prs,wire_length_um,610838
