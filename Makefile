@@ -117,7 +117,7 @@ clock-report:
 # fails the target.
 signoff: final
 	signoff run $(SIGNOFF) --out $(BUILD)/signoff_full; status=$$?; \
-	scripts/run_checks.sh clock-report gatesim scan-shift-final xcheck slvt-share utilization && exit $$status
+	scripts/run_checks.sh clock-report gatesim scan-shift-final xcheck slvt-share utilization ir-drop && exit $$status
 
 # Threshold-voltage share and utilization of the final layout
 FINAL_DEF ?= $(RESULTS)/6_final.def
@@ -150,6 +150,15 @@ views: final
 	-$(MAKE) clock-report CLOCK_CORNERS=slow
 	cp $(CLOCK_REPORTS)/insertion_full.rpt $(CLOCK_REPORTS)/insertion_half.rpt $(VIEW_DIR)/
 	ls -l $(VIEW_DIR)
+
+# Static IR drop of the final layout at the specification's macro powers
+# It stands in for the sign-off's power and IR checks, which need the gate simulation of the routed netlist.
+IR_DIR := $(BUILD)/ir
+.PHONY: ir-drop
+ir-drop: final
+	mkdir -p $(IR_DIR)
+	$(STAGE_ENV) LAYOUT_STAGE=6_final IR_DIR=$(abspath $(IR_DIR)) $(LAYOUT_SCRIPT) scripts/ir_drop.tcl \
+	  > $(IR_DIR)/ir_drop.log 2>&1; status=$$?; grep -E '^(PASS|FAIL)|^IR drop|^Total power' $(IR_DIR)/ir_drop.log; exit $$status
 
 # Layout picture of the final layout for the README, drawn by OpenROAD's viewer and reduced to 32 colours
 LAYOUT_IMAGE ?= runs/route.png
