@@ -49,6 +49,11 @@ run 8 (see the clock tree and routing record).
    * - ``make utilization``
      - final DEF with the die 25% wider
      - ``FAIL  utilization: 42.1% against 53% +- 3``
+   * - ``make ir-drop``
+     - final layout of run 15 with the VDD straps on M5 and M6 removed
+       (97 shapes)
+     - the grid's connectivity check stops the script (``PSM-0069``, 236,986
+       cells cut off from VDD), exit 1
 
 Each check passes on its unchanged input, and on the layouts of runs 14 and
 15. Note that the equivalence checker ends a faulty netlist with
