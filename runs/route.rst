@@ -495,3 +495,24 @@ power and the logic at the timer's default activity, and a worst drop of
      - FAIL
      - FAIL
      - OPEN
+
+Run 16, the release run
+-----------------------
+
+Run 16 is ``make signoff`` in a fresh clone of commit b51b7a5 with an empty
+build folder, at 8 threads on cores 0 to 7. It rebuilt synthesis to GDS, ran
+the sign-off command and the project's own checks in 32 minutes 49 seconds.
+The layout repeats run 15 exactly (the same slack, areas and wire length),
+and the record check compares it with run 15's record::
+
+   PASS  record       16 of 16 items passed
+   SIGNOFF OPEN ibiza_prs (not signed off): 25 passed; open: gatesim, power, ir;
+   not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   === make ir-drop passed in 30 s
+   missed: clock-report
+   6 passed, 1 failed
+
+The lock check has nothing to compare outside the project's own working
+copy. The one own check that fails is the clock report's trunk budget
+(250.5 ps against 110 ps), which stands in the pending list, so the target
+ends with an error, as it should while an item is open.
