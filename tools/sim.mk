@@ -26,3 +26,7 @@ SCAN_SHIFT = python3 scripts/scan_shift.py --netlist $(1) --liberty $(2) --model
 # The top-level bench on the netlist $(1) with the cell libraries $(2), macro models $(3) and tests $(4), in the folder $(5)
 GATE_SIM = python3 scripts/gatesim.py --netlist $(1) --liberty $(2) --models $(3) --tests $(4) --sim "$(SIM_RUN)" \
 	--jobs 4 --out $(5)
+
+# The same as GATE_SIM for one test, with a dump of every signal into $(6)
+GATE_SIM_DUMP = python3 scripts/gatesim.py --netlist $(1) --liberty $(2) --models $(3) --tests $(4) \
+	--sim "$(call SIMULATE,{files},{top},{seed},{plusargs} -vcd $(6))" --jobs 1 --out $(5)
