@@ -151,15 +151,6 @@ views: final
 	cp $(CLOCK_REPORTS)/insertion_full.rpt $(CLOCK_REPORTS)/insertion_half.rpt $(VIEW_DIR)/
 	ls -l $(VIEW_DIR)
 
-# Static IR drop of the final layout at the specification's macro powers
-# It stands in for the sign-off's power and IR checks, which need the gate simulation of the routed netlist.
-IR_DIR := $(BUILD)/ir
-.PHONY: ir-drop
-ir-drop: final
-	mkdir -p $(IR_DIR)
-	$(STAGE_ENV) LAYOUT_STAGE=6_final IR_DIR=$(abspath $(IR_DIR)) $(LAYOUT_SCRIPT) scripts/ir_drop.tcl \
-	  > $(IR_DIR)/ir_drop.log 2>&1; status=$$?; grep -E '^(PASS|FAIL)|^IR drop|^Total power' $(IR_DIR)/ir_drop.log; exit $$status
-
 # Layout picture of the final layout for the README, drawn by OpenROAD's viewer and reduced to 32 colours
 LAYOUT_IMAGE ?= runs/route.png
 .PHONY: image
@@ -257,3 +248,22 @@ gatesim: $(FINAL_NETLIST)
 .PHONY: scan-shift-final
 scan-shift-final: $(FINAL_NETLIST)
 	$(call SCAN_SHIFT,$(FINAL_NETLIST),$(CELL_LIBS),$(MACRO_MODELS),$(CHECK_DIR)/scan_final)
+
+# Static IR drop of the final layout at the specification's macro powers
+# It stands in for the sign-off's power and IR checks, which need the gate simulation of the routed netlist.
+# The logic's activity comes from a dump of the workload on the final netlist.
+IR_DIR := $(BUILD)/ir
+WORKLOAD_DUMP := $(IR_DIR)/workload.vcd
+.PHONY: ir-drop
+
+$(WORKLOAD_DUMP): $(FINAL_NETLIST)
+	mkdir -p $(IR_DIR)
+	rm -f $@ $@.part
+	$(call GATE_SIM_DUMP,$(FINAL_NETLIST),$(CELL_LIBS),$(MACRO_MODELS),workload,$(CHECK_DIR)/dump,$(abspath $@).part)
+	mv $@.part $@
+
+ir-drop: final $(WORKLOAD_DUMP)
+	mkdir -p $(IR_DIR)
+	$(STAGE_ENV) LAYOUT_STAGE=6_final IR_DIR=$(abspath $(IR_DIR)) IR_VCD=$(abspath $(WORKLOAD_DUMP)) \
+	  $(LAYOUT_SCRIPT) scripts/ir_drop.tcl \
+	  > $(IR_DIR)/ir_drop.log 2>&1; status=$$?; grep -E '^(PASS|FAIL)|^IR drop|^Total power' $(IR_DIR)/ir_drop.log; exit $$status

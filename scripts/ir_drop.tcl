@@ -15,7 +15,23 @@ foreach inst [[ord::get_db_block] getInsts] {
     incr macro_count
   }
 }
-puts "IR drop: $macro_count macros at the specification's power, logic at the timer's default activity"
+
+# Take the logic's activity from the workload on the final netlist
+# Every register output must have its activity from the dump, or the power would fall back to the default.
+read_vcd -scope tb_ibiza_prs/dut -nets $::env(IR_VCD)
+set outputs [all_registers -output_pins]
+set from_dump 0
+foreach pin $outputs {
+  if {[lindex [get_property $pin activity] 2] eq "vcd"} {
+    incr from_dump
+  }
+}
+puts "IR drop: $from_dump of [llength $outputs] register outputs take their activity from [file tail $::env(IR_VCD)]"
+if {$from_dump < [llength $outputs]} {
+  puts "FAIL  ir: register outputs without activity from the workload"
+  exit 1
+}
+puts "IR drop: $macro_count macros at the specification's power, logic at the workload's activity"
 report_power -digits 4
 
 # Solve each rail and take its worst pin
