@@ -54,6 +54,11 @@ run 8 (see the clock tree and routing record).
        (97 shapes)
      - the grid's connectivity check stops the script (``PSM-0069``, 236,986
        cells cut off from VDD), exit 1
+   * - ``make ir-drop``
+     - a workload dump cut after its header, so that it holds no activity
+     - ``IR drop: 0 of 17252 register outputs take their activity from
+       header_only.vcd``, ``FAIL  ir: register outputs without activity from
+       the workload``
 
 Each check passes on its unchanged input, and on the layouts of runs 14 and
 15. Note that the equivalence checker ends a faulty netlist with

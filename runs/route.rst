@@ -458,15 +458,19 @@ check, the SLVT share (4.2% of 83,240 cells) and the utilization (52.6%)
 pass. The clock report passes insertion (326.2 ps at SS), skew (35.5 ps) and
 the clk_hi to clk_lo match (0.5 ps), and misses the trunk budget with
 250.5 ps against 110 ps at the clock pin of RE buffer bank 2. Power and IR
-drop were not judged by the command (see the pending list). ``make ir-drop``,
-which stands in, gives 60.0 mW at SS with the macros at the specification's
-power and the logic at the timer's default activity, and a worst drop of
-0.47% on VDD and 0.45% on VSS::
+drop were not judged by the command (see the pending list). ``make ir-drop``
+stands in. Its first form put the logic at the timer's default activity and
+gave 60.0 mW at SS with a worst drop of 0.47% on VDD. It now reads the
+activity of the workload on the final netlist from a dump of the project's
+simulator (3.6 GB, 563 s of simulation and about 7 minutes to read), which
+gives less power but a higher drop, since the activity gathers in the
+datapath::
 
-   IR drop: 8 macros at the specification's power, logic at the timer's default activity
-   Total power      : 6.00e-02 W
-   PASS  ir/VDD: 0.47% (2.96 mV) worst over 238276 pins, limit 3%
-   PASS  ir/VSS: 0.45% (2.84 mV) worst over 238276 pins, limit 3%
+   IR drop: 17252 of 17252 register outputs take their activity from workload.vcd
+   IR drop: 8 macros at the specification's power, logic at the workload's activity
+   Total power      : 4.46e-02 W
+   PASS  ir/VDD: 1.35% (8.48 mV) worst over 238276 pins, limit 3%
+   PASS  ir/VSS: 1.25% (7.87 mV) worst over 238276 pins, limit 3%
 
 .. list-table::
    :header-rows: 1
