@@ -520,3 +520,22 @@ The lock check has nothing to compare outside the project's own working
 copy. The one own check that fails is the clock report's trunk budget
 (250.5 ps against 110 ps), which stands in the pending list, so the target
 ends with an error, as it should while an item is open.
+
+Run 17, the release run on the final commit
+-------------------------------------------
+
+Run 17 repeats run 16 on commit 1f4b13c, whose ``make ir-drop`` takes the
+workload's activity. ``make signoff`` in a fresh clone took 38 minutes 20
+seconds at 8 threads, rebuilt the same layout as runs 15 and 16, and gave::
+
+   PASS  record       16 of 16 items passed
+   SIGNOFF OPEN ibiza_prs (not signed off): 25 passed; open: gatesim, power, ir;
+   not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   PASS  ir/VDD: 1.35% (8.48 mV) worst over 238276 pins, limit 3%
+   PASS  ir/VSS: 1.25% (7.87 mV) worst over 238276 pins, limit 3%
+   === make ir-drop passed in 544 s
+   missed: clock-report
+   6 passed, 1 failed
+
+As in run 16, the clock report fails only on the trunk budget, which stands
+in the pending list.

@@ -14,3 +14,4 @@ run,netlist,change,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 14,RTL of run 13,scan chains end on clk_core registers; ECO slew rounds on extracted routes,sign-off,17.6,0.0,10.4,- / -,0,33594
 15,RTL of run 13,ECO judges slew with the test ports free,sign-off,17.6,0.0,10.4,- / -,0,33594
 16,RTL of run 13,release run: make signoff in a fresh clone of b51b7a5,sign-off,17.6,0.0,10.4,- / -,0,33594
+17,RTL of run 13,release run: make signoff in a fresh clone of 1f4b13c,sign-off,17.6,0.0,10.4,- / -,0,33594
