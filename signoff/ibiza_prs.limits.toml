@@ -92,3 +92,16 @@ max = 8192
 [[goal]]
 figure = "bench_profile_cycles_half"
 max = 4352
+
+# ---- outline at RTL freeze: a rectangle, 1.5:1 east-west, at 53% utilization
+# Cells and taps 12,639 um2 plus macros 20,955 um2 give 63,385 um2 at 53%; the bound allows
+# one percent for rounding the core to row pairs and to the macro pins' M4 tracks.
+[[goal]]
+figure = "die_area_um2"
+max = 64000
+
+[[goal]]
+figure = "outline_aspect"
+value = "width_um / height_um"
+min = 1.47
+max = 1.53
