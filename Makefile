@@ -101,6 +101,7 @@ final: route
 CLOCK_STAGE ?= 6_final
 CLOCK_CORNERS ?= slow typical fast
 CLOCK_REPORTS := $(BUILD)/clock
+CLOCK_RUN ?= $(CLOCK_STAGE) of commit $(shell git rev-parse --short HEAD)
 clock-report:
 	mkdir -p $(CLOCK_REPORTS)
 	for corner in $(CLOCK_CORNERS); do \
@@ -110,7 +111,7 @@ clock-report:
 	    grep '^Clock report' $(CLOCK_REPORTS)/$$mode.$$corner.log; \
 	  done; \
 	done
-	python3 scripts/clock_report.py $(CLOCK_REPORTS) --corners $(CLOCK_CORNERS)
+	python3 scripts/clock_report.py $(CLOCK_REPORTS) --corners $(CLOCK_CORNERS) --run "$(CLOCK_RUN)"
 
 # Sign-off on the final layout
 # The project's own clock report and gate-level bench run even when the command fails, and a failure of either
@@ -129,25 +130,34 @@ utilization:
 	python3 scripts/utilization.py $(FINAL_DEF)
 
 # Hand-off views
-# Each timing model is written in a session with one corner loaded, for each functional mode. The clock insertion
-# reports come from the clock report of the final layout, which writes them even where a clock target is missed.
+# Each timing model is written in a session with one corner loaded, for each functional mode. The slow-corner
+# session of each mode also writes the mode's constraints with the port budgets resolved, and the shift mode has
+# a session for its constraints alone. The clock insertion reports come from the clock report of the final layout
+# at every corner, which writes them even where a clock target is missed. Run view-files alone to write the views
+# of a layout that is already built.
 VIEW_DIR := $(BUILD)/views
 VIEW_CORNERS := SS TT FF
+VIEW_RUN ?= the layout of commit $(shell git rev-parse --short HEAD)
 
-.PHONY: views
+.PHONY: views view-files
 views: final
+	$(MAKE) view-files
+
+view-files:
 	mkdir -p $(VIEW_DIR)
-	for mode in full half; do \
+	for mode in full half shift; do \
 	  for corner in $(VIEW_CORNERS); do \
+	    test $$mode = shift -a $$corner != SS && continue; \
 	    $(STAGE_ENV) VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(VIEW_DIR)) \
 	      VIEW_ALL=$$(test $$mode.$$corner = full.SS && echo 1 || echo 0) \
+	      VIEW_SDC=$$(test $$corner = SS && echo 1 || echo 0) \
+	      VIEW_MODEL=$$(test $$mode = shift && echo 0 || echo 1) \
 	      $(LAYOUT_SCRIPT) flow/write_views.tcl > $(VIEW_DIR)/$$mode.$$corner.log 2>&1 || exit 1; \
 	    grep '^Views' $(VIEW_DIR)/$$mode.$$corner.log; \
 	  done; \
 	done
 	cp $(RESULTS)/6_final.gds $(VIEW_DIR)/$(TOP).gds
-	cp constraints/full.sdc constraints/half.sdc constraints/shift.sdc $(VIEW_DIR)/
-	-$(MAKE) clock-report CLOCK_CORNERS=slow
+	-$(MAKE) clock-report CLOCK_RUN="$(VIEW_RUN)"
 	cp $(CLOCK_REPORTS)/insertion_full.rpt $(CLOCK_REPORTS)/insertion_half.rpt $(VIEW_DIR)/
 	ls -l $(VIEW_DIR)
 

@@ -4,6 +4,7 @@ set corner $::env(VIEW_CORNER)
 set mode $::env(VIEW_MODE)
 set out $::env(VIEW_DIR)
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+puts "Views: $mode mode at $corner"
 
 # Load one corner only
 # With several corners loaded, the fast model takes the slow clock-to-output times.
@@ -18,8 +19,16 @@ read_liberty $lib_dir/fakeram7_256x256.lib
 read_liberty $lib_dir/fakeram_256x128.lib
 read_db $::env(RESULTS_DIR)/6_final.odb
 
+# Extract the routed wires
+# The timer sees an extraction only once it is read back from SPEF, and the port budgets below are measured on
+# the routed tree, so the SPEF is read before the constraints.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set spef [expr {$::env(VIEW_ALL) == 1 ? "$out/ibiza_prs.spef" : "$out/routes.$mode.$corner.spef"}]
+write_spef $spef
+read_spef $spef
+
 # Read the mode's constraints without the input drivers
-# The top drives the ports with its own cells, so a driving cell would be counted twice.
+# The top drives the ports with its own cells, so a driving cell would be counted twice in the model.
 set clock_tree_built 1
 set source [open constraints/$mode.sdc]
 set text [read $source]
@@ -36,16 +45,55 @@ read_sdc $sdc_copy
 file delete $sdc_copy
 set_propagated_clock [all_clocks]
 
-# Extract the routed wires
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# Read the wires again for the loads that the constraints set
+read_spef $spef
+if {$::env(VIEW_ALL) != 1} {
+  file delete $spef
+}
+
+# Write the mode's constraints with the port budgets resolved
+# Each budget is taken from the clock's mean arrival on this layout. It is written as the reference pin that
+# the budget was measured at, so that the constraints read without the sign-off helper and still follow the
+# tree at every corner.
+if {$::env(VIEW_SDC) == 1} {
+  set written [open $out/$mode.sdc w]
+  puts $written "# Ibiza-PRS constraints, $mode mode, for the hand-off views"
+  puts $written "# Written by flow/write_views.tcl from constraints/$mode.sdc on the final layout, with each port"
+  puts $written "# budget resolved to its reference pin at the $corner corner."
+  set helpers 0
+  foreach line [split [string trimright $text "\n"] "\n"] {
+    if {[regexp {^\s*source\s} $line]} {
+      incr helpers
+      continue
+    }
+    while {[regexp {\[at_mean_arrival (\S+)\]} $line match clock]} {
+      set budget [at_mean_arrival $clock]
+      if {[dict exists $budget -reference_pin]} {
+        set pin [string map {[ \\[ ] \\]} [get_full_name [dict get $budget -reference_pin]]]
+        set resolved "\[list -clock [dict get $budget -clock] -reference_pin \[get_pins {$pin}\]\]"
+        puts "Views: budgets on $clock count from $pin"
+      } else {
+        error "Views: $clock has no register on the built tree to count its budgets from"
+      }
+      set line [string map [list $match $resolved] $line]
+    }
+    if {[regexp {at_mean_arrival|mean_clock_arrival} $line]} {
+      error "Views: constraints/$mode.sdc calls the helper in a form that is not resolved: $line"
+    }
+    puts $written $line
+  }
+  close $written
+  puts "Views: wrote $mode.sdc without $helpers source line(s)"
+}
 
 # Write the timing model
-write_timing_model -library_name ibiza_prs_${mode}_${corner} $out/ibiza_prs_${mode}_${corner}.lib
-puts "Views: wrote ibiza_prs_${mode}_${corner}.lib"
+if {$::env(VIEW_MODEL) == 1} {
+  write_timing_model -library_name ibiza_prs_${mode}_${corner} $out/ibiza_prs_${mode}_${corner}.lib
+  puts "Views: wrote ibiza_prs_${mode}_${corner}.lib"
+}
 
 # Write the corner-free views once
 if {$::env(VIEW_ALL) == 1} {
-  write_spef $out/ibiza_prs.spef
   write_abstract_lef -bloat_occupied_layers $out/ibiza_prs.lef
   write_verilog $out/ibiza_prs.v
   puts "Views: wrote ibiza_prs.spef, ibiza_prs.lef and ibiza_prs.v"

@@ -44,11 +44,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", help="folder of sinks.MODE.CORNER.csv and switch.MODE.CORNER.txt")
     parser.add_argument("--corners", nargs="+", default=["slow", "typical", "fast"])
+    parser.add_argument("--run", default="", help="label of the layout for the insertion reports")
     args = parser.parse_args()
 
     checker = Checker()
     summary = {mode: [] for mode in MODES}
     tables = {}
+    matches = {}
     for corner in args.corners:
         for mode in MODES:
             sinks_path = os.path.join(args.folder, f"sinks.{mode}.{corner}.csv")
@@ -80,8 +82,10 @@ def main():
             distance = float(switch["switch_distance_um"])
             checker.check(distance <= SWITCH_DISTANCE_UM, f"switch_place/{label}",
                           f"switch cells within {distance:.1f} um of the clock pins, limit {SWITCH_DISTANCE_UM:.0f}")
-            summary[mode].append((corner, switch["master"], len(late), min(late.values()),
-                                  statistics.mean(late.values()), late[worst], skew, stages))
+            kinds = {"all": list(late.values())}
+            for name, row in sinks.items():
+                kinds.setdefault(row["kind"], []).append(late[name])
+            summary[mode].append((corner, switch["master"], kinds, stages))
 
         # Compare the two sources sink by sink
         if ("full", corner) in tables and ("half", corner) in tables:
@@ -89,6 +93,7 @@ def main():
             common = full.keys() & half.keys()
             gaps = {name: abs(float(full[name]["late_ps"]) - float(half[name]["late_ps"])) for name in common}
             worst = max(gaps, key=gaps.get)
+            matches[corner] = gaps[worst]
             checker.check(gaps[worst] <= MATCH_PS and len(common) == len(full) == len(half), f"match/{corner}",
                           f"clk_hi and clk_lo insertion {gaps[worst]:.1f} ps apart at {worst}, limit {MATCH_PS:.0f}; "
                           f"{len(common)} sinks in both modes")
@@ -100,12 +105,26 @@ def main():
         path = os.path.join(args.folder, f"insertion_{mode}.rpt")
         with open(path, "w") as handle:
             handle.write(f"# Clock insertion of clk_core in the {mode} mode; written by scripts/clock_report.py\n")
-            handle.write("# Late arrivals from the source port, with the constraints' derates, in ps.\n")
-            handle.write(f"{'corner':<9}{'source':<8}{'sinks':>7}{'min':>8}{'mean':>8}{'max':>8}{'skew':>8}"
-                         f"{'u_clk':>8}{'trunk':>8}{'leaf':>8}\n")
-            for corner, master, count, low, mean, high, skew, stages in summary[mode]:
-                handle.write(f"{corner:<9}{master:<8}{count:>7}{low:>8.1f}{mean:>8.1f}{high:>8.1f}{skew:>8.1f}"
-                             f"{stages['switch_ps']:>8.1f}{stages['trunk_ps']:>8.1f}{stages['gate_leaf_ps']:>8.1f}\n")
+            if args.run:
+                handle.write(f"# Layout: {args.run}\n")
+            handle.write("# Late arrivals from the source pin to the clock pins of the registers and macros, with the\n"
+                         "# constraints' derates, in ps. hi-lo is the largest difference between the clk_hi and clk_lo\n"
+                         "# insertion at one sink.\n")
+            handle.write(f"{'corner':<9}{'source':<8}{'sinks':<10}{'count':>7}{'least':>8}{'mean':>8}{'most':>8}"
+                         f"{'skew':>8}{'u_clk':>8}{'trunk':>8}{'leaf':>8}{'hi-lo':>8}\n")
+            for corner, master, kinds, stages in summary[mode]:
+                match = f"{matches[corner]:>8.1f}" if corner in matches else f"{'-':>8}"
+                for kind in ("all", "register", "macro"):
+                    if kind not in kinds:
+                        continue
+                    values = kinds[kind]
+                    handle.write(f"{corner:<9}{master:<8}{kind:<10}{len(values):>7}{min(values):>8.1f}"
+                                 f"{statistics.mean(values):>8.1f}{max(values):>8.1f}{max(values) - min(values):>8.1f}")
+                    if kind == "all":
+                        handle.write(f"{stages['switch_ps']:>8.1f}{stages['trunk_ps']:>8.1f}"
+                                     f"{stages['gate_leaf_ps']:>8.1f}{match}\n")
+                    else:
+                        handle.write("\n")
         print(f"Wrote {path}")
 
     print(f"Clock targets: {checker.failures} failed" if checker.failures else "Clock targets: all passed")
