@@ -161,6 +161,35 @@ view-files:
 	cp $(CLOCK_REPORTS)/insertion_full.rpt $(CLOCK_REPORTS)/insertion_half.rpt $(VIEW_DIR)/
 	ls -l $(VIEW_DIR)
 
+# Checks of the hand-off views
+# The constraints are read in fresh timing sessions with the views and the kit's Liberty alone. Each port arc of
+# the timing models at the slow and fast corners is compared with flat timing of the views' netlist and SPEF. The
+# abstract is compared with the final DEF and the floorplan. Every check runs, and any failure fails the target.
+STA ?= $(PIN) sta -no_init -no_splash -exit
+CHECK_VIEW_CORNERS ?= SS FF
+
+.PHONY: check-views check-view-sdc check-abstract check-lef
+check-views:
+	status=0; for check in check-view-sdc check-abstract check-lef; do $(MAKE) $$check || status=1; done; exit $$status
+
+check-view-sdc:
+	STA="$(STA)" PLATFORM_DIR=$(PLATFORM_DIR) scripts/check_view_sdc.sh $(abspath $(VIEW_DIR)) full half shift
+
+check-abstract:
+	status=0; for mode in full half; do \
+	  for corner in $(CHECK_VIEW_CORNERS); do \
+	    VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_MODE=$$mode VIEW_CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) \
+	      FLAT_CSV=$(abspath $(VIEW_DIR))/flat.$$mode.$$corner.csv \
+	      $(STA) scripts/flat_port_timing.tcl > $(VIEW_DIR)/flat.$$mode.$$corner.log 2>&1 \
+	      || { echo "FAIL  abstract/$$mode/$$corner: flat timing stopped, see $(VIEW_DIR)/flat.$$mode.$$corner.log"; status=1; continue; }; \
+	    python3 scripts/compare_abstract.py $(VIEW_DIR)/$(TOP)_$${mode}_$$corner.lib $(VIEW_DIR)/flat.$$mode.$$corner.csv \
+	      --mode $$mode --label $$mode/$$corner || status=1; \
+	  done; \
+	done; exit $$status
+
+check-lef:
+	python3 scripts/check_lef.py $(VIEW_DIR)/$(TOP).lef --def $(FINAL_DEF)
+
 # Layout picture of the final layout for the README, drawn by OpenROAD's viewer and reduced to 32 colours
 LAYOUT_IMAGE ?= runs/route.png
 .PHONY: image
