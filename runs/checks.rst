@@ -59,8 +59,27 @@ run 8 (see the clock tree and routing record).
      - ``IR drop: 0 of 17252 register outputs take their activity from
        header_only.vcd``, ``FAIL  ir: register outputs without activity from
        the workload``
+   * - ``make check-view-sdc``
+     - run 15's full.sdc, which sources the sign-off helper, beside the
+       views' netlist and SPEF
+     - ``FAIL  view_sdc/full``: ``Error: full.sdc sources
+       /opt/signoff/sdc.tcl, which is not one of the views``
+   * - ``make check-abstract``
+     - full SS model of the run 15 layout, written from the constraints
+       with the clock stop on the switch's loads (within the limits as
+       written), with the first setup entry of ``re_valid`` lowered by
+       10 ps
+     - ``FAIL  abstract/full/SS``: ``re_valid clk_hi setup rise: model
+       -106.9 ps, flat -97.0 ps, -9.9 optimistic``
+   * - ``make check-lef``
+     - the views' LEF with the ``re_valid`` pin moved from M7 to M6
+     - ``FAIL  pin shapes of 263 pins: re_valid differs`` and ``FAIL  pin
+       sides and layers of 261 pins: re_valid on the north edge on M6``
 
-Each check passes on its unchanged input, and on the layouts of runs 14 and
-15. Note that the equivalence checker ends a faulty netlist with
+The other checks pass on their unchanged inputs and on the layouts of runs 14
+and 15. The view checks ran on the run 15 layout only. ``make check-view-sdc``
+passes there, ``make check-lef`` fails on the supply pins and ``make
+check-abstract`` on the clock switch's latency, which the run 15 models miss
+(see the hand-off views record). Note that the equivalence checker ends a faulty netlist with
 no proof rather than a counterexample, which still fails the target but
 does not point at the fault.

@@ -1,0 +1,163 @@
+Hand-off views
+==============
+
+The views of the run 15 layout were written again with ``make view-files``,
+which reads the final database and does not rebuild the layout, and checked
+with ``make check-views``. Every session ran on one thread. The views are
+the netlist, the SPEF, the LEF, the GDS, one timing model for each
+functional mode and corner, one constraint file for each mode and the
+insertion reports. How the top reads them is in the integration notes.
+
+Constraints
+-----------
+
+The constraint files of run 15 were copies of ``constraints/``, so they
+sourced the sign-off command's helper for the port budgets, which the top
+does not have. ``flow/write_views.tcl`` now reads the constraints on the
+routed design and writes each mode's file again, with every call of the
+helper replaced by the register that it chose on the built tree at SS and
+with the helper's ``source`` line left out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - Reference pin of the budgets
+   * - full, half, shift
+     - clk_core
+     - ``u_re_buf.bank_out[2][16]$_DFFE_PP_/CLK``
+   * - full, half
+     - aclk
+     - ``u_regs.u_bus.hold_trp[142]$_DFFE_PP_/CLK``
+   * - shift
+     - scan_clk
+     - ``u_regs.u_bus.w_strb[1]$_DFFE_PP_/CLK``
+
+``make check-view-sdc`` reads each file in a fresh OpenSTA session that has
+only the views' netlist and SPEF and the kit's slow Liberty. It fails on a
+warning or an error other than the kit's own Liberty warnings and the fill,
+decap and tap cells that have no Liberty, on any file that the constraints
+source from outside the views, and on a session that does not reach its
+end::
+
+   PASS  view_sdc/full: read full.sdc with 5 clocks
+   PASS  view_sdc/half: read half.sdc with 5 clocks
+   PASS  view_sdc/shift: read shift.sdc with 4 clocks
+
+The check only reads the constraints. The slack of the views is not
+reported by it.
+
+Timing models
+-------------
+
+The model sessions extracted the routed wires but never handed them to the
+timer, which takes an extraction only through ``write_spef`` and
+``read_spef`` (``LPN-0014`` in each log of run 15). The run 15 models
+therefore hold no wire delay at all, clock tree included. The session now
+reads the SPEF back before the constraints and the model.
+
+``make check-abstract`` times the views' netlist and SPEF flat in OpenSTA at
+SS and FF. Only the mode's source (clk_hi in full, clk_lo in half) and aclk
+are defined, at the block's pins, so that every latency runs through the
+clock switch whatever the constraints say about clk_core. Each port is given
+a delay of zero against its clock and no driver, so that it switches with
+zero slew, as in the model sessions, which read the constraints without
+``set_driving_cell``. The outputs carry no load. The model's setup and hold
+checks include the constraints' derates and its clock-to-output arcs do not.
+On the aclk arcs the checks agree with flat timing only with the derates and
+the clock-to-output arcs only without them, so the flat session measures
+them that way. Each
+setup, hold and clock-to-output arc of ``re_*``, ``rpt_*`` and ``s_axi_*``
+is then compared with the first entry of its table in the model (zero slew,
+no load beyond the output's own net). The limits and their reasons are in
+the integration notes: 3 ps where the model is optimistic, 20 ps where it
+is pessimistic.
+
+Largest differences, model less flat, in ps (828 arcs in each case):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Run 15 models as delivered
+     - Models with the wires, run 15 constraints
+   * - full, SS
+     - -280.2 (``rpt_data[8]`` late rise)
+     - -54.4 (``re_data[21]`` hold rise)
+   * - full, FF
+     - -163.0 (``rpt_data[8]`` late fall)
+     - -33.6 (``rpt_ready`` hold rise)
+   * - half, SS
+     - -279.9 (``rpt_data[8]`` late rise)
+     - -54.1 (``re_data[21]`` hold rise)
+   * - half, FF
+     - -162.6 (``rpt_data[8]`` late fall)
+     - -33.2 (``rpt_ready`` hold rise)
+
+With the wires, every aclk arc is within the limits (the most optimistic is
+-1.4 ps, the most pessimistic +17.6 ps), and every clk_core arc misses by the
+clock switch's latency: setup +45.0 ps, hold -54.3 ps, late clock-to-output
+-51.3 ps on average at SS. The constraints of run 15 stop clk_hi and clk_lo
+on the switch's output pin, where clk_core is generated, so the timer finds
+no way from the master to that pin (``STA-1062``) and gives clk_core no
+source latency. The model then counts the clk_core arcs from the switch
+output, not from the clk_hi or clk_lo pin. A copy of the constraints with
+the stop moved onto the loads of the switch output (not committed) gave a
+full SS model within the limits::
+
+   PASS  abstract/full/SS: 828 arcs, most optimistic -1.7 ps at re_data[21] clk_hi hold rise (limit 3), most pessimistic +17.6 ps at s_axi_araddr[5] aclk hold fall (limit 20)
+
+The pessimistic +17.6 ps (``s_axi_araddr[5]`` hold, falling) is a
+difference between the router's timer, which wrote the model, and OpenSTA.
+On the same path, read from the same SPEF, the router's own flat timing
+gives the model's -250.96 ps exactly, while OpenSTA times the AO32x1 gate
+``u_regs.u_bus._5204_`` with its input wire 18.9 ps slower and the clock
+1.3 ps later. The
+sign-off times with OpenSTA, so the model is pessimistic there for a top
+timed in OpenSTA.
+
+Clock insertion
+---------------
+
+The insertion reports now cover the three corners, with the registers and
+the macros apart and the clk_hi to clk_lo difference. Full mode, from
+``insertion_full.rpt`` (late arrivals in ps, with the constraints'
+derates)::
+
+   corner   source  sinks       count   least    mean    most    skew   u_clk   trunk    leaf   hi-lo
+   slow     clk_hi  all         13980   290.7   302.6   326.2    35.5    45.7   250.5    69.2     0.5
+   typical  clk_hi  all         13980   215.3   227.7   240.6    25.3    32.7   185.4    50.9     0.4
+   fast     clk_hi  all         13980   175.2   188.1   194.8    19.6    26.0   150.1    41.5     0.5
+
+The half mode reads within 0.5 ps of these figures from clk_lo. The
+clock report's trunk budget fails at every corner, as in run 15.
+
+Abstract
+--------
+
+``make check-lef`` compares the LEF with the final DEF and the floorplan::
+
+   pass  size: LEF 309.420 x 206.280 um, DEF die 309.420 x 206.280 um from (0.000, 0.000)
+   pass  pin shapes of 263 pins: every layer and rectangle as in the DEF
+   pass  pin sides and layers of 261 pins
+         east M4/M6, north M5/M7, south M5/M7, west M4
+   FAIL  supply pins: VDD 27 full-height straps on M7, 446 pieces on M1, 446 pieces on M2, 67 pieces on M6; VSS 26 full-height straps on M7, 446 pieces on M1, 446 pieces on M2, 47 pieces on M5, 76 pieces on M6
+   pass  obstructions: M1/M2/M3/M4/M5/M6/M7 used in the layout, each closed over the die; free for the top: M8/M9/Pad
+
+The supply pins hold, beside the M7 straps that the plan names, the ends of
+the M1 and M2 rails and of some M5 and M6 straps where they meet the die
+edge. The DEF has the same shapes, so the LEF is true to the layout, but
+the plan's statement that the supply pins are the M7 straps is not met. The
+check stays failed until the plan or the grid changes.
+
+Not checked
+-----------
+
+* The TT models are written but not compared with flat timing.
+* The shift mode has constraints but no timing model.
+* The reference pins were chosen at SS. How far each lies from the mean
+  arrival at FF was not measured.
+* The model leaves out path exceptions with ``-through`` or ``-to``
+  (``LPN-0006``). None of them touches the compared ports, but a top path
+  through them would be timed tighter than the block's constraints time it.
