@@ -2,15 +2,16 @@ Integration notes
 =================
 
 Ibiza-PRS is delivered as one hard block, ``ibiza_prs``, for the modem top.
-This page lists what you need to place it, connect it and time it at the top.
-The ports and registers are in the Ibiza-PRS interface; the clocking and the
-floorplan are in the Ibiza-PRS design plan.
+This guide tells you how to place it, connect it, time it and test it. The
+ports and registers are in the Ibiza-PRS interface, and the clocking and the
+floorplan are in the Ibiza-PRS design plan. Unless a figure names another
+run, it was measured on the layout of run 15.
 
 Views
 -----
 
 ``make views`` writes the hand-off views into ``build/views/`` from the final
-layout:
+layout (``make view-files`` writes them from a layout that is already built):
 
 .. list-table::
    :header-rows: 1
@@ -21,83 +22,313 @@ layout:
      - ibiza_prs.gds
    * - abstract
      - ibiza_prs.lef
-   * - timing model, one file a corner and functional mode
-     - ibiza_prs_MODE_CORNER.lib
+   * - timing model, one for each functional mode and corner
+     - ibiza_prs_MODE_CORNER.lib (MODE full or half, CORNER SS, TT or FF)
    * - netlist
      - ibiza_prs.v
    * - parasitics, from the kit's one extraction rule set
      - ibiza_prs.spef
-   * - constraints, one file a mode
+   * - constraints, one file for each mode
      - full.sdc, half.sdc, shift.sdc
-   * - clock insertion, one file a functional mode
+   * - clock insertion, one file for each functional mode
      - insertion_full.rpt, insertion_half.rpt
 
-Each timing model is written in a session with one corner loaded and from
-constraints without driving cells, so that the clock-to-output times of the
-fast view are the fast corner's own. The constraints source the sign-off
-command's helper for the port budgets, so read them where that helper is
-installed.
+The constraint files are written from the project's constraints on the
+routed design. Each port budget counts from the clock arrival at one
+register of the block, the one nearest the mean arrival of its clock at SS,
+and that register's clock pin is named in the file as the budget's
+reference pin. The files need nothing but the views and the kit's Liberty.
+To time the block alone, for example in OpenSTA at the slow corner, read:
+
+::
+
+   read_liberty <each asap7sc7p5t_*_SS_nldm_* library of the kit>
+   read_liberty fakeram7_256x256.lib
+   read_liberty fakeram_256x128.lib
+   read_verilog ibiza_prs.v
+   link_design ibiza_prs
+   read_spef ibiza_prs.spef
+   read_sdc full.sdc
+
+The netlist holds the fill, decap and tap cells, which have no Liberty, so
+the timer warns that it makes them black boxes. ``make check-view-sdc`` reads
+each constraint file this way and fails on any other warning or error.
+
+At the top, read the LEF and the model of the mode and corner that you time.
+Time the top with propagated clocks. Each model carries the block's clock
+insertion as a clock tree path on its clock pins, and with ideal clocks the
+timer leaves that insertion out of the clock-to-output arcs.
+
+Timing models
+-------------
+
+Each model is written in a session with one corner's Liberty alone, so the
+fast model has the fast corner's own clock-to-output times. The models are
+written from the constraints without their driving cells, because your
+cells drive the ports. Their setup and hold checks include the block's
+on-chip variation derates (5%, and 10% on the macros). Their delay arcs do
+not, so your timer derates them as it derates any cell. The shift mode has
+no model.
+
+``make check-abstract`` compares every setup, hold and clock-to-output arc of
+``re_*``, ``rpt_*`` and ``s_axi_*`` in the SS and FF models of both
+functional modes with flat timing of the views' netlist and SPEF from the
+clk_hi or clk_lo pin and the aclk pin. An arc may differ from flat timing by
+at most:
+
+* 3 ps where the model is optimistic, because such an error hides a miss at
+  the top. The two timers agree within 1.7 ps on these arcs, and 3 ps uses
+  less than half of the 8 ps hold uncertainty that the block keeps on every
+  clock.
+* 20 ps where the model is pessimistic, because such an error costs you
+  margin only. The router's timer, which writes the model, times the
+  hold-buffered AXI address inputs up to 17.6 ps more pessimistically than
+  OpenSTA.
+
+The run 15 models miss the clock switch's latency on every clk_core arc
+(45 to 54 ps at SS, 31 to 34 ps at FF), because the run 15 constraints give
+clk_core no latency from its source pin, and fail this comparison. Their
+aclk arcs pass. Do not time the RE and report ports with the run 15 models.
+The differences are listed in the hand-off views record.
 
 Placement and pins
 ------------------
 
-The outline is a rectangle 1.5 times as wide as high. Place the block with
-its south-west corner next to the modem's clock controller: every clock,
-reset and clk_sel pin lies within 20 um of that corner. The RE input is on
-the north edge (M5 and M7), the report and AXI ports on the east edge (M4,
-and M6 where a macro stands behind the pin), and the scan ports on the south
-edge (M5 and M7). Signals use M1 to M7. The supply pins are the M7 straps of
-the block's grid, where the top grid lands.
-
-Clocks
-------
-
-Drive clk_hi and clk_lo with matched routes: the FFT budgets one insertion
-figure for both, and the block holds its own clk_hi and clk_lo insertion to
-each sink within 20 ps of each other. The insertion reports give the delay
-from each clock pin to the block's registers in each functional mode, to
-balance the FFT's and the report consumer's clocks against clk_core.
-
-Keep both clk_hi and clk_lo running from a change of clk_sel, and from an
-assertion of rst_core_n, until four cycles of clk_lo have passed. Change
-clk_sel only between wake windows. At power-up, hold rst_core_n low for at
-least four cycles of clk_lo with both clocks running.
-
-Timing budgets
---------------
+The outline is 309.42 x 206.28 um, 1.5 times as wide as high. Place the
+block with its south-west corner next to the modem's clock controller: every
+clock, reset and clk_sel pin lies within 20 um of that corner.
 
 .. list-table::
    :header-rows: 1
 
-   * - Interface
+   * - Edge
+     - Ports
+     - Layers
+   * - north
+     - re_*
+     - M5 and M7
+   * - east
+     - rpt_*, s_axi_*
+     - M4, and M6 where a macro stands behind the pin
+   * - south
+     - clocks, test_mode, scan_en, scan_in, scan_out
+     - M5 and M7
+   * - west
+     - clk_sel, rst_core_n, aresetn, rst_sleep_n
+     - M4
+
+The LEF closes M1 to M7 over the whole block, so route over it on M8 and M9
+only. ``make check-lef`` found the LEF's size, pins and obstructions equal to
+the final DEF, and the signal pins on the sides and layers above.
+
+Clocks
+------
+
+Drive clk_hi and clk_lo with matched routes. The FFT budgets one insertion
+figure for both, and the block holds its own clk_hi and clk_lo insertion to
+each sink within 20 ps of each other. The insertion reports give, for each
+corner, the least, mean and most insertion from the clock pin to the
+registers and to the macros, the skew and the clk_hi to clk_lo difference.
+Use them to balance the FFT's and the report consumer's clocks against
+clk_core. In full mode, from clk_hi (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Least
+     - Mean
+     - Most
+     - Skew
+     - clk_hi to clk_lo
+   * - SS
+     - 290.7
+     - 302.6
+     - 326.2
+     - 35.5
+     - 0.5
+   * - TT
+     - 215.3
+     - 227.7
+     - 240.6
+     - 25.3
+     - 0.4
+   * - FF
+     - 175.2
+     - 188.1
+     - 194.8
+     - 19.6
+     - 0.5
+
+The half mode, from clk_lo, is within 0.5 ps of these figures.
+
+Port windows
+------------
+
+Each input delay is the time that the top may take after the clock edge at
+the reference pin, and each output delay is the time that the top needs
+before the next edge. Every minimum is 0 ps, so an input must hold until the
+edge at the reference pin, and an output may change from that edge on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Ports
      - Clock
-     - Budget inside the block
-   * - RE input
-     - clk_core
-     - the input arrives 45% of the period after the clock edge
-   * - report
-     - clk_core
-     - output valid 40% of the period before the next edge; rpt_ready
-       arrives 40% after the edge
-   * - AXI4-Lite
+     - Period
+     - Input delay
+     - Output delay
+   * - full
+     - re_*
+     - clk_core from clk_hi
+     - 813.802 ps
+     - 366.2 ps (45%)
+     -
+   * - full
+     - rpt_ready, rpt_data, rpt_valid, scan_in, scan_out
+     - clk_core from clk_hi
+     - 813.802 ps
+     - 325.5 ps (40%)
+     - 325.5 ps (40%)
+   * - half
+     - re_*
+     - clk_core from clk_lo
+     - 1627.604 ps
+     - 732.4 ps (45%)
+     -
+   * - half
+     - rpt_ready, rpt_data, rpt_valid, scan_in, scan_out
+     - clk_core from clk_lo
+     - 1627.604 ps
+     - 651.0 ps (40%)
+     - 651.0 ps (40%)
+   * - full, half
+     - s_axi_*
      - aclk
-     - 895 ps in and out
-   * - clock and reset controls
-     - asynchronous
-     - synchronised inside; bounded by set_max_delay
+     - 1627.604 ps
+     - 895 ps
+     - 895 ps
+   * - shift
+     - scan_in, scan_out, rpt_ready, rpt_data, rpt_valid
+     - clk_core from scan_clk
+     - 10 ns
+     - 4000 ps (40%)
+     - 4000 ps (40%)
+   * - shift
+     - re_*
+     - clk_core from scan_clk
+     - 10 ns
+     - 4500 ps (45%)
+     -
+   * - shift
+     - s_axi_*
+     - scan_clk
+     - 10 ns
+     - 895 ps
+     - 895 ps
 
-Power
------
+clk_sel and the three resets are asynchronous. They enter synchronisers, or
+gate the AXI handshake and rpt_valid directly. In the functional modes
+their delay is bounded by a clk_hi period (clk_sel, rst_sleep_n) or an aclk
+period (aresetn, rst_core_n), and in shift by 10 ns.
 
-The static IR drop limit of the block is 3% of the supply on each rail, with
-3.0 mW in each 256x256 macro and 2.0 mW in the 256x128. The top's own drop
-adds to this figure, so the top must budget its grid for the remainder.
+Clock and reset procedures
+--------------------------
+
+At power-up, run clk_hi, clk_lo and aclk, and hold rst_core_n low for at
+least four cycles of clk_lo. This flushes the enable flip-flops of the clock
+switch, which cannot leave a stopped clock. Release rst_core_n, and clk_core
+restarts within four cycles of the selected clock. The fifth edge of
+clk_core is its first out of reset, and CORE_READY rises within 24 aclk
+cycles after that. Release aresetn with aclk running. A beat presented from
+the fifth rising edge of aclk after the release is accepted. Release
+rst_sleep_n with clk_sleep running, and the sleep counter counts from its
+fifth clk_sleep edge.
+
+To change the source, drive clk_sel (0 selects clk_hi, 1 selects clk_lo)
+between wake windows only, and keep both clocks running from the change
+until four cycles of clk_lo have passed. A change during a window aborts the
+window and sets CLK_ABORT. Keep both clocks running for the same time after
+every assertion of rst_core_n.
+
+Each reset can be asserted alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - rst_core_n
+     - clk_core stops after its current high phase, the core units idle, the
+       RE buffer and the report queue empty and rpt_valid is low. The
+       profile store and the working set keep their values. Core register
+       accesses answer SLVERR until CORE_READY is set.
+   * - aresetn
+     - The AXI ready and valid outputs are low, and the shadow registers and
+       sticky bits return to their defaults. A window in progress completes
+       unchanged.
+   * - rst_sleep_n
+     - The sleep counter returns to zero. The next window's drift prediction
+       is invalid, and no rotation is applied until a new measurement has
+       completed.
 
 Test
 ----
 
-In test mode (test_mode = 1) scan_clk drives every register: clk_core
+Set test_mode to 1 for scan. scan_clk then drives every register: clk_core
 through the clock switch, and the aclk and clk_sleep registers through their
 test selects. The reset synchronisers are bypassed by their ports, so hold
-rst_core_n, aresetn and rst_sleep_n high during shift. The block has 16 scan
-chains on scan_in[i] and scan_out[i]; scan_en is buffered inside.
+rst_core_n, aresetn and rst_sleep_n high. The enable flip-flops of the clock
+switch run on clk_hi and clk_lo and are not scanned.
+
+To shift, set scan_en to 1 and clock scan_clk at up to 100 MHz. scan_en is
+buffered inside the block and also enables the clock gates. To capture, set
+scan_en to 0 and give the capture pulses on scan_clk, with test_mode still
+1. The 16 chains run from scan_in[i] to scan_out[i]:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flip-flops
+     - scan_out against scan_in
+   * - 0 to 4, 6 to 9, 11 to 14
+     - 956
+     - same polarity
+   * - 5, 10, 15
+     - 957
+     - inverted
+
+The lengths and polarities were traced in the netlist of the run 15 views
+with the tracer of the project's scan shift check. Twelve chains hold one
+to three lockup latches, which add no shift cycle.
+
+Power
+-----
+
+The supply pins are VDD and VSS, the M7 straps of the block's grid, which
+run over the full height at a pitch of 10.8 um for each rail (27 VDD and 26
+VSS straps). Land the top's grid on them from M8. The LEF also holds, as
+parts of VDD and VSS, the ends of the M1 and M2 rails and of some M5 and M6
+straps where they meet the block's edge. Keep the top's cell rows and their
+rails off the block's edges, so that no rail of the other supply meets them.
+
+The block's static IR drop limit is 3% of the supply on each rail. With the
+logic at the activity of the workload on the final netlist and the macros at
+the specification's power (3.0 mW in each 256x256 macro and 2.0 mW in the
+256x128), the block's own drop at SS is 1.35% on VDD and 1.25% on VSS (run
+15, ``make ir-drop``, which stands in for the sign-off's IR check). The block
+therefore uses 45% of the limit on VDD and 42% on VSS. For the block's cells
+to stay within 3%, the top's drop to the M7 straps must stay within the
+remaining 1.65% and 1.75%.
+
+Estimates from the macros' typical views
+----------------------------------------
+
+The fakeram macros have a typical timing view only. Every corner, the slow
+and fast models and the sign-off included, takes the macros' typical delays
+with a derate of 10% early and late, and their typical pin capacitance. The
+paths into and out of the macros, the insertion at the macros' clock pins
+and the macro power in the IR figure are therefore estimates. The port arcs of the
+models were not traced for paths through the macros.
