@@ -86,6 +86,23 @@ if {$::env(VIEW_SDC) == 1} {
   puts "Views: wrote $mode.sdc without $helpers source line(s)"
 }
 
+# Report how far each reference pin lies from its clock's mean arrival at this corner
+# The pins are chosen at SS, where the mode's constraints are written first.
+if {[file exists $out/$mode.sdc]} {
+  set written [open $out/$mode.sdc]
+  set resolved [read $written]
+  close $written
+  foreach {match clock pin} [regexp -all -inline {\-clock (\S+) -reference_pin \[get_pins \{([^\}]+)\}\]} $resolved] {
+    with_output_to_variable text { report_arrival -digits 3 [get_pins $pin] }
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      error "Views: no rising $clock edge at $pin"
+    }
+    set mean [mean_clock_arrival $clock]
+    puts [format "Views: %s budgets count from %.1f ps, %+.1f ps from the mean arrival at %s" \
+      $clock [expr {($early + $late) / 2}] [expr {($early + $late) / 2 - $mean}] $corner]
+  }
+}
+
 # Write the timing model
 if {$::env(VIEW_MODEL) == 1} {
   write_timing_model -library_name ibiza_prs_${mode}_${corner} $out/ibiza_prs_${mode}_${corner}.lib
