@@ -107,6 +107,9 @@ def main():
                   f"LEF {width / 1000:.3f} x {height / 1000:.3f} um, DEF die {die[2] / 1000:.3f} x {die[3] / 1000:.3f} um from "
                   f"({die[0] / 1000:.3f}, {die[1] / 1000:.3f})")
 
+    checker.check(abs(width / height - floorplan.ASPECT) < 0.01 * floorplan.ASPECT, "outline aspect",
+                  f"{width / height:.3f}, plan {floorplan.ASPECT}")
+
     # Pin shapes, one by one
     missing = sorted(def_pins.keys() - lef_pins.keys())
     extra = sorted(lef_pins.keys() - def_pins.keys())
