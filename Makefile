@@ -31,7 +31,7 @@ PLACE_SCRIPTS := flow/scan_stitch.tcl
 CTS_SCRIPTS := flow/pre_cts.tcl flow/post_cts.tcl
 ROUTE_SCRIPTS := flow/pre_route.tcl flow/eco.tcl constraints/half.sdc constraints/shift.sdc
 
-.PHONY: synth place cts route final clock-report signoff early ci check-floorplan clean
+.PHONY: synth place cts route final clock-report clock-paths signoff early ci check-floorplan clean
 
 # Stage inputs by content
 # A stamp holds the hashes of a stage's inputs and is written again only when one of them changes, so that a file
@@ -112,12 +112,24 @@ clock-report:
 	done
 	python3 scripts/clock_report.py $(CLOCK_REPORTS) --corners $(CLOCK_CORNERS)
 
+# Clock paths of clk_core in each mode, from the source port through the switch
+# A generated clock whose master cannot reach it (STA-1062) starts with no latency, so the warning fails the check.
+.PHONY: clock-paths
+clock-paths:
+	mkdir -p $(CLOCK_REPORTS)
+	status=0; for mode in full half shift; do \
+	  $(STAGE_ENV) LAYOUT_STAGE=$(CLOCK_STAGE) CLOCK_MODE=$$mode CLOCK_REPORTS=$(abspath $(CLOCK_REPORTS)) \
+	    $(LAYOUT_SCRIPT) scripts/clock_paths.tcl > $(CLOCK_REPORTS)/paths.$$mode.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL)' $(CLOCK_REPORTS)/paths.$$mode.log | sort -u; \
+	  if grep -q STA-1062 $(CLOCK_REPORTS)/paths.$$mode.log; then echo "FAIL  $$mode: STA-1062"; status=1; fi; \
+	done; exit $$status
+
 # Sign-off on the final layout
 # The project's own clock report and gate-level bench run even when the command fails, and a failure of either
 # fails the target.
 signoff: final
 	signoff run $(SIGNOFF) --out $(BUILD)/signoff_full; status=$$?; \
-	scripts/run_checks.sh clock-report gatesim scan-shift-final xcheck slvt-share utilization ir-drop && exit $$status
+	scripts/run_checks.sh clock-report clock-paths gatesim scan-shift-final xcheck slvt-share utilization ir-drop && exit $$status
 
 # Threshold-voltage share and utilization of the final layout
 FINAL_DEF ?= $(RESULTS)/6_final.def

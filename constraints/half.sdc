@@ -18,8 +18,17 @@ if {![llength $core_clock_pin]} {
 create_generated_clock -name clk_core -combinational -source [get_ports clk_lo] -master_clock clk_lo $core_clock_pin
 set_clock_uncertainty -setup 48.828 [get_clocks clk_core]
 
-# Stop both sources at the switch output, where clk_core takes over, so that no core register is also clocked by clk_lo.
-set_sense -type clock -stop_propagation -clocks [get_clocks {clk_hi clk_lo}] $core_clock_pin
+# Stop both sources on the loads of the switch output, where clk_core takes over, so that no core register is
+# also clocked by clk_lo. A stop on the output pin itself would also cut the master's way to clk_core, which
+# would then start there with no latency (STA-1062), without the switch's delay. Before the tree is built the
+# loads are the registers, which a stop on their clock pins leaves clocked by both sources, so the stop stays on
+# the output pin while clocks are ideal and have no latency.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set core_clock_stop [get_pins -of_objects [get_nets -of_objects $core_clock_pin] -filter "direction == input"]
+} else {
+  set core_clock_stop $core_clock_pin
+}
+set_sense -type clock -stop_propagation -clocks [get_clocks {clk_hi clk_lo}] $core_clock_stop
 
 # aclk
 create_clock -name aclk -period 1627.604 [get_ports aclk]

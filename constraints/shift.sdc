@@ -24,15 +24,24 @@ if {![llength $core_clock_pin]} {
 create_generated_clock -name clk_core -combinational -source [get_ports scan_clk] -master_clock scan_clk $core_clock_pin
 set_clock_uncertainty -setup 300 [get_clocks clk_core]
 
-# Stop scan_clk at the switch output, where clk_core takes over, so that no core register is clocked by both.
-set_sense -type clock -stop_propagation -clocks [get_clocks scan_clk] $core_clock_pin
+# Stop scan_clk, and clk_hi and clk_lo, which the case analysis of test_mode does not block in the core select,
+# on the loads of the switch output, where clk_core takes over, so that no core register is clocked twice. A stop on the output pin itself would also cut the master's way to clk_core, which
+# would then start there with no latency (STA-1062), without the switch's delay. Before the tree is built the
+# loads are the registers, which a stop on their clock pins leaves clocked by both sources, so the stop stays on
+# the output pin while clocks are ideal and have no latency.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set core_clock_stop [get_pins -of_objects [get_nets -of_objects $core_clock_pin] -filter "direction == input"]
+} else {
+  set core_clock_stop $core_clock_pin
+}
+set_sense -type clock -stop_propagation -clocks [get_clocks {scan_clk clk_hi clk_lo}] $core_clock_stop
 
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Test mode
-# test_mode selects scan_clk for every register and bypasses the reset synchronisers; scan_en shifts the chains.
+# test_mode selects scan_clk for every register and bypasses the reset synchronisers. scan_en stays free, so that
+# the shift paths and the capture paths between the core, AXI and sleep trees are timed together at scan_clk.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

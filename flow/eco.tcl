@@ -1,9 +1,10 @@
 # Hold repair in every mode on the routed design
 
 # Time the three modes together
-# The flow repairs the full mode alone. In the shift mode scan_clk also clocks the AXI and sleep registers, so
-# crossings into the core that the functional modes bound by set_max_delay become hold checks there; their
-# buffers must not break those bounds, so the repair sees every mode at both corners.
+# The flow repairs the full mode alone. In the shift mode scan_clk also clocks the AXI and sleep registers, and
+# scan_en is free, so the capture paths between the core, AXI and sleep trees are hold checks there that the
+# functional modes bound by set_max_delay; their buffers must not break those bounds, so the repair sees every
+# mode at both corners.
 set ::clock_tree_built 1
 foreach mode {full half shift} {
   set_mode $mode
@@ -20,12 +21,12 @@ foreach mode {full half shift} {
 # constant no transition, and the scan_en tree then looks clean while its far pins are over the limit (run 14:
 # 321 ps against 320 on one scan_en buffer). Timing repair keeps the modes' case analysis.
 proc test_ports {state} {
-  foreach {mode value} {full 0 half 0 shift 1} {
+  foreach {mode ports value} {full {test_mode scan_en} 0 half {test_mode scan_en} 0 shift test_mode 1} {
     set_mode $mode
     if {$state eq "held"} {
-      set_case_analysis $value [get_ports {test_mode scan_en}]
+      set_case_analysis $value [get_ports $ports]
     } else {
-      unset_case_analysis [get_ports {test_mode scan_en}]
+      unset_case_analysis [get_ports $ports]
     }
   }
 }

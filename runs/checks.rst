@@ -60,7 +60,14 @@ run 8 (see the clock tree and routing record).
        header_only.vcd``, ``FAIL  ir: register outputs without activity from
        the workload``
 
+   * - ``make clock-paths``
+     - final layout of run 18 with the constraints of run 17, whose stop sits
+       on the core select's output pin
+     - ``FAIL  full: STA-1062``, and in each mode ``a clk_core clock path
+       misses the clk_hi port`` (clk_lo, scan_clk); in the shift mode also
+       ``ev_re_order$_SDFFE_PP0P_ is clocked by clk_hi as well as clk_core``
+
 Each check passes on its unchanged input, and on the layouts of runs 14 and
-15. Note that the equivalence checker ends a faulty netlist with
+15 (``make clock-paths`` on run 18). Note that the equivalence checker ends a faulty netlist with
 no proof rather than a counterexample, which still fails the target but
 does not point at the fault.
