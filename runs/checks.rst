@@ -76,10 +76,17 @@ run 8 (see the clock tree and routing record).
      - ``FAIL  pin shapes of 263 pins: re_valid differs`` and ``FAIL  pin
        sides and layers of 261 pins: re_valid on the north edge on M6``
 
+   * - ``make clock-paths``
+     - final layout of run 18 with the constraints of run 17, whose stop sits
+       on the core select's output pin
+     - ``FAIL  full: STA-1062``, and in each mode ``a clk_core clock path
+       misses the clk_hi port`` (clk_lo, scan_clk); in the shift mode also
+       ``ev_re_order$_SDFFE_PP0P_ is clocked by clk_hi as well as clk_core``
+
 The other checks pass on their unchanged inputs and on the layouts of runs 14
-and 15. The view checks ran on the run 15 layout only. ``make check-view-sdc``
-passes there, ``make check-lef`` fails on the supply pins and ``make
-check-abstract`` on the clock switch's latency, which the run 15 models miss
-(see the hand-off views record). Note that the equivalence checker ends a faulty netlist with
+and 15 (``make clock-paths`` on run 18). The view checks ran on the run 15
+layout only. ``make check-view-sdc`` passes there, ``make check-lef`` fails on
+the supply pins and ``make check-abstract`` on the clock switch's latency,
+which the run 15 models miss (see the hand-off views record). Note that the equivalence checker ends a faulty netlist with
 no proof rather than a counterexample, which still fails the target but
 does not point at the fault.
