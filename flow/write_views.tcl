@@ -60,11 +60,22 @@ if {$::env(VIEW_SDC) == 1} {
   puts $written "# Ibiza-PRS constraints, $mode mode, for the hand-off views"
   puts $written "# Written by flow/write_views.tcl from constraints/$mode.sdc on the final layout, with each port"
   puts $written "# budget resolved to its reference pin at the $corner corner."
+  puts $written ""
+  puts $written "# The views are of the routed block, so the constraints take the built tree's branches."
+  puts $written "set ::clock_tree_built 1"
+  puts $written ""
   set helpers 0
+  set propagated 0
   foreach line [split [string trimright $text "\n"] "\n"] {
     if {[regexp {^\s*source\s} $line]} {
       incr helpers
       continue
+    }
+    if {!$propagated && [regexp {at_mean_arrival} $line]} {
+      puts $written "# Propagate the clocks on the built tree, as the budgets below assume"
+      puts $written "set_propagated_clock \[all_clocks\]"
+      puts $written ""
+      set propagated 1
     }
     while {[regexp {\[at_mean_arrival (\S+)\]} $line match clock]} {
       set budget [at_mean_arrival $clock]

@@ -35,4 +35,11 @@ trace add execution source enter flag_source
 read_sdc $view_dir/$mode.sdc
 trace remove execution source enter flag_source
 puts "View check: read $mode.sdc with [llength [all_clocks]] clocks"
+
+# Check that the clocks run on the built tree
+foreach clock [all_clocks] {
+  if {![get_property $clock is_propagated]} {
+    puts "Error: $mode.sdc leaves [get_name $clock] ideal on the built tree"
+  }
+}
 puts "View check: done"
