@@ -5,7 +5,8 @@ Ibiza-PRS is delivered as one hard block, ``ibiza_prs``, for the modem top.
 This guide tells you how to place it, connect it, time it and test it. The
 ports and registers are in the Ibiza-PRS interface, and the clocking and the
 floorplan are in the Ibiza-PRS design plan. Unless a figure names another
-run, it was measured on the layout of run 15.
+run, it was measured on the layout of run 15 with the constraints of commit
+61521c2, which trace clk_core's latency through the clock switch.
 
 Views
 -----
@@ -37,7 +38,10 @@ The constraint files are written from the project's constraints on the
 routed design. Each port budget counts from the clock arrival at one
 register of the block, the one nearest the mean arrival of its clock at SS,
 and that register's clock pin is named in the file as the budget's
-reference pin. The files need nothing but the views and the kit's Liberty.
+reference pin. At TT and FF the pin lies within 4.2 ps of the mean arrival.
+The files set ``clock_tree_built``, which selects the constraints' branches
+for a built tree, and propagate the clocks. They need nothing but the views
+and the kit's Liberty.
 To time the block alone, for example in OpenSTA at the slow corner, read:
 
 ::
@@ -77,19 +81,39 @@ clk_hi or clk_lo pin and the aclk pin. An arc may differ from flat timing by
 at most:
 
 * 3 ps where the model is optimistic, because such an error hides a miss at
-  the top. The two timers agree within 1.7 ps on these arcs, and 3 ps uses
-  less than half of the 8 ps hold uncertainty that the block keeps on every
-  clock.
+  the top. The router's timer, which writes the model, is at most 1.7 ps
+  more optimistic than OpenSTA on these arcs, and 3 ps uses less than half
+  of the 8 ps hold uncertainty that the block keeps on every clock.
 * 20 ps where the model is pessimistic, because such an error costs you
-  margin only. The router's timer, which writes the model, times the
-  hold-buffered AXI address inputs up to 17.6 ps more pessimistically than
-  OpenSTA.
+  margin only. The router's timer times the hold-buffered AXI address
+  inputs up to 17.6 ps more pessimistically than OpenSTA.
 
-The run 15 models miss the clock switch's latency on every clk_core arc
-(45 to 54 ps at SS, 31 to 34 ps at FF), because the run 15 constraints give
-clk_core no latency from its source pin, and fail this comparison. Their
-aclk arcs pass. Do not time the RE and report ports with the run 15 models.
-The differences are listed in the hand-off views record.
+Both limits catch a model that leaves out the clock switch, which takes 45
+to 54 ps of every clk_core arc at SS and 31 to 34 ps at FF. Every model
+passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Most optimistic
+     - Most pessimistic
+   * - full, SS
+     - -1.7 ps (``re_data[21]`` hold)
+     - +17.6 ps (``s_axi_araddr[5]`` hold)
+   * - full, FF
+     - -0.6 ps (``rpt_ready`` hold)
+     - +9.2 ps (``s_axi_araddr[5]`` hold)
+   * - half, SS
+     - -1.6 ps (``re_data[21]`` hold)
+     - +17.6 ps (``s_axi_araddr[5]`` hold)
+   * - half, FF
+     - -0.6 ps (``rpt_ready`` hold)
+     - +9.2 ps (``s_axi_araddr[5]`` hold)
+
+The TT models are not compared. Models written with the constraints of
+run 15 and earlier leave the switch out of every clk_core arc, and those
+delivered with run 15 also hold no wire delay, so discard them.
 
 Placement and pins
 ------------------

@@ -65,10 +65,9 @@ run 8 (see the clock tree and routing record).
      - ``FAIL  view_sdc/full``: ``Error: full.sdc sources
        /opt/signoff/sdc.tcl, which is not one of the views``
    * - ``make check-abstract``
-     - full SS model of the run 15 layout, written from the constraints
-       with the clock stop on the switch's loads (within the limits as
-       written), with the first setup entry of ``re_valid`` lowered by
-       10 ps
+     - full SS model of the run 15 layout, written with the constraints of
+       commit 61521c2 (within the limits as written), with the first setup
+       entry of ``re_valid`` lowered by 10 ps
      - ``FAIL  abstract/full/SS``: ``re_valid clk_hi setup rise: model
        -106.9 ps, flat -97.0 ps, -9.9 optimistic``
    * - ``make check-lef``
@@ -85,8 +84,10 @@ run 8 (see the clock tree and routing record).
 
 The other checks pass on their unchanged inputs and on the layouts of runs 14
 and 15 (``make clock-paths`` on run 18). The view checks ran on the run 15
-layout only. ``make check-view-sdc`` passes there, ``make check-lef`` fails on
-the supply pins and ``make check-abstract`` on the clock switch's latency,
-which the run 15 models miss (see the hand-off views record). Note that the equivalence checker ends a faulty netlist with
+layout only. ``make check-view-sdc`` passes there and ``make check-lef`` fails
+on the supply pins. ``make check-abstract`` passes on the models written with
+the constraints of commit 61521c2 and fails on those written with the
+constraints of run 15, which miss the clock switch's latency (see the
+hand-off views record). Note that the equivalence checker ends a faulty netlist with
 no proof rather than a counterexample, which still fails the target but
 does not point at the fault.

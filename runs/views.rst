@@ -3,7 +3,10 @@ Hand-off views
 
 The views of the run 15 layout were written again with ``make view-files``,
 which reads the final database and does not rebuild the layout, and checked
-with ``make check-views``. Every session ran on one thread. The views are
+with ``make check-views``, first with the constraints of run 15 and then
+with those of commit 61521c2, which trace clk_core's latency through the
+clock switch. The figures below are from the second pass unless they name
+the first. Every session ran on one thread. The views are
 the netlist, the SPEF, the LEF, the GDS, one timing model for each
 functional mode and corner, one constraint file for each mode and the
 insertion reports. How the top reads them is in the integration notes.
@@ -34,12 +37,36 @@ with the helper's ``source`` line left out:
      - scan_clk
      - ``u_regs.u_bus.w_strb[1]$_DFFE_PP_/CLK``
 
+The constraints of commit 61521c2 move the stop of the source clocks onto
+the switch's loads only when ``clock_tree_built`` is set, and the helper
+propagated the clocks as a side effect of its first budget. The written
+files therefore set ``clock_tree_built`` and propagate the clocks before the
+first budget, since a fresh session has neither. The pins are chosen at SS,
+and each model session reports how far the pin lies from the mean arrival
+at its corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - clk_core (full)
+     - 288.6 ps, mean
+     - 216.9 ps, 2.5 ps early
+     - 178.3 ps, 4.2 ps early
+   * - aclk
+     - 200.5 ps, mean
+     - 154.6 ps, 0.1 ps early
+     - 130.2 ps, 0.1 ps early
+
 ``make check-view-sdc`` reads each file in a fresh OpenSTA session that has
 only the views' netlist and SPEF and the kit's slow Liberty. It fails on a
 warning or an error other than the kit's own Liberty warnings and the fill,
 decap and tap cells that have no Liberty, on any file that the constraints
-source from outside the views, and on a session that does not reach its
-end::
+source from outside the views, on a clock left ideal, and on a session that
+does not reach its end::
 
    PASS  view_sdc/full: read full.sdc with 5 clocks
    PASS  view_sdc/half: read half.sdc with 5 clocks
@@ -74,39 +101,49 @@ no load beyond the output's own net). The limits and their reasons are in
 the integration notes: 3 ps where the model is optimistic, 20 ps where it
 is pessimistic.
 
-Largest differences, model less flat, in ps (828 arcs in each case):
+Largest difference of each model, model less flat, in ps (828 arcs in each
+case). The first two columns are from the first pass:
 
 .. list-table::
    :header-rows: 1
 
    * - Mode, corner
      - Run 15 models as delivered
-     - Models with the wires, run 15 constraints
+     - With the wires, run 15 constraints
+     - With the wires, constraints of 61521c2
    * - full, SS
      - -280.2 (``rpt_data[8]`` late rise)
      - -54.4 (``re_data[21]`` hold rise)
+     - -1.7 (``re_data[21]`` hold rise), +17.6 (``s_axi_araddr[5]`` hold fall)
    * - full, FF
      - -163.0 (``rpt_data[8]`` late fall)
      - -33.6 (``rpt_ready`` hold rise)
+     - -0.6 (``rpt_ready`` hold rise), +9.2 (``s_axi_araddr[5]`` hold fall)
    * - half, SS
      - -279.9 (``rpt_data[8]`` late rise)
      - -54.1 (``re_data[21]`` hold rise)
+     - -1.6 (``re_data[21]`` hold rise), +17.6 (``s_axi_araddr[5]`` hold fall)
    * - half, FF
      - -162.6 (``rpt_data[8]`` late fall)
      - -33.2 (``rpt_ready`` hold rise)
+     - -0.6 (``rpt_ready`` hold rise), +9.2 (``s_axi_araddr[5]`` hold fall)
 
-With the wires, every aclk arc is within the limits (the most optimistic is
--1.4 ps, the most pessimistic +17.6 ps), and every clk_core arc misses by the
-clock switch's latency: setup +45.0 ps, hold -54.3 ps, late clock-to-output
--51.3 ps on average at SS. The constraints of run 15 stop clk_hi and clk_lo
-on the switch's output pin, where clk_core is generated, so the timer finds
-no way from the master to that pin (``STA-1062``) and gives clk_core no
-source latency. The model then counts the clk_core arcs from the switch
-output, not from the clk_hi or clk_lo pin. A copy of the constraints with
-the stop moved onto the loads of the switch output (not committed) gave a
-full SS model within the limits::
+In the first pass, with the wires, every aclk arc was within the limits and
+every clk_core arc missed by the clock switch's latency: setup +45.0 ps,
+hold -54.3 ps, late clock-to-output -51.3 ps on average at SS. The
+constraints of run 15 stop clk_hi and clk_lo on the switch's output pin,
+where clk_core is generated, so the timer finds no way from the master to
+that pin (``STA-1062``) and gives clk_core no source latency. The model then
+counts the clk_core arcs from the switch output, not from the clk_hi or
+clk_lo pin. With the constraints of commit 61521c2 every model passes::
 
    PASS  abstract/full/SS: 828 arcs, most optimistic -1.7 ps at re_data[21] clk_hi hold rise (limit 3), most pessimistic +17.6 ps at s_axi_araddr[5] aclk hold fall (limit 20)
+   PASS  abstract/full/FF: 828 arcs, most optimistic -0.6 ps at rpt_ready clk_hi hold rise (limit 3), most pessimistic +9.2 ps at s_axi_araddr[5] aclk hold fall (limit 20)
+   PASS  abstract/half/SS: 828 arcs, most optimistic -1.6 ps at re_data[21] clk_lo hold rise (limit 3), most pessimistic +17.6 ps at s_axi_araddr[5] aclk hold fall (limit 20)
+   PASS  abstract/half/FF: 828 arcs, most optimistic -0.6 ps at rpt_ready clk_lo hold rise (limit 3), most pessimistic +9.2 ps at s_axi_araddr[5] aclk hold fall (limit 20)
+
+On the clk_core arcs alone the most pessimistic difference is +8.5 ps at SS
+(``rpt_data[4]`` late fall) and +5.3 ps at FF.
 
 The pessimistic +17.6 ps (``s_axi_araddr[5]`` hold, falling) is a
 difference between the router's timer, which wrote the model, and OpenSTA.
@@ -121,13 +158,15 @@ Clock insertion
 ---------------
 
 The insertion reports now cover the three corners, with the registers and
-the macros apart and the clk_hi to clk_lo difference. Full mode, from
+the macros apart and the clk_hi to clk_lo difference. The constraints of
+commit 61521c2 change them by 0.1 ps at most, since the clock report always
+traced the clock from the source pin. Full mode, from
 ``insertion_full.rpt`` (late arrivals in ps, with the constraints'
 derates)::
 
    corner   source  sinks       count   least    mean    most    skew   u_clk   trunk    leaf   hi-lo
-   slow     clk_hi  all         13980   290.7   302.6   326.2    35.5    45.7   250.5    69.2     0.5
-   typical  clk_hi  all         13980   215.3   227.7   240.6    25.3    32.7   185.4    50.9     0.4
+   slow     clk_hi  all         13980   290.7   302.6   326.2    35.5    45.7   250.5    69.1     0.5
+   typical  clk_hi  all         13980   215.3   227.7   240.6    25.3    32.7   185.4    50.9     0.5
    fast     clk_hi  all         13980   175.2   188.1   194.8    19.6    26.0   150.1    41.5     0.5
 
 The half mode reads within 0.5 ps of these figures from clk_lo. The
@@ -139,6 +178,7 @@ Abstract
 ``make check-lef`` compares the LEF with the final DEF and the floorplan::
 
    pass  size: LEF 309.420 x 206.280 um, DEF die 309.420 x 206.280 um from (0.000, 0.000)
+   pass  outline aspect: 1.500, plan 1.5
    pass  pin shapes of 263 pins: every layer and rectangle as in the DEF
    pass  pin sides and layers of 261 pins
          east M4/M6, north M5/M7, south M5/M7, west M4
@@ -156,8 +196,6 @@ Not checked
 
 * The TT models are written but not compared with flat timing.
 * The shift mode has constraints but no timing model.
-* The reference pins were chosen at SS. How far each lies from the mean
-  arrival at FF was not measured.
 * The model leaves out path exceptions with ``-through`` or ``-to``
   (``LPN-0006``). None of them touches the compared ports, but a top path
   through them would be timed tighter than the block's constraints time it.
