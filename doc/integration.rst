@@ -42,6 +42,7 @@ reference pin. At TT and FF the pin lies within 4.2 ps of the mean arrival.
 The files set ``clock_tree_built``, which selects the constraints' branches
 for a built tree, and propagate the clocks. They need nothing but the views
 and the kit's Liberty.
+
 To time the block alone, for example in OpenSTA at the slow corner, read:
 
 ::
@@ -176,7 +177,7 @@ clk_core. In full mode, from clk_hi (ps):
      - 227.7
      - 240.6
      - 25.3
-     - 0.4
+     - 0.5
    * - FF
      - 175.2
      - 188.1
@@ -307,9 +308,9 @@ rst_core_n, aresetn and rst_sleep_n high. The enable flip-flops of the clock
 switch run on clk_hi and clk_lo and are not scanned.
 
 To shift, set scan_en to 1 and clock scan_clk at up to 100 MHz. scan_en is
-buffered inside the block and also enables the clock gates. To capture, set
-scan_en to 0 and give the capture pulses on scan_clk, with test_mode still
-1. The 16 chains run from scan_in[i] to scan_out[i]:
+buffered inside the block and also enables the clock gates. To capture, keep
+test_mode at 1, set scan_en to 0 and give the capture pulses on scan_clk.
+The 16 chains run from scan_in[i] to scan_out[i]:
 
 .. list-table::
    :header-rows: 1
@@ -354,5 +355,5 @@ The fakeram macros have a typical timing view only. Every corner, the slow
 and fast models and the sign-off included, takes the macros' typical delays
 with a derate of 10% early and late, and their typical pin capacitance. The
 paths into and out of the macros, the insertion at the macros' clock pins
-and the macro power in the IR figure are therefore estimates. The port arcs of the
-models were not traced for paths through the macros.
+and the macro power in the IR figure are therefore estimates. The port arcs
+of the models were not traced for paths through the macros.

@@ -53,7 +53,7 @@ if {$::env(VIEW_ALL) != 1} {
 
 # Write the mode's constraints with the port budgets resolved
 # Each budget is taken from the clock's mean arrival on this layout. It is written as the reference pin that
-# the budget was measured at, so that the constraints read without the sign-off helper and still follow the
+# the budget was measured at, so that the constraints read without the sign-off command's SDC procedures and still follow the
 # tree at every corner.
 if {$::env(VIEW_SDC) == 1} {
   set written [open $out/$mode.sdc w]
@@ -64,11 +64,11 @@ if {$::env(VIEW_SDC) == 1} {
   puts $written "# The views are of the routed block, so the constraints take the built tree's branches."
   puts $written "set ::clock_tree_built 1"
   puts $written ""
-  set helpers 0
+  set sourced 0
   set propagated 0
   foreach line [split [string trimright $text "\n"] "\n"] {
     if {[regexp {^\s*source\s} $line]} {
-      incr helpers
+      incr sourced
       continue
     }
     if {!$propagated && [regexp {at_mean_arrival} $line]} {
@@ -89,12 +89,12 @@ if {$::env(VIEW_SDC) == 1} {
       set line [string map [list $match $resolved] $line]
     }
     if {[regexp {at_mean_arrival|mean_clock_arrival} $line]} {
-      error "Views: constraints/$mode.sdc calls the helper in a form that is not resolved: $line"
+      error "Views: constraints/$mode.sdc calls a budget procedure in a form that is not resolved: $line"
     }
     puts $written $line
   }
   close $written
-  puts "Views: wrote $mode.sdc without $helpers source line(s)"
+  puts "Views: wrote $mode.sdc without $sourced source line(s)"
 }
 
 # Report how far each reference pin lies from its clock's mean arrival at this corner

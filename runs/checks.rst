@@ -60,7 +60,7 @@ run 8 (see the clock tree and routing record).
        header_only.vcd``, ``FAIL  ir: register outputs without activity from
        the workload``
    * - ``make check-view-sdc``
-     - run 15's full.sdc, which sources the sign-off helper, beside the
+     - run 15's full.sdc, which sources the sign-off command's SDC procedures, beside the
        views' netlist and SPEF
      - ``FAIL  view_sdc/full``: ``Error: full.sdc sources
        /opt/signoff/sdc.tcl, which is not one of the views``

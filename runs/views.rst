@@ -15,11 +15,11 @@ Constraints
 -----------
 
 The constraint files of run 15 were copies of ``constraints/``, so they
-sourced the sign-off command's helper for the port budgets, which the top
+sourced the sign-off command's SDC procedures for the port budgets, which the top
 does not have. ``flow/write_views.tcl`` now reads the constraints on the
-routed design and writes each mode's file again, with every call of the
-helper replaced by the register that it chose on the built tree at SS and
-with the helper's ``source`` line left out:
+routed design and writes each mode's file again, with every call of a budget
+procedure replaced by the register that it chose on the built tree at SS and
+with the ``source`` line left out:
 
 .. list-table::
    :header-rows: 1
@@ -27,9 +27,12 @@ with the helper's ``source`` line left out:
    * - Mode
      - Clock
      - Reference pin of the budgets
-   * - full, half, shift
+   * - full, half
      - clk_core
      - ``u_re_buf.bank_out[2][16]$_DFFE_PP_/CLK``
+   * - shift
+     - clk_core
+     - ``u_drift.mul_multiplier[6]$_DFFE_PP_/CLK``
    * - full, half
      - aclk
      - ``u_regs.u_bus.hold_trp[142]$_DFFE_PP_/CLK``
@@ -38,8 +41,8 @@ with the helper's ``source`` line left out:
      - ``u_regs.u_bus.w_strb[1]$_DFFE_PP_/CLK``
 
 The constraints of commit 61521c2 move the stop of the source clocks onto
-the switch's loads only when ``clock_tree_built`` is set, and the helper
-propagated the clocks as a side effect of its first budget. The written
+the switch's loads only when ``clock_tree_built`` is set, and the budget
+procedure propagated the clocks as a side effect of its first budget. The written
 files therefore set ``clock_tree_built`` and propagate the clocks before the
 first budget, since a fresh session has neither. The pins are chosen at SS,
 and each model session reports how far the pin lies from the mean arrival
