@@ -71,6 +71,20 @@ export CLOCK_MACRO_BUFFER = BUFx16f_ASAP7_75t_SL
 export CTS_ARGS = -buf_list {$(CLOCK_BUFFERS)} -root_buf BUFx24_ASAP7_75t_SL -no_inverters -apply_ndr none \
 	-max_skew 40 -max_slew 50
 
+# Clock trunk
+# flow/clock_trunk.tcl can replace the top of the tree with runs of repeaters, one buffer each span (um). The runs
+# go to a hub at the centroid of the sinks and on to each group (taps), or straight from the switch to each group
+# (runs). The tree builder then builds below the taps alone. The clock gates become taps of their own with GATES,
+# groups left out of DIRECT hang behind one more buffer, and with taps the groups in SWITCH start at the switch.
+# Either structure leaves the groups little common clock path, so the derate costs setup on paths between them.
+# The tree builder's own tree is kept (none).
+export CLOCK_TRUNK ?= none
+export CLOCK_TRUNK_BUFFER = BUFx24_ASAP7_75t_SL
+export CLOCK_TRUNK_SPAN ?= 140
+export CLOCK_TRUNK_GATES ?= 1
+export CLOCK_TRUNK_DIRECT ?= u_ifft.u_gate.u_icg re_buffer core
+export CLOCK_TRUNK_SWITCH ?=
+
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_route.tcl
 

@@ -253,3 +253,8 @@ foreach bterm [$block getBTerms] {
   lappend buffered [$bterm getName]
 }
 puts "Clock set-up: [llength $buffered] input ports buffered again: [join $buffered {, }]"
+
+# Build the clock trunk
+if {$::env(CLOCK_TRUNK) ne "none"} {
+  source [file join [file dirname [info script]] clock_trunk.tcl]
+}
