@@ -175,10 +175,10 @@ view-files:
 
 # Checks of the hand-off views
 # The constraints are read in fresh timing sessions with the views and the kit's Liberty alone. Each port arc of
-# the timing models at the slow and fast corners is compared with flat timing of the views' netlist and SPEF. The
+# the timing models at every corner is compared with flat timing of the views' netlist and SPEF. The
 # abstract is compared with the final DEF and the floorplan. Every check runs, and any failure fails the target.
 STA ?= $(PIN) sta -no_init -no_splash -exit
-CHECK_VIEW_CORNERS ?= SS FF
+CHECK_VIEW_CORNERS ?= SS TT FF
 
 .PHONY: check-views check-view-sdc check-abstract check-lef
 check-views:

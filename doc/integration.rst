@@ -76,8 +76,8 @@ not, so your timer derates them as it derates any cell. The shift mode has
 no model.
 
 ``make check-abstract`` compares every setup, hold and clock-to-output arc of
-``re_*``, ``rpt_*`` and ``s_axi_*`` in the SS and FF models of both
-functional modes with flat timing of the views' netlist and SPEF from the
+``re_*``, ``rpt_*`` and ``s_axi_*`` in the models of both functional modes
+at every corner with flat timing of the views' netlist and SPEF from the
 clk_hi or clk_lo pin and the aclk pin. An arc may differ from flat timing by
 at most:
 
@@ -102,17 +102,23 @@ passes:
    * - full, SS
      - -1.7 ps (``re_data[21]`` hold)
      - +17.6 ps (``s_axi_araddr[5]`` hold)
+   * - full, TT
+     - -0.9 ps (``re_data[21]`` hold)
+     - +12.3 ps (``s_axi_araddr[5]`` hold)
    * - full, FF
      - -0.6 ps (``rpt_ready`` hold)
      - +9.2 ps (``s_axi_araddr[5]`` hold)
    * - half, SS
      - -1.6 ps (``re_data[21]`` hold)
      - +17.6 ps (``s_axi_araddr[5]`` hold)
+   * - half, TT
+     - -0.9 ps (``re_data[21]`` hold)
+     - +12.3 ps (``s_axi_araddr[5]`` hold)
    * - half, FF
      - -0.6 ps (``rpt_ready`` hold)
      - +9.2 ps (``s_axi_araddr[5]`` hold)
 
-The TT models are not compared. Models written with the constraints of
+Models written with the constraints of
 run 15 and earlier leave the switch out of every clk_core arc, and those
 delivered with run 15 also hold no wire delay, so discard them.
 

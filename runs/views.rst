@@ -88,7 +88,7 @@ therefore hold no wire delay at all, clock tree included. The session now
 reads the SPEF back before the constraints and the model.
 
 ``make check-abstract`` times the views' netlist and SPEF flat in OpenSTA at
-SS and FF. Only the mode's source (clk_hi in full, clk_lo in half) and aclk
+each corner (SS and FF in the first pass). Only the mode's source (clk_hi in full, clk_lo in half) and aclk
 are defined, at the block's pins, so that every latency runs through the
 clock switch whatever the constraints say about clk_core. Each port is given
 a delay of zero against its clock and no driver, so that it switches with
@@ -144,9 +144,12 @@ clk_lo pin. With the constraints of commit 61521c2 every model passes::
    PASS  abstract/full/FF: 828 arcs, most optimistic -0.6 ps at rpt_ready clk_hi hold rise (limit 3), most pessimistic +9.2 ps at s_axi_araddr[5] aclk hold fall (limit 20)
    PASS  abstract/half/SS: 828 arcs, most optimistic -1.6 ps at re_data[21] clk_lo hold rise (limit 3), most pessimistic +17.6 ps at s_axi_araddr[5] aclk hold fall (limit 20)
    PASS  abstract/half/FF: 828 arcs, most optimistic -0.6 ps at rpt_ready clk_lo hold rise (limit 3), most pessimistic +9.2 ps at s_axi_araddr[5] aclk hold fall (limit 20)
+   PASS  abstract/full/TT: 828 arcs, most optimistic -0.9 ps at re_data[21] clk_hi hold rise (limit 3), most pessimistic +12.3 ps at s_axi_araddr[5] aclk hold fall (limit 20)
+   PASS  abstract/half/TT: 828 arcs, most optimistic -0.9 ps at re_data[21] clk_lo hold rise (limit 3), most pessimistic +12.3 ps at s_axi_araddr[5] aclk hold fall (limit 20)
 
 On the clk_core arcs alone the most pessimistic difference is +8.5 ps at SS
-(``rpt_data[4]`` late fall) and +5.3 ps at FF.
+(``rpt_data[4]`` late fall), +6.5 ps at TT and +5.3 ps at FF. The TT models
+were compared after the SS and FF ones, in a run of their own.
 
 The pessimistic +17.6 ps (``s_axi_araddr[5]`` hold, falling) is a
 difference between the router's timer, which wrote the model, and OpenSTA.
@@ -197,8 +200,8 @@ check stays failed until the plan or the grid changes.
 Not checked
 -----------
 
-* The TT models are written but not compared with flat timing.
 * The shift mode has constraints but no timing model.
 * The model leaves out path exceptions with ``-through`` or ``-to``
-  (``LPN-0006``). None of them touches the compared ports, but a top path
-  through them would be timed tighter than the block's constraints time it.
+  (``LPN-0006``). The compared ports have arcs to their own clock only, so
+  none of these exceptions applies to them. The other ports' arcs were not
+  compared and may be tighter than the block's constraints.
