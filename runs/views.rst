@@ -6,20 +6,20 @@ which reads the final database and does not rebuild the layout, and checked
 with ``make check-views``, first with the constraints of run 15 and then
 with those of commit 61521c2, which trace clk_core's latency through the
 clock switch. The figures below are from the second pass unless they name
-the first. Every session ran on one thread. The views are
-the netlist, the SPEF, the LEF, the GDS, one timing model for each
-functional mode and corner, one constraint file for each mode and the
-insertion reports. How the top reads them is in the integration notes.
+the first. Every session ran on one thread. The views are the netlist, the
+SPEF, the LEF, the GDS, one timing model for each functional mode and
+corner, one constraint file for each mode and the insertion reports. How the
+top reads them is in the integration notes.
 
 Constraints
 -----------
 
 The constraint files of run 15 were copies of ``constraints/``, so they
-sourced the sign-off command's SDC procedures for the port budgets, which the top
-does not have. ``flow/write_views.tcl`` now reads the constraints on the
-routed design and writes each mode's file again, with every call of a budget
-procedure replaced by the register that it chose on the built tree at SS and
-with the ``source`` line left out:
+sourced the sign-off command's SDC procedures for the port budgets, which
+the top does not have. ``flow/write_views.tcl`` now reads the constraints on
+the routed design and writes each mode's file again, with every call of a
+budget procedure replaced by the register that it chose on the built tree at
+SS and with the ``source`` line left out:
 
 .. list-table::
    :header-rows: 1
@@ -88,21 +88,20 @@ therefore hold no wire delay at all, clock tree included. The session now
 reads the SPEF back before the constraints and the model.
 
 ``make check-abstract`` times the views' netlist and SPEF flat in OpenSTA at
-each corner (SS and FF in the first pass). Only the mode's source (clk_hi in full, clk_lo in half) and aclk
-are defined, at the block's pins, so that every latency runs through the
-clock switch whatever the constraints say about clk_core. Each port is given
-a delay of zero against its clock and no driver, so that it switches with
-zero slew, as in the model sessions, which read the constraints without
-``set_driving_cell``. The outputs carry no load. The model's setup and hold
-checks include the constraints' derates and its clock-to-output arcs do not.
-On the aclk arcs the checks agree with flat timing only with the derates and
-the clock-to-output arcs only without them, so the flat session measures
-them that way. Each
-setup, hold and clock-to-output arc of ``re_*``, ``rpt_*`` and ``s_axi_*``
-is then compared with the first entry of its table in the model (zero slew,
-no load beyond the output's own net). The limits and their reasons are in
-the integration notes: 3 ps where the model is optimistic, 20 ps where it
-is pessimistic.
+each corner (SS and FF in the first pass). Only the mode's source (clk_hi in
+full, clk_lo in half) and aclk are defined, at the block's pins, so that
+every latency runs through the clock switch whatever the constraints say
+about clk_core. Each port is given a delay of zero against its clock and no
+driver, so that it switches with zero slew, as in the model sessions, which
+read the constraints without ``set_driving_cell``. The outputs carry no
+load. The model's setup and hold checks include the constraints' derates and
+its clock-to-output arcs do not. On the aclk arcs the checks agree with flat
+timing only with the derates and the clock-to-output arcs only without them,
+so the flat session measures them that way. Each setup, hold and
+clock-to-output arc of ``re_*``, ``rpt_*`` and ``s_axi_*`` is then compared
+with the first entry of its table in the model (zero slew, no load beyond
+the output's own net). The limits and their reasons are in the integration
+notes: 3 ps where the model is optimistic, 20 ps where it is pessimistic.
 
 Largest difference of each model, model less flat, in ps (828 arcs in each
 case). The first two columns are from the first pass:
@@ -151,14 +150,13 @@ On the clk_core arcs alone the most pessimistic difference is +8.5 ps at SS
 (``rpt_data[4]`` late fall), +6.5 ps at TT and +5.3 ps at FF. The TT models
 were compared after the SS and FF ones, in a run of their own.
 
-The pessimistic +17.6 ps (``s_axi_araddr[5]`` hold, falling) is a
-difference between the router's timer, which wrote the model, and OpenSTA.
-On the same path, read from the same SPEF, the router's own flat timing
-gives the model's -250.96 ps exactly, while OpenSTA times the AO32x1 gate
-``u_regs.u_bus._5204_`` with its input wire 18.9 ps slower and the clock
-1.3 ps later. The
-sign-off times with OpenSTA, so the model is pessimistic there for a top
-timed in OpenSTA.
+The pessimistic +17.6 ps (``s_axi_araddr[5]`` hold, falling) is a difference
+between the router's timer, which wrote the model, and OpenSTA. On the same
+path, read from the same SPEF, the router's own flat timing gives the
+model's -250.96 ps exactly, while OpenSTA times the AO32x1 gate
+``u_regs.u_bus._5204_`` with its input wire 18.9 ps slower and the clock 1.3
+ps later. The sign-off times with OpenSTA, so the model is pessimistic there
+for a top timed in OpenSTA.
 
 Clock insertion
 ---------------
