@@ -259,11 +259,54 @@ module tb_axi_master (
 
   // Present a write and a read at the release of aresetn and return, for each
   // channel, the rising edge after the release at which it was accepted.
+  // This too runs in a process of the module, because the bench calls it from
+  // a class method and Verilator does not order the logic that reads the
+  // channel inputs after a write made there.
+  logic [11:0] release_write_target = '0;
+  logic [31:0] release_data         = '0;
+  logic [11:0] release_read_target  = '0;
+  int          release_aw_edge      = 0;
+  int          release_w_edge       = 0;
+  int          release_ar_edge      = 0;
+  logic [1:0]  release_write_result = '0;
+  logic [1:0]  release_read_result  = '0;
+  logic [31:0] release_read_word    = '0;
+  int          release_requests     = 0;
+  int          release_completions  = 0;
+
   task automatic present_at_release(input logic [11:0] write_target, input logic [31:0] data,
                                     input logic [11:0] read_target,
                                     output int aw_edge, output int w_edge, output int ar_edge,
                                     output logic [1:0] write_response, output logic [1:0] read_response,
                                     output logic [31:0] read_word);
+    release_write_target = write_target;
+    release_data = data;
+    release_read_target = read_target;
+    release_requests++;
+    wait (release_completions == release_requests);
+    aw_edge = release_aw_edge;
+    w_edge = release_w_edge;
+    ar_edge = release_ar_edge;
+    write_response = release_write_result;
+    read_response = release_read_result;
+    read_word = release_read_word;
+  endtask
+
+  initial begin
+    forever begin
+      wait (release_requests != release_completions);
+      do_present_at_release(release_write_target, release_data, release_read_target, release_aw_edge,
+                            release_w_edge, release_ar_edge, release_write_result, release_read_result,
+                            release_read_word);
+      release_completions++;
+    end
+  end
+
+  task automatic do_present_at_release(input logic [11:0] write_target, input logic [31:0] data,
+                                       input logic [11:0] read_target,
+                                       output int aw_edge, output int w_edge, output int ar_edge,
+                                       output logic [1:0] write_response, output logic [1:0] read_response,
+                                       output logic [31:0] read_word);
     int edge_number;
 
     awaddr  = write_target;

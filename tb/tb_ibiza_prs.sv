@@ -47,6 +47,36 @@ module tb_ibiza_prs;
   logic        scan_en     = 1'b0;
   logic        test_mode   = 1'b0;
 
+  // Copy inputs to the block
+  // The bench procedures run as class methods, and Verilator does not order the logic that reads a variable
+  // after a write made in a class method. A gate between such an input and a flip-flop would then keep its old
+  // value until the flip-flop's next clock edge, so this process of the module copies every change in the same
+  // time step and the block reads the copies.
+  logic        pin_clk_sel     = 1'b0;
+  logic        pin_rst_core_n  = 1'b1;
+  logic        pin_aresetn     = 1'b1;
+  logic        pin_rst_sleep_n = 1'b1;
+  logic [31:0] pin_re_data     = '0;
+  logic        pin_re_valid    = 1'b0;
+  logic [11:0] pin_re_index    = '0;
+  logic        pin_re_sos      = 1'b0;
+  logic        pin_test_mode   = 1'b0;
+
+  initial begin
+    forever begin
+      @(clk_sel or rst_core_n or aresetn or rst_sleep_n or re_data or re_valid or re_index or re_sos or test_mode);
+      pin_clk_sel     = clk_sel;
+      pin_rst_core_n  = rst_core_n;
+      pin_aresetn     = aresetn;
+      pin_rst_sleep_n = rst_sleep_n;
+      pin_re_data     = re_data;
+      pin_re_valid    = re_valid;
+      pin_re_index    = re_index;
+      pin_re_sos      = re_sos;
+      pin_test_mode   = test_mode;
+    end
+  end
+
   // outputs of the block
   logic [63:0] rpt_data;
   logic        rpt_valid;
@@ -74,26 +104,34 @@ module tb_ibiza_prs;
   // The bench follows the clock that it has selected. The block's own
   // clk_core is not visible at the ports.
   bit   rate_half = 1'b0;
+  bit   selected_half = 1'b0;
   logic bus_clock;
   logic core_clock;
 
-  assign bus_clock  = test_mode ? scan_clk : aclk;
-  assign core_clock = test_mode ? scan_clk : (rate_half ? clk_lo : clk_hi);
+  initial begin
+    forever begin
+      @(rate_half);
+      selected_half = rate_half;
+    end
+  end
+
+  assign bus_clock  = pin_test_mode ? scan_clk : aclk;
+  assign core_clock = pin_test_mode ? scan_clk : (selected_half ? clk_lo : clk_hi);
 
   ibiza_prs dut (
     .clk_hi        (clk_hi),
     .clk_lo        (clk_lo),
-    .clk_sel       (clk_sel),
+    .clk_sel       (pin_clk_sel),
     .aclk          (aclk),
     .clk_sleep     (clk_sleep),
     .scan_clk      (scan_clk),
-    .rst_core_n    (rst_core_n),
-    .aresetn       (aresetn),
-    .rst_sleep_n   (rst_sleep_n),
-    .re_data       (re_data),
-    .re_valid      (re_valid),
-    .re_index      (re_index),
-    .re_sos        (re_sos),
+    .rst_core_n    (pin_rst_core_n),
+    .aresetn       (pin_aresetn),
+    .rst_sleep_n   (pin_rst_sleep_n),
+    .re_data       (pin_re_data),
+    .re_valid      (pin_re_valid),
+    .re_index      (pin_re_index),
+    .re_sos        (pin_re_sos),
     .rpt_data      (rpt_data),
     .rpt_valid     (rpt_valid),
     .rpt_ready     (rpt_ready),
@@ -117,12 +155,12 @@ module tb_ibiza_prs;
     .scan_in       (scan_in),
     .scan_out      (scan_out),
     .scan_en       (scan_en),
-    .test_mode     (test_mode)
+    .test_mode     (pin_test_mode)
   );
 
   tb_axi_master u_axi (
     .clk     (bus_clock),
-    .aresetn (aresetn),
+    .aresetn (pin_aresetn),
     .awaddr  (s_axi_awaddr),
     .awvalid (s_axi_awvalid),
     .awready (s_axi_awready),
