@@ -563,6 +563,49 @@ failing test.
    * - routed cells and taps (run 14)
      - 12,639 um2, 52.6% utilization with the macros
 
+Spare cells
+~~~~~~~~~~~
+
+The layout holds 300 spare cells for changes after release that touch only
+metal. They go where a change is most likely: the control of the context,
+register, report queue and drift units. After global placement each of these
+units gets groups of spares at the centres of its placed cells (k-means over
+the cell locations), 6 groups in the context unit, 6 in the registers, 3 in
+the report queue and 5 in the drift unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In each group
+     - In all
+   * - INVx2
+     - 2
+     - 40
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - 80
+   * - AOI21x1, OAI21x1, AOI22x1, OAI22x1
+     - 1 each
+     - 80
+   * - AO22x1 (the kit has no 2:1 multiplexer; with a spare inverter on the
+       select it serves as one)
+     - 2
+     - 40
+   * - BUFx2
+     - 1
+     - 20
+   * - SDFHx1 (LVT, as every flip-flop)
+     - 2
+     - 40
+
+Each group covers 2.06 um2, 41 um2 in all, so the outline keeps its figures.
+Every input is tied low by a TIELO cell. The gates and their tie cell are
+kept from timing repair by dont_touch. The flip-flops, clock pin included,
+take their own tie cell, which repair splits into one per pin, and carry no
+dont_touch, because the tree builder stops on a dont_touch register. Spare
+outputs stay unconnected, and no spare flip-flop is on a scan chain.
+
 Scan and clock gating
 ---------------------
 

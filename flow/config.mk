@@ -34,12 +34,13 @@ export MACRO_ROWS_HALO_Y = 2
 
 # Power grid
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/post_pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
 
 # Routing layers
 # Clock nets above the leaves run on M6 and M7, whose resistance is the lowest below the grid's top.
