@@ -59,12 +59,14 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fa
 
 source /opt/signoff/sdc.tcl
 
-# Scan chains, south
+# Scan chains and scan enable, south
 set outside [at_mean_arrival clk_core]
 set_input_delay {*}$outside -max [expr {0.40 * $scan_period}] [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max [expr {0.40 * $scan_period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max [expr {0.40 * $scan_period}] [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
 # RE input and report, at the scan clock
 set re_ports [get_ports {re_data[*] re_valid re_index[*] re_sos}]

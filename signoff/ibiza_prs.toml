@@ -27,6 +27,11 @@ input_pct = [0, 40]
 output_pct = [0, 40]
 
 [[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_pct = [0, 40]
+
+[[timing.port]]
 name = ["re_*"]
 modes = ["shift"]
 input_pct = [0, 45]
