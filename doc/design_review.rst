@@ -1,9 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before any RTL was written, by reviewers who had only
-the requirements and the plan and who worked concrete cases through it. A
-second round of cases followed later. Each entry below gives the failing case,
+The plan was reviewed before any RTL was written, against the requirements
+alone, by working concrete cases through it. A second round of cases followed
+later, and a layout review of the constraints, run records and layout
+picture after the first complete sign-off runs. Each entry below gives the failing case,
 its severity, what changed in the plan, and the test or run that covers it.
 Where that test does not exist yet, the entry says so.
 
@@ -211,3 +212,69 @@ Second round
      - clk_ctrl and axi_regs unit benches (assertion at the second edge,
        release at the fifth); rst_axi run (first transfer at the fifth
        edge); crossings check
+
+Layout review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The constraints stopped clk_hi and clk_lo on the core select's output,
+       the pin on which clk_core is generated. The timer then found no path
+       from the master to that pin (STA-1062), so clk_core started there
+       with no latency: the switch's 55 ps at SS was missing from every
+       clk_core path, from the sign-off's latency figure and from the timing
+       models. In the shift mode clk_hi and clk_lo also clocked the core
+       registers.
+     - serious
+     - Once the tree is built, the sources stop on the loads of the core
+       select's output (the tree's root buffer); before it, on the pin. The
+       shift mode stops clk_hi and clk_lo as well.
+     - ``make clock-paths`` in every mode (runs/clock_latency.rst); run 18
+       onward
+   * - L2
+     - Scan capture (test_mode 1, scan_en 0) was timed in no mode: the
+       functional modes hold scan_en at 0 and the shift mode held it at 1.
+       Paths between the core, AXI and sleep trees missed hold by up to
+       10.0 ps at FF on run 15's layout.
+     - serious
+     - scan_en is free in the shift mode, so shift and capture are timed
+       together at scan_clk; the ECO repairs hold there.
+     - sign-off slack in the shift mode (runs/capture.rst); run 18 onward
+   * - L3
+     - The clock trunk took 250.5 ps of the 326.2 ps insertion at SS (run
+       15) against the plan's 110 ps, leaving the 350 ps target 24 ps of
+       margin under about 250 ps of uncommon tree. The south-west quarter
+       held no cells while the trunk crossed it.
+     - moderate
+     - Five scripted trunks tried on the placed design (repeater runs on
+       the wide rule to a hub or straight to the sink groups, clock gates as
+       taps). The best cut insertion to 314.3 ps but lost 13 to 21 ps of
+       setup and 20 ps of skew, so the tree builder's tree is kept and the
+       budget miss is listed with its cause.
+     - clock report; the clock tree record; ``clock_stage_trunk`` in the
+       pending list
+   * - L4
+     - The sign-off's gate simulation of the routed netlist failed every
+       run: the bench wrote the block's inputs from class methods, and the
+       simulator did not evaluate again a gate read by two cells after such a
+       write, so the first RE of every symbol was lost.
+     - serious
+     - The inputs are copied to the block by processes of the bench modules;
+       no check or input timing changed.
+     - sign-off gatesim, power and ir (the gate simulation record)
+   * - L5
+     - Two of 30 and three of 20 mutants survived.
+     - minor
+     - Each was traced in the RTL and run alone: none leaves a trace at the
+       ports within the interface's limits, so each is listed with its
+       reason.
+     - the mutants record
+

@@ -5,8 +5,8 @@ Ibiza-PRS is delivered as one hard block, ``ibiza_prs``, for the modem top.
 This guide tells you how to place it, connect it, time it and test it. The
 ports and registers are in the Ibiza-PRS interface, and the clocking and the
 floorplan are in the Ibiza-PRS design plan. Unless a figure names another
-run, it was measured on the layout of run 15 with the constraints of commit
-61521c2, which trace clk_core's latency through the clock switch.
+run, it was measured on the layout of run 20, the layout of release 1.0,
+whose constraints trace clk_core's latency through the clock switch.
 
 Views
 -----
@@ -91,7 +91,7 @@ at most:
 
 Both limits catch a model that leaves out the clock switch, which takes 45
 to 54 ps of every clk_core arc at SS and 31 to 34 ps at FF. Every model
-passes:
+passes (run 20, 828 arcs in each model):
 
 .. list-table::
    :header-rows: 1
@@ -100,22 +100,22 @@ passes:
      - Most optimistic
      - Most pessimistic
    * - full, SS
-     - -1.7 ps (``re_data[21]`` hold)
-     - +17.6 ps (``s_axi_araddr[5]`` hold)
+     - -0.8 ps (``re_data[21]`` hold)
+     - +17.9 ps (``s_axi_araddr[5]`` hold)
    * - full, TT
-     - -0.9 ps (``re_data[21]`` hold)
-     - +12.3 ps (``s_axi_araddr[5]`` hold)
+     - -0.4 ps (``s_axi_wdata[22]`` hold)
+     - +12.6 ps (``s_axi_araddr[5]`` hold)
    * - full, FF
-     - -0.6 ps (``rpt_ready`` hold)
+     - -0.3 ps (``s_axi_wstrb[1]`` hold)
      - +9.2 ps (``s_axi_araddr[5]`` hold)
    * - half, SS
-     - -1.6 ps (``re_data[21]`` hold)
-     - +17.6 ps (``s_axi_araddr[5]`` hold)
+     - -0.8 ps (``re_data[21]`` hold)
+     - +17.9 ps (``s_axi_araddr[5]`` hold)
    * - half, TT
-     - -0.9 ps (``re_data[21]`` hold)
-     - +12.3 ps (``s_axi_araddr[5]`` hold)
+     - -0.4 ps (``s_axi_wdata[22]`` hold)
+     - +12.6 ps (``s_axi_araddr[5]`` hold)
    * - half, FF
-     - -0.6 ps (``rpt_ready`` hold)
+     - -0.3 ps (``s_axi_wstrb[1]`` hold)
      - +9.2 ps (``s_axi_araddr[5]`` hold)
 
 Models written with the constraints of
@@ -161,7 +161,7 @@ each sink within 20 ps of each other. The insertion reports give, for each
 corner, the least, mean and most insertion from the clock pin to the
 registers and to the macros, the skew and the clk_hi to clk_lo difference.
 Use them to balance the FFT's and the report consumer's clocks against
-clk_core. In full mode, from clk_hi (ps):
+clk_core. In full mode, from clk_hi (ps, run 20):
 
 .. list-table::
    :header-rows: 1
@@ -173,22 +173,22 @@ clk_core. In full mode, from clk_hi (ps):
      - Skew
      - clk_hi to clk_lo
    * - SS
-     - 290.7
-     - 302.6
-     - 326.2
-     - 35.5
+     - 292.7
+     - 312.6
+     - 335.7
+     - 43.0
      - 0.5
    * - TT
-     - 215.3
-     - 227.7
-     - 240.6
-     - 25.3
-     - 0.5
+     - 219.6
+     - 233.7
+     - 250.2
+     - 30.6
+     - 0.4
    * - FF
-     - 175.2
-     - 188.1
-     - 194.8
-     - 19.6
+     - 180.6
+     - 191.5
+     - 204.3
+     - 23.7
      - 0.5
 
 The half mode, from clk_lo, is within 0.5 ps of these figures.
@@ -339,20 +339,21 @@ Power
 -----
 
 The supply pins are VDD and VSS, the M7 straps of the block's grid, which
-run over the full height at a pitch of 10.8 um for each rail (27 VDD and 26
-VSS straps). Land the top's grid on them from M8. The LEF also holds, as
-parts of VDD and VSS, the ends of the M1 and M2 rails and of some M5 and M6
-straps where they meet the block's edge. Keep the top's cell rows and their
-rails off the block's edges, so that no rail of the other supply meets them.
+run over the full height at a pitch of 10.8 um for each rail. Land the top's
+grid on them from M8. The M1 and M2 rails and the M5 and M6 straps also
+reach the block's edge, because the core fills the die, but they are wires
+of the grid and not pins. Keep the top's cell rows and their rails off the
+block's edges, so that no rail of the other supply meets them.
 
-The block's static IR drop limit is 3% of the supply on each rail. With the
-logic at the activity of the workload on the final netlist and the macros at
-the specification's power (3.0 mW in each 256x256 macro and 2.0 mW in the
-256x128), the block's own drop at SS is 1.35% on VDD and 1.25% on VSS (run
-15, ``make ir-drop``, which stands in for the sign-off's IR check). The block
-therefore uses 45% of the limit on VDD and 42% on VSS. For the block's cells
-to stay within 3%, the top's drop to the M7 straps must stay within the
-remaining 1.65% and 1.75%.
+The block's static IR drop limit is 3% of the supply on each rail. The
+sign-off's IR check of run 20, with the activity of the workload on the final
+netlist and the macros at the specification's power (3.0 mW in each 256x256
+macro and 2.0 mW in the 256x128), reads 70.1 mW at TT and a drop of 0.84% on
+VDD and 0.81% on VSS, with the grid fed over all its M7 straps. The block
+therefore uses 28% of the limit on VDD and 27% on VSS, and the top's drop to
+the M7 straps must stay within the remaining 2.16% and 2.19%. The project's
+own ``make ir-drop``, at SS, gives a larger figure for the same workload
+(1.35% and 1.25% on run 15's layout), and is the safer one to budget with.
 
 Estimates from the macros' typical views
 ----------------------------------------

@@ -74,20 +74,26 @@ run 8 (see the clock tree and routing record).
      - the views' LEF with the ``re_valid`` pin moved from M7 to M6
      - ``FAIL  pin shapes of 263 pins: re_valid differs`` and ``FAIL  pin
        sides and layers of 261 pins: re_valid on the north edge on M6``
-
    * - ``make clock-paths``
      - final layout of run 18 with the constraints of run 17, whose stop sits
        on the core select's output pin
      - ``FAIL  full: STA-1062``, and in each mode ``a clk_core clock path
        misses the clk_hi port`` (clk_lo, scan_clk); in the shift mode also
        ``ev_re_order$_SDFFE_PP0P_ is clocked by clk_hi as well as clk_core``
+   * - ``make scan-shift-final``
+     - final netlist of run 20 with spare flip-flop ``spare_ctx_0_sdfhx1_0``'s
+       SI on scan_en in place of its tie cell
+     - ``scan: spares FAIL  40 spare flip-flops off the chains with their
+       inputs tied low; not tied: spare_ctx_0_sdfhx1_0``
 
 The other checks pass on their unchanged inputs and on the layouts of runs 14
 and 15 (``make clock-paths`` on run 18). The view checks ran on the run 15
-layout only. ``make check-view-sdc`` passes there and ``make check-lef`` fails
-on the supply pins. ``make check-abstract`` passes on the models written with
-the constraints of commit 61521c2 and fails on those written with the
-constraints of run 15, which miss the clock switch's latency (see the
-hand-off views record). Note that the equivalence checker ends a faulty netlist with
+layout first: ``make check-view-sdc`` passed there, ``make check-lef`` failed
+on the supply pins, which also held the M1 and M2 rail ends, and ``make
+check-abstract`` passed on the models written with the constraints of commit
+61521c2 and failed on those written with the constraints of run 15, which
+miss the clock switch's latency (see the hand-off views record). On run 20,
+whose supply pins are the M7 straps alone, ``make check-views`` passes in
+full. Note that the equivalence checker ends a faulty netlist with
 no proof rather than a counterexample, which still fails the target but
 does not point at the fault.

@@ -539,3 +539,115 @@ seconds at 8 threads, rebuilt the same layout as runs 15 and 16, and gave::
 
 As in run 16, the clock report fails only on the trunk budget, which stands
 in the pending list.
+
+Run 18, clk_core's latency and scan capture
+-------------------------------------------
+
+Run 18 keeps the RTL, the netlist and every database of run 15 up to global
+routing (their hashes are equal) and changes the constraints and the ECO: the
+source clocks stop on the loads of the core select once the tree is built, so
+that clk_core's latency includes the switch, and the shift mode leaves scan_en
+free, so that capture is timed (see the latency and capture records). Only
+the ECO's result changed. ``signoff run --only slack,electrical``::
+
+   PASS  electrical   19 of 19 items passed, 576 s
+   PASS  slack        66 of 66 items passed, 577 s
+   figures: period_ns=0.8138 setup_slack_ns=0.018149 hold_slack_ns=0.009979
+
+A first try with the stop on the loads before the tree as well made the tree
+builder build no clk_core tree (13,894 hold buffers after the tree); it was
+stopped at the clock tree stage and is not counted as a run.
+
+Run 19, spare cells
+-------------------
+
+Run 19 adds 300 spare cells in 20 groups after global placement (see the
+plan, Spare cells), on the constraints of run 18. The full sign-off::
+
+   PASS  structure    7 of 7 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  crossings    15 of 15 items passed
+   PASS  slack        66 of 66 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   FAIL  constrained  24 of 26 items passed
+         fail input_delay/shift: 1 inputs have no set_input_delay: scan_en
+         fail endpoints/shift: 15302 endpoints are unconstrained: ev_re_order$_SDFFE_PP0P_/SE, ...
+   OPEN  gatesim      10 of 20 items passed
+   OPEN  power        0 of 1 items passed
+   OPEN  ir           0 of 1 items passed
+
+Every check that reads the layout accepts the spare cells of every kind:
+structure, LVS, equivalence, the RTL comparison, DRC and timing. The one new
+failure is the shift mode's scan_en, which run 18 left free without a port
+budget, so that the scan enable pins of every flip-flop were timed in no
+mode. The shift mode now gives scan_en the scan ports' budget (0 to 40% of
+the scan clock period), under which the run 19 layout holds +52.4 ps of hold
+at FF and 4.5 ns of setup at SS on the scan_en tree (a scratch session on the
+flow's extraction). The gate simulation still ran the bench of run 15.
+
+Run 20, the layout of release 1.0
+---------------------------------
+
+Run 20 is the layout of commit c0902d9: the constraints of run 18, scan_en's
+budget in the shift mode, the spare cells of run 19, the supply pins on the
+M7 straps alone and the bench that writes the block's inputs from module
+processes (see the gate simulation record). The flow took 3 minutes 53
+seconds at 8 threads, and the full sign-off with ``--record`` 33 minutes::
+
+   PASS  constrained  26 of 26 items passed
+   PASS  slack        66 of 66 items passed
+   PASS  crossings    15 of 15 items passed
+   PASS  gatesim      20 of 20 items passed
+   PASS  power        6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   OPEN  goals        3 of 4 items passed
+         error outline_aspect: this run measured no figure width_um; ...
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN ibiza_prs (not signed off): 27 passed; open: goals
+
+Every check of the command passes but one goal of the locked limits,
+outline_aspect, whose formula names figures (width_um, height_um) that the
+command does not measure; it measures die_width_um and die_height_um, 309.42
+and 206.28 um, a ratio of 1.50 within 1.47 to 1.53. The item stands in the
+pending list. The gate simulation, power and IR drop pass for the first time:
+70.1 mW at TT on the workload, 0.84% drop on VDD and 0.81% on VSS.
+
+Worst paths from the sign-off's timing reports (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Check
+     - Slack
+     - Path
+   * - full and half, SS
+     - setup
+     - +13.6
+     - ``s_axi_wdata[6]`` to ``u_regs.u_bus.w_data[6]`` (aclk)
+   * - shift, SS
+     - setup
+     - +207.5
+     - ``u_clk.u_mux.hi_enable`` to the clk_hi leg's clock gate
+   * - full, half and shift, FF
+     - hold
+     - +7.5
+     - ``u_ctx.u_gold.part[2][5]`` to ``u_ctx.u_gold.part[2][10]``
+   * - full, half and shift, SS
+     - hold
+     - +32.8
+     - ``u_pwr.token_trp[0][1]`` to ``u_pwr.cmp_trp[0]``
+
+The clock report passes insertion (335.7 ps at SS), skew (43.0 ps) and the
+clk_hi to clk_lo match (0.5 ps) at every corner, and misses two stage
+budgets of the plan at SS: the trunk (252.9 ps against 110) and, for the
+first time, gate and leaf (78.4 ps against 70, behind the power unit's clock
+gate; 57.0 ps at TT). Both stand in the pending list. ``make clock-paths``
+passes in all three modes, and ``make check-views`` passes on the views
+written from this layout.
+

@@ -15,3 +15,6 @@ run,netlist,change,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 15,RTL of run 13,ECO judges slew with the test ports free,sign-off,17.6,0.0,10.4,- / -,0,33594
 16,RTL of run 13,release run: make signoff in a fresh clone of b51b7a5,sign-off,17.6,0.0,10.4,- / -,0,33594
 17,RTL of run 13,release run: make signoff in a fresh clone of 1f4b13c,sign-off,17.6,0.0,10.4,- / -,0,33594
+18,RTL of run 13,clk_core's latency traced through the switch; scan capture timed in the shift mode,sign-off timing,18.1,0.0,10.0,- / -,0,
+19,RTL of run 13,300 spare cells after global placement,sign-off,20.8,0.0,8.9,- / -,0,33627
+20,RTL of run 13,scan_en budget in the shift mode; supply pins on M7; bench inputs from module processes,sign-off,13.6,0.0,7.5,- / -,0,33588

@@ -485,10 +485,24 @@ def main():
         if chain["error"]:
             detail += f"; {chain['error']}"
         verdict(f"chain {index} trace", ok, detail)
-    loose = sorted(scan_flops - stitched)
+    # spare flip-flops stay off the chains, every input tied low
+    spares = {name for name in scan_flops if name.startswith("spare_")}
+    tie_nets = {bit for cell, pins in netlist.instances.values() if cell.startswith("TIELO")
+                for bits in pins.values() for bit in bits}
+    untied = sorted(name for name in spares
+                    if any(bit not in tie_nets for pin, bits in netlist.instances[name][1].items()
+                           if pin in ("CLK", "D", "SE", "SI") for bit in bits))
+    chained = sorted(spares & stitched)
+    verdict("spares", not untied and not chained,
+            f"{len(spares)} spare flip-flops off the chains with their inputs tied low"
+            + (f"; in a chain: {', '.join(chained[:5])}" if chained else "")
+            + (f"; not tied: {', '.join(untied[:5])}" if untied else ""))
+
+    functional = scan_flops - spares
+    loose = sorted(functional - stitched)
     lengths = [len(chain["flops"]) for chain in chains]
-    verdict("stitch", not loose and sum(lengths) == len(scan_flops),
-            f"{len(scan_flops)} scan flip-flops, {sum(lengths)} in chains of {min(lengths)} to {max(lengths)}"
+    verdict("stitch", not loose and sum(lengths) == len(functional),
+            f"{len(functional)} scan flip-flops, {sum(lengths)} in chains of {min(lengths)} to {max(lengths)}"
             + (f"; not in a chain: {', '.join(loose[:5])}{' ...' if len(loose) > 5 else ''}" if loose else ""))
 
     # cell models from the libraries
