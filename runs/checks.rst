@@ -85,6 +85,10 @@ run 8 (see the clock tree and routing record).
        SI on scan_en in place of its tie cell
      - ``scan: spares FAIL  40 spare flip-flops off the chains with their
        inputs tied low; not tied: spare_ctx_0_sdfhx1_0``
+   * - ``make check-floorplan``
+     - placed DEF of commit 21fb6ff with the tie cell taken off the SI net of
+       ``spare_ctx_0_sdfhx1_0``
+     - ``FAIL  spare flip-flops tied off (40): spare_ctx_0_sdfhx1_0``
 
 The other checks pass on their unchanged inputs and on the layouts of runs 14
 and 15 (``make clock-paths`` on run 18). The view checks ran on the run 15

@@ -195,6 +195,31 @@ edge. The DEF has the same shapes, so the LEF is true to the layout, but
 the plan's statement that the supply pins are the M7 straps is not met. The
 check stays failed until the plan or the grid changes.
 
+Run 20
+------
+
+The views of run 20, the layout of release 1.0, were written with ``make
+view-files VIEW_RUN="run 20"`` and checked with ``make check-views``, which
+passes in full. Run 20 makes its supply pins again from the M7 straps alone
+(``flow/post_pdn.tcl``), so the supply pin check above now passes::
+
+   PASS  view_sdc/full: read full.sdc with 5 clocks
+   PASS  view_sdc/half: read half.sdc with 5 clocks
+   PASS  view_sdc/shift: read shift.sdc with 4 clocks
+   PASS  abstract/full/SS: 828 arcs, most optimistic -0.8 ps at re_data[21] clk_hi hold rise (limit 3), most pessimistic +17.9 ps at s_axi_araddr[5] aclk hold fall (limit 20)
+   PASS  abstract/full/TT: 828 arcs, most optimistic -0.4 ps at s_axi_wdata[22] aclk hold fall (limit 3), most pessimistic +12.6 ps at s_axi_araddr[5] aclk hold fall (limit 20)
+   PASS  abstract/full/FF: 828 arcs, most optimistic -0.3 ps at s_axi_wstrb[1] aclk hold rise (limit 3), most pessimistic +9.2 ps at s_axi_araddr[5] aclk hold fall (limit 20)
+   PASS  abstract/half/SS: 828 arcs, most optimistic -0.8 ps at re_data[21] clk_lo hold rise (limit 3), most pessimistic +17.9 ps at s_axi_araddr[5] aclk hold fall (limit 20)
+   PASS  abstract/half/TT: 828 arcs, most optimistic -0.4 ps at s_axi_wdata[22] aclk hold fall (limit 3), most pessimistic +12.6 ps at s_axi_araddr[5] aclk hold fall (limit 20)
+   PASS  abstract/half/FF: 828 arcs, most optimistic -0.3 ps at s_axi_wstrb[1] aclk hold rise (limit 3), most pessimistic +9.2 ps at s_axi_araddr[5] aclk hold fall (limit 20)
+   pass  size: LEF 309.420 x 206.280 um, DEF die 309.420 x 206.280 um from (0.000, 0.000)
+   pass  pin shapes of 263 pins: every layer and rectangle as in the DEF
+   pass  pin sides and layers of 261 pins
+   pass  supply pins: VDD 27 full-height straps on M7; VSS 26 full-height straps on M7
+
+Its insertion reports, full mode at SS, TT and FF: most 335.7, 250.2 and
+204.3 ps, skew 43.0, 30.6 and 23.7 ps, clk_hi to clk_lo 0.5, 0.4 and 0.5 ps.
+
 Not checked
 -----------
 

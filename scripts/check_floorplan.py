@@ -268,7 +268,15 @@ def check_scan(checker, layout):
         print("note  scan chains are not stitched yet")
         return
     checker.check(max(lengths) - min(lengths) <= 1, f"{CHAINS} chains of equal length", f"{min(lengths)} to {max(lengths)}")
-    checker.check(sum(lengths) == len(scan), "every scan flip-flop on a chain", f"{sum(lengths)} of {len(scan)}")
+    # Spare flip-flops stay off the chains with every input on a tie cell
+    spares = {name for name in scan if name.startswith("spare_")}
+    tie_nets = {net for net, connections in layout.nets.items()
+                if any(layout.components.get(inst, ("",))[0].startswith("TIELO") for inst, _ in connections)}
+    untied = sorted(name for name in spares
+                    if any(nets_of.get((name, pin)) not in tie_nets for pin in ("CLK", "D", "SE", "SI")))
+    checker.check(not untied, f"spare flip-flops tied off ({len(spares)})", ", ".join(untied[:5]))
+    functional = len(scan) - len(spares)
+    checker.check(sum(lengths) == functional, "every scan flip-flop on a chain", f"{sum(lengths)} of {functional}")
     wrong = [f"chain {chain} ends at {end or 'nothing'}" for chain, end in enumerate(ends) if end != f"scan_out[{chain}]"]
     checker.check(not wrong, "each chain ends at its own scan_out", "; ".join(wrong))
 
