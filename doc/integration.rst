@@ -331,9 +331,11 @@ The 16 chains run from scan_in[i] to scan_out[i]:
      - 957
      - inverted
 
-The lengths and polarities were traced in the netlist of the run 15 views
-with the tracer of the project's scan shift check. Twelve chains hold one
-to three lockup latches, which add no shift cycle.
+The lengths and polarities were traced in the final netlist of run 20 with
+the project's scan shift check. Twelve chains hold one to three lockup
+latches, which add no shift cycle. The 40 spare flip-flops are on no chain.
+Shift and capture are both timed in the shift mode's constraints, at
+scan_clk, with scan_en in the scan ports' window.
 
 Power
 -----
@@ -354,6 +356,18 @@ therefore uses 28% of the limit on VDD and 27% on VSS, and the top's drop to
 the M7 straps must stay within the remaining 2.16% and 2.19%. The project's
 own ``make ir-drop``, at SS, gives a larger figure for the same workload
 (1.35% and 1.25% on run 15's layout), and is the safer one to budget with.
+
+Spare cells
+-----------
+
+The block holds 300 spare cells for changes that touch only metal, in 20
+groups over the control logic of the context, register, report queue and
+drift units (see the design plan, Spare cells). Each is named
+``spare_UNIT_GROUP_CELL_N``, for example ``spare_regs_3_nand2x1_1``, and
+each input is tied low by a TIELO cell, the flip-flops' clock pins too. To
+use one, take its inputs off the tie nets and route the change in metal; the
+spare flip-flops are on no scan chain, so a change that uses one leaves the
+chains as they are.
 
 Estimates from the macros' typical views
 ----------------------------------------
