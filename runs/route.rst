@@ -651,3 +651,39 @@ gate; 57.0 ps at TT). Both stand in the pending list. ``make clock-paths``
 passes in all three modes, and ``make check-views`` passes on the views
 written from this layout.
 
+Run 21, the release run of release 1.0
+--------------------------------------
+
+Run 21 is ``make signoff`` in a fresh clone of commit ff5f558 with an empty
+build folder, at 8 threads. It took 42 minutes 10 seconds and rebuilt run
+20's layout exactly (every stage's database hash equal to run 20's). The
+command gave::
+
+   PASS  record       17 of 17 items passed
+   SIGNOFF OPEN ibiza_prs (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and the project's own checks::
+
+   === make clock-report FAILED after 35 s
+   === make clock-paths passed in 14 s
+   === make gatesim passed in 114 s
+   === make scan-shift-final passed in 12 s
+   === make xcheck passed in 1 s
+   === make ir-drop passed in 676 s
+   missed: clock-report
+   7 passed, 1 failed
+
+The clock report fails only on the two stage budgets in the pending list
+(trunk 252.9 ps, gate and leaf 78.4 ps at SS). ``make ir-drop`` reads 0.99%
+on VDD and 0.95% on VSS at SS with 44.8 mW. ``make view-files`` and ``make
+check-views`` in the same clone wrote the views and passed every view check.
+
+Then ``signoff run signoff/ibiza_prs.toml --release`` ran once on the same
+build (40 minutes 37 seconds). The release bars allow nothing open, so the
+goal that the command cannot measure fails it::
+
+   ERROR goals        3 of 4 items passed, 0 s
+         error outline_aspect: this run measured no figure width_um; ...
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL ibiza_prs (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+

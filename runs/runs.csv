@@ -18,3 +18,4 @@ run,netlist,change,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 18,RTL of run 13,clk_core's latency traced through the switch; scan capture timed in the shift mode,sign-off timing,18.1,0.0,10.0,- / -,0,
 19,RTL of run 13,300 spare cells after global placement,sign-off,20.8,0.0,8.9,- / -,0,33627
 20,RTL of run 13,scan_en budget in the shift mode; supply pins on M7; bench inputs from module processes,sign-off,13.6,0.0,7.5,- / -,0,33588
+21,RTL of run 13,release run: make signoff in a fresh clone of ff5f558; then --release,sign-off,13.6,0.0,7.5,- / -,0,33588
