@@ -102,6 +102,6 @@ max = 64000
 
 [[goal]]
 figure = "outline_aspect"
-value = "width_um / height_um"
+value = "die_width_um / die_height_um"
 min = 1.47
 max = 1.53
