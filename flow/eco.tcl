@@ -4,16 +4,20 @@
 # The flow repairs the full mode alone. In the shift mode scan_clk also clocks the AXI and sleep registers, and
 # scan_en is free, so the capture paths between the core, AXI and sleep trees are hold checks there that the
 # functional modes bound by set_max_delay; their buffers must not break those bounds, so the repair sees every
-# mode at both corners.
+# mode at both corners. Each mode's scenes stand before its constraints are read: the port budgets count from the
+# mean clock arrival, which is measured in the scenes that exist when the constraints are read. scan_clk exists
+# in the shift mode alone, so with its scenes defined after its constraints the AXI budgets of the shift mode
+# counted from a clock with no latency, and hold repair padded every AXI input by the latency of aclk's tree
+# (run 20: four or five hold buffers on an input whose hold slack at sign-off was +183 ps at FF).
 set ::clock_tree_built 1
 foreach mode {full half shift} {
   set_mode $mode
-  read_sdc $::env(CONSTRAINTS_DIR)/$mode.sdc
-  set_propagated_clock [all_clocks]
   if {$mode ne "full"} {
     define_scene ${mode}_slow -mode $mode -liberty $::env(SLOW_LIB_FILES)
     define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIB_FILES)
   }
+  read_sdc $::env(CONSTRAINTS_DIR)/$mode.sdc
+  set_propagated_clock [all_clocks]
 }
 
 # Hold or free the test ports
