@@ -125,6 +125,22 @@ clock-paths:
 	  if grep -q STA-1062 $(CLOCK_REPORTS)/paths.$$mode.log; then echo "FAIL  $$mode: STA-1062"; status=1; fi; \
 	done; exit $$status
 
+# Worst slack of each port group in each mode, setup at SS beside hold at FF
+# A group whose hold slack at FF is large carries delay that no hold check needs, at the cost of its setup.
+PORT_REPORTS := $(BUILD)/ports
+PORT_RUN ?= $(CLOCK_STAGE) of commit $(shell git rev-parse --short HEAD)
+.PHONY: port-slack
+port-slack:
+	mkdir -p $(PORT_REPORTS)
+	for mode in full half shift; do \
+	  for corner in slow fast; do \
+	    $(STAGE_ENV) LAYOUT_STAGE=$(CLOCK_STAGE) PORT_MODE=$$mode PORT_CORNER=$$corner \
+	      PORT_CSV=$(abspath $(PORT_REPORTS))/$$mode.$$corner.csv \
+	      $(LAYOUT_SCRIPT) scripts/port_slack.tcl > $(PORT_REPORTS)/$$mode.$$corner.log 2>&1 || exit 1; \
+	  done; \
+	done
+	python3 scripts/port_slack.py $(PORT_REPORTS) --run "$(PORT_RUN)" --csv $(PORT_REPORTS)/port_slack.csv
+
 # Sign-off on the final layout
 # The project's own clock report and gate-level bench run even when the command fails, and a failure of either
 # fails the target.
