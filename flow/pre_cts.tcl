@@ -56,8 +56,10 @@ set core_clock_net [output_net $core_select]
 puts "Clock set-up: switch [$merge getName], core select [$core_select getName] on [$core_clock_net getName]"
 
 # Use SLVT for the cells of the clock path
-# The switch and the clock gates take the fast flavour, as the tree's buffers do. The gates also go up one size,
-# because each drives the root of a subtree.
+# The switch and the clock gates take the fast flavour, as the tree's buffers do. The switch's gates go up one
+# size. The units' gates go up to x4, because each drives the root buffer of a subtree of over 1,000 sinks, which
+# the tree builder can place some way off: as x2, the power unit's gate drove a BUFx24 16 um away in 31.5 ps at SS
+# (run 22), against 23.1 ps for the IFFT's gate beside its root.
 proc fast_flavour {inst {size ""}} {
   set name [[$inst getMaster] getName]
   regsub {_ASAP7_75t_(R|L|SL)$} $name {} base
@@ -73,7 +75,7 @@ proc fast_flavour {inst {size ""}} {
 set swapped 0
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
-    fast_flavour $inst x2
+    fast_flavour $inst [expr {[string match u_clk.* [$inst getName]] ? "x2" : "x4"}]
     incr swapped
   }
 }
