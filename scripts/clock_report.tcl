@@ -90,7 +90,13 @@ if {$select_input eq ""} {
   error "Clock report: $master does not reach [get_full_name $core_pin]"
 }
 with_output_to_variable text { report_dcalc -from $select_input -to $core_pin -max -digits 3 }
-regexp {\^ -> Y \^.*?Delay = ([0-9.]+)} $text -> select_delay
+
+# Find the rising arc before its delay. A lazy quantifier makes the whole expression lazy in Tcl, which would
+# read the delay's first digit only.
+set arc [string first {^ -> Y ^} $text]
+if {$arc < 0 || ![regexp -start $arc {Delay = ([0-9.]+)} $text -> select_delay]} {
+  error "Clock report: no rising delay of [get_full_name $core_pin] in report_dcalc"
+}
 set switch_late [expr {[lindex [arrival $select_input $master] 1] + $late_cell_derate * $select_delay}]
 set core_origin [lindex [arrival $core_pin clk_core] 1]
 puts [format "Clock report: %s reaches %s at %.1f ps" $master [get_full_name $core_pin] $switch_late]
