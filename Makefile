@@ -96,8 +96,8 @@ final: route
 	$(LAYOUT) finish
 
 # Clock tree figures
-# Insertion, skew, the match of clk_hi and clk_lo, and the stage budget, for each functional mode and corner. The
-# reports for integration are written to $(CLOCK_REPORTS).
+# Insertion, skew, the match of clk_hi and clk_lo, the stage budget and the shortest clk_core pulse, for each
+# functional mode and corner. The reports for integration are written to $(CLOCK_REPORTS).
 CLOCK_STAGE ?= 6_final
 CLOCK_CORNERS ?= slow typical fast
 CLOCK_REPORTS := $(BUILD)/clock

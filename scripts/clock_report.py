@@ -13,6 +13,14 @@ SWITCH_DISTANCE_UM = 20.0
 STAGE_PS = {"switch_ps": 115.0, "trunk_ps": 110.0, "gate_leaf_ps": 70.0}
 STAGE_NAMES = {"switch_ps": "u_clk", "trunk_ps": "trunk", "gate_leaf_ps": "gate and leaf"}
 MODES = ("full", "half")
+LEGS = {"full": "clk_hi", "half": "clk_lo"}
+
+# Shortest clk_core pulse
+# The unit bench's shortest pulse, high and low, is clk_hi's high phase passed by a switch with no delay.
+PULSE_PS = 400.0
+BENCH_PULSE_PS = 406.9
+EDGE_KEYS = ("rise_early_ps", "rise_late_ps", "fall_early_ps", "fall_late_ps")
+SWITCH_PIN = "u_clk.u_core_select/Y"
 
 
 def read_sinks(path):
@@ -25,9 +33,37 @@ def read_switch(path):
     values = {}
     with open(path) as handle:
         for line in handle:
-            key, value = line.split()
-            values[key] = value
+            key, *value = line.split()
+            values[key] = " ".join(value)
     return values
+
+
+def read_edges(row, prefix=""):
+    """Rise and fall delays of clk_core from the source's edges: early and late rise, early and late fall."""
+    return tuple(float(row[prefix + key]) for key in EDGE_KEYS)
+
+
+def distortions(edges):
+    """Fall less rise, with both edges late and with both early."""
+    rise_early, rise_late, fall_early, fall_late = edges
+    return fall_late - rise_late, fall_early - rise_early
+
+
+def read_path(path):
+    with open(path) as handle:
+        lines = [line for line in handle if not line.startswith("#")]
+    return [(row["pin"], row["cell"], read_edges(row)) for row in csv.DictReader(lines)]
+
+
+def largest_steps(path, count=3):
+    """Steps of the late distortion between neighbouring pins of a traced path, largest first."""
+    steps = []
+    for (pin, cell, edges), (next_pin, next_cell, next_edges) in zip(path, path[1:]):
+        step = distortions(next_edges)[0] - distortions(edges)[0]
+        same_cell = pin.rsplit("/", 1)[0] == next_pin.rsplit("/", 1)[0]
+        where = f"{next_cell} {next_pin.rsplit('/', 1)[0]}" if same_cell else f"wire to {next_pin}"
+        steps.append((step, where))
+    return sorted(steps, key=lambda item: -abs(item[0]))[:count]
 
 
 class Checker:
@@ -51,6 +87,8 @@ def main():
     summary = {mode: [] for mode in MODES}
     tables = {}
     matches = {}
+    pulse_rows = []
+    pulse_paths = {}
     for corner in args.corners:
         for mode in MODES:
             sinks_path = os.path.join(args.folder, f"sinks.{mode}.{corner}.csv")
@@ -65,6 +103,7 @@ def main():
                 checker.check(False, f"{mode}/{corner}", "no sink reached by clk_core")
                 continue
             tables[mode, corner] = sinks
+            tables[mode, corner, "switch"] = switch
             late = {name: float(row["late_ps"]) for name, row in sinks.items()}
             worst = max(late, key=late.get)
             skew = max(late.values()) - min(late.values())
@@ -98,6 +137,75 @@ def main():
                           f"clk_hi and clk_lo insertion {gaps[worst]:.1f} ps apart at {worst}, limit {MATCH_PS:.0f}; "
                           f"{len(common)} sinks in both modes")
 
+        # Measure the shortest pulse of each leg at the switch output and every sink
+        # A phase pairs the late rise with the late fall, or the early with the early, because both edges of one
+        # pulse pass the same cells and wires. The pairing of a late edge with an early one goes to the report.
+        legs = {}
+        for mode in MODES:
+            if (mode, corner) not in tables:
+                checker.check(False, f"pulse/{mode}/{corner}", f"no table in {args.folder}")
+                continue
+            switch = tables[mode, corner, "switch"]
+            label = f"{mode}/{corner}"
+            try:
+                period = float(switch["source_period_ps"])
+                high = float(switch["source_high_ps"])
+                points = {SWITCH_PIN: read_edges(switch, "core_")}
+                for name, row in tables[mode, corner].items():
+                    points[name] = read_edges(row)
+                path = read_path(os.path.join(args.folder, f"pulse_path.{mode}.{corner}.csv"))
+            except (KeyError, ValueError, TypeError, OSError) as error:
+                checker.check(False, f"pulse/{label}", f"edge figures missing or unreadable: {error!r}")
+                continue
+            if not path or path[0][1] != "port":
+                checker.check(False, f"pulse/{label}/path", "the path to the most distorted sink does not reach the port")
+                continue
+            legs[mode] = points
+            pulse_paths[label] = (path[-1][0], largest_steps(path))
+            spread = {name: distortions(edges) for name, edges in points.items()}
+            sink_names = [name for name in points if name != SWITCH_PIN]
+            if not sink_names:
+                checker.check(False, f"pulse/{label}", "no sink with both edges")
+                continue
+            for point, names in (("switch", [SWITCH_PIN]), ("sinks", sink_names)):
+                worst = max(names, key=lambda name: max(map(abs, spread[name])))
+                shortest_high = min(names, key=lambda name: min(spread[name]))
+                shortest_low = max(names, key=lambda name: max(spread[name]))
+                high_phase = high + min(spread[shortest_high])
+                low_phase = period - high - max(spread[shortest_low])
+                late, early = spread[worst]
+                where = "" if point == "switch" else f" at {worst}"
+                checker.check(min(high_phase, low_phase) >= PULSE_PS, f"pulse/{label}/{point}",
+                              f"fall less rise {late:+.1f} ps late and {early:+.1f} ps early{where}; from "
+                              f"{LEGS[mode]} at {high:.1f} ps high and {period - high:.1f} ps low, shortest high "
+                              f"{high_phase:.1f} ps at {shortest_high}, shortest low {low_phase:.1f} ps at "
+                              f"{shortest_low}, limit {PULSE_PS:.0f}")
+                ocv_high = min(high + points[name][2] - points[name][1] for name in names)
+                ocv_low = min(period - high + points[name][0] - points[name][3] for name in names)
+                pulse_rows.append((corner, LEGS[mode], "switch output" if point == "switch" else "worst sink",
+                                   late, early, high_phase, low_phase, ocv_high, ocv_low))
+
+        # Combine the legs with the bench's shortest pulse
+        # A high phase is one whole pulse of one leg. A low phase can also start on one leg and end on the other
+        # when the switch changes legs.
+        if len(legs) == len(MODES):
+            worst = {"high": (float("inf"), ""), "low": (float("inf"), "")}
+            for name in legs["full"].keys() & legs["half"].keys():
+                hi_leg, lo_leg = legs["full"][name], legs["half"][name]
+                highs = [BENCH_PULSE_PS + value for edges in (hi_leg, lo_leg) for value in distortions(edges)]
+                lows = [BENCH_PULSE_PS - value for edges in (hi_leg, lo_leg) for value in distortions(edges)]
+                for falling, rising in ((hi_leg, lo_leg), (lo_leg, hi_leg)):
+                    lows += [BENCH_PULSE_PS + rising[1] - falling[3], BENCH_PULSE_PS + rising[0] - falling[2]]
+                worst["high"] = min(worst["high"], (min(highs), name))
+                worst["low"] = min(worst["low"], (min(lows), name))
+            missing = len(legs["full"].keys() ^ legs["half"].keys())
+            checker.check(min(worst["high"][0], worst["low"][0]) >= PULSE_PS and not missing, f"pulse/bench/{corner}",
+                          f"the bench's {BENCH_PULSE_PS:.1f} ps pulse through either leg or a change of leg gives a "
+                          f"shortest high phase of {worst['high'][0]:.1f} ps at {worst['high'][1]} and a shortest low "
+                          f"phase of {worst['low'][0]:.1f} ps at {worst['low'][1]}, limit {PULSE_PS:.0f}"
+                          + (f"; {missing} points timed in one mode only" if missing else ""))
+            pulse_rows.append((corner, "bench", "all", None, None, worst["high"][0], worst["low"][0], None, None))
+
     # Write the insertion report of each mode
     for mode in MODES:
         if not summary[mode]:
@@ -125,6 +233,32 @@ def main():
                                      f"{stages['gate_leaf_ps']:>8.1f}{match}\n")
                     else:
                         handle.write("\n")
+        print(f"Wrote {path}")
+
+    # Write the pulse report
+    if pulse_rows:
+        path = os.path.join(args.folder, "pulse.rpt")
+        with open(path, "w") as handle:
+            handle.write("# Shortest clk_core pulse; written by scripts/clock_report.py\n")
+            if args.run:
+                handle.write(f"# Layout: {args.run}\n")
+            handle.write("# Distortion is the fall delay less the rise delay, both late and both early, at the switch\n"
+                         "# output and at the sink where it is largest. High and low are the shortest phases with the\n"
+                         "# source at its constraints' waveform, or from the bench's pulse. The OCV columns pair the\n"
+                         "# late edge with the early one and are not judged.\n")
+            handle.write(f"{'corner':<9}{'leg':<8}{'point':<15}{'late':>7}{'early':>7}{'high':>8}{'low':>8}"
+                         f"{'OCV high':>10}{'OCV low':>9}\n")
+            blank = "-"
+            for corner, leg, point, late, early, high, low, ocv_high, ocv_low in pulse_rows:
+                values = [f"{late:>7.1f}" if late is not None else f"{blank:>7}",
+                          f"{early:>7.1f}" if early is not None else f"{blank:>7}",
+                          f"{high:>8.1f}", f"{low:>8.1f}",
+                          f"{ocv_high:>10.1f}" if ocv_high is not None else f"{blank:>10}",
+                          f"{ocv_low:>9.1f}" if ocv_low is not None else f"{blank:>9}"]
+                handle.write(f"{corner:<9}{leg:<8}{point:<15}{''.join(values)}\n")
+            for label, (sink, steps) in pulse_paths.items():
+                handle.write(f"# {label}: largest steps of the late distortion on the path to {sink}: "
+                             + ", ".join(f"{step:+.1f} ps at {where}" for step, where in steps) + "\n")
         print(f"Wrote {path}")
 
     print(f"Clock targets: {checker.failures} failed" if checker.failures else "Clock targets: all passed")

@@ -48,13 +48,26 @@ if {$routed} {
   estimate_parasitics -placement
 }
 
+# Read both edges of a clock at a pin, early and late, in ps
+# The falling edge's times include the source's fall time. A missing edge is left empty.
+proc edges {pin clock} {
+  with_output_to_variable text { report_arrival -digits 3 $pin }
+  set times {"" "" "" ""}
+  if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    lset times 0 $early
+    lset times 1 $late
+  }
+  if {[regexp "\\($clock v\\) r \\S+ f (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    lset times 2 $early
+    lset times 3 $late
+  }
+  return $times
+}
+
 # Read the arrival of a rising clock edge at a pin, early and late, in ps
 proc arrival {pin clock} {
-  with_output_to_variable text { report_arrival -digits 3 $pin }
-  if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-    return [list $early $late]
-  }
-  return {}
+  set times [edges $pin $clock]
+  return [expr {[lindex $times 0] eq "" ? {} : [lrange $times 0 1]}]
 }
 
 # Find the pin that drives the net of a pin
@@ -100,6 +113,28 @@ if {$arc < 0 || ![regexp -start $arc {Delay = ([0-9.]+)} $text -> select_delay]}
 set switch_late [expr {[lindex [arrival $select_input $master] 1] + $late_cell_derate * $select_delay}]
 set core_origin [lindex [arrival $core_pin clk_core] 1]
 puts [format "Clock report: %s reaches %s at %.1f ps" $master [get_full_name $core_pin] $switch_late]
+
+# Read the source's edges at its port
+# Each clk_core edge below is kept as its delay from the source's own edge, so that a phase at a pin is the
+# source's phase plus the difference of the two delays.
+lassign [edges [get_ports $master] $master] source_rise - source_fall -
+if {$source_rise eq "" || $source_fall eq ""} {
+  error "Clock report: no rising and falling edge of $master at its port"
+}
+set source_period [get_property [get_clocks $master] period]
+
+proc edge_delays {times} {
+  global source_rise source_fall
+  set delays {}
+  foreach time $times origin [list $source_rise $source_rise $source_fall $source_fall] {
+    lappend delays [expr {$time eq "" ? "" : [format %.2f [expr {$time - $origin}]]}]
+  }
+  return $delays
+}
+
+# Time both edges at the switch output
+set core_edges [edge_delays [edges $core_pin clk_core]]
+puts "Clock report: clk_core edges at [get_full_name $core_pin], rise and fall, early and late: $core_edges ps"
 
 # Check where the switch stands
 # Every cell between the clock pins and clk_core lies within 20 um of both pins.
@@ -152,12 +187,12 @@ set gate_delay {}
 set rows {}
 set skipped 0
 foreach {pin kind} $sinks {
-  set times [arrival $pin clk_core]
-  if {![llength $times]} {
+  set times [edges $pin clk_core]
+  lassign $times early late
+  if {$early eq ""} {
     incr skipped
     continue
   }
-  lassign $times early late
   set insertion [expr {$switch_late + $late - $core_origin}]
 
   # Find the leaf cell's input arrival and the gate above it, once for each leaf
@@ -175,23 +210,89 @@ foreach {pin kind} $sinks {
   lassign [dict get $leaves $leaf_name] leaf_start gate
   set gate_leaf [expr {$late - $leaf_start + $gate}]
   set trunk [expr {$insertion - $switch_late - $gate_leaf}]
-  lappend rows [list [get_full_name $pin] $kind [expr {$switch_late + $early - $core_origin}] $insertion $switch_late $trunk $gate_leaf]
+  lappend rows [list [get_full_name $pin] $kind [expr {$switch_late + $early - $core_origin}] $insertion $switch_late $trunk $gate_leaf \
+                 {*}[edge_delays $times]]
 }
 if {$skipped} {
   puts "Clock report: $skipped sinks have no rising clk_core edge"
 }
 puts "Clock report: [dict size $leaves] leaf cells, clock gates [dict keys $gate_delay]"
 
+# Find the sink whose late edges differ most
+set distorted ""
+set distortion -1.0
+foreach row $rows {
+  lassign [lrange $row 7 10] - rise_late - fall_late
+  if {$fall_late ne "" && abs($fall_late - $rise_late) > $distortion} {
+    set distorted [lindex $row 0]
+    set distortion [expr {abs($fall_late - $rise_late)}]
+  }
+}
+
+# Trace it back to the source port
+# The walk takes each cell's input that carries the clock, the master's above the core select.
+proc clock_input {cell clock} {
+  foreach name {CLK A A1 B B1} {
+    set pin [get_pins -quiet [get_full_name $cell]/$name]
+    if {[llength $pin] && [llength [arrival $pin $clock]]} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+set trace {}
+set pin [expr {$distorted eq "" ? "" : [get_pins $distorted]}]
+set clock clk_core
+while {$pin ne "" && [llength $trace] < 100} {
+  lappend trace [list [get_full_name $pin] [get_property [get_cells -of_objects $pin] ref_name] $clock]
+  set driver [driver_pin $pin]
+  if {$driver eq ""} {
+    set port [get_ports -quiet -of_objects [get_nets -of_objects $pin]]
+    if {[llength $port]} {
+      lappend trace [list [get_full_name $port] port $clock]
+    }
+    break
+  }
+  set cell [get_cells -of_objects $driver]
+  lappend trace [list [get_full_name $driver] [get_property $cell ref_name] $clock]
+  if {[get_full_name $cell] eq "u_clk.u_core_select"} {
+    set clock $master
+  }
+  set pin [clock_input $cell $clock]
+}
+if {[lindex $trace end 1] eq "port"} {
+  puts [format "Clock report: traced %s, late edges %.2f ps apart, over %d pins" $distorted $distortion [llength $trace]]
+} else {
+  puts "Clock report: no trace from a sink with both edges to the $master port"
+}
+
 # Write the sinks
 set out [open $reports/sinks.$mode.$corner.csv w]
 puts $out "# Clock insertion of every sink of clk_core, $mode mode, $corner corner, $stage; written by scripts/clock_report.tcl"
-puts $out "sink,kind,early_ps,late_ps,switch_ps,trunk_ps,gate_leaf_ps"
+puts $out "sink,kind,early_ps,late_ps,switch_ps,trunk_ps,gate_leaf_ps,rise_early_ps,rise_late_ps,fall_early_ps,fall_late_ps"
 foreach row $rows {
-  lassign $row name kind early late switch trunk gate_leaf
-  puts $out [format "%s,%s,%.1f,%.1f,%.1f,%.1f,%.1f" $name $kind $early $late $switch $trunk $gate_leaf]
+  lassign $row name kind early late switch trunk gate_leaf rise_early rise_late fall_early fall_late
+  puts $out [format "%s,%s,%.1f,%.1f,%.1f,%.1f,%.1f,%s,%s,%s,%s" $name $kind $early $late $switch $trunk $gate_leaf \
+               $rise_early $rise_late $fall_early $fall_late]
 }
 close $out
 set out [open $reports/switch.$mode.$corner.txt w]
 puts $out [format "switch_ps %.1f\nswitch_distance_um %.1f\nmaster %s" $switch_late $farthest $master]
+puts $out [format "source_period_ps %.3f\nsource_high_ps %.3f" $source_period [expr {$source_fall - $source_rise}]]
+foreach key {core_rise_early_ps core_rise_late_ps core_fall_early_ps core_fall_late_ps} value $core_edges {
+  puts $out "$key $value"
+}
+close $out
+
+# Write the traced path from the port to the sink
+set out [open $reports/pulse_path.$mode.$corner.csv w]
+puts $out "# Edges of $master and clk_core from the port to $distorted, $mode mode, $corner corner, $stage; written by scripts/clock_report.tcl"
+puts $out "pin,cell,clock,rise_early_ps,rise_late_ps,fall_early_ps,fall_late_ps"
+foreach step [lreverse $trace] {
+  lassign $step name cell clock
+  set pin [expr {$cell eq "port" ? [get_ports $name] : [get_pins $name]}]
+  puts $out [join [list $name $cell $clock {*}[edge_delays [edges $pin $clock]]] ,]
+}
 close $out
 puts "Clock report: [llength $rows] sinks written to $reports/sinks.$mode.$corner.csv"
