@@ -147,15 +147,17 @@ def main():
                 continue
             switch = tables[mode, corner, "switch"]
             label = f"{mode}/{corner}"
+            name = SWITCH_PIN
             try:
                 period = float(switch["source_period_ps"])
                 high = float(switch["source_high_ps"])
                 points = {SWITCH_PIN: read_edges(switch, "core_")}
                 for name, row in tables[mode, corner].items():
                     points[name] = read_edges(row)
+                name = "the traced path"
                 path = read_path(os.path.join(args.folder, f"pulse_path.{mode}.{corner}.csv"))
             except (KeyError, ValueError, TypeError, OSError) as error:
-                checker.check(False, f"pulse/{label}", f"edge figures missing or unreadable: {error!r}")
+                checker.check(False, f"pulse/{label}", f"edge figures missing or unreadable at {name}: {error!r}")
                 continue
             if not path or path[0][1] != "port":
                 checker.check(False, f"pulse/{label}/path", "the path to the most distorted sink does not reach the port")
@@ -190,7 +192,7 @@ def main():
         # when the switch changes legs.
         if len(legs) == len(MODES):
             worst = {"high": (float("inf"), ""), "low": (float("inf"), "")}
-            for name in legs["full"].keys() & legs["half"].keys():
+            for name in sorted(legs["full"].keys() & legs["half"].keys()):
                 hi_leg, lo_leg = legs["full"][name], legs["half"][name]
                 highs = [BENCH_PULSE_PS + value for edges in (hi_leg, lo_leg) for value in distortions(edges)]
                 lows = [BENCH_PULSE_PS - value for edges in (hi_leg, lo_leg) for value in distortions(edges)]
@@ -205,6 +207,8 @@ def main():
                           f"phase of {worst['low'][0]:.1f} ps at {worst['low'][1]}, limit {PULSE_PS:.0f}"
                           + (f"; {missing} points timed in one mode only" if missing else ""))
             pulse_rows.append((corner, "bench", "all", None, None, worst["high"][0], worst["low"][0], None, None))
+        else:
+            checker.check(False, f"pulse/bench/{corner}", "needs the edge figures of both legs")
 
     # Write the insertion report of each mode
     for mode in MODES:
