@@ -80,6 +80,23 @@ run 8 (see the clock tree and routing record).
      - ``FAIL  full: STA-1062``, and in each mode ``a clk_core clock path
        misses the clk_hi port`` (clk_lo, scan_clk); in the shift mode also
        ``ev_re_order$_SDFFE_PP0P_ is clocked by clk_hi as well as clk_core``
+   * - ``make clock-report``, shortest pulse
+     - final database of run 22 with ``u_clk.u_mux.u_merge`` swapped for
+       OR2x4_ASAP7_75t_L
+     - ``FAIL  pulse/full/typical/switch``: ``fall less rise +7.2 ps late``,
+       ``shortest low 399.7 ps`` (403.0 ps and a pass on run 22), and +14.5
+       ps at the switch output at SS
+   * - ``make clock-report``, shortest pulse
+     - run 22 with a copy of the half-mode constraints that gives clk_lo
+       395 ps high (``-waveform {0 395}``)
+     - ``FAIL  pulse/half/slow/switch``: ``from clk_lo at 395.0 ps high``,
+       ``shortest high 399.0 ps``, and five of the six half-mode pulse lines
+       fail
+   * - ``make clock-report``, shortest pulse
+     - run 22's sink tables with the late fall of one sink left empty
+     - ``FAIL  pulse/full/typical: edge figures missing or unreadable at
+       u_regs.u_core.u_axi_sync.second$_DFF_PN0_/CLK`` and ``FAIL
+       pulse/bench/typical: needs the edge figures of both legs``
    * - ``make scan-shift-final``
      - final netlist of run 20 with spare flip-flop ``spare_ctx_0_sdfhx1_0``'s
        SI on scan_en in place of its tie cell
@@ -98,6 +115,7 @@ check-abstract`` passed on the models written with the constraints of commit
 61521c2 and failed on those written with the constraints of run 15, which
 miss the clock switch's latency (see the hand-off views record). On run 20,
 whose supply pins are the M7 straps alone, ``make check-views`` passes in
-full. Note that the equivalence checker ends a faulty netlist with
+full. The shortest-pulse lines of ``make clock-report`` fail on run 22 itself
+at every corner (see the record of the shortest clk_core pulse). Note that the equivalence checker ends a faulty netlist with
 no proof rather than a counterexample, which still fails the target but
 does not point at the fault.
