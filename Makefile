@@ -28,8 +28,8 @@ FLOW_ARGS = DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
 STAGE_ENV = RESULTS_DIR=$(RESULTS) PLATFORM_DIR=$(PLATFORM_DIR)
 FLOOR_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl flow/post_pdn.tcl
 PLACE_SCRIPTS := flow/post_place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl
-CTS_SCRIPTS := flow/pre_cts.tcl flow/post_cts.tcl flow/clock_trunk.tcl
-ROUTE_SCRIPTS := flow/pre_route.tcl flow/eco.tcl constraints/half.sdc constraints/shift.sdc
+CTS_SCRIPTS := flow/pre_cts.tcl flow/post_cts.tcl flow/clock_trunk.tcl flow/port_buffers.tcl
+ROUTE_SCRIPTS := flow/pre_route.tcl flow/eco.tcl flow/port_buffers.tcl constraints/half.sdc constraints/shift.sdc
 
 .PHONY: synth place cts route final clock-report clock-paths signoff early ci check-floorplan clean
 

@@ -98,5 +98,7 @@ estimate_parasitics -placement
 
 # Repair setup and hold at both corners
 repair_timing_helper
+source [file join [file dirname [info script]] port_buffers.tcl]
+buffer_input_ports post_cts
 detailed_placement
 check_placement -verbose

@@ -229,32 +229,8 @@ set_wire_rc -clock -layer M5
 detailed_placement
 
 # Buffer the inputs that reach logic directly
-# Repair removed some port buffers, and the scan chains start on the port nets, so each data input that meets a
-# gate or a register gets a buffer of its own again, kept by dont_touch. Clock ports are left to the tree.
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
-}
-set port_buffer [$db findMaster BUFx2_ASAP7_75t_R]
-set buffered {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set loads [lmap iterm [$net getITerms] { expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]} }]
-  if {![llength $loads] || ([llength $loads] == 1 && [regexp {^(BUF|INV)} [[[[lindex $loads 0] getInst] getMaster] getName]])} {
-    continue
-  }
-  set name [string map {[ _ ] {}} [$bterm getName]]
-  set buffer [insert_buffer -buffer_cell [$port_buffer getName] -net [$net getName] -buffer_name port_${name}_buffer \
-                -net_name port_${name}]
-  set_dont_touch [get_full_name $buffer]
-  lappend buffered [$bterm getName]
-}
-puts "Clock set-up: [llength $buffered] input ports buffered again: [join $buffered {, }]"
+source [file join [file dirname [info script]] port_buffers.tcl]
+buffer_input_ports cts
 
 # Build the clock trunk
 if {$::env(CLOCK_TRUNK) ne "none"} {
