@@ -20,6 +20,14 @@ foreach mode {full half shift} {
   set_propagated_clock [all_clocks]
 }
 
+# Keep slew 5% under the limit
+# The sign-off extracts up to 5% more slew on a long net than this session does (run 24: 326.8 ps against
+# 312.4 ps on an 80 um net to u_ctx.u_load, whose limit is 320 ps), so repair and the rounds below aim at 304 ps.
+foreach mode {full half shift} {
+  set_mode $mode
+  set_max_transition 304 [current_design]
+}
+
 # Hold or free the test ports
 # Slew is judged with scan_en and test_mode free, as sign-off does, because the timer gives a net held at a
 # constant no transition, and the scan_en tree then looks clean while its far pins are over the limit (run 14:
@@ -62,6 +70,8 @@ repair_timing -setup
 test_ports free
 repair_design -slew_margin 15
 test_ports held
+source [file join [file dirname [info script]] port_buffers.tcl]
+buffer_input_ports eco
 detailed_placement
 global_route -end_incremental
 detailed_route {*}$::all_args
@@ -85,6 +95,7 @@ for {set round 1} {$round <= 3 && [slew_misses] > 0} {incr round} {
   repair_design -slew_margin 15
   test_ports held
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  buffer_input_ports eco_$round
   detailed_placement
   global_route -end_incremental
   detailed_route {*}$::all_args
