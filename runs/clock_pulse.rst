@@ -270,6 +270,51 @@ can then take AO22x1_ASAP7_75t_SL as the core select in ``flow/pre_cts.tcl``
 ``clk_ctrl`` under the freeze and would go in as an ECO. Neither was built
 or routed here, and the pulse check must be run again on the result.
 
+Run 25 and a tree of inverters
+------------------------------
+
+Run 25's tree (x4 clock gates in the units, no BUFx8, see the clock tree
+record) distorts slightly more than run 22's at the sinks, and the switch is
+unchanged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - clk_hi, switch output, late, early
+     - clk_hi, worst sink, late, early
+     - Bench pulse through the layout, high, low
+   * - SS
+     - +7.7, +3.5
+     - +18.8, +13.1
+     - 410.4, 387.6
+   * - TT
+     - +3.9, +1.1
+     - +13.3, +8.7
+     - 408.0, 393.1
+   * - FF
+     - +2.3, +0.3
+     - +11.5, +7.5
+     - 407.2, 394.9
+
+The proposed tree was then tried on run 25's placement. With inverters
+allowed beside the buffers (``-no_inverters`` left out, SLVT INVx6 to INVx13
+in the list), the tree builder picked none, and the tree came out as before.
+With SLVT INVx6 to INVx13 alone below the root buffer, the tree holds 756
+inverters, and the clock report at the clock tree stage (placement
+estimates, SS) gives insertion 393.1 ps (over 350), trunk 297.0 ps, skew
+27.5 ps, gate and leaf 57.2 ps, and a worst sink distortion of +22.2 ps late
+and +14.6 ps early, worse than the buffer tree's. The inverters' own rise and
+fall differ with their load and input slew, which differ from stage to stage,
+so the alternation does not cancel them, and the tree was not routed. That
+trial needed the macro clock set-up, the trunk rule and the clock report to
+follow inverters; none of those changes was kept.
+
+The pulse therefore stays open with run 25's figure (shortest low phase
+387.6 ps at SS) and its cause, in the pending list. The inverting switch of
+the trials above, which would change the frozen RTL, met 400 ps at TT and FF
+only.
+
 Clock report switch stage
 -------------------------
 

@@ -334,3 +334,88 @@ to sit nearer the IFFT stores.
 Not done: no sign-off run on C or D, and E was not routed. The worst slacks
 above are the flow's, not the sign-off's. The half and shift modes were
 compared only through the routed ECO's worst slack over all three modes.
+
+Gate and leaf behind the power unit's clock gate
+------------------------------------------------
+
+Run 20 missed the plan's gate-and-leaf budget of 70 ps at SS behind the
+power unit's clock gate (78.4 ps at ``u_pwr.u_tap.im_part[0][15]``; 1,439 of
+its 2,562 sinks over). The stage is the clock gate's own delay plus the last
+cell before the sink with its net. The subtree was traced on run 22, whose
+tree is run 20's, at SS with the routed wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Gate delay
+     - Gate's load
+     - Levels below
+     - Leaves
+     - Slowest leaf
+   * - u_pwr
+     - 31.5 ps
+     - BUFx24 16.2 um away
+     - 3
+     - 32, BUFx8, fan-out 43 to 49
+     - 46.9 ps (BUFx8, fan-out 47, 47 um)
+   * - u_ifft
+     - 23.1 ps
+     - BUFx24 beside it (0.5 um)
+     - 3
+     - 96, mostly BUFx6f, fan-out 36
+     - 40.1 ps (BUFx6f, fan-out 36, 36 um)
+   * - u_rot
+     - 29.5 ps
+     - BUFx24 15.0 um away
+     - 3
+     - 32, BUFx12f and BUFx6f
+     - 37.7 ps (BUFx6f, fan-out 36, 46 um)
+
+Two causes add up behind the power unit's gate. The gates were x2, which
+drives the subtree's root buffer slowly once the tree builder places it some
+way off, and the tree builder gave this subtree BUFx8 leaves. BUFx8 has a
+small first stage (0.85 fF of input): at SS its delay is 35.6 ps into 23 fF
+and 48.6 ps into 46 fF, against BUFx6f's 32.3 and 49.1 ps and BUFx12f's 24.6
+and 33.5 ps, so it is never the faster choice for a leaf. The gate's place
+against its sinks is not the cause: the gate sits at (197.3, 71.0) um inside
+its sinks' spread, and the subtree's first net spans 13 by 85 um like the
+IFFT's.
+
+The clock set-up now sizes the units' gates to x4 (the switch's gates stay
+x2) and BUFx8 is out of the tree's cell list. The clock report at SS, from
+run 22 to run 25 (the insertion figures with the corrected switch stage of
+the clock pulse record):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 22
+     - Run 25
+     - Limit
+   * - gate and leaf
+     - 78.4 ps
+     - 65.1 ps
+     - 70 ps (plan)
+   * - insertion
+     - 359.3 ps
+     - 327.5 ps
+     - 350 ps
+   * - skew
+     - 43.0 ps
+     - 27.5 ps
+     - 80 ps
+   * - trunk
+     - 252.8 ps
+     - 220.9 ps
+     - 110 ps (plan)
+   * - clk_hi to clk_lo match
+     - 0.5 ps
+     - 0.5 ps
+     - 20 ps
+
+Run 23 had the clock change alone and gave the same clock figures within
+1.5 ps. The worst gate-and-leaf sink is now behind the rotator's gate; at TT
+and FF the stage is 48.2 and 39.2 ps. The trunk still misses the plan's
+budget, for the cause given above.

@@ -687,3 +687,71 @@ goal that the command cannot measure fails it::
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF FAIL ibiza_prs (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
 
+
+Runs 22 to 25, the AXI hold padding and the power unit's clock gate
+-------------------------------------------------------------------
+
+Run 22 is run 20's flow with the routed-design ECO reading each mode's
+constraints after defining that mode's scenes (see the port group record).
+The AXI inputs lost their surplus delay cells: the final netlist holds 4,612
+HB delay cells against 5,227, and the AXI inputs' worst setup slack at SS
+went from +17.7 to +280.4 ps in the project's port slack report. The sign-off
+(``--only slack,electrical``) then failed ``port_buffers`` on ten AXI inputs,
+to which the repair on the built tree had joined logic directly, and passed
+timing at +18.3 ps setup and +10.0 ps hold.
+
+Run 23 sized the units' clock gates to x4 and took BUFx8 out of the clock
+tree's cells (see the clock tree record). Run 24 buffered the data inputs
+again after each timing repair, which passed ``port_buffers`` but left one
+pin at 326.8 ps against the 320 ps slew limit at SS, on an 80 um net into
+``u_ctx.u_load`` that the ECO's own extraction read at 312.4 ps. Run 25 aims
+the ECO's slew repair at 304 ps. The flow took 4 minutes 37 seconds at 8
+threads and rebuilt the same layout in the project's build folder.
+
+Run 25 is the layout of commit cda8769. The full sign-off with ``--record``
+took 34 minutes at 8 jobs::
+
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        66 of 66 items passed
+   PASS  gatesim      20 of 20 items passed
+   PASS  power        6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        5 of 5 items passed
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ibiza_prs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Worst paths from the sign-off's timing reports (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Check
+     - Slack
+     - Path
+   * - full, SS
+     - setup
+     - +36.9
+     - ``u_rot.real_high[1][1]`` to ``u_rot.real_shifted[1][17]``
+   * - half and shift, SS
+     - setup
+     - +202.1
+     - ``rst_sleep_n`` to the sleep restart synchroniser (half)
+   * - shift, FF
+     - hold
+     - +7.1
+     - ``u_regs.u_bus.hold_trp[353]`` to ``u_regs.u_core.trp_cfg[353]``
+   * - full and half, FF
+     - hold
+     - +10.8
+     - ``u_regs.u_core.trp_cfg[25]`` to ``u_regs.u_core.trp_cfg[83]``
+
+Power on the workload is 70.5 mW at TT, IR drop 0.85%, 84,591 placed cells
+and 52.8% utilization. The clock report meets insertion (327.5 ps at SS),
+skew (27.5 ps), the match (0.5 ps) and, for the first time since run 15, the
+gate-and-leaf budget (65.1 ps); it misses the trunk budget (220.9 ps) and the
+shortest pulse (387.6 ps at SS, see the clock pulse record). Both stand in
+the pending list.

@@ -19,3 +19,7 @@ run,netlist,change,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 19,RTL of run 13,300 spare cells after global placement,sign-off,20.8,0.0,8.9,- / -,0,33627
 20,RTL of run 13,scan_en budget in the shift mode; supply pins on M7; bench inputs from module processes,sign-off,13.6,0.0,7.5,- / -,0,33588
 21,RTL of run 13,release run: make signoff in a fresh clone of ff5f558; then --release,sign-off,13.6,0.0,7.5,- / -,0,33588
+22,RTL of run 13,ECO defines each mode's scenes before its constraints,sign-off (slack and electrical),18.3,0.0,10.0,- / -,
+23,RTL of run 13,units' clock gates x4; no BUFx8 in the clock tree,flow,,,,- / -,
+24,RTL of run 13,data inputs buffered again after each timing repair,sign-off (slack and electrical),36.9,0.0,3.3,- / -,
+25,RTL of run 13,ECO slew repair 5% under the limit,sign-off,36.9,0.0,7.1,- / -,0,33515
