@@ -142,14 +142,14 @@ utilization:
 	python3 scripts/utilization.py $(FINAL_DEF)
 
 # Hand-off views
-# Each timing model is written in a session with one corner loaded, for each functional mode. The slow-corner
-# session of each mode also writes the mode's constraints with the port budgets resolved, and the shift mode has
-# a session for its constraints alone. The clock insertion reports come from the clock report of the final layout
-# at every corner, which writes them even where a clock target is missed. Run view-files alone to write the views
+# Each timing model is written in a session with one corner loaded, for each mode. The slow-corner session of each
+# mode also writes the mode's constraints with the port budgets resolved. The clock insertion reports come from the
+# clock report of the final layout at every corner, which writes them even where a clock target is missed. They
+# carry no layout label, so that one layout always gives the same files. Run view-files alone to write the views
 # of a layout that is already built.
 VIEW_DIR := $(BUILD)/views
+VIEW_MODES := full half shift
 VIEW_CORNERS := SS TT FF
-VIEW_RUN ?= the layout of commit $(shell git rev-parse --short HEAD)
 
 .PHONY: views view-files
 views: final
@@ -157,19 +157,17 @@ views: final
 
 view-files:
 	mkdir -p $(VIEW_DIR)
-	for mode in full half shift; do \
+	for mode in $(VIEW_MODES); do \
 	  for corner in $(VIEW_CORNERS); do \
-	    test $$mode = shift -a $$corner != SS && continue; \
 	    $(STAGE_ENV) VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(VIEW_DIR)) \
 	      VIEW_ALL=$$(test $$mode.$$corner = full.SS && echo 1 || echo 0) \
 	      VIEW_SDC=$$(test $$corner = SS && echo 1 || echo 0) \
-	      VIEW_MODEL=$$(test $$mode = shift && echo 0 || echo 1) \
 	      $(LAYOUT_SCRIPT) flow/write_views.tcl > $(VIEW_DIR)/$$mode.$$corner.log 2>&1 || exit 1; \
 	    grep '^Views' $(VIEW_DIR)/$$mode.$$corner.log; \
 	  done; \
 	done
 	cp $(RESULTS)/6_final.gds $(VIEW_DIR)/$(TOP).gds
-	-$(MAKE) clock-report CLOCK_RUN="$(VIEW_RUN)"
+	-$(MAKE) clock-report CLOCK_RUN=
 	cp $(CLOCK_REPORTS)/insertion_full.rpt $(CLOCK_REPORTS)/insertion_half.rpt $(VIEW_DIR)/
 	ls -l $(VIEW_DIR)
 

@@ -58,8 +58,8 @@ if {$::env(VIEW_ALL) != 1} {
 if {$::env(VIEW_SDC) == 1} {
   set written [open $out/$mode.sdc w]
   puts $written "# Ibiza-PRS constraints, $mode mode, for the hand-off views"
-  puts $written "# Written by flow/write_views.tcl from constraints/$mode.sdc on the final layout, with each port"
-  puts $written "# budget resolved to its reference pin at the $corner corner."
+  puts $written "# Written by make view-files (flow/write_views.tcl) from constraints/$mode.sdc on the final layout,"
+  puts $written "# with each port budget resolved to its reference pin at the $corner corner."
   puts $written ""
   puts $written "# The views are of the routed block, so the constraints take the built tree's branches."
   puts $written "set ::clock_tree_built 1"
@@ -114,15 +114,32 @@ if {[file exists $out/$mode.sdc]} {
   }
 }
 
-# Write the timing model
-if {$::env(VIEW_MODEL) == 1} {
-  write_timing_model -library_name ibiza_prs_${mode}_${corner} $out/ibiza_prs_${mode}_${corner}.lib
-  puts "Views: wrote ibiza_prs_${mode}_${corner}.lib"
+# Put the project's title line on a written view
+# The writer's own first line names the tool and its build, so the file would differ after every tool update.
+proc set_title {path pattern title} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set lines [split $text "\n"]
+  if {![string match $pattern [lindex $lines 0]]} {
+    error "Views: $path does not begin with the writer's title line"
+  }
+  set file [open $path w]
+  puts -nonewline $file [join [lreplace $lines 0 0 $title] "\n"]
+  close $file
 }
+
+# Write the timing model
+set model ibiza_prs_${mode}_${corner}.lib
+write_timing_model -library_name ibiza_prs_${mode}_${corner} $out/$model
+set_title $out/$model {/\* generated-by: * \*/} \
+  "/* Ibiza-PRS timing model, $mode mode at $corner, written by make view-files (flow/write_views.tcl) */"
+puts "Views: wrote $model"
 
 # Write the corner-free views once
 if {$::env(VIEW_ALL) == 1} {
   write_abstract_lef -bloat_occupied_layers $out/ibiza_prs.lef
+  set_title $out/ibiza_prs.lef {# generated-by: *} "# Ibiza-PRS abstract, written by make view-files (flow/write_views.tcl)"
   write_verilog $out/ibiza_prs.v
   puts "Views: wrote ibiza_prs.spef, ibiza_prs.lef and ibiza_prs.v"
 }

@@ -104,7 +104,8 @@ def main():
             continue
         path = os.path.join(args.folder, f"insertion_{mode}.rpt")
         with open(path, "w") as handle:
-            handle.write(f"# Clock insertion of clk_core in the {mode} mode; written by scripts/clock_report.py\n")
+            handle.write(f"# Clock insertion of clk_core in the {mode} mode, written by make clock-report\n"
+                         "# (scripts/clock_report.tcl and scripts/clock_report.py)\n")
             if args.run:
                 handle.write(f"# Layout: {args.run}\n")
             handle.write("# Late arrivals from the source pin to the clock pins of the registers and macros, with the\n"
