@@ -172,30 +172,35 @@ view-files:
 	ls -l $(VIEW_DIR)
 
 # Checks of the hand-off views
-# The constraints are read in fresh timing sessions with the views and the kit's Liberty alone. Each port arc of
-# the timing models at every corner is compared with flat timing of the views' netlist and SPEF. The
-# abstract is compared with the final DEF and the floorplan. Every check runs, and any failure fails the target.
+# The constraints are read in fresh timing sessions with the views and the kit's Liberty alone. Every port arc of
+# each timing model is compared with flat timing of the views' netlist and SPEF, one target for each mode and
+# corner, so that make -j runs them side by side. The abstract is compared with the final DEF and the floorplan.
+# Every check runs, and any failure fails the target.
 STA ?= $(PIN) sta -no_init -no_splash -exit
-CHECK_VIEW_CORNERS ?= SS TT FF
+CHECK_VIEW_CORNERS ?= $(VIEW_CORNERS)
+ABSTRACT_CHECKS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(CHECK_VIEW_CORNERS),check-abstract-$(mode)-$(corner)))
 
-.PHONY: check-views check-view-sdc check-abstract check-lef
+.PHONY: check-views check-view-sdc check-abstract check-lef $(ABSTRACT_CHECKS)
 check-views:
 	status=0; for check in check-view-sdc check-abstract check-lef; do $(MAKE) $$check || status=1; done; exit $$status
 
 check-view-sdc:
-	STA="$(STA)" PLATFORM_DIR=$(PLATFORM_DIR) scripts/check_view_sdc.sh $(abspath $(VIEW_DIR)) full half shift
+	STA="$(STA)" PLATFORM_DIR=$(PLATFORM_DIR) scripts/check_view_sdc.sh $(abspath $(VIEW_DIR)) $(VIEW_MODES)
 
 check-abstract:
-	status=0; for mode in full half; do \
-	  for corner in $(CHECK_VIEW_CORNERS); do \
-	    VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_MODE=$$mode VIEW_CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) \
-	      FLAT_CSV=$(abspath $(VIEW_DIR))/flat.$$mode.$$corner.csv \
-	      $(STA) scripts/flat_port_timing.tcl > $(VIEW_DIR)/flat.$$mode.$$corner.log 2>&1 \
-	      || { echo "FAIL  abstract/$$mode/$$corner: flat timing stopped, see $(VIEW_DIR)/flat.$$mode.$$corner.log"; status=1; continue; }; \
-	    python3 scripts/compare_abstract.py $(VIEW_DIR)/$(TOP)_$${mode}_$$corner.lib $(VIEW_DIR)/flat.$$mode.$$corner.csv \
-	      --mode $$mode --label $$mode/$$corner || status=1; \
-	  done; \
-	done; exit $$status
+	$(MAKE) -k $(ABSTRACT_CHECKS)
+
+# Time the views flat and compare one model
+# MODEL names another Liberty file in place of the written one, for example an edited copy.
+$(ABSTRACT_CHECKS): check-abstract-%:
+	@mode=$(word 1,$(subst -, ,$*)); corner=$(word 2,$(subst -, ,$*)); \
+	  rm -f $(VIEW_DIR)/flat.$$mode.$$corner.csv; \
+	  VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_MODE=$$mode VIEW_CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) \
+	    FLAT_CSV=$(abspath $(VIEW_DIR))/flat.$$mode.$$corner.csv \
+	    $(STA) scripts/flat_port_timing.tcl > $(VIEW_DIR)/flat.$$mode.$$corner.log 2>&1 \
+	    || { echo "FAIL  abstract/$$mode/$$corner: flat timing stopped, see $(VIEW_DIR)/flat.$$mode.$$corner.log"; exit 1; }; \
+	  python3 scripts/compare_abstract.py $(or $(MODEL),$(VIEW_DIR)/$(TOP)_$${mode}_$$corner.lib) \
+	    $(VIEW_DIR)/flat.$$mode.$$corner.csv --label $$mode/$$corner
 
 check-lef:
 	python3 scripts/check_lef.py $(VIEW_DIR)/$(TOP).lef --def $(FINAL_DEF)
