@@ -126,11 +126,13 @@ clock-paths:
 	done; exit $$status
 
 # Sign-off on the final layout
-# The project's own clock report and gate-level bench run even when the command fails, and a failure of either
-# fails the target.
+# The views are written first, since the sign-off compares the committed views with them. The project's own
+# checks run even when the views or the command fail, and any failure fails the target.
 signoff: final
+	$(MAKE) view-files; views=$$?; \
 	signoff run $(SIGNOFF) --out $(BUILD)/signoff_full; status=$$?; \
-	scripts/run_checks.sh clock-report clock-paths gatesim scan-shift-final xcheck slvt-share utilization ir-drop && exit $$status
+	scripts/run_checks.sh clock-report clock-paths gatesim scan-shift-final xcheck slvt-share utilization ir-drop \
+	  && [ $$views -eq 0 ] && exit $$status
 
 # Threshold-voltage share and utilization of the final layout
 FINAL_DEF ?= $(RESULTS)/6_final.def
@@ -170,6 +172,19 @@ view-files:
 	-$(MAKE) clock-report CLOCK_RUN=
 	cp $(CLOCK_REPORTS)/insertion_full.rpt $(CLOCK_REPORTS)/insertion_half.rpt $(VIEW_DIR)/
 	ls -l $(VIEW_DIR)
+
+# Committed views
+# The views that a top reads are kept in views/ and compared with the built ones by the sign-off. After a layout
+# change, run make views copy-views and commit views/.
+COMMITTED_VIEWS := $(TOP).lef $(foreach mode,$(VIEW_MODES),$(mode).sdc $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(mode)_$(corner).lib)) \
+	insertion_full.rpt insertion_half.rpt
+
+.PHONY: copy-views
+copy-views:
+	mkdir -p views
+	for view in $(COMMITTED_VIEWS); do test -s $(VIEW_DIR)/$$view || { echo "missing $(VIEW_DIR)/$$view"; exit 1; }; done
+	for view in $(COMMITTED_VIEWS); do cp $(VIEW_DIR)/$$view views/$$view; done
+	git status --short views
 
 # Checks of the hand-off views
 # The constraints are read in fresh timing sessions with the views and the kit's Liberty alone. Every port arc of

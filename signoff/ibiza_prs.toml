@@ -125,3 +125,20 @@ reason = "lockup latches (DLLx1) where a scan chain passes from one clock tree t
 what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
 reason = "accesses are 32-bit aligned, so the two low address bits carry nothing; no register defines data bits 31:25"
+
+# Committed hand-off views, against those that make view-files writes from the final layout
+[[rebuilt]]
+committed = "views/ibiza_prs.lef"
+built = "build/views/ibiza_prs.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/*.rpt"
+built = "build/views/*.rpt"
