@@ -12,27 +12,48 @@ Views
 -----
 
 ``make views`` writes the hand-off views into ``build/views/`` from the final
-layout (``make view-files`` writes them from a layout that is already built):
+layout (``make view-files`` writes them from a layout that is already built).
+The views that a top reads are also committed in ``views/``, so that you can
+take them from the repository without building the layout. The layout, the
+netlist and the parasitics are large and are only built:
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
-   * - layout
-     - ibiza_prs.gds
+     - In ``views/``
    * - abstract
      - ibiza_prs.lef
-   * - timing model, one for each functional mode and corner
-     - ibiza_prs_MODE_CORNER.lib (MODE full or half, CORNER SS, TT or FF)
-   * - netlist
-     - ibiza_prs.v
-   * - parasitics, from the kit's one extraction rule set
-     - ibiza_prs.spef
+     - yes
+   * - timing model, one for each mode and corner
+     - ibiza_prs_MODE_CORNER.lib (MODE full, half or shift, CORNER SS, TT
+       or FF)
+     - yes
    * - constraints, one file for each mode
      - full.sdc, half.sdc, shift.sdc
+     - yes
    * - clock insertion, one file for each functional mode
      - insertion_full.rpt, insertion_half.rpt
+     - yes
+   * - layout
+     - ibiza_prs.gds
+     - no
+   * - netlist
+     - ibiza_prs.v
+     - no
+   * - parasitics, from the kit's one extraction rule set
+     - ibiza_prs.spef
+     - no
+
+Each committed file begins with a line that names the make target and the
+script that wrote it. The files hold no date or commit, so one layout always
+gives the same files, and the sign-off's rebuilt check compares each
+committed view with the one just built (the LEF, the constraints and the
+reports exactly, the models' figures within 1%). ``make signoff`` writes the
+views before the check runs. After a layout change, refresh the folder with
+``make views copy-views`` and commit ``views/``. The views now in ``views/``
+were written from the layout of run 22.
 
 The constraint files are written from the project's constraints on the
 routed design. Each port budget counts from the clock arrival at one
@@ -72,55 +93,151 @@ fast model has the fast corner's own clock-to-output times. The models are
 written from the constraints without their driving cells, because your
 cells drive the ports. Their setup and hold checks include the block's
 on-chip variation derates (5%, and 10% on the macros). Their delay arcs do
-not, so your timer derates them as it derates any cell. The shift mode has
-no model.
+not, so your timer derates them as it derates any cell.
 
-``make check-abstract`` compares every setup, hold and clock-to-output arc of
-``re_*``, ``rpt_*`` and ``s_axi_*`` in the models of both functional modes
-at every corner with flat timing of the views' netlist and SPEF from the
-clk_hi or clk_lo pin and the aclk pin. An arc may differ from flat timing by
-at most:
+Every mode holds test_mode by case analysis, and the full and half modes
+hold scan_en at 0, so these pins have no arc in the models of those modes.
+Hold them constant at the top in the same way. The unread AXI inputs
+(s_axi_araddr[1:0], s_axi_awaddr[1:0] and s_axi_wdata[31:25]) have no arc in
+any model. clk_sel and the three resets are asynchronous. Their arcs are
+setup arcs against each clock whose registers they reach, the falling edges
+of clk_hi and clk_lo included for the enable flip-flops of the clock switch,
+and they have no hold arc, because the constraints give them no hold
+relation. aresetn and rst_core_n also reach the AXI ready and valid outputs
+and rpt_valid through no register, which the models give as delay arcs from
+the reset pin.
+
+Shift mode
+~~~~~~~~~~
+
+Time scan shift and capture at the top with the shift models,
+ibiza_prs_shift_SS.lib, _TT.lib and _FF.lib, with test_mode held at 1 and
+the scan clock defined on the scan_clk pin. In the shift mode scan_clk clocks every
+register of the block through the clock switch and the test selects, so
+every port's arcs are against scan_clk, scan_en's included. clk_hi and clk_lo
+still clock the switch's enable flip-flops, so clk_sel and rst_core_n keep
+setup arcs against their falling edges, and aclk and clk_sleep have no arc.
+scan_clk's insertion is its clock tree path. Values of the SS model at zero
+slew and load, in ps (run 22), the largest setup and hold and the range from
+the least early to the largest late clock-to-output time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup
+     - Hold
+     - Clock to output
+   * - scan_in[15:0]
+     - -88.7
+     - 204.1
+     -
+   * - scan_en
+     - 870.1
+     - 179.1
+     -
+   * - scan_out[15:0]
+     -
+     -
+     - 427.6 to 527.9
+   * - re_*
+     - -37.2
+     - 254.1
+     -
+   * - rpt_ready
+     - 50.7
+     - 214.9
+     -
+   * - rpt_data, rpt_valid
+     -
+     -
+     - 468.8 to 660.3
+   * - s_axi_* inputs
+     - 134.6
+     - 175.3
+     -
+   * - s_axi_* outputs
+     -
+     -
+     - 355.9 to 549.8
+
+scan_en reaches every scan flip-flop and clock gate through its buffer tree,
+so its setup is the largest of the block. A change of scan_en must therefore
+reach the pin 870 ps before the scan_clk edge at SS, which the 10 ns shift
+period allows with room to spare.
+
+Comparison with flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-abstract`` compares every port arc of every model (all three
+modes at every corner) with flat timing of the views' netlist and SPEF, with
+the mode's clocks defined at their pins. The arcs are setup and hold against
+each clock and capture edge, clock-to-output times, delays from an input to
+an output, and the least and largest clock tree latency of each clock. An
+arc that only the model or only flat timing has fails, except the hold arcs
+of the asynchronous inputs, which flat timing finds and the model leaves
+out as said above. The minimum period and pulse width of each clock pin are
+not compared. An arc may differ from flat timing by at most:
 
 * 3 ps where the model is optimistic, because such an error hides a miss at
-  the top. The router's timer, which writes the model, is at most 1.7 ps
-  more optimistic than OpenSTA on these arcs, and 3 ps uses less than half
-  of the 8 ps hold uncertainty that the block keeps on every clock.
+  the top. On run 22 the router's timer, which writes the model, is at most
+  0.9 ps more optimistic than OpenSTA, and 3 ps uses less than half of the
+  8 ps hold uncertainty that the block keeps on every clock.
 * 20 ps where the model is pessimistic, because such an error costs you
   margin only. The router's timer times the hold-buffered AXI address
-  inputs up to 17.6 ps more pessimistically than OpenSTA.
+  inputs up to 17.9 ps more pessimistically than OpenSTA.
 
 Both limits catch a model that leaves out the clock switch, which takes 45
-to 54 ps of every clk_core arc at SS and 31 to 34 ps at FF. Every model
-passes (run 20, 828 arcs in each model):
+to 54 ps of every clk_core arc at SS and 31 to 34 ps at FF. Every model of
+run 22 passes:
 
 .. list-table::
    :header-rows: 1
 
    * - Model
+     - Arcs
      - Most optimistic
      - Most pessimistic
    * - full, SS
+     - 1016
      - -0.8 ps (``re_data[21]`` hold)
      - +17.9 ps (``s_axi_araddr[5]`` hold)
    * - full, TT
-     - -0.4 ps (``s_axi_wdata[22]`` hold)
+     - 1016
+     - -0.4 ps (``scan_in[10]`` hold)
      - +12.6 ps (``s_axi_araddr[5]`` hold)
    * - full, FF
-     - -0.3 ps (``s_axi_wstrb[1]`` hold)
+     - 1016
+     - -0.3 ps (``scan_in[14]`` hold)
      - +9.2 ps (``s_axi_araddr[5]`` hold)
    * - half, SS
+     - 1016
      - -0.8 ps (``re_data[21]`` hold)
      - +17.9 ps (``s_axi_araddr[5]`` hold)
    * - half, TT
-     - -0.4 ps (``s_axi_wdata[22]`` hold)
+     - 1016
+     - -0.4 ps (``scan_in[10]`` hold)
      - +12.6 ps (``s_axi_araddr[5]`` hold)
    * - half, FF
-     - -0.3 ps (``s_axi_wstrb[1]`` hold)
+     - 1016
+     - -0.3 ps (``scan_in[14]`` hold)
      - +9.2 ps (``s_axi_araddr[5]`` hold)
+   * - shift, SS
+     - 1012
+     - -0.9 ps (``aresetn`` setup)
+     - +17.8 ps (``s_axi_araddr[5]`` hold)
+   * - shift, TT
+     - 1012
+     - -0.6 ps (``aresetn`` setup)
+     - +12.5 ps (``s_axi_araddr[5]`` hold)
+   * - shift, FF
+     - 1012
+     - -0.6 ps (``aresetn`` setup)
+     - +9.1 ps (``s_axi_araddr[5]`` hold)
 
-Models written with the constraints of
-run 15 and earlier leave the switch out of every clk_core arc, and those
-delivered with run 15 also hold no wire delay, so discard them.
+Models written with the constraints of run 15 and earlier leave the switch
+out of every clk_core arc, and those delivered with run 15 also hold no wire
+delay, so discard them.
 
 Placement and pins
 ------------------
@@ -335,7 +452,8 @@ The lengths and polarities were traced in the final netlist of run 20 with
 the project's scan shift check. Twelve chains hold one to three lockup
 latches, which add no shift cycle. The 40 spare flip-flops are on no chain.
 Shift and capture are both timed in the shift mode's constraints, at
-scan_clk, with scan_en in the scan ports' window.
+scan_clk, with scan_en in the scan ports' window. At the top, time them
+with the shift models (see Timing models).
 
 Power
 -----

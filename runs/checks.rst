@@ -70,6 +70,17 @@ run 8 (see the clock tree and routing record).
        entry of ``re_valid`` lowered by 10 ps
      - ``FAIL  abstract/full/SS``: ``re_valid clk_hi setup rise: model
        -106.9 ps, flat -97.0 ps, -9.9 optimistic``
+   * - ``make check-abstract`` on every port arc
+     - shift SS model of run 22 with the hold group of ``scan_en`` removed,
+       the first setup entry of ``scan_in[3]`` lowered by 10 ps and the
+       late clock-to-output group of ``scan_out[1]`` related to clk_hi in
+       place of scan_clk (``make check-abstract-shift-SS MODEL=...``)
+     - ``FAIL  abstract/shift/SS``: ``scan_en scan_clk hold_rising rise:
+       flat 168.0 ps, no arc in the model``, ``scan_in[3] scan_clk
+       setup_rising rise: model -134.7 ps, flat -124.7 ps, -10.0
+       optimistic``, ``scan_out[1] clk_hi late_rising rise: model 481.1 ps,
+       no flat path`` and ``scan_out[1] scan_clk late_rising rise: flat
+       481.2 ps, no arc in the model``, 7 failures in all
    * - ``make check-lef``
      - the views' LEF with the ``re_valid`` pin moved from M7 to M6
      - ``FAIL  pin shapes of 263 pins: re_valid differs`` and ``FAIL  pin
@@ -98,6 +109,7 @@ check-abstract`` passed on the models written with the constraints of commit
 61521c2 and failed on those written with the constraints of run 15, which
 miss the clock switch's latency (see the hand-off views record). On run 20,
 whose supply pins are the M7 straps alone, ``make check-views`` passes in
-full. Note that the equivalence checker ends a faulty netlist with
+full, and so it does on run 22 with the shift models and every port arc
+compared. Note that the equivalence checker ends a faulty netlist with
 no proof rather than a counterexample, which still fails the target but
 does not point at the fault.

@@ -220,11 +220,173 @@ passes in full. Run 20 makes its supply pins again from the M7 straps alone
 Its insertion reports, full mode at SS, TT and FF: most 335.7, 250.2 and
 204.3 ps, skew 43.0, 30.6 and 23.7 ps, clk_hi to clk_lo 0.5, 0.4 and 0.5 ps.
 
+Run 22
+------
+
+The views of run 22's layout were written with ``make view-files`` from a
+copy of its results in the build folder, without rebuilding the layout, and
+checked with ``make -j3 check-views``. Every session was pinned to four
+cores. Writing took 2 minutes 46 seconds, and the nine flat comparisons
+took 10 minutes, three at a time.
+
+Shift models
+~~~~~~~~~~~~
+
+The shift mode had constraints and no model. It now gets a one-corner
+session at SS, TT and FF like the functional modes, from
+``constraints/shift.sdc`` without its driving cells. In that mode scan_clk
+clocks every register through the clock switch and the test selects, so
+every port's arcs are against scan_clk: setup and hold of scan_in, scan_en,
+re_*, rpt_ready and the AXI inputs, clock-to-output times of scan_out,
+rpt_data, rpt_valid and the AXI outputs. clk_sel and rst_core_n also keep
+setup arcs against the falling edges of clk_hi and clk_lo, which still clock
+the switch's enable flip-flops. test_mode, held at 1 by case analysis, has no
+arc, nor have aclk and clk_sleep, which the test selects leave unused.
+
+Every port arc
+~~~~~~~~~~~~~~
+
+Up to run 20 the comparison took only the setup, hold and clock-to-output
+arcs of ``re_*``, ``rpt_*`` and ``s_axi_*`` against their own clock, and
+dropped the rest of the model unread. ``scripts/compare_abstract.py`` now
+reads every timing group, fails on a timing type or table it does not know,
+and takes recovery and removal as setup and hold.
+``scripts/flat_port_timing.tcl`` defines every clock of the mode at its pin,
+stops the clocks other than the switch's source at the switch's loads as the
+constraints do, and measures:
+
+* setup and hold of each data input at every register it reaches, for each
+  capture edge. The inputs are launched from a virtual clock, and each arc
+  is taken from the path's own arrival, the capture clock's latency and the
+  check's margin, so the pairing of clock cycles does not enter.
+* the clock-to-output times of every clock and launch edge, early and late.
+* the delays from each input to each output through no register.
+* the least and largest latency of each clock to the clock pins of every
+  register and macro, which the model gives as clock tree paths.
+
+An arc that only one side has fails, unless the comparison script gives a
+reason. One reason is given: the asynchronous inputs (clk_sel, rst_core_n,
+aresetn, rst_sleep_n) have hold paths in flat timing and no hold arc in the
+model, because the constraints give them no hold relation. Their setup arcs
+are ordinary setup arcs against each clock, not the constraints' max-delay
+bound, and they lie within -0.9 and +6.7 ps of flat timing. The first pass
+of the new flat script took 7 minutes a model, with one search for each
+port, clock and edge. Launching the inputs from one virtual clock cut it to
+under 3 minutes.
+
+::
+
+   PASS  abstract/full/SS: 1016 arcs of 247 ports, most optimistic -0.8 ps at re_data[21] clk_hi hold_rising rise (limit 3), most pessimistic +17.9 ps at s_axi_araddr[5] aclk hold_rising fall (limit 20)
+   PASS  abstract/shift/SS: 1012 arcs of 247 ports, most optimistic -0.9 ps at aresetn scan_clk setup_rising fall (limit 3), most pessimistic +17.8 ps at s_axi_araddr[5] scan_clk hold_rising fall (limit 20)
+         not compared, 16 arcs of aresetn, clk_sel, rst_core_n, rst_sleep_n: asynchronous input: the constraints give it no hold relation to any clock (set_false_path -hold), so the model has no hold arc
+         no arc on either side, 14 ports: aclk, clk_sleep, s_axi_araddr[0], s_axi_araddr[1], s_axi_awaddr[0], s_axi_awaddr[1], s_axi_wdata[25], s_axi_wdata[26], s_axi_wdata[27], s_axi_wdata[28], s_axi_wdata[29], s_axi_wdata[30], s_axi_wdata[31], test_mode
+         not compared, 3 min_pulse_width groups on clock pins: limits on the clock, not port arcs
+
+Compared arcs and largest differences, model less flat, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Run 20, re_*, rpt_* and s_axi_* against their own clock
+     - Run 22, every port arc
+     - Scan ports
+     - clk_sel and resets
+     - Clock trees
+   * - full, SS
+     - 828, -0.8 / +17.9
+     - 1016, -0.8 / +17.9
+     - -0.7 / +0.4
+     - +0.1 / +6.7
+     - -0.6 / -1.9
+   * - full, TT
+     - 828, -0.4 / +12.6
+     - 1016, -0.4 / +12.6
+     - -0.4 / +0.3
+     - -0.0 / +4.6
+     - -0.3 / -3.5
+   * - full, FF
+     - 828, -0.3 / +9.2
+     - 1016, -0.3 / +9.2
+     - -0.3 / +0.5
+     - -0.1 / +3.6
+     - -0.2 / -3.6
+   * - half, SS
+     - 828, -0.8 / +17.9
+     - 1016, -0.8 / +17.9
+     - -0.7 / +0.3
+     - +0.1 / +6.7
+     - -0.6 / -1.9
+   * - half, TT
+     - 828, -0.4 / +12.6
+     - 1016, -0.4 / +12.6
+     - -0.4 / +0.3
+     - -0.0 / +4.6
+     - -0.3 / -3.5
+   * - half, FF
+     - 828, -0.3 / +9.2
+     - 1016, -0.3 / +9.2
+     - -0.3 / +0.5
+     - -0.1 / +3.6
+     - -0.2 / -3.6
+   * - shift, SS
+     - no model
+     - 1012, -0.9 / +17.8
+     - -0.8 / +0.4
+     - -0.9 / +6.4
+     - -0.7 / +0.0
+   * - shift, TT
+     - no model
+     - 1012, -0.6 / +12.5
+     - -0.5 / +0.4
+     - -0.6 / +4.2
+     - -0.3 / -0.0
+   * - shift, FF
+     - no model
+     - 1012, -0.6 / +9.1
+     - -0.4 / +0.4
+     - -0.6 / +3.3
+     - -0.1 / +0.1
+
+Each pair gives the most optimistic and the most pessimistic difference. A
+tree's least latency is pessimistic when the model's is smaller, so the
+clock tree column can hold two negative figures. The extremes of the
+functional modes equal those of run 20, and in each of them the most
+pessimistic arc is the same AXI address hold. ``make check-lef`` and ``make
+check-view-sdc`` passed as in run 20. The failing run on an edited shift
+model is in the record of own checks on bad inputs.
+
+Committed views
+~~~~~~~~~~~~~~~
+
+The LEF and Liberty writers begin their files with a line naming the tool
+and its build, and the insertion reports named the commit of the layout.
+``flow/write_views.tcl`` now replaces the writers' line with one naming
+``make view-files`` and the script, and the clock report names ``make
+clock-report`` and its scripts and leaves out the layout when the views
+call it. Two runs of ``make view-files`` gave the same files byte for byte,
+the netlist and SPEF included, and no file holds a path of the build folder.
+``make copy-views`` copied the LEF, the nine models, the three constraint
+files and the two insertion reports into ``views/``, and ``signoff run
+signoff/ibiza_prs.toml --only rebuilt`` compared them with ``build/views``::
+
+   PASS  rebuilt      15 of 15 items passed, 2 s
+
+The committed views are those of run 22 and are to be replaced with the
+final layout's by ``make views copy-views``.
+
 Not checked
 -----------
 
-* The shift mode has constraints but no timing model.
-* The model leaves out path exceptions with ``-through`` or ``-to``
-  (``LPN-0006``). The compared ports have arcs to their own clock only, so
-  none of these exceptions applies to them. The other ports' arcs were not
-  compared and may be tighter than the block's constraints.
+* The minimum period and minimum pulse width on the models' clock pins are
+  counted and not compared with flat timing.
+* The flat session takes the mode's clock periods and case values from a
+  table of its own, not from the constraints, so a change of either must be
+  made in both.
+* Flat timing reads the same netlist and SPEF as the model, so an error of
+  the extraction is in both and is not seen.
+* The model writer warns that it leaves out path exceptions with
+  ``-through`` or ``-to``. Those of the constraints are between clocks.
+  Flat timing, which has no exception at all, finds the same port arcs as
+  the model but for the hold arcs of the asynchronous inputs, so none of
+  them changes a port arc.
