@@ -142,11 +142,13 @@ port-slack:
 	python3 scripts/port_slack.py $(PORT_REPORTS) --run "$(PORT_RUN)" --csv $(PORT_REPORTS)/port_slack.csv
 
 # Sign-off on the final layout
-# The project's own clock report and gate-level bench run even when the command fails, and a failure of either
-# fails the target.
+# The views are written first, since the sign-off compares the committed views with them. The project's own
+# checks run even when the views or the command fail, and any failure fails the target.
 signoff: final
+	$(MAKE) view-files; views=$$?; \
 	signoff run $(SIGNOFF) --out $(BUILD)/signoff_full; status=$$?; \
-	scripts/run_checks.sh clock-report clock-paths gatesim scan-shift-final xcheck slvt-share utilization ir-drop && exit $$status
+	scripts/run_checks.sh clock-report clock-paths gatesim scan-shift-final xcheck slvt-share utilization ir-drop \
+	  && [ $$views -eq 0 ] && exit $$status
 
 # Threshold-voltage share and utilization of the final layout
 FINAL_DEF ?= $(RESULTS)/6_final.def
@@ -158,14 +160,14 @@ utilization:
 	python3 scripts/utilization.py $(FINAL_DEF)
 
 # Hand-off views
-# Each timing model is written in a session with one corner loaded, for each functional mode. The slow-corner
-# session of each mode also writes the mode's constraints with the port budgets resolved, and the shift mode has
-# a session for its constraints alone. The clock insertion reports come from the clock report of the final layout
-# at every corner, which writes them even where a clock target is missed. Run view-files alone to write the views
+# Each timing model is written in a session with one corner loaded, for each mode. The slow-corner session of each
+# mode also writes the mode's constraints with the port budgets resolved. The clock insertion reports come from the
+# clock report of the final layout at every corner, which writes them even where a clock target is missed. They
+# carry no layout label, so that one layout always gives the same files. Run view-files alone to write the views
 # of a layout that is already built.
 VIEW_DIR := $(BUILD)/views
+VIEW_MODES := full half shift
 VIEW_CORNERS := SS TT FF
-VIEW_RUN ?= the layout of commit $(shell git rev-parse --short HEAD)
 
 .PHONY: views view-files
 views: final
@@ -173,47 +175,63 @@ views: final
 
 view-files:
 	mkdir -p $(VIEW_DIR)
-	for mode in full half shift; do \
+	for mode in $(VIEW_MODES); do \
 	  for corner in $(VIEW_CORNERS); do \
-	    test $$mode = shift -a $$corner != SS && continue; \
 	    $(STAGE_ENV) VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(VIEW_DIR)) \
 	      VIEW_ALL=$$(test $$mode.$$corner = full.SS && echo 1 || echo 0) \
 	      VIEW_SDC=$$(test $$corner = SS && echo 1 || echo 0) \
-	      VIEW_MODEL=$$(test $$mode = shift && echo 0 || echo 1) \
 	      $(LAYOUT_SCRIPT) flow/write_views.tcl > $(VIEW_DIR)/$$mode.$$corner.log 2>&1 || exit 1; \
 	    grep '^Views' $(VIEW_DIR)/$$mode.$$corner.log; \
 	  done; \
 	done
 	cp $(RESULTS)/6_final.gds $(VIEW_DIR)/$(TOP).gds
-	-$(MAKE) clock-report CLOCK_RUN="$(VIEW_RUN)"
+	-$(MAKE) clock-report CLOCK_RUN=
 	cp $(CLOCK_REPORTS)/insertion_full.rpt $(CLOCK_REPORTS)/insertion_half.rpt $(VIEW_DIR)/
 	ls -l $(VIEW_DIR)
 
-# Checks of the hand-off views
-# The constraints are read in fresh timing sessions with the views and the kit's Liberty alone. Each port arc of
-# the timing models at every corner is compared with flat timing of the views' netlist and SPEF. The
-# abstract is compared with the final DEF and the floorplan. Every check runs, and any failure fails the target.
-STA ?= $(PIN) sta -no_init -no_splash -exit
-CHECK_VIEW_CORNERS ?= SS TT FF
+# Committed views
+# The views that a top reads are kept in views/ and compared with the built ones by the sign-off. After a layout
+# change, run make views copy-views and commit views/.
+COMMITTED_VIEWS := $(TOP).lef $(foreach mode,$(VIEW_MODES),$(mode).sdc $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(mode)_$(corner).lib)) \
+	insertion_full.rpt insertion_half.rpt
 
-.PHONY: check-views check-view-sdc check-abstract check-lef
+.PHONY: copy-views
+copy-views:
+	mkdir -p views
+	for view in $(COMMITTED_VIEWS); do test -s $(VIEW_DIR)/$$view || { echo "missing $(VIEW_DIR)/$$view"; exit 1; }; done
+	for view in $(COMMITTED_VIEWS); do cp $(VIEW_DIR)/$$view views/$$view; done
+	git status --short views
+
+# Checks of the hand-off views
+# The constraints are read in fresh timing sessions with the views and the kit's Liberty alone. Every port arc of
+# each timing model is compared with flat timing of the views' netlist and SPEF, one target for each mode and
+# corner, so that make -j runs them side by side. The abstract is compared with the final DEF and the floorplan.
+# Every check runs, and any failure fails the target.
+STA ?= $(PIN) sta -no_init -no_splash -exit
+CHECK_VIEW_CORNERS ?= $(VIEW_CORNERS)
+ABSTRACT_CHECKS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(CHECK_VIEW_CORNERS),check-abstract-$(mode)-$(corner)))
+
+.PHONY: check-views check-view-sdc check-abstract check-lef $(ABSTRACT_CHECKS)
 check-views:
 	status=0; for check in check-view-sdc check-abstract check-lef; do $(MAKE) $$check || status=1; done; exit $$status
 
 check-view-sdc:
-	STA="$(STA)" PLATFORM_DIR=$(PLATFORM_DIR) scripts/check_view_sdc.sh $(abspath $(VIEW_DIR)) full half shift
+	STA="$(STA)" PLATFORM_DIR=$(PLATFORM_DIR) scripts/check_view_sdc.sh $(abspath $(VIEW_DIR)) $(VIEW_MODES)
 
 check-abstract:
-	status=0; for mode in full half; do \
-	  for corner in $(CHECK_VIEW_CORNERS); do \
-	    VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_MODE=$$mode VIEW_CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) \
-	      FLAT_CSV=$(abspath $(VIEW_DIR))/flat.$$mode.$$corner.csv \
-	      $(STA) scripts/flat_port_timing.tcl > $(VIEW_DIR)/flat.$$mode.$$corner.log 2>&1 \
-	      || { echo "FAIL  abstract/$$mode/$$corner: flat timing stopped, see $(VIEW_DIR)/flat.$$mode.$$corner.log"; status=1; continue; }; \
-	    python3 scripts/compare_abstract.py $(VIEW_DIR)/$(TOP)_$${mode}_$$corner.lib $(VIEW_DIR)/flat.$$mode.$$corner.csv \
-	      --mode $$mode --label $$mode/$$corner || status=1; \
-	  done; \
-	done; exit $$status
+	$(MAKE) -k $(ABSTRACT_CHECKS)
+
+# Time the views flat and compare one model
+# MODEL names another Liberty file in place of the written one, for example an edited copy.
+$(ABSTRACT_CHECKS): check-abstract-%:
+	@mode=$(word 1,$(subst -, ,$*)); corner=$(word 2,$(subst -, ,$*)); \
+	  rm -f $(VIEW_DIR)/flat.$$mode.$$corner.csv; \
+	  VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_MODE=$$mode VIEW_CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) \
+	    FLAT_CSV=$(abspath $(VIEW_DIR))/flat.$$mode.$$corner.csv \
+	    $(STA) scripts/flat_port_timing.tcl > $(VIEW_DIR)/flat.$$mode.$$corner.log 2>&1 \
+	    || { echo "FAIL  abstract/$$mode/$$corner: flat timing stopped, see $(VIEW_DIR)/flat.$$mode.$$corner.log"; exit 1; }; \
+	  python3 scripts/compare_abstract.py $(or $(MODEL),$(VIEW_DIR)/$(TOP)_$${mode}_$$corner.lib) \
+	    $(VIEW_DIR)/flat.$$mode.$$corner.csv --label $$mode/$$corner
 
 check-lef:
 	python3 scripts/check_lef.py $(VIEW_DIR)/$(TOP).lef --def $(FINAL_DEF)
