@@ -69,7 +69,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fa
 # Propagate the clocks on the built tree, as the budgets below assume
 set_propagated_clock [all_clocks]
 
-set outside [list -clock clk_core -reference_pin [get_pins {u_rot.part_qs_high\[0\]\[20\]$_DFF_P_/CLK}]]
+set outside [list -clock clk_core -reference_pin [get_pins {u_re_buf.written\[1\]\[340\]$_SDFFE_PP0P_/CLK}]]
 set_input_delay {*}$outside -max [expr {0.40 * $scan_period}] [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max [expr {0.40 * $scan_period}] [get_ports {scan_out[*]}]
