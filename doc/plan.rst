@@ -127,6 +127,11 @@ estimate.
      - one group of 16 taps (see Compression)
      - {region, trp[2:0], group[3:0]}
 
+The RE buffer gathers the REs of one word in a staging register and writes
+the word to its bank when an RE of another word is accepted or when the half
+is closed. A cycle that does neither writes nothing, so each word of the half
+being written is written at most once per symbol.
+
 The profile store has two regions of 128 words. Window w writes region
 w mod 2, so the store always holds the last two wake windows. It is never
 reset and no reset writes it.
@@ -272,8 +277,9 @@ and one by rst_sleep_n itself until the counter's own reset takes over.
 
 A core reset sets the units idle, empties both RE buffer halves and the
 report queue, and returns u_drift to its reset state (period estimate
-37,500 x 2^16, no previous start, no measurement, no reference peak). The
-profile store and the working set keep their values.
+37,500 x 2^16, no previous start, no measurement, no reference peak). In
+u_pwr the end-of-window sequencer returns to idle with its TRP and tap counters
+at 0. The profile store and the working set keep their values.
 
 Datapath arithmetic
 -------------------
@@ -615,3 +621,8 @@ aclk and clk_sleep registers through their test selects, and the reset
 synchronisers are bypassed by their ports. Clock gates (``clk_gate``, ICG
 with SE = scan_en) sit on the IFFT datapath and store, the rotator, and the
 accumulator logic and macro.
+
+The accumulator's gate is open only while u_pwr has work: a tap at its input
+or in the power pipeline, an accumulator read or write still to be done, or an
+end-of-window step. Outside the end-of-window steps it must be closed from the
+12th cycle after the last tap.
