@@ -58,7 +58,8 @@
       "tb/tb_prs_pkg.sv",
       "tb/tb_clock.sv",
       "tb/tb_axi_master.sv",
-      "tb/tb_ibiza_prs.sv"
+      "tb/tb_ibiza_prs.sv",
+      "tb/tb_unit_checks.sv"
     ],
     "inc": [],
     "data": ["tests/cases"],

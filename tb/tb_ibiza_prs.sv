@@ -2233,6 +2233,8 @@ module tb_ibiza_prs;
 
     test_ready = 1'b1;
     procedures.run_test();
+    if (unit_check_failures != 0)
+      fail($sformatf("%0d failures of the checks bound into the units", unit_check_failures));
     if (errors == 0) begin
       note("done");
       $display("BENCH PASS");

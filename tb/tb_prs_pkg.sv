@@ -55,6 +55,10 @@ package tb_prs_pkg;
 
   localparam longint NOMINAL_PERIOD = 64'd37500 << 16;
 
+  // failures of the checks bound into the units, counted into the bench's verdict
+  localparam int UNIT_CHECK_MESSAGES = 8;
+  int unsigned unit_check_failures = 0;
+
   function automatic logic [11:0] trp_reg(int trp, int offset);
     return 12'(12'h100 + 16 * trp + offset);
   endfunction

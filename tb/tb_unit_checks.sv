@@ -1,0 +1,143 @@
+// Checks bound into the units
+`timescale 1ns/1ps
+
+module tb_re_buf_checks
+  import tb_prs_pkg::*;
+(
+  input logic       clk,
+  input logic       rst,
+  input logic       swap,
+  input logic       write_half,
+  input logic [3:0] bank_ce,
+  input logic [3:0] bank_we,
+  input logic [7:0] bank_addr [4]
+);
+
+  // judge nothing before the first reset has acted
+  bit armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      armed <= 1'b1;
+    end
+  end
+
+  // words written since the bank's half was last emptied
+  logic [255:0] filled [4];
+  logic [3:0]   bank_write;
+  logic [3:0]   repeated;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_write[bank] = bank_ce[bank] & bank_we[bank];
+      repeated[bank]   = bank_write[bank] & filled[bank][bank_addr[bank]];
+    end
+  end
+
+  // Empty a half's map at the swap that makes it the half being written. The write of the old staging word
+  // that the swap triggers reaches the other half one cycle later.
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      if (rst || (swap && write_half != bank[1])) begin
+        filled[bank] <= '0;
+      end else if (bank_write[bank]) begin
+        filled[bank][bank_addr[bank]] <= 1'b1;
+      end
+    end
+  end
+
+  one_write_per_word: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !armed) repeated == 4'd0)
+    else begin
+      unit_check_failures++;
+      if (unit_check_failures <= UNIT_CHECK_MESSAGES)
+        $error("RE buffer: bank write %b repeats a word already written in this symbol (addresses %h %h %h %h)",
+               $sampled(repeated), $sampled(bank_addr[0]), $sampled(bank_addr[1]), $sampled(bank_addr[2]),
+               $sampled(bank_addr[3]));
+    end
+
+endmodule
+
+module tb_pwr_checks
+  import tb_prs_pkg::*;
+#(
+  parameter int CLOSE_CYCLES = 12
+) (
+  input logic       clk,
+  input logic       rst,
+  input logic       gate_en,
+  input logic       tap_valid,
+  input logic       eow_start,
+  input logic [2:0] eow_state,
+  input logic [2:0] token_valid,
+  input logic [2:0] eow_trp,
+  input logic [7:0] eow_count
+);
+
+  localparam logic [2:0] EOW_IDLE = 3'd0;
+
+  // judge nothing before the first reset has acted
+  bit armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      armed <= 1'b1;
+    end
+  end
+
+  // cycles since the last tap or end-of-window step
+  logic busy;
+  int   quiet;
+
+  assign busy = tap_valid | eow_start | (eow_state != EOW_IDLE) | (token_valid != 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      quiet <= 0;
+    end else if (busy) begin
+      quiet <= 1;
+    end else if (quiet < CLOSE_CYCLES) begin
+      quiet <= quiet + 1;
+    end
+  end
+
+  gate_closed_when_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !armed)
+                                          (quiet >= CLOSE_CYCLES && !busy) |-> !gate_en)
+    else begin
+      unit_check_failures++;
+      if (unit_check_failures <= UNIT_CHECK_MESSAGES)
+        $error("power unit: accumulator clock gate open with no tap for %0d cycles and no end-of-window step",
+               CLOSE_CYCLES);
+    end
+
+  // Check without disable iff, because the reset itself is the antecedent.
+  eow_reset: assert property (@(posedge clk) rst |=> (eow_state == EOW_IDLE && eow_trp == 3'd0 && eow_count == 8'd0))
+    else begin
+      unit_check_failures++;
+      if (unit_check_failures <= UNIT_CHECK_MESSAGES)
+        $error("power unit: end-of-window state %0d, TRP %0d, count %0d after a core reset", $sampled(eow_state),
+               $sampled(eow_trp), $sampled(eow_count));
+    end
+
+endmodule
+
+bind re_buf tb_re_buf_checks u_checks (
+  .clk        (clk),
+  .rst        (rst),
+  .swap       (swap),
+  .write_half (write_half),
+  .bank_ce    (bank_ce),
+  .bank_we    (bank_we),
+  .bank_addr  (bank_addr)
+);
+
+bind pwr tb_pwr_checks u_checks (
+  .clk         (clk),
+  .rst         (rst),
+  .gate_en     (gate_en),
+  .tap_valid   (tap_valid),
+  .eow_start   (eow_start),
+  .eow_state   (eow_state),
+  .token_valid (token_valid),
+  .eow_trp     (eow_trp),
+  .eow_count   (eow_count)
+);
