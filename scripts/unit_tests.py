@@ -25,6 +25,10 @@ BENCHES = [
     ("clk_ctrl", None),
 ]
 
+# benches whose units carry the checks of the top-level bench
+BOUND_CHECKS = {"re_buf", "pwr"}
+BOUND_FILES = [ROOT / "tb" / "tb_prs_pkg.sv", ROOT / "tb" / "tb_unit_checks.sv"]
+
 SWITCH_TARGET = 200
 PULSE_LIMIT_PS = 400.0
 
@@ -128,12 +132,14 @@ def main():
 
             # file list: package, cell models, then modules found by name
             files = folder / "files.f"
+            checks = [str(path) for path in BOUND_FILES] if name in BOUND_CHECKS else []
             files.write_text("\n".join([
                 str(rtl / "ibiza_pkg.sv"),
                 f"-v {ROOT / 'tb' / 'models' / 'asap7_cells.sv'}",
                 f"-y {rtl}",
                 f"-y {ROOT / 'tb' / 'models'}",
                 "+libext+.sv+.v",
+                *checks,
                 str(UNIT / f"{name}_tb.sv"),
             ]) + "\n")
 
