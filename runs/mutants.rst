@@ -59,8 +59,8 @@ test was added for them. The design and the draw are left as they are.
 Mutant 110 and the mutants 6, 102 and 103 were run on the workload and half
 cases, and mutant 26 on the limits run. All passed, with the same profile
 cycles as the design itself (7719 at full rate and 4135 at half rate). The
-guide to the top-level testbench lists the same five details under "What this
-bench does not check".
+guide to the top-level testbench listed the same five details under "What this
+bench does not check", until the bound checks below took three of them off.
 
 Counts after the change of the bench inputs
 -------------------------------------------
@@ -87,3 +87,146 @@ that bench on the same RTL, with the same draw.
 
 Every mutant has the same verdict as in run 15, and the same five survive.
 The check took 1083 s on two CPUs.
+
+Bound checks for three survivors
+--------------------------------
+
+Mutants 6, 103 and 110 each break a rule that the design means to keep,
+although nothing of it reaches the ports: one write of each RE word into the
+half being written, the core reset's clear of the end-of-window state in
+``pwr``, and the accumulator's clock gate closed while ``pwr`` has no work.
+The design plan now states the three rules (under Memories, Core reset chain
+and Scan and clock gating), and ``tb/tb_unit_checks.sv`` binds a checker for
+each into ``re_buf`` and ``pwr``. A failed check counts into the run's
+verdict.
+
+Each mutant was written by hand into a copy of ``rtl/`` outside the
+repository, with the change that ``mutants.csv`` gives for it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change in the copy
+   * - 6
+     - ``flush`` of ``re_buf`` with ``1'b1 & item_new_word`` in place of
+       ``item_valid & item_new_word``
+   * - 103
+     - ``eow_trp`` of ``pwr`` taken out of the reset branch into a process
+       of its own, which follows the state machine's next value whatever
+       the reset
+   * - 110
+     - ``busy`` of ``pwr_tap`` as ``~|valid``
+
+The bench was built from each copy in Verilator with the warning and start
+options of the sign-off's build and run from zeros, and in the project's simulator from the unknown state.
+Every run of the ten fails on mutants 6 and 110 in both simulators. Mutant
+103 fails every run in the project's simulator, where ``eow_trp`` is still
+unknown after the power-up reset, and only the axi run in Verilator, the one
+run whose core reset follows a completed window. The first message of each,
+in Verilator::
+
+   [139448000] %Error: tb_unit_checks.sv:53: Assertion failed in tb_ibiza_prs.dut.u_re_buf.u_checks.one_write_per_word: RE buffer: bank write 0100 repeats a word already written in this symbol (addresses ff ff 00 ff)
+   [113950000] %Error: tb_unit_checks.sv:117: Assertion failed in tb_ibiza_prs.dut.u_pwr.u_checks.eow_reset: power unit: end-of-window state 0, TRP 7, count 0 after a core reset
+   [36000] %Error: tb_unit_checks.sv:108: Assertion failed in tb_ibiza_prs.dut.u_pwr.u_checks.gate_closed_when_idle: power unit: accumulator clock gate open with no tap for 12 cycles and no end-of-window step
+
+The first and third come from the workload run (the third just after the
+power-up reset), the second from the axi run. The project's simulator gives
+the same three texts, and on mutant 103 ``TRP x`` at the power-up reset. On the
+design every run passes with the checks in both simulators, and in Verilator
+from three random starts as well (``+verilator+rand+reset+2``, seeds 1 to 3).
+In the unit regression ``make unit`` fails on each mutant copy
+(``re_buf_tb`` on 6, ``pwr_tb`` on 103 and 110) and passes on ``rtl/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Assertion
+     - Runs that fail, Verilator
+     - Runs that fail, project's simulator
+   * - 6
+     - ``one_write_per_word`` (re_buf)
+     - 10 of 10
+     - 10 of 10
+   * - 103
+     - ``eow_reset`` (pwr)
+     - 1 of 10 (axi)
+     - 10 of 10
+   * - 110
+     - ``gate_closed_when_idle`` (pwr)
+     - 10 of 10
+     - 10 of 10
+
+Mutant check with the bound checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant check was run again (``--only mutants``) on commit 112bf19, with
+the bound checks in the bench, on the same RTL and draw. It took 1229 s on two
+CPUs and gave the same verdicts as before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before the bound checks
+     - With the bound checks
+     - Bar
+   * - all
+     - 28 of 30
+     - 28 of 30
+     - 26
+   * - control
+     - 17 of 20
+     - 17 of 20
+     - 14
+
+The same five survive, 6, 103 and 110 among them::
+
+   PASS  mutants      2 of 2 items passed, 1229 s
+           note: survivor 6 (all): rtl/re_buf.sv:114: u_re_buf.item_valid stuck at 1 in 'item_valid & item_new_word', in the logic of u_re_buf.flush
+           note: survivor 103 (control): rtl/pwr.sv:361: u_clk.core_delay[1] stuck at 1 as the condition of 'if (rst) begin', in the logic of u_pwr.eow_trp
+           note: survivor 110 (control): rtl/pwr_tap.sv:137: u_pwr.u_tap.busy inverted
+
+The check builds its mutants into the RTL after Yosys has flattened it, so its
+design under test is a single module ``ibiza_prs`` (beside the module that
+picks the mutant). The unit modules are still compiled, from ``rtl/``, but
+nothing instantiates them, so ``bind re_buf`` and ``bind pwr`` place no
+checker in the mutant bench: its Verilator model holds no instance of either
+checker, and the last run of each of the three ends with ``BENCH PASS``. The
+bound checks therefore catch these mutants only in the RTL bench, in the
+project's simulator and in the unit regression, and the sign-off's counts
+cannot move with them. A check that the flattened design could carry would
+have to reach inside the design from the bench, which the sign-off's bench
+rules forbid and which the gate simulation could not build. The bars are met
+as before.
+
+Mutants 26 and 102
+~~~~~~~~~~~~~~~~~~
+
+Neither the interface nor the design plan states a behaviour that these two
+break, so they have no check. The interface says only that sticky bits lag
+the core by up to 16 aclk cycles, and a second toggle one core cycle after the
+first lands inside that lag. It gives no cycle for START and END after the
+CMD write beyond their order (COMMIT, START, END), which mutant 102 keeps. The
+reasons in the table above stand.
+
+Not checked, and weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``pwr_tb`` in ``make unit`` already failed on mutant 110 before the checks
+(``acc_done missing for TRP 3``), because it sends taps with idle cycles
+between them. The gate then closes with taps in the power pipeline, which
+stalls. The reason given above for 110 holds only for the IFFT's unbroken
+bursts, and the unit regression is not part of the sign-off's check.
+
+Mutant 103 is seen in Verilator from zeros only because the axi run resets
+the core after a completed window.
+
+Started from all ones in Verilator (``+verilator+rand+reset+1``), every run
+of the RTL bench fails at 1 ns on the RTL's own assertion
+``group_write_free`` in ``pwr``, whose ``disable iff`` covers only a reset at
+1 or unknown. That is so with and without the bound checks. The sign-off
+runs the RTL bench from zeros, and its gate simulations and mutant runs carry
+no RTL assertions, so none of its checks sees this. The RTL is frozen, and the
+bound checks could not be tried from all ones because of it.
