@@ -257,6 +257,30 @@ unit:
 xcheck:
 	$(call XCHECK,$(CHECK_RTL),$(MACRO_MODELS),$(CHECK_DIR)/xcheck)
 
+# The top-level bench on the RTL with the checks bound into the units
+# The sign-off keeps its bench at the block's ports, so the bound checks run here and in the unit benches.
+BENCH_CHECKS_DIR := $(CHECK_DIR)/bench_checks
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_TESTS := $(shell python3 -c 'import json, re; print(" ".join(re.search(r"\+test=(\S+)", p).group(1) \
+	for p in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+.PHONY: bench-checks
+bench-checks:
+	mkdir -p $(BENCH_CHECKS_DIR)
+	printf '%s\n' $(patsubst rtl/%,$(CHECK_RTL)/%,$(RTL_FILES)) $(BENCH_FILES) tb/tb_unit_checks.sv \
+	  > $(BENCH_CHECKS_DIR)/files.f
+	test -n "$(BENCH_TESTS)" || { echo "FAIL  bench-checks: no runs in design.json"; exit 1; }
+	status=0; for run in $(BENCH_TESTS); do \
+	  if $(call SIMULATE,$(BENCH_CHECKS_DIR)/files.f,tb_ibiza_prs,1,+test=$$run +period_ns=$(BENCH_PERIOD)) \
+	      > $(BENCH_CHECKS_DIR)/$$run.log 2>&1 && test "$$(tail -1 $(BENCH_CHECKS_DIR)/$$run.log)" = "BENCH PASS"; then \
+	    echo "PASS  bench-checks/$$run"; \
+	  else \
+	    echo "FAIL  bench-checks/$$run, see $(BENCH_CHECKS_DIR)/$$run.log"; grep -m 3 '^ERROR' $(BENCH_CHECKS_DIR)/$$run.log; \
+	    status=1; \
+	  fi; \
+	done; exit $$status
+
 # Netlist of the placed layout, the last netlist of continuous integration
 $(PLACED_NETLIST): $(RESULTS)/3_place.odb
 	$(call WRITE_NETLIST,$<,$@)
@@ -280,7 +304,7 @@ signoff-sources:
 	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_sources
 
 test:
-	scripts/run_checks.sh model-test unit xcheck signoff-sources place equivalence early check-floorplan
+	scripts/run_checks.sh model-test unit xcheck bench-checks signoff-sources place equivalence early check-floorplan
 
 # The bench on the final netlist in the project's simulator
 # It stands in for the sign-off's own gate simulation of the routed netlist (see signoff/pending).

@@ -58,8 +58,7 @@
       "tb/tb_prs_pkg.sv",
       "tb/tb_clock.sv",
       "tb/tb_axi_master.sv",
-      "tb/tb_ibiza_prs.sv",
-      "tb/tb_unit_checks.sv"
+      "tb/tb_ibiza_prs.sv"
     ],
     "inc": [],
     "data": ["tests/cases"],
