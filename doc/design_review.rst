@@ -276,8 +276,9 @@ Layout review
      - Each was traced in the RTL and run alone: none leaves a trace at the
        ports within the interface's limits, so each is listed with its
        reason. Mutants 6, 103 and 110 break rules that the design plan now
-       states, and checks bound into ``re_buf`` and ``pwr`` catch them in the
-       RTL bench. The sign-off's mutant check simulates the flattened RTL,
-       where those checks bind to nothing, so all five still survive there.
+       states, and checks bound into ``re_buf`` and ``pwr`` catch them in
+       ``make bench-checks`` and the unit benches. The sign-off keeps its
+       bench at the ports and runs without these checks, so all five still
+       survive its mutant check.
      - the mutants record
 

@@ -89,18 +89,17 @@ run 8 (see the clock tree and routing record).
      - placed DEF of commit 21fb6ff with the tie cell taken off the SI net of
        ``spare_ctx_0_sdfhx1_0``
      - ``FAIL  spare flip-flops tied off (40): spare_ctx_0_sdfhx1_0``
-   * - bench, ``one_write_per_word``
+   * - ``make bench-checks``, ``one_write_per_word``
      - copy of ``rtl/`` with mutant 6 (``flush`` of ``re_buf`` on every new
        word index, accepted or not)
      - every run fails: ``RE buffer: bank write 0100 repeats a word already
        written in this symbol``; ``make unit`` fails ``re_buf_tb``
-   * - bench, ``eow_reset``
-     - copy of ``rtl/`` with mutant 103 (``eow_trp`` of ``pwr`` kept through
-       the core reset)
-     - axi run fails in Verilator, every run in the project's simulator:
-       ``power unit: end-of-window state 0, TRP 7, count 0 after a core
-       reset``; ``make unit`` fails ``pwr_tb``
-   * - bench, ``gate_closed_when_idle``
+   * - ``make bench-checks``, ``eow_reset``
+     - copy of ``rtl/`` with mutant 103 (``eow_trp`` of ``pwr`` not cleared
+       by the core reset)
+     - every run fails: ``power unit: end-of-window state 0, TRP x, count 0
+       after a core reset``; ``make unit`` fails ``pwr_tb``
+   * - ``make bench-checks``, ``gate_closed_when_idle``
      - copy of ``rtl/`` with mutant 110 (``busy`` of ``pwr_tap`` inverted)
      - every run fails: ``power unit: accumulator clock gate open with no tap
        for 12 cycles and no end-of-window step``; ``make unit`` fails

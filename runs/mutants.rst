@@ -98,7 +98,9 @@ half being written, the core reset's clear of the end-of-window state in
 The design plan now states the three rules (under Memories, Core reset chain
 and Scan and clock gating), and ``tb/tb_unit_checks.sv`` binds a checker for
 each into ``re_buf`` and ``pwr``. A failed check counts into the run's
-verdict.
+verdict. The checks run in ``make bench-checks`` (the ten runs of the bench
+on the RTL, in the project's simulator) and in the unit benches of
+``re_buf`` and ``pwr``, but not in the sign-off's bench (see below).
 
 Each mutant was written by hand into a copy of ``rtl/`` outside the
 repository, with the change that ``mutants.csv`` gives for it:
@@ -135,8 +137,10 @@ power-up reset), the second from the axi run. The project's simulator gives
 the same three texts, and on mutant 103 ``TRP x`` at the power-up reset. On the
 design every run passes with the checks in both simulators, and in Verilator
 from three random starts as well (``+verilator+rand+reset+2``, seeds 1 to 3).
-In the unit regression ``make unit`` fails on each mutant copy
-(``re_buf_tb`` on 6, ``pwr_tb`` on 103 and 110) and passes on ``rtl/``.
+``make bench-checks CHECK_RTL=COPY`` fails all ten runs on each mutant copy
+and passes all ten on ``rtl/``. In the unit regression ``make unit`` fails on
+each mutant copy (``re_buf_tb`` on 6, ``pwr_tb`` on 103 and 110) and passes
+on ``rtl/``.
 
 .. list-table::
    :header-rows: 1
@@ -161,27 +165,9 @@ In the unit regression ``make unit`` fails on each mutant copy
 Mutant check with the bound checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The mutant check was run again (``--only mutants``) on commit 112bf19, with
-the bound checks in the bench, on the same RTL and draw. It took 1229 s on two
-CPUs and gave the same verdicts as before:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Draw
-     - Before the bound checks
-     - With the bound checks
-     - Bar
-   * - all
-     - 28 of 30
-     - 28 of 30
-     - 26
-   * - control
-     - 17 of 20
-     - 17 of 20
-     - 14
-
-The same five survive, 6, 103 and 110 among them::
+The checks first went into the bench files of ``design.json``, and the
+mutant check was run on that bench (commit 112bf19). It took 1229 s on two
+CPUs and gave the same verdicts as before, with the same five survivors::
 
    PASS  mutants      2 of 2 items passed, 1229 s
            note: survivor 6 (all): rtl/re_buf.sv:114: u_re_buf.item_valid stuck at 1 in 'item_valid & item_new_word', in the logic of u_re_buf.flush
@@ -189,17 +175,45 @@ The same five survive, 6, 103 and 110 among them::
            note: survivor 110 (control): rtl/pwr_tap.sv:137: u_pwr.u_tap.busy inverted
 
 The check builds its mutants into the RTL after Yosys has flattened it, so its
-design under test is a single module ``ibiza_prs`` (beside the module that
-picks the mutant). The unit modules are still compiled, from ``rtl/``, but
-nothing instantiates them, so ``bind re_buf`` and ``bind pwr`` place no
-checker in the mutant bench: its Verilator model holds no instance of either
-checker, and the last run of each of the three ends with ``BENCH PASS``. The
-bound checks therefore catch these mutants only in the RTL bench, in the
-project's simulator and in the unit regression, and the sign-off's counts
-cannot move with them. A check that the flattened design could carry would
-have to reach inside the design from the bench, which the sign-off's bench
-rules forbid and which the gate simulation could not build. The bars are met
-as before.
+design under test is one module ``ibiza_prs`` (beside the module that picks
+the mutant). The unit modules are still compiled from ``rtl/``, but nothing
+instantiates them, so ``bind re_buf`` and ``bind pwr`` placed no checker in
+the mutant bench. Its Verilator model held no instance of either checker, and
+the last run of each of the three mutants ended with ``BENCH PASS``.
+
+The sign-off's design check then failed on that bench::
+
+   FAIL  design       13 of 14 items passed, 5 s
+           fail bench/inside: 2 places where the bench reaches inside the design: tb/tb_unit_checks.sv:123 bind re_buf, tb/tb_unit_checks.sv:133 bind pwr
+
+The sign-off allows its bench no reach into the design, so
+``tb_unit_checks.sv`` left the bench files for ``make bench-checks``, and
+design and bench pass again. A check that the flattened design could carry
+would need that same reach, so no bound check can move the sign-off's counts.
+The mutant check was run once more on the final bench (commit 2e083fe):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before the bound checks
+     - Checks in the bench files (112bf19)
+     - Final bench (2e083fe)
+     - Bar
+   * - all
+     - 28 of 30
+     - 28 of 30
+     - 28 of 30
+     - 26
+   * - control
+     - 17 of 20
+     - 17 of 20
+     - 17 of 20
+     - 14
+
+Every mutant has the same verdict in both runs with the checks, and the same
+five survive as before (6, 26, 102, 103 and 110). The final run took 1262 s
+on two CPUs.
 
 Mutants 26 and 102
 ~~~~~~~~~~~~~~~~~~
@@ -213,6 +227,11 @@ reasons in the table above stand.
 
 Not checked, and weaknesses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off does not run the bound checks, so only ``make test`` (through
+``make bench-checks`` and ``make unit``) sees a change that breaks one of the
+three rules. ``make bench-checks`` runs in the project's simulator alone. The
+Verilator runs above were made by hand.
 
 ``pwr_tb`` in ``make unit`` already failed on mutant 110 before the checks
 (``acc_done missing for TRP 3``), because it sends taps with idle cycles
