@@ -275,6 +275,10 @@ Layout review
      - minor
      - Each was traced in the RTL and run alone: none leaves a trace at the
        ports within the interface's limits, so each is listed with its
-       reason.
+       reason. Mutants 6, 103 and 110 break rules that the design plan now
+       states, and checks bound into ``re_buf`` and ``pwr`` catch them in
+       ``make bench-checks`` and the unit benches. The sign-off keeps its
+       bench at the ports and runs without these checks, so all five still
+       survive its mutant check.
      - the mutants record
 
