@@ -305,7 +305,7 @@ scan-shift-final: $(FINAL_NETLIST)
 # The logic's activity comes from a dump of the workload on the final netlist.
 IR_DIR := $(BUILD)/ir
 WORKLOAD_DUMP := $(IR_DIR)/workload.vcd
-.PHONY: ir-drop
+.PHONY: ir-drop ir-analysis
 
 $(WORKLOAD_DUMP): $(FINAL_NETLIST)
 	mkdir -p $(IR_DIR)
@@ -314,6 +314,10 @@ $(WORKLOAD_DUMP): $(FINAL_NETLIST)
 	mv $@.part $@
 
 ir-drop: final $(WORKLOAD_DUMP)
+	$(MAKE) ir-analysis
+
+# The drop of a layout and a dump that are already built, with no dependency on the flow's stages
+ir-analysis:
 	mkdir -p $(IR_DIR)
 	$(STAGE_ENV) LAYOUT_STAGE=6_final IR_DIR=$(abspath $(IR_DIR)) IR_VCD=$(abspath $(WORKLOAD_DUMP)) \
 	  $(LAYOUT_SCRIPT) scripts/ir_drop.tcl \
