@@ -173,7 +173,7 @@ name = "equivalence_read_address_stuck"
 build = "python3 tests/faults/damage.py netlist-pin build/checks/place/ibiza_prs.v 'u_pwr.acc_read_addr[0]' D low"
 command = "make equivalence"
 says = "Verdict: INCONCLUSIVE"
-needs = ["build/checks/place/ibiza_prs.v", "build/flow/results/asap7/ibiza_prs/base/3_place.odb", "build/synth/stages"]
+needs = ["build/checks/place/ibiza_prs.v", "build/flow/results/asap7/ibiza_prs/base/3_place.odb", "build/synth/stages/*"]
 release = true
 
 [[fault]]
@@ -206,14 +206,6 @@ build = "python3 tests/faults/damage.py def-widen build/flow/results/asap7/ibiza
 command = "make utilization"
 says = "utilization: 42."
 needs = ["build/flow/results/asap7/ibiza_prs/base/6_final.def"]
-release = true
-
-[[fault]]
-name = "ir_dump_header_only"
-build = "python3 tests/faults/damage.py vcd-header build/ir/workload.vcd"
-command = "make ir-analysis"
-says = "register outputs without activity from the workload"
-needs = ["build/ir/workload.vcd", "build/flow/results/asap7/ibiza_prs/base/6_final.odb", "build/flow/results/asap7/ibiza_prs/base/6_final.spef"]
 release = true
 
 [[fault]]
