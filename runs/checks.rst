@@ -5,7 +5,8 @@ Each of the project's own checks was run once on an input with a known
 fault, to see that it fails. The inputs were changed copies of ``rtl/``, of
 the placed and final DEF of run 14, and of the final netlist of a layout
 built between runs 13 and 14 (the same RTL, with an earlier scan stitch).
-None of them is kept in the repository. The clock report was shown failing on a changed tree in
+None of them is kept in the repository. The faults that the sign-off
+plants again are described under Planted faults. The clock report was shown failing on a changed tree in
 run 8 (see the clock tree and routing record).
 
 .. list-table::
@@ -101,3 +102,166 @@ whose supply pins are the M7 straps alone, ``make check-views`` passes in
 full. Note that the equivalence checker ends a faulty netlist with
 no proof rather than a counterexample, which still fails the target but
 does not point at the fault.
+
+Planted faults
+--------------
+
+The checks that finish in minutes on a built layout are planted again by
+every release run of the sign-off. Each is a ``[[fault]]`` entry of the
+sign-off configuration. Its build step damages one file of the sign-off's
+copy of the project with ``tests/faults/damage.py``, and its command runs
+the check's own target or script, none of which redoes a stage of the flow.
+A fault counts when the command passes on the clean copy and fails on the
+damaged one with the quoted message. The sign-off copies a built file of
+over 1 MB only when a fault lists it under ``needs``, so every such file
+that a command reads is listed there.
+
+The damage script stops with an error when the text, pin, instance or
+table that it changes is not found exactly once. It writes a new file and
+renames it over the old one, so that a copy whose files are hard links to
+another build leaves that build alone.
+
+The times were taken on one CPU, on a copy of the build of run 22: its
+placed and final layout, with the placed DEF and the netlists of the checks
+written again from its databases, and the hand-off views of run 20.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Command
+     - Damage
+     - Message
+     - Clean, damaged
+   * - ``unit_queue_nonempty_late``
+     - ``make unit``
+     - ``pwr_queue`` non-empty only from two entries
+     - ``unit: failed: pwr_tb seed 1, pwr_vectors seed 1``
+     - 4.8 s, 4.8 s
+   * - ``xcheck_queue_count_unreset``
+     - ``make xcheck``
+     - ``pwr_queue`` count left out of the reset
+     - ``375308 samples of 22 control outputs, 375320 errors``
+     - 0.7 s, 1.3 s
+   * - ``scan_chain_si_tied``
+     - ``make scan-shift``
+     - placed netlist, SI of ``u_ctx.u_load.pick_re[1][17]`` tied low
+     - ``not in a chain: \u_ctx.u_load.pick_re[1][17]$_DFF_P_``, chain 6
+       trace, stitch and shift fail
+     - 12.6 s, 12.0 s
+   * - ``scan_spare_si_on_scan_en``
+     - ``make scan-shift-final``
+     - final netlist, SI of ``spare_ctx_0_sdfhx1_0`` on scan_en
+     - ``not tied: spare_ctx_0_sdfhx1_0``
+     - 20.2 s, 15.8 s
+   * - ``gatesim_item_data_stuck``
+     - ``make gatesim GATE_TESTS=workload``
+     - final netlist, D of ``u_re_buf.item_data[23]`` tied low
+     - ``ERROR workload: report 0 is 0917170200796ded``, expected
+       ``091717020079619e``
+     - 79 s, 72 s
+   * - ``equivalence_read_address_stuck``
+     - ``make equivalence``
+     - placed netlist, D of ``u_pwr.acc_read_addr[0]`` tied low
+     - ``Verdict: INCONCLUSIVE (exit 2)``, no relation between the registers
+     - 53 s, 415 s
+   * - ``floorplan_re_valid_south``
+     - ``scripts/check_floorplan.py`` on the placed DEF
+     - ``re_valid`` moved to the south edge
+     - ``re_valid on the south edge on M7``
+     - 2.3 s, 2.8 s
+   * - ``floorplan_spare_untied``
+     - ``scripts/check_floorplan.py`` on the placed DEF
+     - tie cell taken off the SI net of ``spare_ctx_0_sdfhx1_0``
+     - ``spare flip-flops tied off (40): spare_ctx_0_sdfhx1_0``
+     - 2.3 s, 3.4 s
+   * - ``slvt_share_all_slvt``
+     - ``make slvt-share``
+     - final DEF, every LVT and RVT cell renamed to its SLVT twin
+     - ``slvt_share: 100.0% of 84518 cells, limit 28%``
+     - 1.7 s, 1.8 s
+   * - ``utilization_wider_die``
+     - ``make utilization``
+     - final DEF, die 25% wider
+     - ``utilization: 42.3% against 53% +- 3``
+     - 1.6 s, 1.7 s
+   * - ``view_sdc_outside_source``
+     - ``make check-view-sdc``
+     - the views' full.sdc sources the sign-off command's SDC procedures
+     - ``full.sdc sources /opt/signoff/sdc.tcl, which is not one of the
+       views``
+     - 44 s, 62 s
+   * - ``abstract_re_valid_setup_optimistic``
+     - ``make check-abstract CHECK_VIEW_CORNERS=SS``
+     - full SS model, first setup entry of ``re_valid`` 10 ps lower
+     - ``most optimistic -10.0 ps at re_valid clk_hi setup rise (limit 3)``
+     - 272 s, 275 s
+   * - ``lef_re_valid_on_m6``
+     - ``make check-lef``
+     - the views' LEF with ``re_valid`` on M6
+     - ``re_valid differs`` and ``re_valid on the north edge on M6``
+     - 7.0 s, 7.5 s
+   * - ``clock_paths_stop_on_select``
+     - ``make clock-paths``
+     - full.sdc stops the sources on the select's output pin
+     - ``full: STA-1062`` and ``a clk_core clock path misses the clk_hi
+       port``
+     - 45 s, 53 s
+
+The gate simulation fault runs the workload alone, and the abstract fault
+the slow corner alone, to keep the release run short. The equivalence fault
+is caught by the checker's failure to find a proof, not by a
+counterexample, as in the run by hand above, so its entry shows that a
+faulty netlist is refused but not that the checker points at the fault.
+
+Checks that stay manual
+-----------------------
+
+``make clock-report`` fails on the clean layout of run 22 (trunk stage
+252.8 ps against 110 ps and gate and leaf stage 78.4 ps against 70 ps at
+the slow corner, in both modes), so no fault can turn a pass into a fail.
+It takes 34 s at the slow corner and can be entered once the tree meets its
+stage budgets.
+
+``make ir-drop`` builds the final layout and a workload dump of 3.6 GB,
+which takes a gate simulation of 571 s. The drop alone on a layout and dump
+that are built runs as ``make ir-analysis``. It passed on the clean copy in
+409 s (``ir/VDD`` 0.99%, ``ir/VSS`` 0.95%, 4.5 GB of memory) and failed on
+a dump cut after its header in 7.6 s (``IR drop: 0 of 17292 register
+outputs take their activity from workload.vcd``, ``FAIL  ir: register
+outputs without activity from the workload``). It is not entered, because
+the sign-off puts the files that any fault needs into the copy of every
+fault: with the dump listed, each copy held 4.2 GB, of which the dump was
+3.4 GB. The fault with the VDD straps removed needs an edited layout
+database and ends in the grid's connectivity error rather than in the
+check's own verdict, so it stays manual too.
+
+Sign-off run of the faults
+--------------------------
+
+The sign-off refuses ``--only`` together with ``--release`` (``SIGNOFF
+ERROR: a release runs every check: drop --only``), and ``--only faults``
+without ``--release`` plants none of them (``N/A faults: 15 faults are
+planted only at a release``, from a run that still listed the IR fault).
+The faults were therefore run from a copy of the configuration without the
+``release`` keys, which was not committed, on three CPUs with one job:
+
+.. code-block:: text
+
+   signoff run signoff/ibiza_prs_faults_run.toml --only faults -j 1 --out build/signoff_faults
+
+.. code-block:: text
+
+   PASS  faults       14 of 14 items passed, 1462 s
+   note: the project is over 3 GB, so its copies lack 66 built files of over 1 MB; a fault's needs = [paths] adds some
+   SIGNOFF PARTIAL ibiza_prs (not signed off): 1 passed; not run: lock, design, bench, ...
+
+Each item reads ``the command exited with 2 and printed`` the message of
+its entry (exit 1 for the two floorplan faults). A folder under ``needs``
+is not copied: with ``build/synth/stages`` the copy held only the hint
+file, and the clean equivalence run was still searching after 120 s when
+it was stopped. The pattern ``build/synth/stages/*`` brings every stage.
+
+A full release run with these faults was not tried, and the times above
+come from a single CPU. Each ``says`` text quotes the check's present
+message, so a check whose message changes needs its entry changed too.
