@@ -238,10 +238,11 @@ written again from its databases, and the hand-off views of run 20.
        views``
      - 44 s, 62 s
    * - ``abstract_re_valid_setup_optimistic``
-     - ``make check-abstract CHECK_VIEW_CORNERS=SS``
+     - ``make check-abstract-full-SS``
      - full SS model, first setup entry of ``re_valid`` 10 ps lower
-     - ``most optimistic -10.0 ps at re_valid clk_hi setup rise (limit 3)``
-     - 272 s, 275 s
+     - ``most optimistic -9.8 ps at re_valid clk_hi setup_rising rise (limit
+       3)``
+     - 157 s (damaged, run 25, four CPUs)
    * - ``lef_re_valid_on_m6``
      - ``make check-lef``
      - the views' LEF with ``re_valid`` on M6
@@ -255,7 +256,11 @@ written again from its databases, and the hand-off views of run 20.
      - 45 s, 53 s
 
 The gate simulation fault runs the workload alone, and the abstract fault
-the slow corner alone, to keep the release run short. The equivalence fault
+the full mode's slow-corner model alone, to keep the release run short. The
+abstract fault was entered against the earlier comparison, and its command
+and message were set again for the comparison of every port arc, which was
+run on the damaged model of run 25 by hand; the sign-off run of the faults
+below used the earlier entry. The equivalence fault
 is caught by the checker's failure to find a proof, not by a
 counterexample, as in the run by hand above, so its entry shows that a
 faulty netlist is refused but not that the checker points at the fault.

@@ -237,8 +237,8 @@ release = true
 [[fault]]
 name = "abstract_re_valid_setup_optimistic"
 build = "python3 tests/faults/damage.py lib-arc build/views/ibiza_prs_full_SS.lib re_valid clk_hi setup_rising rise_constraint -10"
-command = "make check-abstract CHECK_VIEW_CORNERS=SS"
-says = "at re_valid clk_hi setup rise"
+command = "make check-abstract-full-SS"
+says = "at re_valid clk_hi setup_rising rise"
 needs = ["build/views/ibiza_prs.v", "build/views/ibiza_prs.spef"]
 release = true
 
