@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before any RTL was written, against the requirements
 alone, by working concrete cases through it. A second round of cases followed
-later, and a layout review of the constraints, run records and layout
-picture after the first complete sign-off runs. Each entry below gives the failing case,
+later, a layout review of the constraints, run records and layout picture
+after the first complete sign-off runs, and a release review before release
+1.0 was cut again. Each entry below gives the failing case,
 its severity, what changed in the plan, and the test or run that covers it.
 Where that test does not exist yet, the entry says so.
 
@@ -282,3 +283,95 @@ Layout review
        survive its mutant check.
      - the mutants record
 
+
+Release review
+--------------
+
+The run records, constraints, timing reports and layout picture of release
+1.0's first cut (run 20) were read once more before the release was cut
+again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The worst setup path at SS was an AXI input through four HB4xp67 and
+       one HB2xp67 (523 ps of its 684 ps), while the AXI inputs held +183 ps
+       of hold slack at FF. The routed-design ECO read the shift mode's
+       constraints before the shift scenes existed, so the AXI budgets there
+       counted from a scan_clk with no latency.
+     - serious
+     - The ECO defines each mode's scenes before reading its constraints.
+       The data inputs are buffered again after each timing repair, which
+       had joined logic straight to ten AXI inputs once the padding was
+       gone, and the ECO's slew repair aims 5% under the limit.
+     - ``make port-slack`` (the port group record); sign-off slack and
+       electrical; runs 22 to 25
+   * - P2
+     - clk_core's shortest pulse came from the RTL bench alone, where the
+       switch adds no delay. In the layout every cell of the switch and the
+       tree delays the fall more than the rise, by 18.8 ps at SS at the
+       worst sink, so the bench's 406.9 ps becomes 387.6 ps. The clock
+       report also read only the first digit of the core select's delay,
+       which put every insertion figure about 22 ps low.
+     - serious
+     - The clock report measures both edges at the switch output and at
+       every sink and judges the shortest phase against 400 ps; the switch
+       stage reads the whole delay. Cell swaps in the switch, LVT and RVT
+       trees and a tree of inverters were tried and none meets 400 ps; an
+       inverting switch would change the frozen RTL. Listed with its
+       figure.
+     - clock report (the clock pulse record); ``clock_pulse`` in the
+       pending list
+   * - P3
+     - The gate-and-leaf stage behind the power unit's clock gate was 78.4
+       ps at SS against the plan's 70 ps and had not been traced.
+     - moderate
+     - Traced to the x2 gate driving its subtree's root 16 um away and to
+       BUFx8 leaves, which are slower than BUFx6f at every leaf load. The
+       units' gates are x4 and BUFx8 is out of the tree's cells: 65.1 ps,
+       with insertion, skew and the match improved.
+     - clock report (the clock tree record); run 25
+   * - P4
+     - The views had no timing model of the shift mode, in which the top
+       times scan shift, and the model check compared the re\_, rpt\_ and
+       s_axi\_ ports only.
+     - moderate
+     - The shift mode's model is written at SS, TT and FF, and
+       ``make check-views`` compares every port arc of all nine models,
+       scan, select and reset ports included.
+     - ``make check-views`` (the hand-off views record); run 25
+   * - P5
+     - No view was committed, so the hand-off could not be taken from the
+       release commit and the sign-off's rebuilt check had nothing to
+       compare.
+     - moderate
+     - The LEF, the nine models, the three stand-alone constraint files and
+       the insertion reports are committed in ``views/``, and the sign-off
+       compares them with the views that ``make signoff`` writes.
+     - sign-off rebuilt
+   * - P6
+     - Mutants 6, 103 and 110 change behaviour that the design intends but
+       the plan did not state, and no test looked at it.
+     - minor
+     - The plan states the three rules, and checks bound into ``re_buf`` and
+       ``pwr`` fail on each mutant in ``make bench-checks`` and the unit
+       benches. The sign-off's mutant check runs its bench on the flattened
+       RTL at the ports, so its count stays 28 of 30 and 17 of 20.
+     - ``make bench-checks``; the mutants record
+   * - P7
+     - Each of the project's own checks had been seen failing on a bad input
+       once, by hand, and no run planted the faults again.
+     - minor
+     - Fourteen own checks are entered as faults of the sign-off
+       configuration, each planted by ``tests/faults/damage.py`` and run at
+       every release. The clock report, which fails on the clean layout's
+       listed budgets, and the IR drop, whose workload dump would go into
+       every fault's copy, stay manual.
+     - sign-off faults at the release run; the own checks record
