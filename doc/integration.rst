@@ -5,8 +5,9 @@ Ibiza-PRS is delivered as one hard block, ``ibiza_prs``, for the modem top.
 This guide tells you how to place it, connect it, time it and test it. The
 ports and registers are in the Ibiza-PRS interface, and the clocking and the
 floorplan are in the Ibiza-PRS design plan. Unless a figure names another
-run, it was measured on the layout of run 20, the layout of release 1.0,
-whose constraints trace clk_core's latency through the clock switch.
+run, it was measured on the layout of run 25 (commit cda8769), the layout of
+release 1.0, whose constraints trace clk_core's latency through the clock
+switch.
 
 Views
 -----
@@ -53,13 +54,14 @@ committed view with the one just built (the LEF, the constraints and the
 reports exactly, the models' figures within 1%). ``make signoff`` writes the
 views before the check runs. After a layout change, refresh the folder with
 ``make views copy-views`` and commit ``views/``. The views now in ``views/``
-were written from the layout of run 22.
+were written from the layout of run 25.
 
 The constraint files are written from the project's constraints on the
 routed design. Each port budget counts from the clock arrival at one
 register of the block, the one nearest the mean arrival of its clock at SS,
 and that register's clock pin is named in the file as the budget's
-reference pin. At TT and FF the pin lies within 4.2 ps of the mean arrival.
+reference pin. At TT and FF, and for scan_clk also at SS, the pin lies
+within 2.3 ps of the mean arrival.
 The files set ``clock_tree_built``, which selects the constraints' branches
 for a built tree, and propagate the clocks. They need nothing but the views
 and the kit's Liberty.
@@ -118,7 +120,7 @@ every port's arcs are against scan_clk, scan_en's included. clk_hi and clk_lo
 still clock the switch's enable flip-flops, so clk_sel and rst_core_n keep
 setup arcs against their falling edges, and aclk and clk_sleep have no arc.
 scan_clk's insertion is its clock tree path. Values of the SS model at zero
-slew and load, in ps (run 22), the largest setup and hold and the range from
+slew and load, in ps (run 25), the largest setup and hold and the range from
 the least early to the largest late clock-to-output time:
 
 .. list-table::
@@ -129,41 +131,41 @@ the least early to the largest late clock-to-output time:
      - Hold
      - Clock to output
    * - scan_in[15:0]
-     - -88.7
-     - 204.1
+     - -64.5
+     - 185.1
      -
    * - scan_en
-     - 870.1
-     - 179.1
+     - 1100.2
+     - 171.5
      -
    * - scan_out[15:0]
      -
      -
-     - 427.6 to 527.9
+     - 452.6 to 543.8
    * - re_*
-     - -37.2
-     - 254.1
+     - -58.5
+     - 217.3
      -
    * - rpt_ready
-     - 50.7
-     - 214.9
+     - 21.4
+     - 207.7
      -
    * - rpt_data, rpt_valid
      -
      -
-     - 468.8 to 660.3
+     - 434.0 to 630.3
    * - s_axi_* inputs
-     - 134.6
-     - 175.3
+     - 122.3
+     - 162.6
      -
    * - s_axi_* outputs
      -
      -
-     - 355.9 to 549.8
+     - 356.5 to 584.3
 
 scan_en reaches every scan flip-flop and clock gate through its buffer tree,
 so its setup is the largest of the block. A change of scan_en must therefore
-reach the pin 870 ps before the scan_clk edge at SS, which the 10 ns shift
+reach the pin 1100 ps before the scan_clk edge at SS, which the 10 ns shift
 period allows with room to spare.
 
 Comparison with flat timing
@@ -180,16 +182,16 @@ out as said above. The minimum period and pulse width of each clock pin are
 not compared. An arc may differ from flat timing by at most:
 
 * 3 ps where the model is optimistic, because such an error hides a miss at
-  the top. On run 22 the router's timer, which writes the model, is at most
-  0.9 ps more optimistic than OpenSTA, and 3 ps uses less than half of the
-  8 ps hold uncertainty that the block keeps on every clock.
+  the top. The router's timer, which writes the model, is at most 1.6 ps
+  more optimistic than OpenSTA, and 3 ps uses less than half of the 8 ps
+  hold uncertainty that the block keeps on every clock.
 * 20 ps where the model is pessimistic, because such an error costs you
-  margin only. The router's timer times the hold-buffered AXI address
-  inputs up to 17.9 ps more pessimistically than OpenSTA.
+  margin only. The router's timer times the hold of the AXI inputs up to
+  18.2 ps more pessimistically than OpenSTA (s_axi_wdata[20] at SS).
 
-Both limits catch a model that leaves out the clock switch, which takes 45
-to 54 ps of every clk_core arc at SS and 31 to 34 ps at FF. Every model of
-run 22 passes:
+Both limits catch a model that leaves out the clock switch, which adds 69.0
+ps to clk_core's insertion at SS and 40.6 ps at FF (the switch stage of the
+insertion reports). Every model of run 25 passes:
 
 .. list-table::
    :header-rows: 1
@@ -200,40 +202,40 @@ run 22 passes:
      - Most pessimistic
    * - full, SS
      - 1016
-     - -0.8 ps (``re_data[21]`` hold)
-     - +17.9 ps (``s_axi_araddr[5]`` hold)
+     - -1.6 ps (``scan_in[0]`` hold)
+     - +18.2 ps (``s_axi_wdata[20]`` hold)
    * - full, TT
      - 1016
-     - -0.4 ps (``scan_in[10]`` hold)
-     - +12.6 ps (``s_axi_araddr[5]`` hold)
+     - -0.8 ps (``re_data[21]`` hold)
+     - +13.1 ps (``s_axi_wdata[20]`` hold)
    * - full, FF
      - 1016
-     - -0.3 ps (``scan_in[14]`` hold)
-     - +9.2 ps (``s_axi_araddr[5]`` hold)
+     - -0.5 ps (``s_axi_wdata[6]`` hold)
+     - +9.5 ps (``s_axi_wdata[20]`` hold)
    * - half, SS
      - 1016
-     - -0.8 ps (``re_data[21]`` hold)
-     - +17.9 ps (``s_axi_araddr[5]`` hold)
+     - -1.6 ps (``scan_in[0]`` hold)
+     - +18.2 ps (``s_axi_wdata[20]`` hold)
    * - half, TT
      - 1016
-     - -0.4 ps (``scan_in[10]`` hold)
-     - +12.6 ps (``s_axi_araddr[5]`` hold)
+     - -0.8 ps (``re_data[21]`` hold)
+     - +13.1 ps (``s_axi_wdata[20]`` hold)
    * - half, FF
      - 1016
-     - -0.3 ps (``scan_in[14]`` hold)
-     - +9.2 ps (``s_axi_araddr[5]`` hold)
+     - -0.5 ps (``s_axi_wdata[6]`` hold)
+     - +9.5 ps (``s_axi_wdata[20]`` hold)
    * - shift, SS
      - 1012
-     - -0.9 ps (``aresetn`` setup)
-     - +17.8 ps (``s_axi_araddr[5]`` hold)
+     - -1.6 ps (``scan_en`` hold)
+     - +18.1 ps (``s_axi_wdata[20]`` hold)
    * - shift, TT
      - 1012
-     - -0.6 ps (``aresetn`` setup)
-     - +12.5 ps (``s_axi_araddr[5]`` hold)
+     - -0.8 ps (``re_data[21]`` hold)
+     - +13.0 ps (``s_axi_wdata[20]`` hold)
    * - shift, FF
      - 1012
-     - -0.6 ps (``aresetn`` setup)
-     - +9.1 ps (``s_axi_araddr[5]`` hold)
+     - -0.6 ps (``s_axi_wdata[6]`` hold)
+     - +9.5 ps (``s_axi_wdata[20]`` hold)
 
 Models written with the constraints of run 15 and earlier leave the switch
 out of every clk_core arc, and those delivered with run 15 also hold no wire
@@ -278,7 +280,7 @@ each sink within 20 ps of each other. The insertion reports give, for each
 corner, the least, mean and most insertion from the clock pin to the
 registers and to the macros, the skew and the clk_hi to clk_lo difference.
 Use them to balance the FFT's and the report consumer's clocks against
-clk_core. In full mode, from clk_hi (ps, run 20):
+clk_core. In full mode, from clk_hi (ps, run 25):
 
 .. list-table::
    :header-rows: 1
@@ -290,25 +292,35 @@ clk_core. In full mode, from clk_hi (ps, run 20):
      - Skew
      - clk_hi to clk_lo
    * - SS
-     - 292.7
-     - 312.6
-     - 335.7
-     - 43.0
+     - 300.0
+     - 317.9
+     - 327.5
+     - 27.5
      - 0.5
    * - TT
-     - 219.6
-     - 233.7
-     - 250.2
-     - 30.6
+     - 227.6
+     - 241.5
+     - 248.9
+     - 21.3
      - 0.4
    * - FF
-     - 180.6
-     - 191.5
-     - 204.3
-     - 23.7
+     - 188.5
+     - 200.4
+     - 208.5
+     - 20.0
      - 0.5
 
-The half mode, from clk_lo, is within 0.5 ps of these figures.
+The half mode, from clk_lo, is within 0.5 ps of these figures. The insertion
+reports of run 22 and earlier, those committed with run 22's views included,
+were written by a clock report that read only part of the core select's
+delay, so their figures are about 22 ps low at SS. Take your figures from
+the reports now in ``views/``.
+
+The block's own switch and tree distort clk_core's duty cycle, because their
+cells delay the falling edge more than the rising one. From a 50% source,
+the shortest low phase at a sink is 388.1 ps at SS, against the
+specification's 400 ps. Around a change of source it is 387.6 ps. The miss
+is open.
 
 Port windows
 ------------
@@ -448,7 +460,7 @@ The 16 chains run from scan_in[i] to scan_out[i]:
      - 957
      - inverted
 
-The lengths and polarities were traced in the final netlist of run 20 with
+The lengths and polarities were traced in the final netlist of run 25 with
 the project's scan shift check. Twelve chains hold one to three lockup
 latches, which add no shift cycle. The 40 spare flip-flops are on no chain.
 Shift and capture are both timed in the shift mode's constraints, at
@@ -466,14 +478,15 @@ of the grid and not pins. Keep the top's cell rows and their rails off the
 block's edges, so that no rail of the other supply meets them.
 
 The block's static IR drop limit is 3% of the supply on each rail. The
-sign-off's IR check of run 20, with the activity of the workload on the final
-netlist and the macros at the specification's power (3.0 mW in each 256x256
-macro and 2.0 mW in the 256x128), reads 70.1 mW at TT and a drop of 0.84% on
-VDD and 0.81% on VSS, with the grid fed over all its M7 straps. The block
-therefore uses 28% of the limit on VDD and 27% on VSS, and the top's drop to
-the M7 straps must stay within the remaining 2.16% and 2.19%. The project's
-own ``make ir-drop``, at SS, gives a larger figure for the same workload
-(1.35% and 1.25% on run 15's layout), and is the safer one to budget with.
+sign-off's IR check, with the power of the workload on the final netlist
+(70.5 mW at TT, 44.4 mW of it in the macros), reads a drop of 0.85% on VDD
+and 0.76% on VSS, with the grid fed over its M7 pins. The block therefore
+uses 28% of the limit on VDD and 25% on VSS, and the top's drop to the M7
+straps must stay within the remaining 2.15% and 2.24%. The project's own
+``make ir-drop``, at SS with the macros at the specification's power (3.0 mW
+in each 256x256 macro and 2.0 mW in the 256x128), gives a larger figure for
+the same workload (1.00% on VDD and 0.89% on VSS), and is the safer one to
+budget with.
 
 Spare cells
 -----------
