@@ -144,7 +144,9 @@ Report output
 
 A report is presented with rpt_valid high and held until rpt_ready is high at
 a rising edge of clk_core. Reports come out in TRP order after the end of each
-window, one for each TRP that accumulated at least one profile.
+window, one for each TRP that accumulated at least one profile. A window in
+which no TRP did gives no report, and from release 1.1 it sets EMPTY_WINDOW
+in STATUS.
 
 .. list-table::
    :header-rows: 1
@@ -334,6 +336,12 @@ STATUS:
      - REPORT_DROP
      - sticky
      - a report was dropped
+   * - 15
+     - EMPTY_WINDOW
+     - sticky
+     - a window completed its end-of-window steps with no report, because
+       no TRP accumulated a profile in it. Present from release 1.1.
+       Release 1.0 reads it as 0
 
 The live and sticky core bits and the RO core counters reach aclk through a
 held status word, so they lag the core by up to 16 aclk cycles. DRIFT and
