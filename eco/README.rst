@@ -1,0 +1,57 @@
+Release 1.1 patches
+===================
+
+Release 1.1 adds STATUS bit 15, EMPTY_WINDOW. The RTL, bench, model and
+cases of release 1.0 stay frozen as they are, and the change is kept here as
+patches that the Makefile applies to a copy of them. The interface document
+is edited in place and marks bit 15 as present from release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Changes
+   * - ``rtl.patch``
+     - ``ibiza_pkg``, ``pwr``, ``ibiza_prs``, ``axi_regs_core`` and
+       ``axi_regs_bus``: the empty level, one more pending flag and held
+       bit on the core side, sticky bit 15 on the aclk side
+   * - ``model.patch``
+     - the model's empty rule, the key ``empty_window`` and the case
+       ``empty`` in the case generator, and their tests
+   * - ``tb.patch``
+     - the top-level runs ``empty_window``, ``reported`` and
+       ``empty_clear`` (listed in ``design.json``), bit 15 in the bench's
+       sticky mask, the unit benches of the registers and of ``pwr``, and
+       the bench guide
+   * - ``cases.patch``
+     - the case files that the patched generator writes, made by ``make
+       eco-cases``
+   * - ``cases_guide.patch``
+     - the guide of the testbench cases
+
+Each patch starts with a few lines on what it changes and applies with
+``patch -p1`` from the top of the repository.
+
+Building and checking
+---------------------
+
+``make eco-sources`` copies ``rtl/``, ``tb/``, ``model/``, ``tests/``,
+``design.json`` and the unit-bench runner into ``build/eco/src/`` and applies
+the patches there in the order of the table. A patch that needs an offset or
+fuzz fails the target, so a patch that has drifted from the frozen sources is
+seen at once.
+
+``make eco-test`` then runs, in the copy, the model's tests, the unit
+benches, the X check and the top-level bench with the checks bound into the
+units, with the project's own targets (``model-test``, ``unit``,
+``xcheck``, ``bench-checks``). Their logs are in ``build/eco/checks/``.
+
+``make eco-runs-1.0`` runs the three new runs of the patched bench against
+the frozen ``rtl/``. It passes only when each of them ends in BENCH FAIL
+with an error on EMPTY_WINDOW, and prints the first such error.
+
+After a change to ``model.patch``, run ``make eco-cases`` to write
+``cases.patch`` again, and commit both.
+
+The run record EMPTY_WINDOW in ``runs/`` gives the registers and logic that
+the change adds and the results of these targets.
