@@ -53,5 +53,5 @@ with an error on EMPTY_WINDOW, and prints the first such error.
 After a change to ``model.patch``, run ``make eco-cases`` to write
 ``cases.patch`` again, and commit both.
 
-The run record EMPTY_WINDOW in ``runs/`` gives the registers and logic that
-the change adds and the results of these targets.
+The run record EMPTY_WINDOW in release 1.1 gives the registers and logic
+that the change adds and the results of these targets.
