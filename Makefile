@@ -143,12 +143,14 @@ port-slack:
 
 # Sign-off on the final layout
 # The views are written first, since the sign-off compares the committed views with them. The project's own
-# checks run even when the views or the command fail, and any failure fails the target.
+# checks run even when the views or the command fail, and any failure fails the target. The checks of the placed
+# design run again here, so that the build holds the placed DEF and netlist in which a release run of the
+# sign-off plants its faults.
 signoff: final
 	$(MAKE) view-files; views=$$?; \
 	signoff run $(SIGNOFF) --out $(BUILD)/signoff_full; status=$$?; \
 	scripts/run_checks.sh clock-report clock-paths gatesim scan-shift-final xcheck slvt-share utilization ir-drop \
-	  && [ $$views -eq 0 ] && exit $$status
+	  check-floorplan scan-shift equivalence && [ $$views -eq 0 ] && exit $$status
 
 # Threshold-voltage share and utilization of the final layout
 FINAL_DEF ?= $(RESULTS)/6_final.def
@@ -247,12 +249,14 @@ image: final
 	convert $(BUILD)/image/route.png -colors 32 $(LAYOUT_IMAGE)
 
 # Constraints and taps on the placed design
-early: place
-	$(STAGE_ENV) LAYOUT_STAGE=3_place $(LAYOUT_SCRIPT) flow/write_def.tcl
+early: place $(RESULTS)/3_place.def
 	signoff run $(SIGNOFF) --early $(RESULTS)/3_place.def --out $(BUILD)/signoff_early
 
+$(RESULTS)/3_place.def: $(RESULTS)/3_place.odb
+	$(STAGE_ENV) LAYOUT_STAGE=3_place $(LAYOUT_SCRIPT) flow/write_def.tcl
+
 # Floorplan and scan targets on the placed design
-check-floorplan: place
+check-floorplan: place $(RESULTS)/3_place.def
 	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --config flow/config.mk
 
 # Continuous integration: the sources, then the flow through placement
