@@ -431,6 +431,36 @@ eco-runs-1.0: eco-sources
 	  fi; \
 	done; exit $$status
 
+# Synthesis of the patched copy, the reference for the ECO's new logic and its equivalence
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+.PHONY: eco-synth
+eco-synth: RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+eco-synth:
+	test -d $(ECO_SRC)/rtl || { echo "FAIL  eco-synth: run make eco-sources first"; exit 1; }
+	$(call SYNTHESIZE,$(ECO_SYNTH_DIR))
+	grep -c DFF $(ECO_SYNTH_DIR)/$(TOP).v
+
+# The ECO of release 1.1 on the spare cells of the release 1.0 layout
+# The start layout is copied out of ECO_BASE, which is never written, and the ECO'd layout goes to its own folder.
+ECO_BASE ?= $(RESULTS)
+ECO_START := $(ECO_DIR)/start
+ECO_LAYOUT := $(ECO_DIR)/layout
+.PHONY: eco-layout eco-layout-check
+eco-layout:
+	mkdir -p $(ECO_START) $(ECO_LAYOUT)
+	for file in 6_final.odb 6_final.def 6_final.v 6_final.sdc; do cmp -s $(ECO_BASE)/$$file $(ECO_START)/$$file \
+	  || cp $(ECO_BASE)/$$file $(ECO_START)/$$file || exit 1; done
+	ECO_START=$(abspath $(ECO_START))/6_final.odb ECO_SDC=$(abspath $(ECO_START))/6_final.sdc \
+	  ECO_OUT=$(abspath $(ECO_LAYOUT)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYOUT_SCRIPT) flow/eco_1_1.tcl > $(ECO_LAYOUT)/eco.log 2>&1 || { tail -20 $(ECO_LAYOUT)/eco.log; exit 1; }
+	grep -E '^ECO: (start|done|[0-9]+ nets)' $(ECO_LAYOUT)/eco.log
+	$(MAKE) eco-layout-check
+
+# Instances, places and connections of the ECO'd layout against its start
+eco-layout-check:
+	python3 scripts/check_eco.py --start $(ECO_START)/6_final.def --eco $(ECO_LAYOUT)/6_final.def \
+	  --nets $(ECO_LAYOUT)/eco_nets.txt
+
 # eco/cases.patch from the case generator of the patched model
 eco-cases:
 	rm -rf $(ECO_DIR)/cases
