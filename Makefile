@@ -387,7 +387,7 @@ ir-analysis:
 # runs the new bench runs of the copy against the frozen RTL, where each of them must fail on EMPTY_WINDOW.
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
-ECO_SOURCES := rtl tb model tests design.json scripts/unit_tests.py
+ECO_SOURCES := rtl tb model tests design.json scripts/unit_tests.py scripts/gatesim.py scripts/scan_shift.py
 ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch eco/cases.patch eco/cases_guide.patch
 ECO_CHECK_DIR = $(shell mkdir -p $(ECO_DIR) && cd $(ECO_DIR) && pwd -P)/checks
 ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_SRC) -f $(CURDIR)/Makefile -I $(CURDIR) CHECK_DIR=$(ECO_CHECK_DIR)
@@ -460,6 +460,32 @@ eco-layout:
 eco-layout-check:
 	python3 scripts/check_eco.py --start $(ECO_START)/6_final.def --eco $(ECO_LAYOUT)/6_final.def \
 	  --nets $(ECO_LAYOUT)/eco_nets.txt
+
+# Timing of the start and the ECO'd layout at the slow and the fast corner, each in a session of its own
+ECO_TIMING := $(ECO_DIR)/timing
+.PHONY: eco-timing
+eco-timing:
+	for layout in start layout; do \
+	  for corner in SS FF; do \
+	    mkdir -p $(ECO_TIMING)/$$layout; \
+	    TIMING_DB=$(abspath $(ECO_DIR))/$$layout/6_final.odb \
+	      TIMING_CORNER=$$corner TIMING_OUT=$(abspath $(ECO_TIMING))/$$layout PLATFORM_DIR=$(PLATFORM_DIR) \
+	      $(LAYOUT_SCRIPT) flow/eco_timing.tcl > $(ECO_TIMING)/$$layout/$$corner.log 2>&1 \
+	      || { tail -20 $(ECO_TIMING)/$$layout/$$corner.log; exit 1; }; \
+	    grep -E '^(Timing|worst|tns)' $(ECO_TIMING)/$$layout/$$corner.log; \
+	  done; \
+	done
+
+# The patched bench's new runs and the workload on the ECO'd netlist, run in the patched copy
+# ECO_NETLIST and ECO_GATE_DIR name another netlist and folder, for example the start netlist, where the new runs
+# must fail.
+ECO_GATE_TESTS ?= empty_window reported empty_clear workload
+ECO_NETLIST ?= $(ECO_LAYOUT)/6_final.v
+ECO_GATE_DIR ?= $(ECO_CHECK_DIR)/gatesim_layout
+.PHONY: eco-gatesim
+eco-gatesim:
+	test -s $(ECO_NETLIST) || { echo "FAIL  eco-gatesim: no $(ECO_NETLIST), run make eco-layout first"; exit 1; }
+	cd $(ECO_SRC) && $(call GATE_SIM,$(abspath $(ECO_NETLIST)),$(CELL_LIBS),$(MACRO_MODELS),$(ECO_GATE_TESTS),$(ECO_GATE_DIR))
 
 # eco/cases.patch from the case generator of the patched model
 eco-cases:

@@ -241,19 +241,7 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical_only $out_dir/6_final.v
 
-# Extract and time the new paths at the slow corner
+# Extract the ECO'd layout
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $out_dir/6_final.spef
-read_sdc $::env(ECO_SDC)
-read_spef $out_dir/6_final.spef
-set_propagated_clock [all_clocks]
-foreach flop {spare_regs_4_sdfhx1_0 spare_regs_4_sdfhx1_1 spare_regs_3_sdfhx1_0} {
-  report_checks -through [get_pins $flop/D] -path_delay max -digits 1 -format end
-  report_checks -through [get_pins $flop/D] -path_delay min -digits 1 -format end
-}
-report_checks -through [get_pins u_regs.u_bus._6549_/A2] -path_delay max -digits 1 -format end
-report_checks -through [get_pins u_regs.u_bus._6549_/A2] -path_delay min -digits 1 -format end
-report_checks -from [get_pins spare_regs_4_sdfhx1_1/CLK] -path_delay max -digits 1 -format end
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
 puts "ECO: done"
