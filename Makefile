@@ -472,9 +472,26 @@ eco-timing:
 	      TIMING_CORNER=$$corner TIMING_OUT=$(abspath $(ECO_TIMING))/$$layout PLATFORM_DIR=$(PLATFORM_DIR) \
 	      $(LAYOUT_SCRIPT) flow/eco_timing.tcl > $(ECO_TIMING)/$$layout/$$corner.log 2>&1 \
 	      || { tail -20 $(ECO_TIMING)/$$layout/$$corner.log; exit 1; }; \
-	    grep -E '^(Timing|worst|tns)' $(ECO_TIMING)/$$layout/$$corner.log; \
+	    grep -E '^(Timing|worst|tns|Slew)' $(ECO_TIMING)/$$layout/$$corner.log; \
 	  done; \
 	done
+
+# Equivalence of the ECO'd netlist with the patched RTL in functional mode
+# The spare flops keep their instance names in the layout, so the check reads a copy of the netlist in which they
+# carry the names of the RTL registers that they hold. The hints are the stages of the patched copy's synthesis.
+# ECO_EQ_NETLIST names another netlist, for example the start one, which must fail.
+ECO_HINTS_SYNTH ?= $(ECO_SYNTH_DIR)
+ECO_EQ_NETLIST ?= $(ECO_LAYOUT)/6_final.v
+ECO_EQ_DIR ?= $(ECO_CHECK_DIR)/eq_layout
+.PHONY: eco-equivalence
+eco-equivalence: RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+eco-equivalence: SYNTH_DIR := $(ECO_HINTS_SYNTH)
+eco-equivalence:
+	test -d $(SYNTH_DIR)/stages || { echo "FAIL  eco-equivalence: no synthesis stages in $(SYNTH_DIR)"; exit 1; }
+	mkdir -p $(ECO_CHECK_DIR)
+	python3 scripts/rename_instances.py $(ECO_EQ_NETLIST) $(ECO_CHECK_DIR)/eq_netlist.v \
+	  --names $(ECO_LAYOUT)/eco_registers.txt
+	$(call EQUIVALENCE,$(ECO_CHECK_DIR)/eq_netlist.v,$(CELL_LIBS) $(MACRO_LIBS),scan_out,$(ECO_EQ_DIR))
 
 # The patched bench's new runs and the workload on the ECO'd netlist, run in the patched copy
 # ECO_NETLIST and ECO_GATE_DIR name another netlist and folder, for example the start netlist, where the new runs

@@ -192,6 +192,13 @@ foreach object [lsort -unique $held] {
   $object setDoNotTouch 1
 }
 
+# List the RTL register that each spare flop now holds, for the equivalence check
+set register_file [open $out_dir/eco_registers.txt w]
+puts $register_file "spare_regs_4_sdfhx1_0 u_regs.u_core.event_pending\[6\]\$_SDFF_PP0_"
+puts $register_file "spare_regs_4_sdfhx1_1 u_regs.u_core.status_held\[152\]\$_SDFFE_PP0P_"
+puts $register_file "spare_regs_3_sdfhx1_0 u_regs.u_bus.sticky\[7\]\$_DFF_P_"
+close $register_file
+
 # Mark the new nets as signals and the clock leaves as clocks
 foreach name [lsort -unique $touched] {
   set net [find_net $name]

@@ -29,6 +29,7 @@ puts "Timing $corner: [file tail [file dirname $::env(TIMING_DB)]]"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+puts "Slew and capacitance violators: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance"
 
 # Report the paths into and out of the spare flops and into STATUS bit 15
 # The start layout has the same cells with tied inputs, so these reports are skipped there.
