@@ -55,3 +55,40 @@ After a change to ``model.patch``, run ``make eco-cases`` to write
 
 The run record EMPTY_WINDOW in release 1.1 gives the registers and logic
 that the change adds and the results of these targets.
+
+Layout
+------
+
+The layout of release 1.1 is release 1.0's final layout with the new logic
+wired from its spare cells, so that only metal and vias change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Does
+   * - ``make eco-synth``
+     - synthesizes the patched copy into ``build/eco/synth/``, the
+       reference for the mapping and the hints of the equivalence check
+   * - ``make eco-layout``
+     - copies ``6_final.odb``, ``.def``, ``.v`` and ``.sdc`` from
+       ``ECO_BASE`` (the flow's results by default) into
+       ``build/eco/start/``, runs ``flow/eco_1_1.tcl`` and writes the ECO'd
+       layout, DEF, netlist and SPEF into ``build/eco/layout/``, then runs
+       ``eco-layout-check``
+   * - ``make eco-layout-check``
+     - compares the two DEFs: no cell added, removed, resized or moved, the
+       same power grid, and connections changed only on the nets that the
+       ECO script lists
+   * - ``make eco-timing``
+     - extracts and times the start and the ECO'd layout at SS and FF in the
+       full mode
+   * - ``make eco-equivalence``
+     - compares the ECO'd netlist, with the used spare flops renamed to
+       their RTL registers in a copy, with the patched RTL
+   * - ``make eco-gatesim``
+     - runs the new runs and the workload on the ECO'd netlist in the
+       patched copy
+
+The record of the release 1.1 layout ECO gives the mapping onto the spares
+and the results.

@@ -1,0 +1,405 @@
+Release 1.1 layout ECO
+======================
+
+Release 1.1 (STATUS bit 15, EMPTY_WINDOW) is made in metal on the final
+layout of release 1.0 (run 25). The new logic is mapped by hand onto three of
+the 20 spare groups, and only their connections change. No cell is added,
+removed, resized or moved, so the base layers of run 25 stay as they are. The
+ECO is ``flow/eco_1_1.tcl``, run by ``make eco-layout``. It reads run 25's
+``6_final.odb``, rewires the spares, destroys the wires of every net it
+touched, routes them again (incremental global route, then detailed route)
+and writes ``6_final.odb``, ``.def``, ``.v`` and ``.spef`` into
+``build/eco/layout/``.
+
+You run the steps in this order::
+
+   make eco-sources eco-synth
+   make eco-layout ECO_BASE=<results folder of the release 1.0 layout>
+   make eco-timing eco-equivalence eco-gatesim
+
+``ECO_BASE`` defaults to the flow's own results folder. Its files are copied
+into ``build/eco/start/`` and never written.
+
+Logic
+-----
+
+The patched RTL was synthesized with the project's script (``make
+eco-synth``, 15,322 registers, as the record of the RTL change gives). Its cones of the three new
+registers have the same form as the mapping below: an AO33 for
+``sticky[7]``, a NOR of the reset-or-sample term with the event word for
+``event_pending[6]``, and a mux of the held bit and the event word for
+``status_held[152]``.
+
+The existing signals were found by tracing the release 1.0 netlist. Every
+register of the layout is an SDFH flip-flop with a QN output only, so the
+polarity of each net was traced to its flip-flop. The ECO script checks that
+each of these nets still has the driver below before it changes anything.
+
+.. list-table:: Existing nets that the ECO reads
+   :header-rows: 1
+
+   * - Net
+     - Driver
+     - Signal
+   * - ``u_pwr._01433_`` to ``u_pwr._01440_``
+     - QN of ``u_pwr.has_profile[0]`` to ``[7]``
+     - ``~has_profile[k]``
+   * - ``u_regs.u_core._0062_``
+     - XNOR2 of the two QNs of ``u_ctx.ev_window_done`` and
+       ``event_toggle_last[0]``
+     - ``~event_change[0]``
+   * - ``net3159``
+     - INVx4 after the OR of ``core_rst`` and ``status_sample``
+     - ``~core_rst & ~status_sample``
+   * - ``u_regs.u_core._0414_``
+     - AND2 of ``status_sample`` and the inverted core reset
+     - ``status_sample & ~core_rst``
+   * - ``u_regs.u_bus._1530_``
+     - AND2 of ``~status_ack`` and the status synchronizer
+     - ``status_take``
+   * - ``u_regs.u_bus._3033_``
+     - AND3, the enable that clears ``sticky[6:0]``
+     - ``write_plain & (aw_word == STATUS_CLR) & w_strb[1]``
+   * - ``u_regs.u_bus._1606_``
+     - INVx1 on the QN of ``w_data[15]``
+     - ``w_data[15]``
+   * - ``_0037_``
+     - QN of ``u_clk.axi_delay[1]``
+     - ``axi_rst``
+   * - ``u_regs.u_bus._1297_``
+     - AND2, the STATUS select that bits 10 to 14 of the read data use
+     - STATUS read selected
+   * - ``u_regs.u_bus._1895_``
+     - OR3, the read terms of ``r_data[15]`` in release 1.0
+     - ``read_data_next[15]`` of release 1.0
+   * - ``clknet_leaf_15__2784_``
+     - clk_core leaf buffer, 0.8 um from group ``regs_4``
+     - clk_core
+   * - ``clknet_leaf_46__2783_``
+     - aclk leaf buffer, 2.6 um from group ``regs_3``
+     - aclk
+
+The empty level is built in group ``queue_1``, which lies 10 um from the
+``has_profile`` registers. The two core registers are in group ``regs_4``,
+beside the WINDOW_DONE logic, and the bus side is in group ``regs_3``, beside
+the STATUS_CLR enable. An input left on its group's tie reads 0, so the
+AOI21 and AOI22 of ``queue_1`` act as NAND2 gates, its OAI21 as a NAND2, and
+an AO22 with one pair tied as an AND2. Each spare flop holds the value of its
+RTL register, and its QN gives the complement. Scan enable and scan input of
+the three flops stay tied, so they are on no chain.
+
+.. list-table:: Spare cells used
+   :header-rows: 1
+
+   * - Cell
+     - Kind
+     - Inputs
+     - Output net, function
+   * - ``spare_queue_1_nand2x1_0``
+     - NAND2x1
+     - ``~has_profile[0]``, ``~has_profile[1]``
+     - ``eco_profile_any_01``
+   * - ``spare_queue_1_nand2x1_1``
+     - NAND2x1
+     - ``~has_profile[2]``, ``~has_profile[3]``
+     - ``eco_profile_any_23``
+   * - ``spare_queue_1_nor2x1_0``
+     - NOR2x1
+     - the two above
+     - ``eco_profile_none_03``
+   * - ``spare_queue_1_aoi21x1_0``
+     - AOI21x1 (B tied)
+     - ``~has_profile[4]``, ``~has_profile[5]``
+     - ``eco_profile_any_45``
+   * - ``spare_queue_1_aoi22x1_0``
+     - AOI22x1 (B1, B2 tied)
+     - ``~has_profile[6]``, ``~has_profile[7]``
+     - ``eco_profile_any_67``
+   * - ``spare_queue_1_nor2x1_1``
+     - NOR2x1
+     - the two above
+     - ``eco_profile_none_47``
+   * - ``spare_queue_1_oai21x1_0``
+     - OAI21x1 (A2 tied)
+     - ``eco_profile_none_03``, ``eco_profile_none_47``
+     - ``eco_window_not_empty``, ``~window_empty``
+   * - ``spare_regs_4_oai21x1_0``
+     - OAI21x1
+     - ``~event_change[0]``, ``~window_empty``, ``~event_pending[6]``
+     - ``eco_event_word_6``, ``event_word[6]``
+   * - ``spare_regs_4_ao22x1_0``
+     - AO22x1 (B1, B2 tied)
+     - ``net3159``, ``event_word[6]``
+     - ``eco_pending_6_next``
+   * - ``spare_regs_4_sdfhx1_0``
+     - SDFHx1, clk_core
+     - ``eco_pending_6_next``
+     - ``u_regs.u_core.event_pending[6]``, QN ``eco_pending_6_n``
+   * - ``spare_regs_4_invx2_0``
+     - INVx2
+     - ``eco_held_152_n``
+     - ``eco_held_152``
+   * - ``spare_regs_4_ao22x1_1``
+     - AO22x1
+     - ``net3159`` with the held bit, ``u_regs.u_core._0414_`` with
+       ``event_word[6]``
+     - ``eco_held_152_next``
+   * - ``spare_regs_4_sdfhx1_1``
+     - SDFHx1, clk_core
+     - ``eco_held_152_next``
+     - ``u_regs.u_core.status_held[152]``, QN ``eco_held_152_n``
+   * - ``spare_regs_3_invx2_0``
+     - INVx2
+     - ``eco_sticky_7_n``
+     - ``eco_sticky_7``
+   * - ``spare_regs_3_invx2_1``
+     - INVx2
+     - ``eco_held_152_n``
+     - ``eco_held_152_bus``, the held bit at aclk
+   * - ``spare_regs_3_nand2x1_0``
+     - NAND2x1
+     - ``w_data[15]``, the STATUS_CLR enable
+     - ``eco_clear_7_n``, ``~sticky_clear[7]``
+   * - ``spare_regs_3_aoi22x1_0``
+     - AOI22x1
+     - ``sticky[7]`` with ``~sticky_clear[7]``, ``status_take`` with the
+       held bit
+     - ``eco_sticky_7_lost``
+   * - ``spare_regs_3_nor2x1_0``
+     - NOR2x1
+     - ``axi_rst``, ``eco_sticky_7_lost``
+     - ``eco_sticky_7_next``
+   * - ``spare_regs_3_sdfhx1_0``
+     - SDFHx1, aclk
+     - ``eco_sticky_7_next``
+     - ``u_regs.u_bus.sticky[7]``, QN ``eco_sticky_7_n``
+   * - ``spare_regs_3_ao22x1_0``
+     - AO22x1
+     - ``sticky[7]`` with the STATUS select, the old read terms on both B
+       pins
+     - ``eco_read_data_15``, which replaces ``u_regs.u_bus._1895_`` on pins
+       A2 and A3 of ``u_regs.u_bus._6549_``, the next-value AO32 of
+       ``r_data[15]``
+
+Twenty of the 72 gates and 3 of the 12 flip-flops in the three groups are
+used. The 17 other spare groups are untouched.
+
+Layout
+------
+
+``make eco-layout`` took 20 s on three CPUs, detailed route included, in under
+1 GB. The router started with 2 metal-spacing violations on M2 and ended with
+0 after its second iteration. ``check_antennas`` found 0 net and 0 pin
+violations. No metal fill is needed: the layout of run 25 has none, and
+fill cells stay where they were because no cell moved. ``make
+eco-layout-check`` (``scripts/check_eco.py``) compares the start and the
+ECO'd DEF::
+
+   cells_added 0
+   cells_removed 0
+   cells_resized 0
+   cells_moved 0
+   special_nets same
+   nets_new 20
+   nets_removed 0
+   nets_rewired 28
+   nets_rerouted 49 (20 new, 1 not in the ECO)
+   PASS  eco-layout-check: no cell added, removed, resized or moved; connections changed on the listed nets only
+
+The 48 changed nets are the 20 new ``eco_*`` nets and 28 existing ones: the
+17 signal nets of the table of existing nets (nine and the eight
+``has_profile`` nets), the two clock leaves, and nine tie nets that lost
+loads. The router also
+rerouted one untouched neighbour, ``net5520``, whose connections are
+unchanged. Six tie cells now drive nothing: the group tie cells
+``spare_regs_3_flop_tie`` and ``spare_regs_4_flop_tie``, whose only load was
+a clock pin, and the per-pin ties on the D pins of the three flops and on the
+clock pin of ``spare_regs_4_sdfhx1_1``.
+
+Timing
+------
+
+``make eco-timing`` extracts each layout with the platform's rules and times
+it in the full mode (``constraints/full.sdc`` on the built tree), one corner a
+session. The design's worst slack is the same before and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Check
+     - Run 25 (start)
+     - ECO'd layout
+   * - SS
+     - setup
+     - 35.3 ps
+     - 35.3 ps
+   * - SS
+     - hold
+     - 34.1 ps
+     - 34.2 ps
+   * - FF
+     - setup
+     - 231.6 ps
+     - 231.6 ps
+   * - FF
+     - hold
+     - 12.9 ps
+     - 12.9 ps
+
+.. list-table:: Worst slack of the new paths, in ps
+   :header-rows: 1
+
+   * - Endpoint
+     - Setup at SS
+     - Hold at FF
+   * - ``event_pending[6]`` (``spare_regs_4_sdfhx1_0/D``)
+     - 371.3
+     - 41.1
+   * - ``status_held[152]`` (``spare_regs_4_sdfhx1_1/D``)
+     - 368.1
+     - 40.8
+   * - ``sticky[7]`` (``spare_regs_3_sdfhx1_0/D``)
+     - 599.0 (clk_core to aclk bound), 862.6 (aclk)
+     - 38.7
+   * - ``r_data[15]`` (``u_regs.u_bus.r_data[15]/D``)
+     - 391.8 (clk_core to aclk bound), 494.4 (aclk)
+     - 70.4
+
+No pin is over its slew or capacitance limit in either layout at either
+corner, with the full mode's case analysis on the test ports. The longest new
+path runs from ``u_pwr.has_profile[0]`` through the empty
+level in ``queue_1`` to ``status_held[152]`` (365 ps of data path at SS).
+
+Function
+--------
+
+``make eco-equivalence`` compares the ECO'd netlist with the patched RTL in
+functional mode, with the project's job (scan outputs off, ``scan_en`` and
+``test_mode`` held at 0). The spare flops keep their instance names in the
+layout, so the check reads a copy of the netlist in which the three flops
+carry the RTL register names (``eco_registers.txt``, written by the ECO
+script, through ``scripts/rename_instances.py``). No other name or
+connection differs.
+
+The check did not pass. It ends in no proof (``INCONCLUSIVE``, exit 2), so
+the target fails. Its report names two points that the hints do not
+decide::
+
+   ladder: budget-exhausted: 2 compare points are not decided: _17476_[0]@1, _17476_[1]@1
+
+``_17476_`` is ``u_ctx.table_value``, the register after ``comb_table`` in
+the context unit, which the ECO does not touch and whose RTL is the same in
+both releases. The table is read past its end for some configurations, where
+the RTL holds x. The hints are the stages of the patched copy's synthesis,
+and the likely cause, which was not confirmed, is that this synthesis filled
+those entries otherwise than release 1.0's did, so that its last stage and
+the layout's gates differ there. With the release 1.0
+stages alone nothing was decided (63,909 open points), and with both sets,
+or twice the time budget, the same two points stayed open. In the first run,
+before the spare flops were renamed, ``r_data[15]`` was open as well. Two
+checks run alongside pass, but neither of them compares the ECO'd netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Reference and hints
+     - Result
+   * - ECO'd netlist, spare flops renamed
+     - patched RTL, stages of its synthesis
+     - INCONCLUSIVE, exit 2, ``u_ctx.table_value[1:0]`` open (280 s)
+   * - release 1.0 final netlist (the start)
+     - frozen RTL, stages of release 1.0's synthesis (``make equivalence``)
+     - EQUIVALENT, exit 0
+   * - patched copy's synthesized netlist
+     - patched RTL, stages of its synthesis (``make equivalence``)
+     - EQUIVALENT, exit 0
+
+The ECO's function therefore rests on the gate-level runs below, and the
+equivalence of the layout netlist with release 1.1 is open.
+
+``make eco-gatesim`` runs the patched bench on the ECO'd netlist in the
+simulator, in the patched copy, with cell models that the script writes
+from the kit's Liberty files. ``make eco-gatesim ECO_NETLIST=build/eco/start/6_final.v`` runs the
+three new runs on the release 1.0 netlist, where they must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ECO'd netlist
+     - Release 1.0 netlist
+   * - ``empty_window``
+     - pass (36 s)
+     - fail: ``88876 ns empty_window: ERROR empty: EMPTY_WINDOW is 0 after
+       the status lag, expected 1 (STATUS 0000X00b)``
+   * - ``reported``
+     - pass (85 s)
+     - fail: ``532937 ns reported: ERROR empty: EMPTY_WINDOW is 0 after the
+       status lag, expected 1 (STATUS 0000X00b)``
+   * - ``empty_clear``
+     - pass (42 s)
+     - fail: ``75107 ns empty_clear: ERROR window 1: EMPTY_WINDOW is 0 after
+       the status lag, expected 1 (STATUS 0000X10b)``
+   * - ``workload``
+     - pass (60 s)
+     - not run
+
+The release 1.0 netlist fails at the same times as the frozen RTL does in
+``make eco-runs-1.0``. The X in those STATUS words is bit 13,
+SLEEP_RESTART. A probe run of ``empty_window`` (a monitor of the read data
+added to the file list, not kept) printed ``rdata 0000X00f`` from 36,789 ns
+on, on the release 1.0 and on the ECO'd netlist alike, where the RTL reads 0.
+It is a property of the release 1.0 gate netlist in a four-state start, not
+of the ECO, and the runs compare bit 15 alone there. Its cause was not
+looked for.
+
+Own checks on bad inputs
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - ``make eco-layout-check``
+     - ECO'd DEF with ``spare_regs_2_invx2_0`` moved by 54 nm
+     - ``cells_moved 1``, ``FAIL  eco-layout-check: 1 cells moved, first
+       ['spare_regs_2_invx2_0']``
+   * - ``make eco-layout-check``
+     - net list without ``u_pwr._01433_``
+     - ``FAIL  eco-layout-check: 1 nets changed that the ECO does not list,
+       first ['u_pwr._01433_']``
+   * - ``make eco-gatesim``
+     - the release 1.0 netlist
+     - the three new runs fail, as in the table above
+
+Not run
+-------
+
+* No group of the sign-off ran on the ECO'd layout, so DRC, LVS, the
+  sign-off's extraction and timing in every mode, crossings and its
+  ``[frozen]`` comparison are open. Timing was run in the full mode only, at
+  SS and FF, with this layout's own extraction. The half and shift modes
+  were not timed.
+* Before the sign-off can judge this layout, its configuration needs entries
+  that release 1.0 does not have: ``[frozen]`` with the start layout, listing
+  under ``except`` the three spare flops that joined the clock tree (clk_core
+  leaf ``clknet_leaf_15__2784_``, aclk leaf ``clknet_leaf_46__2783_``)
+  because a metal-only ECO can clock a new register only from an existing
+  leaf; a crossing entry for ``spare_regs_4_sdfhx1_1`` to
+  ``spare_regs_3_sdfhx1_0``, the held bit that crosses to aclk under the
+  existing crossing of ``u_regs.u_core.status_held``; and possibly
+  ``[[allow]]`` entries for the six tie cells that now drive nothing. None of
+  these were written.
+* ``make eco-equivalence`` was not run on a bad input, because it does not
+  pass on the ECO'd netlist.
+* No GDS was written from the ECO'd layout, and no layout picture.
+* The spare flops carry spare names, while the sign-off's checks and the
+  project's reports name registers by their RTL names. The equivalence check
+  renames them in a copy only.
+* The scan chains were not shifted on the ECO'd netlist (``scan-shift-final``).
+  The chains are not touched by the ECO.
+* The hand-off views (LEF, Liberty, SDC) were not written again.
