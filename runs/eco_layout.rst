@@ -295,8 +295,10 @@ the RTL holds x. The hints are the stages of the patched copy's synthesis,
 and the likely cause, which was not confirmed, is that this synthesis filled
 those entries otherwise than release 1.0's did, so that its last stage and
 the layout's gates differ there. With the release 1.0
-stages alone nothing was decided (63,909 open points), and with both sets,
-or twice the time budget, the same two points stayed open. In the first run,
+stages alone nothing was decided (63,909 open points). The same two points
+stayed open with both sets of stages, with twice the time budget, and with a
+hand-made mix (not kept) of the patched copy's stages up to the word level
+and release 1.0's stages from the filling of x on. In the first run,
 before the spare flops were renamed, ``r_data[15]`` was open as well. Two
 checks run alongside pass, but neither of them compares the ECO'd netlist:
 
