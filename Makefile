@@ -391,7 +391,7 @@ ir-analysis:
 # runs the new bench runs of the copy against the frozen RTL, where each of them must fail on EMPTY_WINDOW.
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
-ECO_SOURCES := rtl tb model tests design.json scripts/unit_tests.py
+ECO_SOURCES := rtl tb model tests design.json scripts/unit_tests.py scripts/gatesim.py scripts/scan_shift.py
 ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch eco/cases.patch eco/cases_guide.patch
 ECO_CHECK_DIR = $(shell mkdir -p $(ECO_DIR) && cd $(ECO_DIR) && pwd -P)/checks
 ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_SRC) -f $(CURDIR)/Makefile -I $(CURDIR) CHECK_DIR=$(ECO_CHECK_DIR)
@@ -434,6 +434,79 @@ eco-runs-1.0: eco-sources
 	    status=1; \
 	  fi; \
 	done; exit $$status
+
+# Synthesis of the patched copy, the reference for the ECO's new logic and its equivalence
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+.PHONY: eco-synth
+eco-synth: RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+eco-synth:
+	test -d $(ECO_SRC)/rtl || { echo "FAIL  eco-synth: run make eco-sources first"; exit 1; }
+	$(call SYNTHESIZE,$(ECO_SYNTH_DIR))
+	grep -c DFF $(ECO_SYNTH_DIR)/$(TOP).v
+
+# The ECO of release 1.1 on the spare cells of the release 1.0 layout
+# The start layout is copied out of ECO_BASE, which is never written, and the ECO'd layout goes to its own folder.
+ECO_BASE ?= $(RESULTS)
+ECO_START := $(ECO_DIR)/start
+ECO_LAYOUT := $(ECO_DIR)/layout
+.PHONY: eco-layout eco-layout-check
+eco-layout:
+	mkdir -p $(ECO_START) $(ECO_LAYOUT)
+	for file in 6_final.odb 6_final.def 6_final.v 6_final.sdc; do cmp -s $(ECO_BASE)/$$file $(ECO_START)/$$file \
+	  || cp $(ECO_BASE)/$$file $(ECO_START)/$$file || exit 1; done
+	ECO_START=$(abspath $(ECO_START))/6_final.odb ECO_SDC=$(abspath $(ECO_START))/6_final.sdc \
+	  ECO_OUT=$(abspath $(ECO_LAYOUT)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYOUT_SCRIPT) flow/eco_1_1.tcl > $(ECO_LAYOUT)/eco.log 2>&1 || { tail -20 $(ECO_LAYOUT)/eco.log; exit 1; }
+	grep -E '^ECO: (start|done|[0-9]+ nets)' $(ECO_LAYOUT)/eco.log
+	$(MAKE) eco-layout-check
+
+# Instances, places and connections of the ECO'd layout against its start
+eco-layout-check:
+	python3 scripts/check_eco.py --start $(ECO_START)/6_final.def --eco $(ECO_LAYOUT)/6_final.def \
+	  --nets $(ECO_LAYOUT)/eco_nets.txt
+
+# Timing of the start and the ECO'd layout at the slow and the fast corner, each in a session of its own
+ECO_TIMING := $(ECO_DIR)/timing
+.PHONY: eco-timing
+eco-timing:
+	for layout in start layout; do \
+	  for corner in SS FF; do \
+	    mkdir -p $(ECO_TIMING)/$$layout; \
+	    TIMING_DB=$(abspath $(ECO_DIR))/$$layout/6_final.odb \
+	      TIMING_CORNER=$$corner TIMING_OUT=$(abspath $(ECO_TIMING))/$$layout PLATFORM_DIR=$(PLATFORM_DIR) \
+	      $(LAYOUT_SCRIPT) flow/eco_timing.tcl > $(ECO_TIMING)/$$layout/$$corner.log 2>&1 \
+	      || { tail -20 $(ECO_TIMING)/$$layout/$$corner.log; exit 1; }; \
+	    grep -E '^(Timing|worst|tns|Slew)' $(ECO_TIMING)/$$layout/$$corner.log; \
+	  done; \
+	done
+
+# Equivalence of the ECO'd netlist with the patched RTL in functional mode
+# The spare flops keep their instance names in the layout, so the check reads a copy of the netlist in which they
+# carry the names of the RTL registers that they hold. The hints are the stages of the patched copy's synthesis.
+# ECO_EQ_NETLIST names another netlist, for example the start one, which must fail.
+ECO_HINTS_SYNTH ?= $(ECO_SYNTH_DIR)
+ECO_EQ_NETLIST ?= $(ECO_LAYOUT)/6_final.v
+ECO_EQ_DIR ?= $(ECO_CHECK_DIR)/eq_layout
+.PHONY: eco-equivalence
+eco-equivalence: RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+eco-equivalence: SYNTH_DIR := $(ECO_HINTS_SYNTH)
+eco-equivalence:
+	test -d $(SYNTH_DIR)/stages || { echo "FAIL  eco-equivalence: no synthesis stages in $(SYNTH_DIR)"; exit 1; }
+	mkdir -p $(ECO_CHECK_DIR)
+	python3 scripts/rename_instances.py $(ECO_EQ_NETLIST) $(ECO_CHECK_DIR)/eq_netlist.v \
+	  --names $(ECO_LAYOUT)/eco_registers.txt
+	$(call EQUIVALENCE,$(ECO_CHECK_DIR)/eq_netlist.v,$(CELL_LIBS) $(MACRO_LIBS),scan_out,$(ECO_EQ_DIR))
+
+# The patched bench's new runs and the workload on the ECO'd netlist, run in the patched copy
+# ECO_NETLIST and ECO_GATE_DIR name another netlist and folder, for example the start netlist, where the new runs
+# must fail.
+ECO_GATE_TESTS ?= empty_window reported empty_clear workload
+ECO_NETLIST ?= $(ECO_LAYOUT)/6_final.v
+ECO_GATE_DIR ?= $(ECO_CHECK_DIR)/gatesim_layout
+.PHONY: eco-gatesim
+eco-gatesim:
+	test -s $(ECO_NETLIST) || { echo "FAIL  eco-gatesim: no $(ECO_NETLIST), run make eco-layout first"; exit 1; }
+	cd $(ECO_SRC) && $(call GATE_SIM,$(abspath $(ECO_NETLIST)),$(CELL_LIBS),$(MACRO_MODELS),$(ECO_GATE_TESTS),$(ECO_GATE_DIR))
 
 # eco/cases.patch from the case generator of the patched model
 eco-cases:
