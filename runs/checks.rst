@@ -316,3 +316,16 @@ it was stopped. The pattern ``build/synth/stages/*`` brings every stage.
 A full release run with these faults was not tried, and the times above
 come from a single CPU. Each ``says`` text quotes the check's present
 message, so a check whose message changes needs its entry changed too.
+
+Release runs
+------------
+
+The first release run of the sign-off (run 26, ``--release`` on the build of
+``make signoff`` in a fresh clone) planted all fourteen faults. Ten were
+caught, and four could not run, because ``make signoff`` had not written the
+files that they damage: the placed DEF (``floorplan_re_valid_south``,
+``floorplan_spare_untied``) and the placed netlist
+(``scan_chain_si_tied``, ``equivalence_read_address_stuck``). ``make
+signoff`` now writes both and runs the floorplan check, the scan shift of the
+placed netlist and its equivalence with the other own checks, and the next
+release run (run 27) planted the faults again and caught all fourteen (``PASS  faults  14 of 14 items passed``).

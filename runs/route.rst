@@ -755,3 +755,67 @@ skew (27.5 ps), the match (0.5 ps) and, for the first time since run 15, the
 gate-and-leaf budget (65.1 ps); it misses the trunk budget (220.9 ps) and the
 shortest pulse (387.6 ps at SS, see the clock pulse record). Both stand in
 the pending list.
+
+Run 26, a first release run of release 1.0
+------------------------------------------
+
+Run 26 is ``make signoff`` in a fresh clone of commit f5d418b with an empty
+build folder, at 8 threads (47 minutes 40 seconds). It rebuilt run 25's
+layout and views exactly, and the command printed::
+
+   PASS  rebuilt      15 of 15 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS ibiza_prs: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The project's own checks gave 7 passed and 1 failed: the clock report, on
+the trunk budget and the shortest pulse in the pending list. ``make
+ir-drop`` read 1.00% on VDD and 0.89% on VSS.
+
+``signoff run signoff/ibiza_prs.toml --release`` on the same build (26
+minutes) then failed on four of its fourteen faults::
+
+   ERROR faults       10 of 14 items passed
+         error floorplan_re_valid_south: the command fails without the fault: FileNotFoundError: ... 3_place.def
+         error floorplan_spare_untied: the command fails without the fault: FileNotFoundError: ... 3_place.def
+         error scan_chain_si_tied: the fault's build failed, ...: damage: build/checks/place/ibiza_prs.v not found
+         error equivalence_read_address_stuck: the fault's build failed, ...: damage: build/checks/place/ibiza_prs.v not found
+   SIGNOFF FAIL ibiza_prs (not signed off): 30 passed; failed: faults; not applicable: frozen, antenna, levels
+
+Those four damage the placed DEF or the placed netlist, which only the
+targets of ``make test`` wrote, and the faults had been tried on a build
+that held them. ``make signoff`` now writes the placed DEF and runs the
+floorplan check, the scan shift of the placed netlist and its equivalence
+after the sign-off (commit 0519653).
+
+Run 27, the release run of release 1.0
+--------------------------------------
+
+Run 27 is ``make signoff`` in a fresh clone of commit 0519653 with an empty
+build folder, at 8 threads (41 minutes 14 seconds). It rebuilt run 25's
+layout and views exactly, and the command printed::
+
+   PASS  rebuilt      15 of 15 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS ibiza_prs: 30 passed; not applicable: frozen, antenna, levels, faults
+
+and the project's own checks::
+
+   === make clock-report FAILED after 28 s
+   === make clock-paths passed in 14 s
+   === make gatesim passed in 93 s
+   === make scan-shift-final passed in 13 s
+   === make ir-drop passed in 510 s
+   === make check-floorplan passed in 4 s
+   === make scan-shift passed in 12 s
+   === make equivalence passed in 34 s
+   missed: clock-report
+   10 passed, 1 failed
+
+The clock report fails only on the trunk budget (220.9 ps at SS) and the
+shortest pulse (387.6 ps at SS), both in the pending list. Then ``signoff
+run signoff/ibiza_prs.toml --release`` ran once on the same build (26
+minutes 51 seconds)::
+
+   PASS  faults       14 of 14 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS ibiza_prs: 31 passed; not applicable: frozen, antenna, levels

@@ -23,3 +23,5 @@ run,netlist,change,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 23,RTL of run 13,units' clock gates x4; no BUFx8 in the clock tree,flow,,,,- / -,
 24,RTL of run 13,data inputs buffered again after each timing repair,sign-off (slack and electrical),36.9,0.0,3.3,- / -,
 25,RTL of run 13,ECO slew repair 5% under the limit,sign-off,36.9,0.0,7.1,- / -,0,33515
+26,RTL of run 13,release run: make signoff in a fresh clone of f5d418b; then --release (failed on four faults),sign-off,36.9,0.0,7.1,- / -,0,33515
+27,RTL of run 13,release run: make signoff in a fresh clone of 0519653; then --release,sign-off,36.9,0.0,7.1,- / -,0,33515
