@@ -3,7 +3,10 @@ Release 1.1 RTL: STATUS bit 15, EMPTY_WINDOW.
 pwr gives window_empty, high while no TRP of the window has a profile. The
 core side of the registers takes it with the window-done event into one more
 pending flag and one more bit of the held status word, and the aclk side
-keeps it as sticky bit 15, cleared by STATUS_CLR bit 15 or aresetn.
+keeps it as sticky bit 15, cleared by STATUS_CLR bit 15 or aresetn. ctx
+writes out the comb tables' entries past the comb size with the values of
+the release 1.0 gates, so that a synthesis of this text agrees with the
+layout that the release 1.1 change starts from.
 Apply with patch -p1 from the top of the repository.
 
 diff -ruN a/rtl/axi_regs_bus.sv b/rtl/axi_regs_bus.sv
@@ -111,6 +114,31 @@ diff -ruN a/rtl/axi_regs_core.sv b/rtl/axi_regs_core.sv
        status_held.ev_sleep_restart <= event_word[4];
        status_held.ev_clk_abort     <= event_word[3];
        status_held.ev_re_order      <= event_word[2];
+diff -ruN a/rtl/ctx.sv b/rtl/ctx.sv
+--- a/rtl/ctx.sv
++++ b/rtl/ctx.sv
+@@ -336,13 +336,17 @@
+   end
+ 
+   // comb offset tables
++  // Each table has 2^n entries. The entries past the comb size (t6[6:7], t12[12:15]) are read only at symbol
++  // offsets of 12 and more, which a PRS of at most 12 symbols never gives. They hold the values that the gates of
++  // release 1.0 give there, so that the text has no x and its synthesis agrees with the metal-only change of that
++  // layout.
+   function automatic logic [3:0] comb_table(input logic [1:0] comb, input logic [3:0] index);
+     logic [3:0] t4  [4];
+-    logic [3:0] t6  [6];
+-    logic [3:0] t12 [12];
++    logic [3:0] t6  [8];
++    logic [3:0] t12 [16];
+     t4  = '{4'd0, 4'd2, 4'd1, 4'd3};
+-    t6  = '{4'd0, 4'd3, 4'd1, 4'd4, 4'd2, 4'd5};
+-    t12 = '{4'd0, 4'd6, 4'd3, 4'd9, 4'd1, 4'd7, 4'd4, 4'd10, 4'd2, 4'd8, 4'd5, 4'd11};
++    t6  = '{4'd0, 4'd3, 4'd1, 4'd4, 4'd2, 4'd5, 4'd0, 4'd7};
++    t12 = '{4'd0, 4'd6, 4'd3, 4'd9, 4'd1, 4'd7, 4'd4, 4'd10, 4'd2, 4'd8, 4'd5, 4'd11, 4'd3, 4'd11, 4'd4, 4'd10};
+     case (comb)
+       2'd0:    return {3'd0, index[0]};
+       2'd1:    return t4[index[1:0]];
 diff -ruN a/rtl/ibiza_pkg.sv b/rtl/ibiza_pkg.sv
 --- a/rtl/ibiza_pkg.sv
 +++ b/rtl/ibiza_pkg.sv
