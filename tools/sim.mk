@@ -21,7 +21,7 @@ XCHECK = mkdir -p $(3) && printf '%s\n' $(2) tb/models/asap7_cells.sv $(patsubst
 	test $$status -eq 0 && grep -q '^xcheck_tb: 1 passed, 0 failed$$' $(3)/sim.log; }
 
 # Shift through the chains of the netlist $(1), with the cell libraries $(2) and macro models $(3), in the folder $(4)
-SCAN_SHIFT = python3 scripts/scan_shift.py --netlist $(1) --liberty $(2) --models $(3) --sim "$(SIM_RUN)" --out $(4)
+SCAN_SHIFT = python3 scripts/scan_shift.py --netlist $(1) --liberty $(2) --models $(3) --sim "$(SIM_RUN)" --out $(4) $(SCAN_ARGS)
 
 # The top-level bench on the netlist $(1) with the cell libraries $(2), macro models $(3) and tests $(4), in the folder $(5)
 GATE_SIM = python3 scripts/gatesim.py --netlist $(1) --liberty $(2) --models $(3) --tests $(4) --sim "$(SIM_RUN)" \
