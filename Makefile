@@ -31,7 +31,7 @@ PLACE_SCRIPTS := flow/post_place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl
 CTS_SCRIPTS := flow/pre_cts.tcl flow/post_cts.tcl flow/clock_trunk.tcl flow/port_buffers.tcl
 ROUTE_SCRIPTS := flow/pre_route.tcl flow/eco.tcl flow/port_buffers.tcl constraints/half.sdc constraints/shift.sdc
 
-.PHONY: synth place cts route final clock-report clock-paths signoff early ci check-floorplan clean
+.PHONY: synth place cts route final clock-report clock-paths signoff signoff-1.0 early ci check-floorplan clean
 
 # Stage inputs by content
 # A stamp holds the hashes of a stage's inputs and is written again only when one of them changes, so that a file
@@ -141,12 +141,12 @@ port-slack:
 	done
 	python3 scripts/port_slack.py $(PORT_REPORTS) --run "$(PORT_RUN)" --csv $(PORT_REPORTS)/port_slack.csv
 
-# Sign-off on the final layout
+# Sign-off of release 1.0 on the final layout
 # The views are written first, since the sign-off compares the committed views with them. The project's own
 # checks run even when the views or the command fail, and any failure fails the target. The checks of the placed
 # design run again here, so that the build holds the placed DEF and netlist in which a release run of the
-# sign-off plants its faults.
-signoff: final
+# sign-off plants its faults. make signoff signs off release 1.1 (at the end of this file).
+signoff-1.0: final
 	$(MAKE) view-files; views=$$?; \
 	signoff run $(SIGNOFF) --out $(BUILD)/signoff_full; status=$$?; \
 	scripts/run_checks.sh clock-report clock-paths gatesim scan-shift-final xcheck slvt-share utilization ir-drop \
@@ -396,7 +396,7 @@ ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch eco/cases.patch eco/ca
 ECO_CHECK_DIR = $(shell mkdir -p $(ECO_DIR) && cd $(ECO_DIR) && pwd -P)/checks
 ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_SRC) -f $(CURDIR)/Makefile -I $(CURDIR) CHECK_DIR=$(ECO_CHECK_DIR)
 ECO_TESTS := model-test unit xcheck bench-checks
-ECO_RUNS := empty_window reported empty_clear
+ECO_RUNS := empty_window reported
 
 .PHONY: eco-sources eco-test eco-runs-1.0 eco-cases
 
@@ -413,6 +413,7 @@ eco-sources:
 	  fi; \
 	  echo "PASS  eco-sources: $$patch"; \
 	done
+	python3 scripts/eco_design.py $(ECO_SRC) $(ECO_DIR)/design.json
 
 # The checks of make test that need no layout, on the patched copy
 eco-test: eco-sources
@@ -445,19 +446,29 @@ eco-synth:
 	grep -c DFF $(ECO_SYNTH_DIR)/$(TOP).v
 
 # The ECO of release 1.1 on the spare cells of the release 1.0 layout
-# The start layout is copied out of ECO_BASE, which is never written, and the ECO'd layout goes to its own folder.
+# The start layout is copied out of ECO_BASE, which is never written. The ECO writes the fill stage of the flow's
+# variant eco_1_1, with release 1.0's final constraints, and the flow's final stage and GDS step finish it as they
+# finish release 1.0.
 ECO_BASE ?= $(RESULTS)
 ECO_START := $(ECO_DIR)/start
-ECO_LAYOUT := $(ECO_DIR)/layout
+ECO_VARIANT := eco_1_1
+ECO_LAYOUT := $(FLOW_WORK)/results/asap7/$(TOP)/$(ECO_VARIANT)
 .PHONY: eco-layout eco-layout-check
 eco-layout:
 	mkdir -p $(ECO_START) $(ECO_LAYOUT)
 	for file in 6_final.odb 6_final.def 6_final.v 6_final.sdc; do cmp -s $(ECO_BASE)/$$file $(ECO_START)/$$file \
 	  || cp $(ECO_BASE)/$$file $(ECO_START)/$$file || exit 1; done
+	rm -f $(ECO_LAYOUT)/6_*
 	ECO_START=$(abspath $(ECO_START))/6_final.odb ECO_SDC=$(abspath $(ECO_START))/6_final.sdc \
-	  ECO_OUT=$(abspath $(ECO_LAYOUT)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  ECO_OUT=$(ECO_LAYOUT) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(LAYOUT_SCRIPT) flow/eco_1_1.tcl > $(ECO_LAYOUT)/eco.log 2>&1 || { tail -20 $(ECO_LAYOUT)/eco.log; exit 1; }
 	grep -E '^ECO: (start|done|[0-9]+ nets)' $(ECO_LAYOUT)/eco.log
+	cp $(ECO_START)/6_final.sdc $(ECO_LAYOUT)/6_1_fill.sdc
+	cp $(ECO_START)/6_final.sdc $(ECO_LAYOUT)/6_final.sdc
+	$(LAYOUT) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds > $(ECO_LAYOUT)/finish.log 2>&1 \
+	  || { tail -20 $(ECO_LAYOUT)/finish.log; exit 1; }
+	for file in 6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.gds; do \
+	  test -s $(ECO_LAYOUT)/$$file || { echo "FAIL  eco-layout: no $$file"; exit 1; }; done
 	$(MAKE) eco-layout-check
 
 # Instances, places and connections of the ECO'd layout against its start
@@ -465,18 +476,20 @@ eco-layout-check:
 	python3 scripts/check_eco.py --start $(ECO_START)/6_final.def --eco $(ECO_LAYOUT)/6_final.def \
 	  --nets $(ECO_LAYOUT)/eco_nets.txt
 
-# Timing of the start and the ECO'd layout at the slow and the fast corner, each in a session of its own
+# Timing of the start and the ECO'd layout in each mode at the slow and the fast corner, each in a session of its own
 ECO_TIMING := $(ECO_DIR)/timing
 .PHONY: eco-timing
 eco-timing:
-	for layout in start layout; do \
-	  for corner in SS FF; do \
-	    mkdir -p $(ECO_TIMING)/$$layout; \
-	    TIMING_DB=$(abspath $(ECO_DIR))/$$layout/6_final.odb \
-	      TIMING_CORNER=$$corner TIMING_OUT=$(abspath $(ECO_TIMING))/$$layout PLATFORM_DIR=$(PLATFORM_DIR) \
-	      $(LAYOUT_SCRIPT) flow/eco_timing.tcl > $(ECO_TIMING)/$$layout/$$corner.log 2>&1 \
-	      || { tail -20 $(ECO_TIMING)/$$layout/$$corner.log; exit 1; }; \
-	    grep -E '^(Timing|worst|tns|Slew)' $(ECO_TIMING)/$$layout/$$corner.log; \
+	for layout in start eco_1_1; do \
+	  mkdir -p $(ECO_TIMING)/$$layout; \
+	  if [ $$layout = start ]; then db=$(abspath $(ECO_START))/6_final.odb; else db=$(ECO_LAYOUT)/6_final.odb; fi; \
+	  for mode in full half shift; do \
+	    for corner in SS FF; do \
+	      TIMING_DB=$$db TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_OUT=$(abspath $(ECO_TIMING))/$$layout \
+	        PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_SCRIPT) flow/eco_timing.tcl \
+	        > $(ECO_TIMING)/$$layout/$$mode.$$corner.log 2>&1 || { tail -20 $(ECO_TIMING)/$$layout/$$mode.$$corner.log; exit 1; }; \
+	      grep -E '^(Timing|worst|tns|Slew)' $(ECO_TIMING)/$$layout/$$mode.$$corner.log; \
+	    done; \
 	  done; \
 	done
 
@@ -500,7 +513,7 @@ eco-equivalence:
 # The patched bench's new runs and the workload on the ECO'd netlist, run in the patched copy
 # ECO_NETLIST and ECO_GATE_DIR name another netlist and folder, for example the start netlist, where the new runs
 # must fail.
-ECO_GATE_TESTS ?= empty_window reported empty_clear workload
+ECO_GATE_TESTS ?= empty_window reported workload
 ECO_NETLIST ?= $(ECO_LAYOUT)/6_final.v
 ECO_GATE_DIR ?= $(ECO_CHECK_DIR)/gatesim_layout
 .PHONY: eco-gatesim
@@ -523,3 +536,68 @@ eco-cases:
 	    "Apply with patch -p1 from the top of the repository." ""; \
 	  sed -E 's/^((---|\+\+\+) [^\t]*)\t.*/\1/' $(ECO_DIR)/cases/cases.diff; } > eco/cases.patch
 	grep -c '^diff ' eco/cases.patch
+
+# Release 1.1: the checks of the ECO'd layout, its views and its sign-off
+# The checks of release 1.0's final layout run on the variant eco_1_1 with their folders under build/eco/. None
+# of them depends on a stage of the flow, so that they never start the base flow on the ECO's folder.
+ECO_VIEW_DIR := $(ECO_DIR)/views
+ECO_CLOCK_REPORTS := $(ECO_DIR)/clock
+ECO_IR_DIR := $(ECO_DIR)/ir
+ECO_ON_LAYOUT = $(MAKE) --no-print-directory RESULTS=$(ECO_LAYOUT) CHECK_DIR=$(ECO_CHECK_DIR)/layout \
+	FINAL_DEF=$(ECO_LAYOUT)/6_final.def VIEW_DIR=$(ECO_VIEW_DIR) CLOCK_REPORTS=$(ECO_CLOCK_REPORTS) \
+	IR_DIR=$(ECO_IR_DIR) CLOCK_RUN="$(CLOCK_RUN) (release 1.1)" PORT_RUN="$(PORT_RUN) (release 1.1)"
+ECO_VIEWS := views/1.1
+SIGNOFF_1_1 := signoff/ibiza_prs_1_1.toml
+.PHONY: eco-view-files eco-copy-views eco-check-views eco-clock-report eco-clock-paths eco-port-slack \
+	eco-scan-shift-final eco-slvt-share eco-utilization eco-ir-drop
+
+eco-view-files:
+	$(ECO_ON_LAYOUT) view-files
+
+eco-copy-views:
+	mkdir -p $(ECO_VIEWS)
+	for view in $(COMMITTED_VIEWS); do test -s $(ECO_VIEW_DIR)/$$view || { echo "missing $(ECO_VIEW_DIR)/$$view"; exit 1; }; done
+	for view in $(COMMITTED_VIEWS); do cp $(ECO_VIEW_DIR)/$$view $(ECO_VIEWS)/$$view; done
+	git status --short $(ECO_VIEWS)
+
+eco-check-views:
+	$(ECO_ON_LAYOUT) check-views
+
+eco-clock-report:
+	$(ECO_ON_LAYOUT) clock-report
+
+eco-clock-paths:
+	$(ECO_ON_LAYOUT) clock-paths
+
+eco-port-slack:
+	$(ECO_ON_LAYOUT) port-slack PORT_REPORTS=$(ECO_DIR)/ports
+
+# The three spares that the change uses take data and a clock; their scan pins stay tied, off the chains
+eco-scan-shift-final:
+	$(ECO_ON_LAYOUT) scan-shift-final SCAN_ARGS="--used $(ECO_LAYOUT)/eco_registers.txt"
+
+eco-slvt-share:
+	$(ECO_ON_LAYOUT) slvt-share
+
+eco-utilization:
+	$(ECO_ON_LAYOUT) utilization
+
+# The drop of the ECO'd layout, with the activity of the patched bench's workload on its netlist
+ECO_DUMP := $(ECO_IR_DIR)/workload.vcd
+eco-ir-drop:
+	mkdir -p $(ECO_IR_DIR)
+	rm -f $(ECO_DUMP) $(ECO_DUMP).part
+	cd $(ECO_SRC) && $(call GATE_SIM_DUMP,$(ECO_NETLIST),$(CELL_LIBS),$(MACRO_MODELS),workload,$(ECO_CHECK_DIR)/dump,$(abspath $(ECO_DUMP)).part)
+	mv $(ECO_DUMP).part $(ECO_DUMP)
+	$(ECO_ON_LAYOUT) ir-analysis WORKLOAD_DUMP=$(abspath $(ECO_DUMP))
+
+# Sign-off of release 1.1
+# make signoff builds release 1.0's layout with the base flow, then the patched copy, its synthesis, the ECO and
+# the views of the ECO'd layout, and runs the sign-off on them. The project's own checks of release 1.1 run even
+# when a step or the command fails, and any failure fails the target.
+ECO_OWN_CHECKS := eco-test eco-runs-1.0 eco-layout-check eco-timing eco-equivalence eco-gatesim eco-scan-shift-final \
+	eco-clock-report eco-clock-paths eco-slvt-share eco-utilization eco-ir-drop eco-check-views
+signoff: final
+	$(MAKE) eco-sources eco-synth eco-layout eco-view-files; built=$$?; \
+	if [ $$built -eq 0 ]; then signoff run $(SIGNOFF_1_1) --out $(BUILD)/signoff_1_1; status=$$?; else status=1; fi; \
+	scripts/run_checks.sh $(ECO_OWN_CHECKS) && [ $$built -eq 0 ] && exit $$status

@@ -1,24 +1,34 @@
 Release 1.1 testbench: EMPTY_WINDOW.
 
-The top-level bench gains the runs empty_window, reported and empty_clear,
-which design.json lists, and reads STATUS bit 15 among the sticky bits. The
-unit bench of the registers drives the empty level with the window-done
-event, and the unit bench of pwr checks window_empty.
+The top-level bench gains the runs empty_window and reported, which
+design.json lists, reads STATUS bit 15 among the sticky bits, and takes the
+folder of the case files from +cases, so that a run from another folder reads
+the cases of this release. The unit bench of the registers drives the empty
+level with the window-done event, and the unit bench of pwr checks
+window_empty.
 Apply with patch -p1 from the top of the repository.
 
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -70,7 +70,7 @@
+@@ -65,12 +65,15 @@
+    * - ``+period_ns=P``
+      - 0.813802
+      - period of clk_hi. Sign-off adds it to every run
++   * - ``+cases=DIR``
++     - tests/cases
++     - the folder of the case files, for a run from another folder
+ 
+ Runs
  ----
  
  The times are wall-clock seconds of one run each on the development machine,
 -measured against the full RTL. All ten runs take about 20 s together.
-+measured against the full RTL. All thirteen runs take about 25 s together.
++measured against the full RTL. All twelve runs take about 25 s together.
  
  .. list-table::
     :header-rows: 1
-@@ -159,6 +159,25 @@
+@@ -159,6 +162,23 @@
         its count and has TRP 7 in two symbols that start an odd number of
         cycles apart, on a band in the upper half of the grid
       - 0.2 s
@@ -27,30 +37,28 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +       EMPTY_WINDOW set once the status lag has passed. W1C of the other
 +       sticky bits, and of bit 15 without byte 1, keep it, and its own W1C
 +       clears it. A window ended before its first symbol sets it too, and a
-+       window aborted by clk_sel leaves it and WINDOW_DONE at 0
-+     - 0.5 s
++       window aborted by clk_sel leaves it and WINDOW_DONE at 0. After a
++       second power-up, the empty case three times: the W1C of window 2 is
++       written within the status lag (see below), and EMPTY_WINDOW must be
++       set again after it. A W1C after the lag clears it and leaves
++       WINDOW_DONE, a core reset keeps it and aresetn clears it
++     - 1.5 s
 +   * - reported
 +     - The eight and half cases and eight bench-made windows, one for each
 +       TRP alone, all of which report, leave EMPTY_WINDOW at 0. After the
 +       empty case has set it, eight leaves it set until its W1C, and a
 +       window after the W1C leaves it at 0
 +     - 3.2 s
-+   * - empty_clear
-+     - The empty case three times. The W1C of window 2 is written within the
-+       status lag (see below), and EMPTY_WINDOW must be set again after it.
-+       A W1C after the lag clears it and leaves WINDOW_DONE, a core reset
-+       keeps it and aresetn clears it
-+     - 1.0 s
  
  How the bench drives the block
  ------------------------------
-@@ -185,6 +204,14 @@
+@@ -185,6 +205,14 @@
  it has passed both are read again, because a window whose drift is 0 can match
  the previous window's values early.
  
 +A W1C within the status lag needs a clear that acts after the core has set a
 +bit and before the held word has brought it to aclk, which the ports do not
-+show. The empty_clear run makes it by timing: window 1 of the empty case
++show. The empty_window run makes it by timing: window 1 of the empty case
 +gives the cycles from the window's end to WINDOW_DONE at aclk, and in window
 +2 the bench writes the W1C after the end and stops aclk after the edge that
 +takes it, for twice those cycles and 1,000 more. The clear then acts at the
@@ -59,23 +67,23 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  Bench-made windows use one TRP on a single path over 170 PRBs, scrambled with
  its Gold sequence so that the descrambled comb is a clean delay. The peak must
  then be at the path's tap, and the profile count must equal the number of
-@@ -199,8 +226,8 @@
+@@ -199,8 +227,8 @@
  for behaviour that the design plan states and that leaves no trace at the
  ports. The sign-off allows its bench no reach into the design, and its design
  check fails a bind into a unit, so the file is not among the bench files of
 -``design.json``. ``make bench-checks`` runs the ten runs on the RTL with the
 -checks in the project's simulator (about 15 s), and the unit benches of
-+``design.json``. ``make bench-checks`` runs the thirteen runs on the RTL with
++``design.json``. ``make bench-checks`` runs the twelve runs on the RTL with
 +the checks in the project's simulator (about 20 s), and the unit benches of
  ``re_buf`` and ``pwr`` are built with them too. Both are part of ``make
  test``.
  
-@@ -243,7 +270,8 @@
+@@ -243,7 +271,8 @@
  to bind a check to: the second settle cycle after START, and whether an event
  reaches STATUS as a toggle or as a pulse. The last shows only as a sticky bit
  that is set again after a W1C written within the status lag, which the
 -interface allows.
-+interface allows. The empty_clear run writes such a W1C for EMPTY_WINDOW
++interface allows. The empty_window run writes such a W1C for EMPTY_WINDOW
 +only, and no run writes one in the same aclk cycle as the set arrives.
  
  The bound checks are not part of the sign-off's bench, so the sign-off's
@@ -83,7 +91,33 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 diff -ruN a/tb/tb_ibiza_prs.sv b/tb/tb_ibiza_prs.sv
 --- a/tb/tb_ibiza_prs.sv
 +++ b/tb/tb_ibiza_prs.sv
-@@ -1764,7 +1764,7 @@
+@@ -187,6 +187,7 @@
+   localparam int PREDICTION_CYCLES = 120;
+ 
+   string test_name = "workload";
++  string cases_dir = "tests/cases";
+   bit    test_ready = 1'b0;
+   int    errors = 0;
+   int unsigned random_state = 32'h1234_5678;
+@@ -411,7 +412,7 @@
+     string case_settings[string];
+ 
+     function automatic string case_path(string name, string file);
+-      return {"tests/cases/", name, "/", file};
++      return {cases_dir, "/", name, "/", file};
+     endfunction
+ 
+     // next line that holds data, without comments
+@@ -1566,7 +1567,7 @@
+       delta_s = -1;
+       file = $fopen(case_path("drift", "candidates.txt"), "r");
+       if (file == 0)
+-        fatal("cannot open tests/cases/drift/candidates.txt");
++        fatal($sformatf("cannot open %s", case_path("drift", "candidates.txt")));
+       while (next_line(file, line)) begin
+         if ($sscanf(line, "%h %h %h %h %h", fields[0], fields[1], fields[2], fields[3], fields[4]) != 5)
+           fatal($sformatf("bad line in candidates.txt: %s", line));
+@@ -1764,7 +1765,7 @@
        // reset values
        expect_reg(REG_ID, ID_VALUE, '1, "ID");
        expect_reg(REG_CMD, 32'd0, '1, "CMD");
@@ -92,7 +126,7 @@ diff -ruN a/tb/tb_ibiza_prs.sv b/tb/tb_ibiza_prs.sv
        expect_reg(REG_WINDOW_CFG, 32'd0, MASK_WINDOW_CFG, "WINDOW_CFG");
        expect_reg(REG_DRIFT_CFG, 32'd0, MASK_DRIFT_CFG, "DRIFT_CFG");
        expect_reg(REG_PS_REGION, 32'd0, MASK_PS_REGION, "PS_REGION");
-@@ -2176,6 +2176,243 @@
+@@ -2176,6 +2177,243 @@
      endtask
  
      // ------------------------------------------------------------------
@@ -336,16 +370,28 @@ diff -ruN a/tb/tb_ibiza_prs.sv b/tb/tb_ibiza_prs.sv
      // run selection
  
      task automatic watchdog();
-@@ -2201,6 +2438,9 @@
+@@ -2201,6 +2439,11 @@
          "axi":        run_axi();
          "limits":     run_limits();
          "test_clock": run_test_clock();
-+        "empty_window": run_empty_window();
++        "empty_window": begin
++          run_empty_window();
++          run_empty_clear();
++        end
 +        "reported":     run_reported();
-+        "empty_clear":  run_empty_clear();
          default:      fatal($sformatf("unknown test %s", test_name));
        endcase
      endtask
+@@ -2218,6 +2461,9 @@
+ 
+     if ($value$plusargs("test=%s", test_name))
+       ;
++    // the folder of the case files, for a run from another folder
++    if ($value$plusargs("cases=%s", cases_dir))
++      ;
+     seed = 1;
+     if ($value$plusargs("seed=%d", seed))
+       ;
 diff -ruN a/tb/tb_prs_pkg.sv b/tb/tb_prs_pkg.sv
 --- a/tb/tb_prs_pkg.sv
 +++ b/tb/tb_prs_pkg.sv
@@ -480,15 +526,14 @@ diff -ruN a/tb/unit/pwr_tb.sv b/tb/unit/pwr_tb.sv
        $error("eow_done after %0d taps, cmp_idle %0d", cmp_index, cmp_idle);
 --- a/design.json
 +++ b/design.json
-@@ -73,7 +73,10 @@
+@@ -73,7 +73,9 @@
        "+test=drift",
        "+test=axi",
        "+test=limits",
 -      "+test=test_clock"
 +      "+test=test_clock",
 +      "+test=empty_window",
-+      "+test=reported",
-+      "+test=empty_clear"
++      "+test=reported"
      ]
    },
    "spec": "doc/plan.rst",

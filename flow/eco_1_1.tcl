@@ -227,28 +227,8 @@ global_route -end_incremental
 detailed_route -output_drc $out_dir/eco_route_drc.rpt -output_maze $out_dir/maze.log -verbose 1
 check_antennas -report_file $out_dir/eco_antennas.log
 
-# Write the ECO'd layout
-write_db $out_dir/6_final.odb
-write_def $out_dir/6_final.def
-
-# Leave fill, taps and other cells without signal pins out of the netlist, as the flow's final netlist does
-set physical_only {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    set signal_pins 0
-    foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] ni {POWER GROUND}} {
-        incr signal_pins
-      }
-    }
-    if {!$signal_pins} {
-      lappend physical_only [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical_only $out_dir/6_final.v
-
-# Extract the ECO'd layout
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $out_dir/6_final.spef
+# Write the ECO'd layout as the fill stage of the flow's variant
+# The flow's final stage then writes the final database, DEF, netlist and SPEF from it, and its GDS step streams it,
+# as for release 1.0. The layout of release 1.0 has no metal fill, and no cell moved, so the filler cells stand.
+write_db $out_dir/6_1_fill.odb
 puts "ECO: done"

@@ -1,10 +1,11 @@
-# Timing of the ECO's paths at one corner
+# Timing of the ECO's paths in one mode at one corner
 
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 set corner $::env(TIMING_CORNER)
+set mode $::env(TIMING_MODE)
 set project [file normalize [file join [file dirname [info script]] ..]]
 
-# Read one corner, the layout and the full mode's constraints on the built tree
+# Read one corner, the layout and the mode's constraints on the built tree
 foreach vt {LVT RVT SLVT} {
   foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
                  SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
@@ -14,18 +15,21 @@ foreach vt {LVT RVT SLVT} {
 read_liberty $lib_dir/fakeram7_256x256.lib
 read_liberty $lib_dir/fakeram_256x128.lib
 read_db $::env(TIMING_DB)
-set ::clock_tree_built 1
-read_sdc $project/constraints/full.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
 
 # Extract the routed wires
+# The port budgets follow the clocks' mean arrival on the routed tree, so the SPEF is read before the constraints,
+# and again after them for the loads that they set.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(TIMING_OUT)/$corner.spef
-read_spef $::env(TIMING_OUT)/$corner.spef
+write_spef $::env(TIMING_OUT)/$mode.$corner.spef
+read_spef $::env(TIMING_OUT)/$mode.$corner.spef
+set ::clock_tree_built 1
+read_sdc $project/constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+read_spef $::env(TIMING_OUT)/$mode.$corner.spef
 
 # Report the whole design
-puts "Timing $corner: [file tail [file dirname $::env(TIMING_DB)]]"
+puts "Timing $mode $corner: [file tail [file dirname $::env(TIMING_DB)]]"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

@@ -449,6 +449,8 @@ def main():
                         help="simulator command with {files}, {top}, {seed} and {plusargs} in it")
     parser.add_argument("--out", type=pathlib.Path, required=True, help="build folder")
     parser.add_argument("--seed", default="1")
+    parser.add_argument("--used", type=pathlib.Path,
+                        help="file whose lines start with a spare flip-flop that a change uses")
     parser.add_argument("--timeout", type=float, default=900.0)
     args = parser.parse_args()
 
@@ -486,15 +488,22 @@ def main():
             detail += f"; {chain['error']}"
         verdict(f"chain {index} trace", ok, detail)
     # spare flip-flops stay off the chains, every input tied low
+    # A spare that a metal-only change uses takes data and a clock, and keeps its scan pins tied low.
     spares = {name for name in scan_flops if name.startswith("spare_")}
+    used = set()
+    if args.used:
+        used = {line.split()[0] for line in args.used.read_text().splitlines() if line.strip()}
+        if not used <= spares:
+            sys.exit(f"scan: {args.used} names flip-flops that are not spares: {', '.join(sorted(used - spares))}")
     tie_nets = {bit for cell, pins in netlist.instances.values() if cell.startswith("TIELO")
                 for bits in pins.values() for bit in bits}
     untied = sorted(name for name in spares
                     if any(bit not in tie_nets for pin, bits in netlist.instances[name][1].items()
-                           if pin in ("CLK", "D", "SE", "SI") for bit in bits))
+                           if pin in (("SE", "SI") if name in used else ("CLK", "D", "SE", "SI")) for bit in bits))
     chained = sorted(spares & stitched)
     verdict("spares", not untied and not chained,
             f"{len(spares)} spare flip-flops off the chains with their inputs tied low"
+            + (f", {len(used)} of them in use with their scan pins tied low" if used else "")
             + (f"; in a chain: {', '.join(chained[:5])}" if chained else "")
             + (f"; not tied: {', '.join(untied[:5])}" if untied else ""))
 

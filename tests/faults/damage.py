@@ -128,6 +128,18 @@ def def_untie(args):
     print(f"damage: {args.def_file}: tie cell {', '.join(removed)} taken off the net of {args.instance} {args.pin}")
 
 
+def def_move(args):
+    text = read(args.def_file)
+    components = def_section(text, "COMPONENTS", args.def_file)
+    place = only_match(rf"^(\s*- {re.escape(args.instance)} \S+ .*?\+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)( \))",
+                       components.group(0), f"placement of {args.instance}", re.M)
+    x = int(place.group(2)) + args.dx
+    start = components.start() + place.start()
+    moved = f"{place.group(1)}{x} {place.group(3)}{place.group(4)}"
+    write(args.def_file, text[:start] + moved + text[start + len(place.group(0)):])
+    print(f"damage: {args.def_file}: {args.instance} moved from x {place.group(2)} to {x}")
+
+
 def lef_layer(args):
     text = read(args.lef)
     pin = only_match(rf"^\s*PIN {re.escape(args.pin)}\n.*?^\s*END {re.escape(args.pin)}\n", text, f"pin {args.pin}",
@@ -215,6 +227,12 @@ def main():
     command.add_argument("instance")
     command.add_argument("pin")
     command.set_defaults(run=def_untie)
+
+    command = commands.add_parser("def-move", help="move one placed cell sideways")
+    command.add_argument("def_file")
+    command.add_argument("instance")
+    command.add_argument("dx", type=int, help="in database units")
+    command.set_defaults(run=def_move)
 
     command = commands.add_parser("lef-layer", help="move a pin's shapes to another layer")
     command.add_argument("lef")
