@@ -22,6 +22,23 @@ scheme = "qualified"
 from = ["spare_regs_4_sdfhx1_1"]
 reason = "the spare flip-flop that holds status_held[152], the EMPTY_WINDOW bit of the held status word, stays unchanged until the AXI side has seen the synchronised toggle, as the other held bits do"
 
+# Committed hand-off views of release 1.1, against those that make eco-view-files writes from the ECO'd layout
+[[rebuilt]]
+committed = "views/1.1/ibiza_prs.lef"
+built = "build/eco/views/ibiza_prs.lef"
+
+[[rebuilt]]
+committed = "views/1.1/*.lib"
+built = "build/eco/views/*.lib"
+
+[[rebuilt]]
+committed = "views/1.1/*.sdc"
+built = "build/eco/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/1.1/*.rpt"
+built = "build/eco/views/*.rpt"
+
 # Planted faults of the release 1.1 checks
 [[fault]]
 name = "eco_patch_drift"
