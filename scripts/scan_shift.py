@@ -490,20 +490,20 @@ def main():
     # spare flip-flops stay off the chains, every input tied low
     # A spare that a metal-only change uses takes data and a clock, and keeps its scan pins tied low.
     spares = {name for name in scan_flops if name.startswith("spare_")}
-    used = set()
+    in_use = set()
     if args.used:
-        used = {line.split()[0] for line in args.used.read_text().splitlines() if line.strip()}
-        if not used <= spares:
-            sys.exit(f"scan: {args.used} names flip-flops that are not spares: {', '.join(sorted(used - spares))}")
+        in_use = {line.split()[0] for line in args.used.read_text().splitlines() if line.strip()}
+        if not in_use <= spares:
+            sys.exit(f"scan: {args.used} names flip-flops that are not spares: {', '.join(sorted(in_use - spares))}")
     tie_nets = {bit for cell, pins in netlist.instances.values() if cell.startswith("TIELO")
                 for bits in pins.values() for bit in bits}
     untied = sorted(name for name in spares
                     if any(bit not in tie_nets for pin, bits in netlist.instances[name][1].items()
-                           if pin in (("SE", "SI") if name in used else ("CLK", "D", "SE", "SI")) for bit in bits))
+                           if pin in (("SE", "SI") if name in in_use else ("CLK", "D", "SE", "SI")) for bit in bits))
     chained = sorted(spares & stitched)
     verdict("spares", not untied and not chained,
             f"{len(spares)} spare flip-flops off the chains with their inputs tied low"
-            + (f", {len(used)} of them in use with their scan pins tied low" if used else "")
+            + (f", {len(in_use)} of them in use with their scan pins tied low" if in_use else "")
             + (f"; in a chain: {', '.join(chained[:5])}" if chained else "")
             + (f"; not tied: {', '.join(untied[:5])}" if untied else ""))
 
