@@ -333,7 +333,7 @@ equivalence: $(SCAN_NETLIST)
 
 # The test command of continuous integration
 # Every step runs, and the last line counts the steps that passed and failed.
-.PHONY: test model-test signoff-sources
+.PHONY: test model-test signoff-sources signoff-sources-1.1
 
 model-test:
 	python3 -m pytest -q model/tests
@@ -341,8 +341,13 @@ model-test:
 signoff-sources:
 	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_sources
 
+# The same checks of release 1.1's sources, on the patched copy
+signoff-sources-1.1: eco-sources
+	signoff run $(SIGNOFF_1_1) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_sources_1_1
+
 test:
-	scripts/run_checks.sh model-test unit xcheck bench-checks signoff-sources place equivalence early check-floorplan
+	scripts/run_checks.sh model-test unit xcheck bench-checks signoff-sources place equivalence early check-floorplan \
+	  eco-test eco-runs-1.0 signoff-sources-1.1
 
 # The bench on the final netlist in the project's simulator
 # It stands in for the sign-off's own gate simulation of the routed netlist (see signoff/pending).

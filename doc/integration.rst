@@ -467,6 +467,23 @@ Shift and capture are both timed in the shift mode's constraints, at
 scan_clk, with scan_en in the scan ports' window. At the top, time them
 with the shift models (see Timing models).
 
+Release 1.1 holds its three new registers in spare flip-flops whose scan
+pins stay tied low, so the chains, their lengths and their polarities are
+those of release 1.0 (traced and shifted in the ECO'd netlist by the
+project's scan shift check). Those three registers (``event_pending[6]``
+and ``status_held[152]`` on clk_core, ``sticky[7]`` on aclk) cannot be
+loaded or observed through the chains. In test_mode scan_clk still clocks
+them, so they take their functional next value at every shift and capture
+pulse. A scan pattern set that treats them as plain non-scan flip-flops
+leaves untested the stuck-at faults of the three flip-flops and of the 19
+spare gates around them (all the change's gates but the read-data AO22): the
+empty level of the eight has_profile bits, the pending and held logic of the
+core side, and the set, clear and output terms of sticky bit 15. The AO22 that now drives bit 15 of the read data is
+tested only where sticky bit 15 reads 0, and its other terms, the read data
+of release 1.0, then pass through it to ``r_data[15]``, a scan flip-flop.
+The nets that the change reads keep their release 1.0 loads and stay
+observed as before. No ATPG was run on either release.
+
 Power
 -----
 
@@ -498,7 +515,26 @@ drift units (see the design plan, Spare cells). Each is named
 each input is tied low by a TIELO cell, the flip-flops' clock pins too. To
 use one, take its inputs off the tie nets and route the change in metal; the
 spare flip-flops are on no scan chain, so a change that uses one leaves the
-chains as they are.
+chains as they are. Release 1.1 uses 20 gates and 3 flip-flops of the groups
+``queue_1``, ``regs_3`` and ``regs_4`` (see the record of the release 1.1
+layout ECO); 17 groups are untouched.
+
+Release 1.1
+-----------
+
+Release 1.1 adds STATUS bit 15, EMPTY_WINDOW (see the Ibiza-PRS interface).
+Its layout is release 1.0's with metal and vias changed on three groups of
+spare cells, so a top that holds release 1.0 changes nothing outside the
+register map: the ports, the pins and their order, the outline, the
+abstract, the supply straps and the clocking are those of release 1.0, as
+the sign-off's frozen comparison confirms against release 1.0's final DEF.
+Read the views of ``views/1.1/`` in place of ``views/``. Their LEF is the
+same file; the timing models differ from release 1.0's in the last digits,
+and the constraints count two port budgets from other reference pins of
+the same clocks, because three registers joined the trees and moved the mean
+arrival by less than 0.1 ps. The insertion reports give 327.5 ps at SS for
+clk_hi, as in release 1.0. Software reads bit 15 with the other sticky bits
+and clears it with STATUS_CLR bit 15.
 
 Estimates from the macros' typical views
 ----------------------------------------

@@ -8,13 +8,17 @@ removed, resized or moved, so the base layers of run 25 stay as they are. The
 ECO is ``flow/eco_1_1.tcl``, run by ``make eco-layout``. It reads run 25's
 ``6_final.odb``, rewires the spares, destroys the wires of every net it
 touched, routes them again (incremental global route, then detailed route)
-and writes ``6_final.odb``, ``.def``, ``.v`` and ``.spef`` into
-``build/eco/layout/``.
+and writes the result as the fill stage (``6_1_fill.odb``) of the flow's
+variant ``eco_1_1``. The flow's final stage and GDS step then write
+``6_final.odb``, ``.def``, ``.v``, ``.spef`` and ``.gds`` into
+``build/flow/results/asap7/ibiza_prs/eco_1_1/``, as they do for release 1.0.
 
-You run the steps in this order::
+``make signoff`` runs every step in order. By hand::
 
+   make final
    make eco-sources eco-synth
    make eco-layout ECO_BASE=<results folder of the release 1.0 layout>
+   make eco-view-files
    make eco-timing eco-equivalence eco-gatesim
 
 ``ECO_BASE`` defaults to the flow's own results folder. Its files are copied
@@ -187,13 +191,13 @@ used. The 17 other spare groups are untouched.
 Layout
 ------
 
-``make eco-layout`` took 20 s on three CPUs, detailed route included, in under
-1 GB. The router started with 2 metal-spacing violations on M2 and ended with
-0 after its second iteration. ``check_antennas`` found 0 net and 0 pin
-violations. No metal fill is needed: the layout of run 25 has none, and
-fill cells stay where they were because no cell moved. ``make
-eco-layout-check`` (``scripts/check_eco.py``) compares the start and the
-ECO'd DEF::
+``make eco-layout`` took 38 s on eight CPUs (laypnr 0.25.0), the flow's
+final stage and GDS step included, in under 1 GB. The router started with 2
+metal-spacing violations on M2 and ended with 0 after its second iteration.
+``check_antennas`` found 0 net and 0 pin violations. No metal fill is needed:
+the layout of run 25 has none, and fill cells stay where they were because no
+cell moved. ``make eco-layout-check`` (``scripts/check_eco.py``) compares the
+start and the ECO'd DEF::
 
    cells_added 0
    cells_removed 0
@@ -220,111 +224,101 @@ Timing
 ------
 
 ``make eco-timing`` extracts each layout with the platform's rules and times
-it in the full mode (``constraints/full.sdc`` on the built tree), one corner a
-session. The design's worst slack is the same before and after:
+it in each mode (``constraints/MODE.sdc`` on the built tree, the SPEF read
+before the constraints so that the port budgets follow the routed tree), one
+mode and corner a session. The design's worst slack is the same before and
+after, in ps:
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner
-     - Check
-     - Run 25 (start)
-     - ECO'd layout
-   * - SS
-     - setup
-     - 35.3 ps
-     - 35.3 ps
-   * - SS
-     - hold
-     - 34.1 ps
-     - 34.2 ps
-   * - FF
-     - setup
-     - 231.6 ps
-     - 231.6 ps
-   * - FF
-     - hold
-     - 12.9 ps
-     - 12.9 ps
+   * - Mode
+     - Setup at SS, run 25 (start)
+     - Setup at SS, ECO'd
+     - Hold at FF, run 25 (start)
+     - Hold at FF, ECO'd
+   * - full
+     - 35.3
+     - 35.3
+     - 12.9
+     - 12.9
+   * - half
+     - 198.2
+     - 198.2
+     - 12.9
+     - 12.9
+   * - shift
+     - 211.9
+     - 211.9
+     - 12.9
+     - 12.9
 
-.. list-table:: Worst slack of the new paths, in ps
+The sign-off's own timing of the ECO'd layout is in the sign-off section
+below.
+
+.. list-table:: Worst slack of the new paths in each mode, in ps (eco-timing)
    :header-rows: 1
 
    * - Endpoint
-     - Setup at SS
-     - Hold at FF
+     - Setup at SS (full, half, shift)
+     - Hold at FF (all three modes)
    * - ``event_pending[6]`` (``spare_regs_4_sdfhx1_0/D``)
-     - 371.3
+     - 371.3, 1160.7, 9281.9
      - 41.1
    * - ``status_held[152]`` (``spare_regs_4_sdfhx1_1/D``)
-     - 368.1
+     - 368.1, 1157.5, 9279.1
      - 40.8
    * - ``sticky[7]`` (``spare_regs_3_sdfhx1_0/D``)
-     - 599.0 (clk_core to aclk bound), 862.6 (aclk)
+     - 599.0 (clk_core to aclk bound), 862.6 (aclk), 8983.8 (scan_clk)
      - 38.7
    * - ``r_data[15]`` (``u_regs.u_bus.r_data[15]/D``)
-     - 391.8 (clk_core to aclk bound), 494.4 (aclk)
+     - 391.8 (clk_core to aclk bound), 494.4 (aclk), 8615.6 (scan_clk)
      - 70.4
 
-No pin is over its slew or capacitance limit in either layout at either
-corner, with the full mode's case analysis on the test ports. The longest new
-path runs from ``u_pwr.has_profile[0]`` through the empty
-level in ``queue_1`` to ``status_held[152]`` (365 ps of data path at SS).
+No pin is over its slew or capacitance limit in either layout in any mode at
+either corner. The longest new path runs from ``u_pwr.has_profile[0]``
+through the empty level in ``queue_1`` to ``status_held[152]`` (365 ps of
+data path at SS in the full mode).
 
 Function
 --------
 
-``make eco-equivalence`` compares the ECO'd netlist with the patched RTL in
+``make eco-equivalence`` compares the ECO'd netlist with the 1.1 RTL in
 functional mode, with the project's job (scan outputs off, ``scan_en`` and
-``test_mode`` held at 0). The spare flops keep their instance names in the
-layout, so the check reads a copy of the netlist in which the three flops
-carry the RTL register names (``eco_registers.txt``, written by the ECO
-script, through ``scripts/rename_instances.py``). No other name or
-connection differs.
+``test_mode`` held at 0) and the stages of the 1.1 synthesis as hints. The
+spare flops keep their instance names in the layout, so the check reads a
+copy of the netlist in which the three flops carry the RTL register names
+(``eco_registers.txt``, written by the ECO script, through
+``scripts/rename_instances.py``). It ends in EQUIVALENT (exit 0) after 33 s
+on eight threads.
 
-The check did not pass. It ends in no proof (``INCONCLUSIVE``, exit 2), so
-the target fails. Its report names two points that the hints do not
-decide::
-
-   ladder: budget-exhausted: 2 compare points are not decided: _17476_[0]@1, _17476_[1]@1
-
-``_17476_`` is ``u_ctx.table_value``, the register after ``comb_table`` in
-the context unit, which the ECO does not touch and whose RTL is the same in
-both releases. The table is read past its end for some configurations, where
-the RTL holds x. The hints are the stages of the patched copy's synthesis,
-and the likely cause, which was not confirmed, is that this synthesis filled
-those entries otherwise than release 1.0's did, so that its last stage and
-the layout's gates differ there. With the release 1.0
-stages alone nothing was decided (63,909 open points). The same two points
-stayed open with both sets of stages, with twice the time budget, and with a
-hand-made mix (not kept) of the patched copy's stages up to the word level
-and release 1.0's stages from the filling of x on. In the first run,
-before the spare flops were renamed, ``r_data[15]`` was open as well. Two
-checks run alongside pass, but neither of them compares the ECO'd netlist:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Netlist
-     - Reference and hints
-     - Result
-   * - ECO'd netlist, spare flops renamed
-     - patched RTL, stages of its synthesis
-     - INCONCLUSIVE, exit 2, ``u_ctx.table_value[1:0]`` open (280 s)
-   * - release 1.0 final netlist (the start)
-     - frozen RTL, stages of release 1.0's synthesis (``make equivalence``)
-     - EQUIVALENT, exit 0
-   * - patched copy's synthesized netlist
-     - patched RTL, stages of its synthesis (``make equivalence``)
-     - EQUIVALENT, exit 0
-
-The ECO's function therefore rests on the gate-level runs below, and the
-equivalence of the layout netlist with release 1.1 is open.
+The first version of the 1.1 RTL left the comb tables of ``ctx`` short:
+``t6`` has six entries and ``t12`` twelve, and the 4-bit offset can read past
+their ends, where the text gives x. Each synthesis fills such x as it likes.
+Release 1.0's gates and the first 1.1 synthesis filled
+``u_ctx.table_value[1:0]`` differently there, and with the stages of that
+synthesis as hints the check ended without a proof on exactly those two bits
+(INCONCLUSIVE, exit 2, 280 s). The values of release 1.0's gates were read
+from run 25's final netlist (a Yosys SAT query of the next value of
+``table_value`` for every comb and offset with the scheduler in its
+parameter state, with the cells' functions taken from the kit's Liberty; the
+script was not kept): ``t6[6]`` = 0, ``t6[7]`` = 7, and ``t12[12]`` to
+``t12[15]`` = 3, 11, 4 and 10. Every entry within the tables read as the
+text gives. The 1.1 RTL now writes the tables with 2^n entries and these
+values, which no PRS of at most 12 symbols reads, so the text has no x there
+and its synthesis agrees with the layout. The same query on the first 1.1
+synthesis read the same values for comb 6, and its values for comb 12 were
+not read to the end.
 
 ``make eco-gatesim`` runs the patched bench on the ECO'd netlist in the
 simulator, in the patched copy, with cell models that the script writes
-from the kit's Liberty files. ``make eco-gatesim ECO_NETLIST=build/eco/start/6_final.v`` runs the
-three new runs on the release 1.0 netlist, where they must fail.
+from the kit's Liberty files. The runs ``empty_window`` (which now also
+holds the clear within and after the status lag, formerly the run
+``empty_clear``), ``reported`` and ``workload`` pass (107 s together). ``make
+eco-gatesim ECO_NETLIST=build/eco/start/6_final.v`` runs the new runs on
+the release 1.0 netlist, where they must fail; the results below are of the
+first version of the runs, before ``empty_clear`` was folded into
+``empty_window``.
 
 .. list-table::
    :header-rows: 1
@@ -348,14 +342,23 @@ three new runs on the release 1.0 netlist, where they must fail.
      - pass (60 s)
      - not run
 
-The release 1.0 netlist fails at the same times as the frozen RTL does in
-``make eco-runs-1.0``. The X in those STATUS words is bit 13,
-SLEEP_RESTART. A probe run of ``empty_window`` (a monitor of the read data
-added to the file list, not kept) printed ``rdata 0000X00f`` from 36,789 ns
-on, on the release 1.0 and on the ECO'd netlist alike, where the RTL reads 0.
-It is a property of the release 1.0 gate netlist in a four-state start, not
-of the ECO, and the runs compare bit 15 alone there. Its cause was not
-looked for.
+The X in those STATUS words is bit 13, SLEEP_RESTART. A probe run of
+``empty_window`` (a monitor of the read data added to the file list, not
+kept) printed ``rdata 0000X00f`` from 36,789 ns on, on the release 1.0 and on
+the ECO'd netlist alike, where the RTL reads 0. It is a property of the
+release 1.0 gate netlist in a four-state start, not of the ECO, and the runs
+compare bit 15 alone there. Its cause was not looked for.
+
+Scan
+----
+
+The three spare flip-flops that the change uses keep ``SE`` and ``SI`` on
+their tie cells, so they stay off the 16 chains. ``make
+eco-scan-shift-final`` traces the chains of the ECO'd netlist and shifts
+them in the simulator: 16 chains, 15,299 flip-flops, the 40 spare
+flip-flops off the chains, and the three in use with their scan pins tied
+(``--used`` names them; their D and clock pins may then be connected). What
+this leaves untested by scan is in the integration notes, Test.
 
 Own checks on bad inputs
 ------------------------
