@@ -360,6 +360,49 @@ flip-flops off the chains, and the three in use with their scan pins tied
 (``--used`` names them; their D and clock pins may then be connected). What
 this leaves untested by scan is in the integration notes, Test.
 
+Sign-off
+--------
+
+Run 28 is ``signoff run signoff/ibiza_prs_1_1.toml --record`` on this
+layout (eight jobs, 34 minutes)::
+
+   SIGNOFF PASS ibiza_prs-1.1: 30 passed; not applicable: antenna, levels, faults, record
+
+A run before it without ``--record`` and without the committed views had
+passed every group but ``record``, which had no row for release 1.1 yet.
+
+.. list-table:: Excerpts of run 28
+   :header-rows: 1
+
+   * - Group
+     - Result
+   * - frozen
+     - 5 of 5 (ports, pins, pin order, outline, base layers against release
+       1.0's final DEF); ``cells_added`` 0, ``cells_removed`` 0,
+       ``cells_resized`` 0, ``cells_moved`` 0, ``nets_rerouted`` 49
+   * - slack
+     - 66 of 66; setup +36.9 ps (full, SS), hold +6.9 ps (shift, FF)
+   * - crossings
+     - 16 of 16, with the entry for ``spare_regs_4_sdfhx1_1``
+   * - equiv, rtl
+     - 6 of 6 and 7 of 7
+   * - bench, gatesim
+     - 19 of 19 and 24 of 24, the twelve runs of the patched bench
+   * - mutants
+     - 28 of 30 caught (93.3%), 17 of 20 in control (85%)
+   * - power, ir
+     - 70.5 mW at TT; 0.85% static drop on VDD
+   * - drc, lvs
+     - 3 of 3 and 7 of 7
+   * - rebuilt
+     - 15 of 15, the views of ``views/1.1/``
+
+The sign-off's hold figure fell from 7.06 ps (run 25) to 6.89 ps on the
+same shift-mode path at FF, ``u_regs.u_bus.hold_trp[353]`` to
+``u_regs.u_core.trp_cfg[353]``, whose data cells and wires did not change.
+The two clock leaves that took the new flip-flops carry more load since;
+whether this path's clocks pass through them was not traced.
+
 Own checks on bad inputs
 ------------------------
 
@@ -380,31 +423,33 @@ Own checks on bad inputs
    * - ``make eco-gatesim``
      - the release 1.0 netlist
      - the three new runs fail, as in the table above
+   * - ``make eco-equivalence``
+     - ECO'd netlist with pin A of ``spare_queue_1_nor2x1_1`` tied low
+     - ``Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the
+       registers was found``, about 6 minutes on eight threads; the target
+       fails
+   * - ``make eco-scan-shift-final``
+     - ECO'd netlist with SE of ``spare_regs_3_sdfhx1_0`` on scan_en
+     - ``scan: spares FAIL ... 3 of them in use with their scan pins tied
+       low; not tied: spare_regs_3_sdfhx1_0``
+   * - ``make eco-sources``
+     - ``rtl/pwr.sv`` with the port ``report_drops`` renamed
+     - ``Hunk #1 FAILED at 33`` in ``rtl/pwr.sv``, so the target fails
+
+The release run of the sign-off plants four of these again (see the record
+of the own checks, Release 1.1).
 
 Not run
 -------
 
-* No group of the sign-off ran on the ECO'd layout, so DRC, LVS, the
-  sign-off's extraction and timing in every mode, crossings and its
-  ``[frozen]`` comparison are open. Timing was run in the full mode only, at
-  SS and FF, with this layout's own extraction. The half and shift modes
-  were not timed.
-* Before the sign-off can judge this layout, its configuration needs entries
-  that release 1.0 does not have: ``[frozen]`` with the start layout, listing
-  under ``except`` the three spare flops that joined the clock tree (clk_core
-  leaf ``clknet_leaf_15__2784_``, aclk leaf ``clknet_leaf_46__2783_``)
-  because a metal-only ECO can clock a new register only from an existing
-  leaf; a crossing entry for ``spare_regs_4_sdfhx1_1`` to
-  ``spare_regs_3_sdfhx1_0``, the held bit that crosses to aclk under the
-  existing crossing of ``u_regs.u_core.status_held``; and possibly
-  ``[[allow]]`` entries for the six tie cells that now drive nothing. None of
-  these were written.
-* ``make eco-equivalence`` was not run on a bad input, because it does not
-  pass on the ECO'd netlist.
-* No GDS was written from the ECO'd layout, and no layout picture.
+* No ATPG on either release; what the three non-scan registers leave
+  untested is in the integration notes, Test.
+* No layout picture of the ECO'd layout: it differs from run 25's in 49 nets
+  alone.
 * The spare flops carry spare names, while the sign-off's checks and the
   project's reports name registers by their RTL names. The equivalence check
   renames them in a copy only.
-* The scan chains were not shifted on the ECO'd netlist (``scan-shift-final``).
-  The chains are not touched by the ECO.
-* The hand-off views (LEF, Liberty, SDC) were not written again.
+* ``make eco-timing`` is a report: it has no bar, and the sign-off judges
+  timing.
+* STATUS bit 13 reads X in the four-state gate runs of both netlists; its
+  cause was not looked for (see Function).

@@ -66,6 +66,15 @@ Registers and logic
      - read data bit 15 of STATUS: ``sticky[7]`` in the read multiplexer,
        beside the bit-15 terms of the other registers
 
+The patch also writes out the comb tables of ``ctx`` to 2^n entries
+(``t6[6:7]`` = 0 and 7, ``t12[12:15]`` = 3, 11, 4 and 10), the values that
+release 1.0's gates give where the text of release 1.0 reads past the
+tables' ends and gives x. No PRS of at most 12 symbols reads them. Without
+them a synthesis of the patched text may fill those x otherwise than
+release 1.0's did, and the metal-only change of release 1.0's layout could
+not be proved equal to the text (see the record of the release 1.1 layout
+ECO, Function).
+
 ``status_copy`` grows by the same field, but nothing reads it, as nothing
 reads its six event bits in release 1.0. Synthesis removes all seven. The
 held word crosses to aclk under the existing crossing entry of
@@ -112,6 +121,13 @@ The same thirteen runs also pass when built with Verilator, as the sign-off
 builds its bench, at seed 1. The three new runs pass there at seeds 2 to 9
 as well. They take 0.5 s (``empty_window``), 3.2 s (``reported``) and
 1.0 s (``empty_clear``).
+
+The sign-off allows twelve runs, so ``empty_clear`` was then folded into
+``empty_window``, which runs it after its own steps from a second power-up,
+and the bench takes the case folder from ``+cases``, since the sign-off runs
+it from the project's top. The figures above are of the thirteen runs. The
+twelve runs pass in the sign-off of release 1.1 (run 28: bench 19 of 19,
+gate simulation 24 of 24) and in ``make eco-test``.
 
 ``make eco-runs-1.0`` runs the three new runs against the frozen ``rtl/``.
 Each ends in BENCH FAIL, and its first error is::
@@ -172,11 +188,8 @@ sets. The run now reads bit 15 alone there.
 Not run
 -------
 
-* The layout side of the ECO, the equivalence of a changed netlist with the
-  patched RTL, timing of the new paths after layout, and the bench on a
-  netlist. The ECO is not made yet.
-* No group of the sign-off on the patched copy, so its bench, coverage and
-  mutant checks have not seen the new RTL.
+* The layout side is in the record of the release 1.1 layout ECO, and the
+  sign-off of the patched copy in its run 28.
 * No run writes a W1C of bit 15 in the very aclk cycle in which the set
   arrives. The RTL keeps a set of that cycle, as for the other sticky bits,
   but only by reading.
