@@ -44,7 +44,7 @@ built = "build/eco/views/*.rpt"
 name = "eco_patch_drift"
 build = "python3 tests/faults/damage.py replace rtl/pwr.sv 'output logic [15:0]            report_drops' 'output logic [15:0]            drop_count'"
 command = "make eco-sources"
-says = "does not apply cleanly"
+says = "FAIL  eco-sources: eco/rtl.patch does not apply cleanly"
 release = true
 
 [[fault]]
