@@ -329,3 +329,52 @@ files that they damage: the placed DEF (``floorplan_re_valid_south``,
 signoff`` now writes both and runs the floorplan check, the scan shift of the
 placed netlist and its equivalence with the other own checks, and the next
 release run (run 27) planted the faults again and caught all fourteen (``PASS  faults  14 of 14 items passed``).
+
+Release 1.1
+-----------
+
+The checks of release 1.1 and the changed copies that they failed on (none
+kept) are in the record of the release 1.1 layout ECO, Own checks on bad
+inputs, and the record of EMPTY_WINDOW in release 1.1, Faulty copies. The
+release configuration ``signoff/ibiza_prs_1_1.toml`` plants four of them
+again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Command
+     - Damage
+     - Message
+   * - ``eco_patch_drift``
+     - ``make eco-sources``
+     - ``rtl/pwr.sv`` with the port ``report_drops`` renamed, so that the
+       RTL patch no longer applies exactly
+     - ``does not apply cleanly``
+   * - ``eco_layout_cell_moved``
+     - ``make eco-layout-check``
+     - ECO'd DEF with ``spare_regs_2_invx2_0`` moved by 54 nm
+       (``damage.py def-move``)
+     - ``1 cells moved``
+   * - ``eco_gatesim_sticky_stuck``
+     - ``make eco-gatesim ECO_GATE_TESTS=empty_window``
+     - ECO'd netlist with D of ``spare_regs_3_sdfhx1_0`` (``sticky[7]``)
+       tied low
+     - ``ERROR``
+   * - ``eco_equivalence_empty_gate_stuck``
+     - ``make eco-equivalence``
+     - ECO'd netlist with pin A of ``spare_queue_1_nor2x1_1`` (in the empty
+       level) tied low
+     - ``Verdict: INCONCLUSIVE``
+
+In run 29 (``--release`` on the build of ``make signoff`` of commit
+87cd800) three of them were caught: ``eco_layout_cell_moved``,
+``eco_gatesim_sticky_stuck`` and ``eco_equivalence_empty_gate_stuck`` each
+read ``the command exited with 2 and printed`` its message, the four in 348
+s. ``eco_patch_drift`` failed as an entry: ``the command prints 'does not
+apply cleanly' without the fault too``, because make prints the recipe of
+``eco-sources``, whose echo holds that text. The entry now quotes ``FAIL
+eco-sources: eco/rtl.patch does not apply cleanly``, which the target prints
+only when the RTL patch fails; the damaged copy printed ``Hunk #1 FAILED at
+33`` when the patch was tried on it by hand. No release run with the changed
+entry is recorded here.
