@@ -248,6 +248,20 @@ image: final
 	  $(PIN) openroad -no_init -no_splash -exit flow/save_image.tcl > $(BUILD)/image/image.log 2>&1
 	convert $(BUILD)/image/route.png -colors 32 $(LAYOUT_IMAGE)
 
+# Picture of release 1.1's change: the touched nets and the cells that drive the new ones, around the three spare groups
+# Highlights need the viewer itself, so this runs it off screen.
+ECO_IMAGE ?= runs/eco_route.png
+.PHONY: eco-image
+eco-image:
+	mkdir -p $(ECO_DIR)/image
+	chmod 700 $(ECO_DIR)/image
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(ECO_DIR))/image LAYOUT_DEF=$(ECO_LAYOUT)/6_final.def \
+	  LAYOUT_NETS=$(ECO_LAYOUT)/eco_nets.txt LAYOUT_IMAGE=$(abspath $(ECO_DIR))/image/eco_route.png \
+	  LAYOUT_IMAGE_WIDTH=800 PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PIN) openroad -no_init -no_splash -gui flow/save_image.tcl > $(ECO_DIR)/image/image.log 2>&1
+	grep '^Image:' $(ECO_DIR)/image/image.log
+	convert $(ECO_DIR)/image/eco_route.png -colors 32 $(ECO_IMAGE)
+
 # Constraints and taps on the placed design
 early: place $(RESULTS)/3_place.def
 	signoff run $(SIGNOFF) --early $(RESULTS)/3_place.def --out $(BUILD)/signoff_early
