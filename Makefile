@@ -363,8 +363,7 @@ test:
 	scripts/run_checks.sh model-test unit xcheck bench-checks signoff-sources place equivalence early check-floorplan \
 	  eco-test eco-runs-1.0 signoff-sources-1.1
 
-# The bench on the final netlist in the project's simulator
-# It stands in for the sign-off's own gate simulation of the routed netlist (see signoff/pending).
+# The bench's main runs on the final netlist in the project's simulator
 FINAL_NETLIST := $(CHECK_DIR)/final/$(TOP).v
 GATE_TESTS ?= workload half axi limits
 
@@ -528,6 +527,13 @@ eco-equivalence:
 	python3 scripts/rename_instances.py $(ECO_EQ_NETLIST) $(ECO_CHECK_DIR)/eq_netlist.v \
 	  --names $(ECO_LAYOUT)/eco_registers.txt
 	$(call EQUIVALENCE,$(ECO_CHECK_DIR)/eq_netlist.v,$(CELL_LIBS) $(MACRO_LIBS),scan_out,$(ECO_EQ_DIR))
+
+# The comb table entries past the comb size that release 1.0's final netlist gives, against those of eco/rtl.patch
+.PHONY: eco-table-values
+eco-table-values:
+	test -s $(RESULTS)/6_final.v || { echo "FAIL  eco-table-values: no $(RESULTS)/6_final.v, run make final first"; exit 1; }
+	$(CHECK_PIN) python3 scripts/comb_table_values.py --netlist $(RESULTS)/6_final.v --liberty $(CELL_LIBS) \
+	  --patch eco/rtl.patch
 
 # The patched bench's new runs and the workload on the ECO'd netlist, run in the patched copy
 # ECO_NETLIST and ECO_GATE_DIR name another netlist and folder, for example the start netlist, where the new runs

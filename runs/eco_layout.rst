@@ -220,6 +220,16 @@ unchanged. Six tie cells now drive nothing: the group tie cells
 a clock pin, and the per-pin ties on the D pins of the three flops and on the
 clock pin of ``spare_regs_4_sdfhx1_1``.
 
+.. image:: eco_route.png
+   :width: 480
+
+The picture above (``make eco-image``, drawn from the ECO'd DEF of the
+release build of commit 922fe79) frames the three spare groups with 15 um
+around them. The 48 touched nets are drawn in green and the 20 cells that
+drive the new nets in magenta, over the other cells. ``regs_3`` (upper
+left) and ``regs_4`` (lower left) lie west of the profile store's macro
+(``u_cmp.u_store``), and ``queue_1`` east of it.
+
 Timing
 ------
 
@@ -298,17 +308,38 @@ their ends, where the text gives x. Each synthesis fills such x as it likes.
 Release 1.0's gates and the first 1.1 synthesis filled
 ``u_ctx.table_value[1:0]`` differently there, and with the stages of that
 synthesis as hints the check ended without a proof on exactly those two bits
-(INCONCLUSIVE, exit 2, 280 s). The values of release 1.0's gates were read
-from run 25's final netlist (a Yosys SAT query of the next value of
+(INCONCLUSIVE, exit 2, 280 s). The values of release 1.0's gates were first
+read from run 25's final netlist by a Yosys SAT query of the next value of
 ``table_value`` for every comb and offset with the scheduler in its
-parameter state, with the cells' functions taken from the kit's Liberty; the
-script was not kept): ``t6[6]`` = 0, ``t6[7]`` = 7, and ``t12[12]`` to
-``t12[15]`` = 3, 11, 4 and 10. Every entry within the tables read as the
-text gives. The 1.1 RTL now writes the tables with 2^n entries and these
-values, which no PRS of at most 12 symbols reads, so the text has no x there
-and its synthesis agrees with the layout. The same query on the first 1.1
-synthesis read the same values for comb 6, and its values for comb 12 were
-not read to the end.
+parameter state, which was not kept: ``t6[6]`` = 0, ``t6[7]`` = 7, and
+``t12[12]`` to ``t12[15]`` = 3, 11, 4 and 10. Every entry within the tables
+read as the text gives. The 1.1 RTL now writes the tables with 2^n entries
+and these values, which no PRS of at most 12 symbols reads, so the text has
+no x there and its synthesis agrees with the layout. The same query on the
+first 1.1 synthesis read the same values for comb 6, and its values for comb
+12 were not read to the end.
+
+``make eco-table-values`` (``scripts/comb_table_values.py``) now reads the
+same entries again and compares them with ``eco/rtl.patch``. It traces the
+data pins of ``u_ctx.table_value`` back to register outputs in release 1.0's
+final netlist, evaluates the cone for every value of those outputs with the
+cells' functions from the kit's Liberty, finds the one state code in which
+the register loads, and keeps the register polarities at which every entry
+within the tables reads as the RTL gives. On the final netlist of the release
+build of commit 922fe79 (the same layout as run 25) it printed::
+
+   tables: 46 gates and 14 register outputs in the cone
+   tables: loads with the state outputs at 1010
+   tables: 1 of 1024 register polarities give the RTL's entries
+   tables: netlist t6  = [0, 3, 1, 4, 2, 5, 0, 7]
+   tables: netlist t12 = [0, 6, 3, 9, 1, 7, 4, 10, 2, 8, 5, 11, 3, 11, 4, 10]
+   PASS  tables: eco/rtl.patch writes the entries that the netlist gives (26 s)
+
+The state code is that of the parameter state (5) through the flip-flops'
+inverted outputs. With ``t12[15]`` changed from 10 to 9 in a copy of the
+patch it printed ``FAIL  tables: ... writes other table entries than the
+netlist gives`` and exited with 1. The check is not part of ``make
+signoff``.
 
 ``make eco-gatesim`` runs the patched bench on the ECO'd netlist in the
 simulator, in the patched copy, with cell models that the script writes
@@ -435,6 +466,10 @@ Own checks on bad inputs
    * - ``make eco-sources``
      - ``rtl/pwr.sv`` with the port ``report_drops`` renamed
      - ``Hunk #1 FAILED at 33`` in ``rtl/pwr.sv``, so the target fails
+   * - ``make eco-table-values``
+     - a copy of ``eco/rtl.patch`` with ``t12[15]`` = 9
+     - ``FAIL  tables: ... writes other table entries than the netlist
+       gives``, exit 1
 
 The release run of the sign-off plants four of these again (see the record
 of the own checks, Release 1.1).
@@ -444,8 +479,8 @@ Not run
 
 * No ATPG on either release; what the three non-scan registers leave
   untested is in the integration notes, Test.
-* No layout picture of the ECO'd layout: it differs from run 25's in 49 nets
-  alone.
+* No picture of the whole ECO'd layout is kept: it differs from run 25's in
+  49 nets alone.
 * The spare flops carry spare names, while the sign-off's checks and the
   project's reports name registers by their RTL names. The equivalence check
   renames them in a copy only.
