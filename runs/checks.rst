@@ -376,5 +376,6 @@ apply cleanly' without the fault too``, because make prints the recipe of
 ``eco-sources``, whose echo holds that text. The entry now quotes ``FAIL
 eco-sources: eco/rtl.patch does not apply cleanly``, which the target prints
 only when the RTL patch fails; the damaged copy printed ``Hunk #1 FAILED at
-33`` when the patch was tried on it by hand. No release run with the changed
-entry is recorded here.
+33`` when the patch was tried on it by hand. In run 30 (``--release`` on the
+build of ``make signoff`` of commit 922fe79) all four were caught (``PASS
+faults 4 of 4 items passed, 350 s``).

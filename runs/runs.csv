@@ -27,3 +27,4 @@ run,netlist,change,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 27,RTL of run 13,release run: make signoff in a fresh clone of 0519653; then --release,sign-off,36.9,0.0,7.1,- / -,0,33515
 28,RTL of run 13 with the release 1.1 patches,release 1.1: metal-only ECO of run 25 on 20 spare gates and 3 spare flip-flops; sign-off with --record,sign-off,36.9,0.0,6.9,- / -,0,33515
 29,RTL of run 13 with the release 1.1 patches,release run of release 1.1: make signoff in a fresh clone of 87cd800 (SIGNOFF PASS); then --release (failed on the fault entry eco_patch_drift),sign-off,36.9,0.0,6.9,- / -,0,33515
+30,RTL of run 13 with the release 1.1 patches,release run of release 1.1: make signoff in a fresh clone of 922fe79 (SIGNOFF PASS); then --release (SIGNOFF PASS; all four faults caught),sign-off,36.9,0.0,6.9,- / -,0,33515
