@@ -819,3 +819,39 @@ minutes 51 seconds)::
    PASS  faults       14 of 14 items passed
    PASS  record       18 of 18 items passed
    SIGNOFF PASS ibiza_prs: 31 passed; not applicable: frozen, antenna, levels
+
+Run 31, release 1.0 after the shared settings moved
+---------------------------------------------------
+
+The settings that releases 1.0 and 1.1 share moved from
+``signoff/ibiza_prs.toml`` into ``signoff/ibiza_prs.common.toml``, which both
+configurations include. Run 31 is ``make signoff-1.0`` on the build of
+release 1.1's release run (run 30, a fresh clone of commit 922fe79), which
+reused that build's release 1.0 layout and wrote the views again. The
+command printed::
+
+   PASS  rebuilt      15 of 15 items passed, 3 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ibiza_prs: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with ``setup_slack_ns=0.036887 hold_slack_ns=0.007057 power_mw=70.53``, and
+the project's own checks::
+
+   === make clock-report FAILED after 36 s
+   === make clock-paths passed in 14 s
+   === make gatesim passed in 66 s
+   === make scan-shift-final passed in 14 s
+   === make xcheck passed in 1 s
+   === make slvt-share passed in 2 s
+   === make utilization passed in 1 s
+   === make ir-drop passed in 1590 s
+   === make check-floorplan passed in 5 s
+   === make scan-shift passed in 13 s
+   === make equivalence passed in 24 s
+   missed: clock-report
+   10 passed, 1 failed
+
+The clock report fails on the same two listed figures (220.9 ps of trunk
+and 387.6 ps of pulse at SS). The IR drop took longer than in run 27
+because other runs shared the machine. No ``--release`` run of release 1.0
+was made on this commit.

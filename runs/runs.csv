@@ -28,3 +28,4 @@ run,netlist,change,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 28,RTL of run 13 with the release 1.1 patches,release 1.1: metal-only ECO of run 25 on 20 spare gates and 3 spare flip-flops; sign-off with --record,sign-off,36.9,0.0,6.9,- / -,0,33515
 29,RTL of run 13 with the release 1.1 patches,release run of release 1.1: make signoff in a fresh clone of 87cd800 (SIGNOFF PASS); then --release (failed on the fault entry eco_patch_drift),sign-off,36.9,0.0,6.9,- / -,0,33515
 30,RTL of run 13 with the release 1.1 patches,release run of release 1.1: make signoff in a fresh clone of 922fe79 (SIGNOFF PASS); then --release (SIGNOFF PASS; all four faults caught),sign-off,36.9,0.0,6.9,- / -,0,33515
+31,RTL of run 13,make signoff-1.0 on the release build of 922fe79 (release 1.0 with the shared sign-off settings in their own file): SIGNOFF PASS,sign-off,36.9,0.0,7.1,- / -,0,33515
