@@ -404,7 +404,11 @@ clk_core is its first out of reset, and CORE_READY rises within 24 aclk
 cycles after that. Release aresetn with aclk running. A beat presented from
 the fifth rising edge of aclk after the release is accepted. Release
 rst_sleep_n with clk_sleep running, and the sleep counter counts from its
-fifth clk_sleep edge.
+fifth clk_sleep edge. After power-up, start the first window no earlier than
+the third clk_sleep edge after that release. The sleep reset reaches the
+restart flag through two delay registers without a reset, so the flag has no
+defined value until the third clk_sleep edge after rst_sleep_n falls, and a
+window that starts earlier may or may not raise SLEEP_RESTART.
 
 To change the source, drive clk_sel (0 selects clk_hi, 1 selects clk_lo)
 between wake windows only, and keep both clocks running from the change

@@ -378,7 +378,28 @@ The X in those STATUS words is bit 13, SLEEP_RESTART. A probe run of
 kept) printed ``rdata 0000X00f`` from 36,789 ns on, on the release 1.0 and on
 the ECO'd netlist alike, where the RTL reads 0. It is a property of the
 release 1.0 gate netlist in a four-state start, not of the ECO, and the runs
-compare bit 15 alone there. Its cause was not looked for.
+compare bit 15 alone there.
+
+A second probe (a monitor of eleven register outputs of the restart path
+added to the file list of ``make eco-gatesim``, not kept) ran
+``empty_window`` on the ECO'd netlist of the release build of commit
+922fe79. The cause is the order of the bench's first reset. The sleep
+domain's reset reaches ``sleep_cnt`` through the reset synchronizer and the
+two delay registers ``sleep_delay``, which have no reset and are clocked by
+clk_sleep alone. The bench releases rst_sleep_n at 20 ns but starts
+clk_sleep only at 43 us, so ``sleep_delay`` and the restart flag stay
+unknown until 73.5 us and 104 us. The first window starts at about 0.3 us
+and samples the unknown restart flag. In the gates the unknown value passes
+through the scheduler's mux into ``ev_sleep_restart``, and from there into
+STATUS bit 13, until the bench's next reset at 108.8 us. The RTL's
+``if (win_start && restart_seen)`` takes its else branch on an unknown
+condition, so the RTL reads 0 there. After the second reset, which the bench
+gives with clk_sleep running, every register of the path is known, and bit
+13 is set by the restart as the interface specifies. The integration notes
+already ask for rst_sleep_n to be released with clk_sleep running. After
+power-up the restart flag has no defined value until the third clk_sleep
+edge after rst_sleep_n falls, and the integration notes now say when the
+first window may start.
 
 Scan
 ----
@@ -486,5 +507,8 @@ Not run
   renames them in a copy only.
 * ``make eco-timing`` is a report: it has no bar, and the sign-off judges
   timing.
-* STATUS bit 13 reads X in the four-state gate runs of both netlists; its
-  cause was not looked for (see Function).
+* STATUS bit 13 reads X in the four-state gate runs of both netlists until
+  the bench's second reset, because the bench starts clk_sleep after its
+  first release of rst_sleep_n (see Function). The bench's start order was
+  not changed. Whether a window that starts within three clk_sleep edges of
+  a release raises SLEEP_RESTART is not tested.
