@@ -111,6 +111,7 @@ clock-report:
 	    grep '^Clock report' $(CLOCK_REPORTS)/$$mode.$$corner.log; \
 	  done; \
 	done
+	python3 scripts/clock_distortion.py $(CLOCK_REPORTS) --corners $(CLOCK_CORNERS) > $(CLOCK_REPORTS)/distortion.rpt
 	python3 scripts/clock_report.py $(CLOCK_REPORTS) --corners $(CLOCK_CORNERS) --run "$(CLOCK_RUN)"
 
 # Clock paths of clk_core in each mode, from the source port through the switch

@@ -49,17 +49,23 @@ if {$routed} {
 }
 
 # Read both edges of a clock at a pin, early and late, in ps
-# The falling edge's times include the source's fall time. A missing edge is left empty.
+# The falling edge's times include the source's fall time. A missing edge is left empty. Below an inverting cell
+# the source's rising edge arrives as a fall, so each edge takes the transition that the report gives it.
 proc edges {pin clock} {
   with_output_to_variable text { report_arrival -digits 3 $pin }
   set times {"" "" "" ""}
-  if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-    lset times 0 $early
-    lset times 1 $late
-  }
-  if {[regexp "\\($clock v\\) r \\S+ f (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-    lset times 2 $early
-    lset times 3 $late
+  foreach {edge index marker} {^ 0 {\^} v 2 v} {
+    if {![regexp "\\($clock $marker\\) r (\\S+) f (\\S+)" $text -> rise fall]} {
+      continue
+    }
+    set pair [expr {$edge eq "^" ? "$rise $fall" : "$fall $rise"}]
+    foreach value $pair {
+      if {[regexp {^(-?[0-9.]+):(-?[0-9.]+)$} $value -> early late]} {
+        lset times $index $early
+        lset times [expr {$index + 1}] $late
+        break
+      }
+    }
   }
   return $times
 }
@@ -267,14 +273,45 @@ if {[lindex $trace end 1] eq "port"} {
   puts "Clock report: no trace from a sink with both edges to the $master port"
 }
 
+# Write the tree's cells
+# Each cell between the core select and the sinks, with its parent and both edges at its clock input and output,
+# so that the distortion of every stage and of every sink's path can be summed.
+set tree_cells {}
+foreach row $rows {
+  set cell [get_cells -of_objects [driver_pin [get_pins [lindex $row 0]]]]
+  while {$cell ne "" && [get_full_name $cell] ne "u_clk.u_core_select" && ![dict exists $tree_cells [get_full_name $cell]]} {
+    set input [input_of $cell]
+    set upstream [expr {$input eq "" ? "" : [driver_pin $input]}]
+    set parent [expr {$upstream eq "" ? "" : [get_cells -of_objects $upstream]}]
+    set output [driver_pin [get_pins [lindex $row 0]]]
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+      set output $pin
+    }
+    dict set tree_cells [get_full_name $cell] [list [get_property $cell ref_name] \
+      [expr {$parent eq "" ? "" : [get_full_name $parent]}] \
+      [expr {$input eq "" ? {"" "" "" ""} : [edge_delays [edges $input clk_core]]}] [edge_delays [edges $output clk_core]]]
+    set cell $parent
+  }
+}
+set out [open $reports/tree.$mode.$corner.csv w]
+puts $out "# Cells of clk_core's tree, $mode mode, $corner corner, $stage; written by scripts/clock_report.tcl"
+puts $out "cell,type,parent,in_rise_early_ps,in_rise_late_ps,in_fall_early_ps,in_fall_late_ps,out_rise_early_ps,out_rise_late_ps,out_fall_early_ps,out_fall_late_ps"
+dict for {name fields} $tree_cells {
+  lassign $fields type parent in_edges out_edges
+  puts $out [join [list $name $type $parent {*}$in_edges {*}$out_edges] ,]
+}
+close $out
+puts "Clock report: [dict size $tree_cells] tree cells written to $reports/tree.$mode.$corner.csv"
+
 # Write the sinks
 set out [open $reports/sinks.$mode.$corner.csv w]
 puts $out "# Clock insertion of every sink of clk_core, $mode mode, $corner corner, $stage; written by scripts/clock_report.tcl"
-puts $out "sink,kind,early_ps,late_ps,switch_ps,trunk_ps,gate_leaf_ps,rise_early_ps,rise_late_ps,fall_early_ps,fall_late_ps"
+puts $out "sink,kind,early_ps,late_ps,switch_ps,trunk_ps,gate_leaf_ps,rise_early_ps,rise_late_ps,fall_early_ps,fall_late_ps,leaf"
 foreach row $rows {
   lassign $row name kind early late switch trunk gate_leaf rise_early rise_late fall_early fall_late
-  puts $out [format "%s,%s,%.1f,%.1f,%.1f,%.1f,%.1f,%s,%s,%s,%s" $name $kind $early $late $switch $trunk $gate_leaf \
-               $rise_early $rise_late $fall_early $fall_late]
+  set leaf [get_full_name [get_cells -of_objects [driver_pin [get_pins $name]]]]
+  puts $out [format "%s,%s,%.1f,%.1f,%.1f,%.1f,%.1f,%s,%s,%s,%s,%s" $name $kind $early $late $switch $trunk $gate_leaf \
+               $rise_early $rise_late $fall_early $fall_late $leaf]
 }
 close $out
 set out [open $reports/switch.$mode.$corner.txt w]
