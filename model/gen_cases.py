@@ -151,6 +151,7 @@ def case_lines(case, stream, result):
         "ps_region=0",
         f"reports={len(result.reports)}",
         f"profiles={len(result.profiles)}",
+        f"empty_window={int(result.empty)}",
         f"trps_per_symbol={','.join(str(count) for count in per_symbol)}",
         f"figure=profile_cycles_{'half' if case.half else 'full'}",
         f"figure_plan={PROFILE_PLAN[case.half]}",
@@ -283,6 +284,19 @@ def eight():
                 extra={"silent_trp": 6})
 
 
+# TRPs 0 and 3 lie outside symbols 0 and 1, and TRP 6, which would occupy them, is disabled
+def empty():
+    cfg = WindowConfig(symbols=2, threshold_shift=3, slot0=8, l0=0)
+    cfg.trps[0] = TrpConfig(True, comb=2, comb_offset=1, l_start=2, l_prs=2, n_id=77,
+                            k_start=0, n_prb=40, w0=30)
+    cfg.trps[3] = TrpConfig(True, comb=4, comb_offset=0, l_start=12, l_prs=2, n_id=78,
+                            k_start=0, n_prb=40, w0=30)
+    cfg.trps[6] = TrpConfig(False, comb=2, comb_offset=0, l_start=0, l_prs=2, n_id=79,
+                            k_start=0, n_prb=40, w0=30)
+    return Case("empty", True, cfg, symbols=2, end="count", band=(0, 480), seed=66,
+                extra={"disabled_trp": 6})
+
+
 # The drift run detunes clk_sleep by 100 ppm, so one sleep period lasts 37,503.75 clk_hi cycles.
 SLEEP_PERIOD = 37503.75
 CLK_HI_FS = 813802
@@ -398,7 +412,7 @@ def refusals():
 
 
 def all_cases():
-    return [workload(), half(), last_symbol(), eight(), drift_case()] + refusals()
+    return [workload(), half(), last_symbol(), eight(), drift_case(), empty()] + refusals()
 
 
 def main():

@@ -58,6 +58,11 @@ class WindowResult:
     accumulators: list
     profiles: list
 
+    # STATUS.EMPTY_WINDOW
+    @property
+    def empty(self):
+        return all(accumulator.profiles == 0 for accumulator in self.accumulators)
+
 
 # Register encoding
 

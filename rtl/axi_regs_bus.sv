@@ -265,17 +265,18 @@ module axi_regs_bus
   // status copy
   core_status_t status_copy;
   logic         status_take;
-  logic [5:0]   event_now;
-  logic [5:0]   event_flip;
+  logic [6:0]   event_now;
+  logic [6:0]   event_flip;
 
   assign status_take = status_seen & ~status_ack;
-  assign event_now   = {status_held.ev_report_drop,
+  assign event_now   = {status_held.ev_empty_window,
+                        status_held.ev_report_drop,
                         status_held.ev_sleep_restart,
                         status_held.ev_clk_abort,
                         status_held.ev_re_order,
                         status_held.ev_overrun,
                         status_held.ev_window_done};
-  assign event_flip  = status_take ? event_now : 6'd0;
+  assign event_flip  = status_take ? event_now : 7'd0;
 
   always_ff @(posedge aclk) begin
     if (link_rst) begin
@@ -301,7 +302,7 @@ module axi_regs_bus
   win_cfg_t               shadow_win;
   trp_cfg_t [NUM_TRP-1:0] shadow_trp;
   logic                   ps_region;
-  logic [6:0]             sticky;
+  logic [7:0]             sticky;
 
   // register words
   function automatic logic [31:0] window_word(win_cfg_t cfg);
@@ -352,7 +353,7 @@ module axi_regs_bus
     status_word[1]    = lo_active_seen;
     status_word[2]    = status_copy.window_active;
     status_word[3]    = status_copy.prediction_invalid;
-    status_word[14:8] = sticky;
+    status_word[15:8] = sticky;
   end
 
   // read multiplexer
@@ -658,8 +659,8 @@ module axi_regs_bus
   end
 
   // sticky status
-  logic [6:0] sticky_set;
-  logic [6:0] sticky_clear;
+  logic [7:0] sticky_set;
+  logic [7:0] sticky_clear;
 
   always_comb begin
     sticky_set    = '0;
@@ -670,9 +671,10 @@ module axi_regs_bus
     sticky_set[4] = event_flip[3];
     sticky_set[5] = event_flip[4];
     sticky_set[6] = event_flip[5];
+    sticky_set[7] = event_flip[6];
   end
 
-  assign sticky_clear = (write_plain & (aw_word == WORD_STATUS_CLR) & w_strb[1]) ? w_data[14:8] : 7'd0;
+  assign sticky_clear = (write_plain & (aw_word == WORD_STATUS_CLR) & w_strb[1]) ? w_data[15:8] : 8'd0;
 
   // An event in the cycle of a clear stays set, so none is lost.
   always_ff @(posedge aclk) begin

@@ -135,8 +135,9 @@ module axi_regs_core
   // since the previous word.
   logic [5:0] event_toggle;
   logic [5:0] event_toggle_last;
-  logic [5:0] event_pending;
-  logic [5:0] event_word;
+  logic [5:0] event_change;
+  logic [6:0] event_pending;
+  logic [6:0] event_word;
   logic       status_sample;
 
   assign event_toggle  = {core_status.ev_report_drop,
@@ -145,7 +146,13 @@ module axi_regs_core
                           core_status.ev_re_order,
                           core_status.ev_overrun,
                           core_status.ev_window_done};
-  assign event_word    = event_pending | (event_toggle ^ event_toggle_last);
+  assign event_change  = event_toggle ^ event_toggle_last;
+
+  // An empty window is a window-done event taken while pwr shows no profile.
+  // The profiles are cleared only by the next window start, at least two
+  // cycles after the flip, so the level still belongs to the window that
+  // flipped.
+  assign event_word    = event_pending | {event_change[0] & core_status.ev_empty_window, event_change};
   assign status_sample = !status_request && !status_ack_seen;
 
   always_ff @(posedge clk) begin
@@ -169,6 +176,7 @@ module axi_regs_core
     end else if (status_sample) begin
       status_held                  <= core_status;
       status_held.ev_report_drop   <= event_word[5];
+      status_held.ev_empty_window  <= event_word[6];
       status_held.ev_sleep_restart <= event_word[4];
       status_held.ev_clk_abort     <= event_word[3];
       status_held.ev_re_order      <= event_word[2];

@@ -336,13 +336,15 @@ module ctx
   end
 
   // comb offset tables
+  // Each table has 2^n entries, so that every index reads a defined value. The entries past the comb size are
+  // read only at symbol offsets of 12 and more, which a PRS of at most 12 symbols never gives, and hold zero.
   function automatic logic [3:0] comb_table(input logic [1:0] comb, input logic [3:0] index);
     logic [3:0] t4  [4];
-    logic [3:0] t6  [6];
-    logic [3:0] t12 [12];
+    logic [3:0] t6  [8];
+    logic [3:0] t12 [16];
     t4  = '{4'd0, 4'd2, 4'd1, 4'd3};
-    t6  = '{4'd0, 4'd3, 4'd1, 4'd4, 4'd2, 4'd5};
-    t12 = '{4'd0, 4'd6, 4'd3, 4'd9, 4'd1, 4'd7, 4'd4, 4'd10, 4'd2, 4'd8, 4'd5, 4'd11};
+    t6  = '{4'd0, 4'd3, 4'd1, 4'd4, 4'd2, 4'd5, 4'd0, 4'd0};
+    t12 = '{4'd0, 4'd6, 4'd3, 4'd9, 4'd1, 4'd7, 4'd4, 4'd10, 4'd2, 4'd8, 4'd5, 4'd11, 4'd0, 4'd0, 4'd0, 4'd0};
     case (comb)
       2'd0:    return {3'd0, index[0]};
       2'd1:    return t4[index[1:0]];

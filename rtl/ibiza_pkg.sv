@@ -30,8 +30,13 @@ package ibiza_pkg;
   } win_cfg_t;
 
   // core status mirrored to aclk; each unit flips an ev_ bit once for every
-  // event, and the held word sent to aclk carries them as raised flags
+  // event, and the held word sent to aclk carries them as raised flags.
+  // ev_empty_window is no toggle: on the core side it is high while the
+  // window has no profile, and it is taken with the flip of ev_window_done.
+  // It is the first field, so that the other fields keep their bit
+  // positions.
   typedef struct packed {
+    logic        ev_empty_window;
     logic        window_active;
     logic        prediction_invalid;
     logic        ev_window_done;

@@ -346,6 +346,7 @@ module ibiza_prs
   logic         cmp_idle;
   logic         ev_report_drop;
   logic [15:0]  report_drops;
+  logic         window_empty;
 
   pwr u_pwr (
     .clk            (clk_core),
@@ -379,7 +380,8 @@ module ibiza_prs
     .rpt_valid      (rpt_valid),
     .rpt_ready      (rpt_ready),
     .ev_report_drop (ev_report_drop),
-    .report_drops   (report_drops)
+    .report_drops   (report_drops),
+    .window_empty   (window_empty)
   );
 
   // compression and profile store
@@ -420,6 +422,7 @@ module ibiza_prs
     core_status.ev_clk_abort       = ev_clk_abort;
     core_status.ev_sleep_restart   = ev_sleep_restart;
     core_status.ev_report_drop     = ev_report_drop;
+    core_status.ev_empty_window    = window_empty;
     core_status.report_drops       = report_drops;
     core_status.window_count       = window_count;
     core_status.period             = period;

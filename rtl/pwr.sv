@@ -33,7 +33,8 @@ module pwr
   output logic                   rpt_valid,
   input  logic                   rpt_ready,
   output logic                   ev_report_drop,
-  output logic [15:0]            report_drops
+  output logic [15:0]            report_drops,
+  output logic                   window_empty
 );
 
   typedef enum logic [2:0] {
@@ -143,6 +144,9 @@ module pwr
       end
     end
   end
+
+  // no TRP of the window has a profile, held until the next window starts
+  assign window_empty = ~|has_profile;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -49,6 +49,7 @@ def test_case_matches_model(name):
     assert result.reports == reports
     assert result.store == store
     assert len(result.profiles) == int(settings["profiles"])
+    assert int(result.empty) == int(settings["empty_window"])
 
 
 def test_drift_second_window():

@@ -118,6 +118,21 @@ def test_fractional_drift_keeps_peak():
     assert wrapped[40] < 0.6 * taps[40]
 
 
+def test_empty_window():
+    cfg = one_trp(2)
+    cfg.trps[0].l_start = 9
+    cfg.trps[1] = TrpConfig(False, comb=2, l_start=2, l_prs=2, n_id=5, k_start=0, n_prb=50)
+    grids = [quantised(prs_grid(cfg, 1, i, False, [(80, 1.0)], 3000)) for i in range(2)]
+    silent = window.run_window(cfg, grids, False)
+    cfg.trps[0].l_start = 3
+    one = window.run_window(cfg, grids, False)
+    print(f"TRP 0 outside the window: {len(silent.reports)} reports, empty {silent.empty}; "
+          f"TRP 0 in symbol 3: {len(one.reports)} reports, empty {one.empty}")
+    assert silent.empty and silent.reports == [] and len(silent.store) == 128
+    assert window.run_window(cfg, [], False).empty
+    assert not one.empty and len(one.reports) == 1
+
+
 def test_symbol_schedule():
     cfg = WindowConfig(slot0=19, l0=12)
     positions = [window.symbol_position(cfg, i) for i in range(4)]
