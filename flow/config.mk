@@ -68,8 +68,9 @@ export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # BUFx8 is left out: its small first stage makes it slower than BUFx6f at every load up to 46 fF, and as the leaves
 # of the power unit's subtree (fan-out 43 to 49) it took 43 ps at SS where the IFFT's BUFx6f leaves took 37.
-export CLOCK_BUFFERS = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL \
-	BUFx4f_ASAP7_75t_SL
+# BUFx4f is left out too: with the inverting switch the tree builder made 241 of its leaves BUFx4f, and the sinks
+# behind them took the largest share of fall less rise (up to 9.9 ps at FF against 8.3 ps without them).
+export CLOCK_BUFFERS = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
 export CLOCK_MACRO_BUFFER = BUFx16f_ASAP7_75t_SL
 export CTS_ARGS = -buf_list {$(CLOCK_BUFFERS)} -root_buf BUFx24_ASAP7_75t_SL -no_inverters -apply_ndr none \
 	-max_skew 40 -max_slew 50

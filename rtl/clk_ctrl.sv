@@ -19,7 +19,8 @@ module clk_ctrl (
   output logic sleep_rst
 );
 
-  logic       clk_function;
+  logic       clk_function_n;
+  logic       scan_clk_n;
   logic       test_mode_n;
   logic       core_sync_n;
   logic [1:0] core_delay;
@@ -34,7 +35,7 @@ module clk_ctrl (
     .clk_lo    (clk_lo),
     .sel_lo    (clk_sel),
     .rst_n     (rst_core_n),
-    .clk_out   (clk_function),
+    .clk_out_n (clk_function_n),
     .lo_active (clk_lo_active)
   );
 
@@ -44,11 +45,19 @@ module clk_ctrl (
     .Y (test_mode_n)
   );
 
-  // The output pin of this cell is the source of the generated clock clk_core.
-  AO22x2_ASAP7_75t_R u_core_select (
-    .A1 (clk_function),
+  // scan_clk enters the core select inverted and is held high outside test mode. The select's delays on the
+  // functional clock depend on the level at B1, so a fixed level gives each edge one delay.
+  NAND2x1_ASAP7_75t_R u_scan_invert (
+    .A (scan_clk),
+    .B (test_mode),
+    .Y (scan_clk_n)
+  );
+
+  // The output pin of this cell is the source of the generated clock clk_core. It inverts both clocks back.
+  AOI22x1_ASAP7_75t_R u_core_select (
+    .A1 (clk_function_n),
     .A2 (test_mode_n),
-    .B1 (scan_clk),
+    .B1 (scan_clk_n),
     .B2 (test_mode),
     .Y  (clk_core)
   );

@@ -4,7 +4,7 @@ module clk_mux (
   input  logic clk_lo,
   input  logic sel_lo,
   input  logic rst_n,
-  output logic clk_out,
+  output logic clk_out_n,
   output logic lo_active
 );
 
@@ -45,11 +45,12 @@ module clk_mux (
     .gclk    (lo_gated)
   );
 
-  // merge the legs
-  OR2x2_ASAP7_75t_R u_merge (
+  // Merge the legs inverted. Every buffer delays its fall more than its rise, so the merge and the core select
+  // both invert and their two differences take the tree's back off each clk_core phase instead of adding to it.
+  NOR2x1_ASAP7_75t_SL u_merge (
     .A (hi_gated),
     .B (lo_gated),
-    .Y (clk_out)
+    .Y (clk_out_n)
   );
 
   assign lo_active = lo_enable;

@@ -110,9 +110,12 @@ if {$select_input eq ""} {
 }
 with_output_to_variable text { report_dcalc -from $select_input -to $core_pin -max -digits 3 }
 
-# Find the rising arc before its delay. A lazy quantifier makes the whole expression lazy in Tcl, which would
-# read the delay's first digit only.
+# Find the arc to the rising output before its delay, from a falling input where the select inverts. A lazy
+# quantifier makes the whole expression lazy in Tcl, which would read the delay's first digit only.
 set arc [string first {^ -> Y ^} $text]
+if {$arc < 0} {
+  set arc [string first {v -> Y ^} $text]
+}
 if {$arc < 0 || ![regexp -start $arc {Delay = ([0-9.]+)} $text -> select_delay]} {
   error "Clock report: no rising delay of [get_full_name $core_pin] in report_dcalc"
 }

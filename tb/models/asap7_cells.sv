@@ -21,14 +21,38 @@ module ICGx1_ASAP7_75t_R (
 
 endmodule
 
-// Two-input OR
-module OR2x2_ASAP7_75t_R (
+// Two-input NOR
+module NOR2x1_ASAP7_75t_SL (
   input  logic A,
   input  logic B,
   output logic Y
 );
 
-  assign Y = A | B;
+  assign Y = ~(A | B);
+
+endmodule
+
+// Two-input NAND
+module NAND2x1_ASAP7_75t_R (
+  input  logic A,
+  input  logic B,
+  output logic Y
+);
+
+  assign Y = ~(A & B);
+
+endmodule
+
+// AND-OR-invert 2-2
+module AOI22x1_ASAP7_75t_R (
+  input  logic A1,
+  input  logic A2,
+  input  logic B1,
+  input  logic B2,
+  output logic Y
+);
+
+  assign Y = ~((A1 & A2) | (B1 & B2));
 
 endmodule
 
