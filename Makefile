@@ -31,7 +31,7 @@ PLACE_SCRIPTS := flow/post_place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl
 CTS_SCRIPTS := flow/pre_cts.tcl flow/post_cts.tcl flow/clock_trunk.tcl flow/port_buffers.tcl
 ROUTE_SCRIPTS := flow/pre_route.tcl flow/eco.tcl flow/port_buffers.tcl constraints/half.sdc constraints/shift.sdc
 
-.PHONY: synth place cts route final clock-report clock-paths signoff signoff-1.0 early ci check-floorplan clean
+.PHONY: synth place cts route final clock-report clock-paths signoff early ci check-floorplan clean
 
 # Stage inputs by content
 # A stamp holds the hashes of a stage's inputs and is written again only when one of them changes, so that a file
@@ -142,12 +142,12 @@ port-slack:
 	done
 	python3 scripts/port_slack.py $(PORT_REPORTS) --run "$(PORT_RUN)" --csv $(PORT_REPORTS)/port_slack.csv
 
-# Sign-off of release 1.0 on the final layout
+# Sign-off on the final layout
 # The views are written first, since the sign-off compares the committed views with them. The project's own
 # checks run even when the views or the command fail, and any failure fails the target. The checks of the placed
 # design run again here, so that the build holds the placed DEF and netlist in which a release run of the
-# sign-off plants its faults. make signoff signs off release 1.1 (at the end of this file).
-signoff-1.0: final
+# sign-off plants its faults.
+signoff: final
 	$(MAKE) view-files; views=$$?; \
 	signoff run $(SIGNOFF) --out $(BUILD)/signoff_full; status=$$?; \
 	scripts/run_checks.sh clock-report clock-paths gatesim scan-shift-final xcheck slvt-share utilization ir-drop \
@@ -249,20 +249,6 @@ image: final
 	  $(PIN) openroad -no_init -no_splash -exit flow/save_image.tcl > $(BUILD)/image/image.log 2>&1
 	convert $(BUILD)/image/route.png -colors 32 $(LAYOUT_IMAGE)
 
-# Picture of release 1.1's change: the touched nets and the cells that drive the new ones, around the three spare groups
-# Highlights need the viewer itself, so this runs it off screen.
-ECO_IMAGE ?= runs/eco_route.png
-.PHONY: eco-image
-eco-image:
-	mkdir -p $(ECO_DIR)/image
-	chmod 700 $(ECO_DIR)/image
-	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(ECO_DIR))/image LAYOUT_DEF=$(ECO_LAYOUT)/6_final.def \
-	  LAYOUT_NETS=$(ECO_LAYOUT)/eco_nets.txt LAYOUT_IMAGE=$(abspath $(ECO_DIR))/image/eco_route.png \
-	  LAYOUT_IMAGE_WIDTH=800 PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(PIN) openroad -no_init -no_splash -gui flow/save_image.tcl > $(ECO_DIR)/image/image.log 2>&1
-	grep '^Image:' $(ECO_DIR)/image/image.log
-	convert $(ECO_DIR)/image/eco_route.png -colors 32 $(ECO_IMAGE)
-
 # Constraints and taps on the placed design
 early: place $(RESULTS)/3_place.def
 	signoff run $(SIGNOFF) --early $(RESULTS)/3_place.def --out $(BUILD)/signoff_early
@@ -348,7 +334,7 @@ equivalence: $(SCAN_NETLIST)
 
 # The test command of continuous integration
 # Every step runs, and the last line counts the steps that passed and failed.
-.PHONY: test model-test signoff-sources signoff-sources-1.1
+.PHONY: test model-test signoff-sources
 
 model-test:
 	python3 -m pytest -q model/tests
@@ -356,13 +342,8 @@ model-test:
 signoff-sources:
 	signoff run $(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_sources
 
-# The same checks of release 1.1's sources, on the patched copy
-signoff-sources-1.1: eco-sources
-	signoff run $(SIGNOFF_1_1) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_sources_1_1
-
 test:
-	scripts/run_checks.sh model-test unit xcheck bench-checks signoff-sources place equivalence early check-floorplan \
-	  eco-test eco-runs-1.0 signoff-sources-1.1
+	scripts/run_checks.sh model-test unit xcheck bench-checks signoff-sources place equivalence early check-floorplan
 
 # The bench's main runs on the final netlist in the project's simulator
 FINAL_NETLIST := $(CHECK_DIR)/final/$(TOP).v
@@ -403,227 +384,3 @@ ir-analysis:
 	$(STAGE_ENV) LAYOUT_STAGE=6_final IR_DIR=$(abspath $(IR_DIR)) IR_VCD=$(abspath $(WORKLOAD_DUMP)) \
 	  $(LAYOUT_SCRIPT) scripts/ir_drop.tcl \
 	  > $(IR_DIR)/ir_drop.log 2>&1; status=$$?; grep -E '^(PASS|FAIL)|^IR drop|^Total power' $(IR_DIR)/ir_drop.log; exit $$status
-
-# Release 1.1 as patches on a copy of the frozen sources
-# The copy is made afresh from the working tree each time, and a patch that does not apply exactly, with no
-# offset or fuzz, fails the target. eco-test runs the project's own check targets in the copy, and eco-runs-1.0
-# runs the new bench runs of the copy against the frozen RTL, where each of them must fail on EMPTY_WINDOW.
-ECO_DIR := $(BUILD)/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_SOURCES := rtl tb model tests design.json scripts/unit_tests.py scripts/gatesim.py scripts/scan_shift.py
-ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch eco/cases.patch eco/cases_guide.patch
-ECO_CHECK_DIR = $(shell mkdir -p $(ECO_DIR) && cd $(ECO_DIR) && pwd -P)/checks
-ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_SRC) -f $(CURDIR)/Makefile -I $(CURDIR) CHECK_DIR=$(ECO_CHECK_DIR)
-ECO_TESTS := model-test unit xcheck bench-checks
-ECO_RUNS := empty_window reported
-
-.PHONY: eco-sources eco-test eco-runs-1.0 eco-cases
-
-eco-sources:
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r --parents $(ECO_SOURCES) $(ECO_SRC)/
-	find $(ECO_SRC) -name __pycache__ -prune -exec rm -rf {} +
-	for patch in $(ECO_PATCHES); do \
-	  patch -d $(ECO_SRC) -p1 -F0 --batch --forward --no-backup-if-mismatch < $$patch > $(ECO_DIR)/patch.log 2>&1; \
-	  status=$$?; sed 's/^/  /' $(ECO_DIR)/patch.log; \
-	  if [ $$status -ne 0 ] || grep -q -e offset -e fuzz -e reject $(ECO_DIR)/patch.log; then \
-	    echo "FAIL  eco-sources: $$patch does not apply cleanly"; exit 1; \
-	  fi; \
-	  echo "PASS  eco-sources: $$patch"; \
-	done
-	python3 scripts/eco_design.py $(ECO_SRC) $(ECO_DIR)/design.json
-
-# The checks of make test that need no layout, on the patched copy
-eco-test: eco-sources
-	status=0; for target in $(ECO_TESTS); do \
-	  echo "=== eco $$target"; \
-	  if $(ECO_MAKE) $$target; then echo "=== eco $$target passed"; else echo "=== eco $$target FAILED"; status=1; fi; \
-	done; exit $$status
-
-# The new runs against the frozen RTL
-ECO_OLD_DIR = $(ECO_CHECK_DIR)/bench_1.0
-eco-runs-1.0: eco-sources
-	-$(ECO_MAKE) bench-checks CHECK_RTL=$(CURDIR)/rtl BENCH_TESTS="$(ECO_RUNS)" BENCH_CHECKS_DIR=$(ECO_OLD_DIR)
-	status=0; for run in $(ECO_RUNS); do \
-	  if [ "$$(tail -1 $(ECO_OLD_DIR)/$$run.log 2>/dev/null)" = "BENCH FAIL" ] \
-	      && grep -q 'ERROR.*EMPTY_WINDOW' $(ECO_OLD_DIR)/$$run.log; then \
-	    echo "PASS  eco-runs-1.0/$$run fails on the 1.0 RTL:"; grep -m 1 'ERROR.*EMPTY_WINDOW' $(ECO_OLD_DIR)/$$run.log; \
-	  else \
-	    echo "FAIL  eco-runs-1.0/$$run does not fail on EMPTY_WINDOW with the 1.0 RTL, see $(ECO_OLD_DIR)/$$run.log"; \
-	    status=1; \
-	  fi; \
-	done; exit $$status
-
-# Synthesis of the patched copy, the reference for the ECO's new logic and its equivalence
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-.PHONY: eco-synth
-eco-synth: RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-eco-synth:
-	test -d $(ECO_SRC)/rtl || { echo "FAIL  eco-synth: run make eco-sources first"; exit 1; }
-	$(call SYNTHESIZE,$(ECO_SYNTH_DIR))
-	grep -c DFF $(ECO_SYNTH_DIR)/$(TOP).v
-
-# The ECO of release 1.1 on the spare cells of the release 1.0 layout
-# The start layout is copied out of ECO_BASE, which is never written. The ECO writes the fill stage of the flow's
-# variant eco_1_1, with release 1.0's final constraints, and the flow's final stage and GDS step finish it as they
-# finish release 1.0.
-ECO_BASE ?= $(RESULTS)
-ECO_START := $(ECO_DIR)/start
-ECO_VARIANT := eco_1_1
-ECO_LAYOUT := $(FLOW_WORK)/results/asap7/$(TOP)/$(ECO_VARIANT)
-.PHONY: eco-layout eco-layout-check
-eco-layout:
-	mkdir -p $(ECO_START) $(ECO_LAYOUT)
-	for file in 6_final.odb 6_final.def 6_final.v 6_final.sdc; do cmp -s $(ECO_BASE)/$$file $(ECO_START)/$$file \
-	  || cp $(ECO_BASE)/$$file $(ECO_START)/$$file || exit 1; done
-	rm -f $(ECO_LAYOUT)/6_*
-	ECO_START=$(abspath $(ECO_START))/6_final.odb ECO_SDC=$(abspath $(ECO_START))/6_final.sdc \
-	  ECO_OUT=$(ECO_LAYOUT) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(LAYOUT_SCRIPT) flow/eco_1_1.tcl > $(ECO_LAYOUT)/eco.log 2>&1 || { tail -20 $(ECO_LAYOUT)/eco.log; exit 1; }
-	grep -E '^ECO: (start|done|[0-9]+ nets)' $(ECO_LAYOUT)/eco.log
-	cp $(ECO_START)/6_final.sdc $(ECO_LAYOUT)/6_1_fill.sdc
-	cp $(ECO_START)/6_final.sdc $(ECO_LAYOUT)/6_final.sdc
-	$(LAYOUT) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds > $(ECO_LAYOUT)/finish.log 2>&1 \
-	  || { tail -20 $(ECO_LAYOUT)/finish.log; exit 1; }
-	for file in 6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.gds; do \
-	  test -s $(ECO_LAYOUT)/$$file || { echo "FAIL  eco-layout: no $$file"; exit 1; }; done
-	$(MAKE) eco-layout-check
-
-# Instances, places and connections of the ECO'd layout against its start
-eco-layout-check:
-	python3 scripts/check_eco.py --start $(ECO_START)/6_final.def --eco $(ECO_LAYOUT)/6_final.def \
-	  --nets $(ECO_LAYOUT)/eco_nets.txt
-
-# Timing of the start and the ECO'd layout in each mode at the slow and the fast corner, each in a session of its own
-ECO_TIMING := $(ECO_DIR)/timing
-.PHONY: eco-timing
-eco-timing:
-	for layout in start eco_1_1; do \
-	  mkdir -p $(ECO_TIMING)/$$layout; \
-	  if [ $$layout = start ]; then db=$(abspath $(ECO_START))/6_final.odb; else db=$(ECO_LAYOUT)/6_final.odb; fi; \
-	  for mode in full half shift; do \
-	    for corner in SS FF; do \
-	      TIMING_DB=$$db TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_OUT=$(abspath $(ECO_TIMING))/$$layout \
-	        PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_SCRIPT) flow/eco_timing.tcl \
-	        > $(ECO_TIMING)/$$layout/$$mode.$$corner.log 2>&1 || { tail -20 $(ECO_TIMING)/$$layout/$$mode.$$corner.log; exit 1; }; \
-	      grep -E '^(Timing|worst|tns|Slew)' $(ECO_TIMING)/$$layout/$$mode.$$corner.log; \
-	    done; \
-	  done; \
-	done
-
-# Equivalence of the ECO'd netlist with the patched RTL in functional mode
-# The spare flops keep their instance names in the layout, so the check reads a copy of the netlist in which they
-# carry the names of the RTL registers that they hold. The hints are the stages of the patched copy's synthesis.
-# ECO_EQ_NETLIST names another netlist, for example the start one, which must fail.
-ECO_HINTS_SYNTH ?= $(ECO_SYNTH_DIR)
-ECO_EQ_NETLIST ?= $(ECO_LAYOUT)/6_final.v
-ECO_EQ_DIR ?= $(ECO_CHECK_DIR)/eq_layout
-.PHONY: eco-equivalence
-eco-equivalence: RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-eco-equivalence: SYNTH_DIR := $(ECO_HINTS_SYNTH)
-eco-equivalence:
-	test -d $(SYNTH_DIR)/stages || { echo "FAIL  eco-equivalence: no synthesis stages in $(SYNTH_DIR)"; exit 1; }
-	mkdir -p $(ECO_CHECK_DIR)
-	python3 scripts/rename_instances.py $(ECO_EQ_NETLIST) $(ECO_CHECK_DIR)/eq_netlist.v \
-	  --names $(ECO_LAYOUT)/eco_registers.txt
-	$(call EQUIVALENCE,$(ECO_CHECK_DIR)/eq_netlist.v,$(CELL_LIBS) $(MACRO_LIBS),scan_out,$(ECO_EQ_DIR))
-
-# The comb table entries past the comb size that release 1.0's final netlist gives, against those of eco/rtl.patch
-.PHONY: eco-table-values
-eco-table-values:
-	test -s $(RESULTS)/6_final.v || { echo "FAIL  eco-table-values: no $(RESULTS)/6_final.v, run make final first"; exit 1; }
-	$(CHECK_PIN) python3 scripts/comb_table_values.py --netlist $(RESULTS)/6_final.v --liberty $(CELL_LIBS) \
-	  --patch eco/rtl.patch
-
-# The patched bench's new runs and the workload on the ECO'd netlist, run in the patched copy
-# ECO_NETLIST and ECO_GATE_DIR name another netlist and folder, for example the start netlist, where the new runs
-# must fail.
-ECO_GATE_TESTS ?= empty_window reported workload
-ECO_NETLIST ?= $(ECO_LAYOUT)/6_final.v
-ECO_GATE_DIR ?= $(ECO_CHECK_DIR)/gatesim_layout
-.PHONY: eco-gatesim
-eco-gatesim:
-	test -s $(ECO_NETLIST) || { echo "FAIL  eco-gatesim: no $(ECO_NETLIST), run make eco-layout first"; exit 1; }
-	cd $(ECO_SRC) && $(call GATE_SIM,$(abspath $(ECO_NETLIST)),$(CELL_LIBS),$(MACRO_MODELS),$(ECO_GATE_TESTS),$(ECO_GATE_DIR))
-
-# eco/cases.patch from the case generator of the patched model
-eco-cases:
-	rm -rf $(ECO_DIR)/cases
-	mkdir -p $(ECO_DIR)/cases/a $(ECO_DIR)/cases/b
-	cp -r --parents model tests/cases $(ECO_DIR)/cases/a/
-	cp -r --parents model tests/cases $(ECO_DIR)/cases/b/
-	patch -d $(ECO_DIR)/cases/b -p1 -F0 --batch --forward < eco/model.patch
-	cd $(ECO_DIR)/cases/b && python3 model/gen_cases.py
-	cd $(ECO_DIR)/cases && { diff -ruN a/tests/cases b/tests/cases > cases.diff; test $$? -le 1; }
-	{ printf '%s\n' "Release 1.1 test cases, generated by make eco-cases: model/gen_cases.py with eco/model.patch" \
-	    "applied, written over a copy of tests/cases. Do not edit; change the generator or the model instead." \
-	    "It adds empty_window to case.txt of every accepted case and the new case empty." \
-	    "Apply with patch -p1 from the top of the repository." ""; \
-	  sed -E 's/^((---|\+\+\+) [^\t]*)\t.*/\1/' $(ECO_DIR)/cases/cases.diff; } > eco/cases.patch
-	grep -c '^diff ' eco/cases.patch
-
-# Release 1.1: the checks of the ECO'd layout, its views and its sign-off
-# The checks of release 1.0's final layout run on the variant eco_1_1 with their folders under build/eco/. None
-# of them depends on a stage of the flow, so that they never start the base flow on the ECO's folder.
-ECO_VIEW_DIR := $(ECO_DIR)/views
-ECO_CLOCK_REPORTS := $(ECO_DIR)/clock
-ECO_IR_DIR := $(ECO_DIR)/ir
-ECO_ON_LAYOUT = $(MAKE) --no-print-directory RESULTS=$(ECO_LAYOUT) CHECK_DIR=$(ECO_CHECK_DIR)/layout \
-	FINAL_DEF=$(ECO_LAYOUT)/6_final.def VIEW_DIR=$(ECO_VIEW_DIR) CLOCK_REPORTS=$(ECO_CLOCK_REPORTS) \
-	IR_DIR=$(ECO_IR_DIR) CLOCK_RUN="$(CLOCK_RUN) (release 1.1)" PORT_RUN="$(PORT_RUN) (release 1.1)"
-ECO_VIEWS := views/1.1
-SIGNOFF_1_1 := signoff/ibiza_prs_1_1.toml
-.PHONY: eco-view-files eco-copy-views eco-check-views eco-clock-report eco-clock-paths eco-port-slack \
-	eco-scan-shift-final eco-slvt-share eco-utilization eco-ir-drop
-
-eco-view-files:
-	$(ECO_ON_LAYOUT) view-files
-
-eco-copy-views:
-	mkdir -p $(ECO_VIEWS)
-	for view in $(COMMITTED_VIEWS); do test -s $(ECO_VIEW_DIR)/$$view || { echo "missing $(ECO_VIEW_DIR)/$$view"; exit 1; }; done
-	for view in $(COMMITTED_VIEWS); do cp $(ECO_VIEW_DIR)/$$view $(ECO_VIEWS)/$$view; done
-	git status --short $(ECO_VIEWS)
-
-eco-check-views:
-	$(ECO_ON_LAYOUT) check-views
-
-eco-clock-report:
-	$(ECO_ON_LAYOUT) clock-report
-
-eco-clock-paths:
-	$(ECO_ON_LAYOUT) clock-paths
-
-eco-port-slack:
-	$(ECO_ON_LAYOUT) port-slack PORT_REPORTS=$(ECO_DIR)/ports
-
-# The three spares that the change uses take data and a clock; their scan pins stay tied, off the chains
-eco-scan-shift-final:
-	$(ECO_ON_LAYOUT) scan-shift-final SCAN_ARGS="--used $(ECO_LAYOUT)/eco_registers.txt"
-
-eco-slvt-share:
-	$(ECO_ON_LAYOUT) slvt-share
-
-eco-utilization:
-	$(ECO_ON_LAYOUT) utilization
-
-# The drop of the ECO'd layout, with the activity of the patched bench's workload on its netlist
-ECO_DUMP := $(ECO_IR_DIR)/workload.vcd
-eco-ir-drop:
-	mkdir -p $(ECO_IR_DIR)
-	rm -f $(ECO_DUMP) $(ECO_DUMP).part
-	cd $(ECO_SRC) && $(call GATE_SIM_DUMP,$(ECO_NETLIST),$(CELL_LIBS),$(MACRO_MODELS),workload,$(ECO_CHECK_DIR)/dump,$(abspath $(ECO_DUMP)).part)
-	mv $(ECO_DUMP).part $(ECO_DUMP)
-	$(ECO_ON_LAYOUT) ir-analysis WORKLOAD_DUMP=$(abspath $(ECO_DUMP))
-
-# Sign-off of release 1.1
-# make signoff builds release 1.0's layout with the base flow, then the patched copy, its synthesis, the ECO and
-# the views of the ECO'd layout, and runs the sign-off on them. The project's own checks of release 1.1 run even
-# when a step or the command fails, and any failure fails the target.
-ECO_OWN_CHECKS := eco-test eco-runs-1.0 eco-layout-check eco-timing eco-equivalence eco-gatesim eco-scan-shift-final \
-	eco-clock-report eco-clock-paths eco-slvt-share eco-utilization eco-ir-drop eco-check-views
-signoff: final
-	$(MAKE) eco-sources eco-synth eco-layout eco-view-files; built=$$?; \
-	if [ $$built -eq 0 ]; then signoff run $(SIGNOFF_1_1) --out $(BUILD)/signoff_1_1; status=$$?; else status=1; fi; \
-	scripts/run_checks.sh $(ECO_OWN_CHECKS) && [ $$built -eq 0 ] && exit $$status

@@ -1,5 +1,5 @@
-# Ibiza-PRS sign-off settings of every release
-# Included by the configuration of each release: modes, port budgets, macros, scan, crossings and structure.
+# Ibiza-PRS sign-off settings
+# Included by the release configuration: modes, port budgets, macros, scan, crossings and structure.
 
 # Timing modes
 [[mode]]

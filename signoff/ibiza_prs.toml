@@ -1,4 +1,4 @@
-# Ibiza-PRS sign-off, release 1.0
+# Ibiza-PRS sign-off, release 2.0
 include = ["signoff/ibiza_prs.limits.toml", "signoff/ibiza_prs.common.toml"]
 design = "design.json"
 
