@@ -321,7 +321,7 @@ module pwr
 
   // A read takes the port first and delays a write by one cycle at most, so
   // the write of a group has left before the next group completes.
-  group_write_free: assert property (@(posedge gclk) disable iff (rst !== 1'b0) group_done |-> !write_pending);
+  group_write_free: assert property (@(posedge gclk) disable iff (rst !== 1'b0 || rst_core_n !== 1'b1) group_done |-> !write_pending);
 
   sram_256x256 u_acc (
     .clk   (gclk),
@@ -568,7 +568,7 @@ module pwr
   end
 
   // the running maximum closes its loop in two cycles, so pairs must come no closer
-  pair_spacing: assert property (@(posedge clk) disable iff (rst !== 1'b0) best_valid |=> !best_valid);
+  pair_spacing: assert property (@(posedge clk) disable iff (rst !== 1'b0 || rst_core_n !== 1'b1) best_valid |=> !best_valid);
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -243,9 +243,51 @@ Mutant 103 is seen in Verilator from zeros only because the axi run resets
 the core after a completed window.
 
 Started from all ones in Verilator (``+verilator+rand+reset+1``), every run
-of the RTL bench fails at 1 ns on the RTL's own assertion
-``group_write_free`` in ``pwr``, whose ``disable iff`` covers only a reset at
-1 or unknown. That is so with and without the bound checks. The sign-off
-runs the RTL bench from zeros, and its gate simulations and mutant runs carry
-no RTL assertions, so none of its checks sees this. The RTL is frozen, and the
-bound checks could not be tried from all ones because of it.
+of the RTL bench failed at its first clk_core edge (1.48 ns, printed as 1 ns)
+on the RTL's own assertion ``group_write_free`` in ``pwr``. With that
+assertion disabled in a copy, every run failed on ``pair_spacing`` at 3 ns
+instead. A monitor bound into the bench in a build outside the repository
+(not kept) showed the cause. The two delay registers ``core_delay`` of the
+core reset in ``clk_ctrl`` have no reset and start at 1, so ``rst`` of
+``pwr`` reads 0 from time 0 until clk_core has shifted the reset input
+through them. The bench asserts rst_core_n at 1 ns, and at the first edge
+``add_valid``, ``add_tau`` and ``write_pending`` still hold their start value
+of all ones. ``disable iff (rst !== 1'b0)`` therefore let both assertions
+judge a state that no reset had reached yet. Those registers work as the
+design plan intends, since the block is defined only after its power-up
+reset, so no logic was changed. Both assertions are now also disabled while
+rst_core_n is low or unknown. Synthesis of the RTL before and after the
+change (``make synth``) wrote the same netlist, byte for byte.
+
+The bench was then built in Verilator with the warning and start options of
+the sign-off's build, from the design files and bench files of
+``design.json``, once as they are and once with ``tb_unit_checks.sv``, and
+each of the ten runs was started from five states. The runs were made by
+hand on the bench of commit e077c52 with the changed assertions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - Runs that pass, without the bound checks
+     - Runs that pass, with the bound checks
+   * - all ones (``+verilator+rand+reset+1``)
+     - 10 of 10
+     - 10 of 10
+   * - zeros (``+verilator+rand+reset+0``)
+     - 10 of 10
+     - 10 of 10
+   * - random, ``+verilator+rand+reset+2`` with ``+verilator+seed+1``, 2 and 3
+     - 10 of 10 for each seed
+     - 10 of 10 for each seed
+
+Before the change, the same build with the bound checks failed all ten runs
+from all ones on ``group_write_free``, and passed the workload and rst_sleep
+runs from the three random starts. The other runs were not repeated from
+random starts before the change. A copy of the RTL whose ``write_pending``
+never clears still fails ``group_write_free`` in the workload run at 42 us,
+from all ones and from zeros, so the assertion still judges the states after
+the reset. It no longer judges the clk_core edges between a fall of
+rst_core_n and the rise of ``rst``, two at most before the clock switch stops
+clk_core. The sign-off's bench runs from zeros, and its gate simulations and
+mutant runs carry no RTL assertions, so none of its checks saw the failure.
