@@ -52,7 +52,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  How the bench drives the block
  ------------------------------
-@@ -185,6 +205,14 @@
+@@ -195,6 +215,14 @@
  it has passed both are read again, because a window whose drift is 0 can match
  the previous window's values early.
  
@@ -67,7 +67,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  Bench-made windows use one TRP on a single path over 170 PRBs, scrambled with
  its Gold sequence so that the descrambled comb is a clean delay. The peak must
  then be at the path's tap, and the profile count must equal the number of
-@@ -199,8 +227,8 @@
+@@ -209,8 +237,8 @@
  for behaviour that the design plan states and that leaves no trace at the
  ports. The sign-off allows its bench no reach into the design, and its design
  check fails a bind into a unit, so the file is not among the bench files of
@@ -78,7 +78,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  ``re_buf`` and ``pwr`` are built with them too. Both are part of ``make
  test``.
  
-@@ -243,7 +271,8 @@
+@@ -253,7 +281,8 @@
  to bind a check to: the second settle cycle after START, and whether an event
  reaches STATUS as a toggle or as a pulse. The last shows only as a sticky bit
  that is set again after a W1C written within the status lag, which the
@@ -99,7 +99,7 @@ diff -ruN a/tb/tb_ibiza_prs.sv b/tb/tb_ibiza_prs.sv
    bit    test_ready = 1'b0;
    int    errors = 0;
    int unsigned random_state = 32'h1234_5678;
-@@ -411,7 +412,7 @@
+@@ -419,7 +420,7 @@
      string case_settings[string];
  
      function automatic string case_path(string name, string file);
@@ -108,7 +108,7 @@ diff -ruN a/tb/tb_ibiza_prs.sv b/tb/tb_ibiza_prs.sv
      endfunction
  
      // next line that holds data, without comments
-@@ -1566,7 +1567,7 @@
+@@ -1574,7 +1575,7 @@
        delta_s = -1;
        file = $fopen(case_path("drift", "candidates.txt"), "r");
        if (file == 0)
@@ -117,7 +117,7 @@ diff -ruN a/tb/tb_ibiza_prs.sv b/tb/tb_ibiza_prs.sv
        while (next_line(file, line)) begin
          if ($sscanf(line, "%h %h %h %h %h", fields[0], fields[1], fields[2], fields[3], fields[4]) != 5)
            fatal($sformatf("bad line in candidates.txt: %s", line));
-@@ -1764,7 +1765,7 @@
+@@ -1772,7 +1773,7 @@
        // reset values
        expect_reg(REG_ID, ID_VALUE, '1, "ID");
        expect_reg(REG_CMD, 32'd0, '1, "CMD");
@@ -126,7 +126,7 @@ diff -ruN a/tb/tb_ibiza_prs.sv b/tb/tb_ibiza_prs.sv
        expect_reg(REG_WINDOW_CFG, 32'd0, MASK_WINDOW_CFG, "WINDOW_CFG");
        expect_reg(REG_DRIFT_CFG, 32'd0, MASK_DRIFT_CFG, "DRIFT_CFG");
        expect_reg(REG_PS_REGION, 32'd0, MASK_PS_REGION, "PS_REGION");
-@@ -2176,6 +2177,243 @@
+@@ -2184,6 +2185,243 @@
      endtask
  
      // ------------------------------------------------------------------
@@ -370,7 +370,7 @@ diff -ruN a/tb/tb_ibiza_prs.sv b/tb/tb_ibiza_prs.sv
      // run selection
  
      task automatic watchdog();
-@@ -2201,6 +2439,11 @@
+@@ -2209,6 +2447,11 @@
          "axi":        run_axi();
          "limits":     run_limits();
          "test_clock": run_test_clock();
@@ -382,7 +382,7 @@ diff -ruN a/tb/tb_ibiza_prs.sv b/tb/tb_ibiza_prs.sv
          default:      fatal($sformatf("unknown test %s", test_name));
        endcase
      endtask
-@@ -2218,6 +2461,9 @@
+@@ -2226,6 +2469,9 @@
  
      if ($value$plusargs("test=%s", test_name))
        ;

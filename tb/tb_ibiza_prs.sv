@@ -306,10 +306,18 @@ module tb_ibiza_prs;
       // Assert the resets after time zero, so that the synchronisers see a
       // falling edge; their models are edge-triggered, unlike the cells.
       #1;
+      rst_sleep_n = 1'b0;
+
+      // clk_sleep starts first and gives two edges in the sleep reset, which
+      // flush the reset's delay registers before the release
+      start_clocks(1'b0, 1'b0, 1'b0, 1'b1);
+      wait_sleep_edges(2);
+      #(random_fraction() * sleep_period);
+      note("clk_sleep running");
+
       rst_core_n = 1'b0;
       aresetn = 1'b0;
-      rst_sleep_n = 1'b0;
-      start_clocks(1'b1, 1'b1, 1'b1, 1'b1);
+      start_clocks(1'b1, 1'b1, 1'b1, 1'b0);
       wait_lo_cycles(12);
       aresetn = 1'b1;
       rst_sleep_n = 1'b1;
