@@ -403,12 +403,18 @@ restarts within four cycles of the selected clock. The fifth edge of
 clk_core is its first out of reset, and CORE_READY rises within 24 aclk
 cycles after that. Release aresetn with aclk running. A beat presented from
 the fifth rising edge of aclk after the release is accepted. Release
-rst_sleep_n with clk_sleep running, and the sleep counter counts from its
-fifth clk_sleep edge. After power-up, start the first window no earlier than
-the third clk_sleep edge after that release. The sleep reset reaches the
-restart flag through two delay registers without a reset, so the flag has no
-defined value until the third clk_sleep edge after rst_sleep_n falls, and a
-window that starts earlier may or may not raise SLEEP_RESTART.
+rst_sleep_n with clk_sleep running, which means at least two rising edges of
+clk_sleep while rst_sleep_n is low, and the sleep counter counts from its
+fifth clk_sleep edge. The sleep reset reaches the sleep domain through two
+delay registers without a reset, and those two edges flush them. A window may
+then start at any time, even before the release, and the first start raises
+SLEEP_RESTART. If clk_sleep gives fewer edges during the reset, for example
+because its oscillator starts only after the release at power-up, the delay
+registers keep their earlier values, which are undefined after power-up. A
+window that starts in the first clk_sleep edges after the release may or may
+not raise SLEEP_RESTART then. The Ibiza-PRS interface gives both cases edge by
+edge under First transfer after a reset, and the wait before the next sleep
+reset under Integration rules.
 
 To change the source, drive clk_sel (0 selects clk_hi, 1 selects clk_lo)
 between wake windows only, and keep both clocks running from the change
@@ -433,9 +439,9 @@ Each reset can be asserted alone:
        sticky bits return to their defaults. A window in progress completes
        unchanged.
    * - rst_sleep_n
-     - The sleep counter returns to zero. The next window's drift prediction
-       is invalid, and no rotation is applied until a new measurement has
-       completed.
+     - The sleep counter returns to zero. The next window start raises
+       SLEEP_RESTART, that window's drift prediction is invalid, and no
+       rotation is applied until a new measurement has completed.
 
 Test
 ----

@@ -426,8 +426,10 @@ Resets
        their values, so a window in progress completes unchanged
    * - rst_sleep_n
      - sleep counter to zero, and SLEEP_RESTART is raised at the next window
-       start. That window's drift prediction is invalid, and no rotation is
-       applied until a new measurement has completed
+       start, also when that window starts while rst_sleep_n is low or within
+       the first clk_sleep edges after the release (see First transfer after
+       a reset). That window's drift prediction is invalid, and no rotation
+       is applied until a new measurement has completed
 
 First transfer after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -442,7 +444,53 @@ First transfer after a reset
   answers SLVERR. rpt_valid stays low until a report is queued, and REs are
   taken only after a START has been accepted.
 * rst_sleep_n: the sleep counter counts from the fifth clk_sleep edge after
-  the release.
+  the release. SLEEP_RESTART follows the table below.
+
+The sleep reset reaches the sleep domain through a synchroniser and two delay
+registers without a reset, all clocked by clk_sleep, and rst_sleep_n holds the
+restart pending directly while it is low. Clock edges below are rising edges
+of clk_sleep, counted from the release. With clk_sleep running, that is with
+at least two edges while rst_sleep_n is low, the restart is pending from the
+assertion on, and the synchronised reset holds it until the fourth edge. The
+first window start from the assertion on raises SLEEP_RESTART and requests a
+clear. The sleep domain takes that request from the fifth edge on, so the
+restart ends at the seventh edge, or at the third edge after that start if the
+start is later. The core sees the end in its next four clk_core cycles. No
+other window start raises SLEEP_RESTART before the next assertion of
+rst_sleep_n.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window start, with clk_sleep running
+     - SLEEP_RESTART at the start
+     - Restart ends at
+   * - while rst_sleep_n is low
+     - raised
+     - the seventh edge
+   * - after the release, before the first edge
+     - raised
+     - the seventh edge
+   * - after the first, second or third edge, before the fourth
+     - raised
+     - the seventh edge
+   * - from the fourth edge on, the first start since the assertion
+     - raised
+     - the third edge after the start
+   * - any further start before the next assertion
+     - not raised
+     -
+
+A start within a setup time of an edge can move the end one edge later.
+
+With fewer than two edges while rst_sleep_n is low, the delay registers keep
+their earlier values, which are undefined after power-up. A window that starts
+while rst_sleep_n is low still raises SLEEP_RESTART. After the release the
+restart is defined only from the second edge when clk_sleep gave no edge
+during the reset, and from the first edge when it gave one. A window that
+starts earlier may or may not raise SLEEP_RESTART. The first start after that
+edge raises it if no earlier start since the assertion has, and may raise it
+a second time if one has.
 
 Integration rules
 -----------------
@@ -454,3 +502,8 @@ Integration rules
   running at power-up.
 * Deliver every RE of a symbol within one symbol time of its re_sos.
 * Read the profile store after WINDOW_DONE.
+* After a window start has raised SLEEP_RESTART, keep rst_sleep_n high until
+  the restart has ended (see First transfer after a reset) and clk_core has
+  run for four cycles after that edge. A sleep reset asserted earlier is not
+  reported. No later window start raises SLEEP_RESTART for it, and a later
+  window can take a drift prediction across it.
