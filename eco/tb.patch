@@ -11,7 +11,7 @@ Apply with patch -p1 from the top of the repository.
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -65,12 +65,15 @@
+@@ -65,14 +65,17 @@
     * - ``+period_ns=P``
       - 0.813802
       - period of clk_hi. Sign-off adds it to every run
@@ -23,12 +23,16 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  ----
  
  The times are wall-clock seconds of one run each on the development machine,
--measured against the full RTL. All ten runs take about 20 s together.
-+measured against the full RTL. All twelve runs take about 25 s together.
+-measured against the full RTL. All ten runs take about 21 s together. The
+-sign-off's bench check of the ten runs, with the early sleep windows in
+-rst_sleep, gave 20.8 s of simulation and the time of rst_sleep.
++measured against the full RTL. All twelve runs take about 26 s together. The
++sign-off's bench check of release 1.0's ten runs, with the early sleep windows
++in rst_sleep, gave 20.8 s of simulation and the time of rst_sleep.
  
  .. list-table::
     :header-rows: 1
-@@ -159,6 +162,23 @@
+@@ -166,6 +169,23 @@
         its count and has TRP 7 in two symbols that start an odd number of
         cycles apart, on a band in the upper half of the grid
       - 0.2 s
@@ -52,7 +56,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  How the bench drives the block
  ------------------------------
-@@ -195,6 +215,14 @@
+@@ -202,6 +222,14 @@
  it has passed both are read again, because a window whose drift is 0 can match
  the previous window's values early.
  
@@ -67,7 +71,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  Bench-made windows use one TRP on a single path over 170 PRBs, scrambled with
  its Gold sequence so that the descrambled comb is a clean delay. The peak must
  then be at the path's tap, and the profile count must equal the number of
-@@ -209,8 +237,8 @@
+@@ -216,8 +244,8 @@
  for behaviour that the design plan states and that leaves no trace at the
  ports. The sign-off allows its bench no reach into the design, and its design
  check fails a bind into a unit, so the file is not among the bench files of
@@ -78,7 +82,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  ``re_buf`` and ``pwr`` are built with them too. Both are part of ``make
  test``.
  
-@@ -253,7 +281,8 @@
+@@ -273,7 +301,8 @@
  to bind a check to: the second settle cycle after START, and whether an event
  reaches STATUS as a toggle or as a pulse. The last shows only as a sticky bit
  that is set again after a W1C written within the status lag, which the
@@ -108,7 +112,7 @@ diff -ruN a/tb/tb_ibiza_prs.sv b/tb/tb_ibiza_prs.sv
      endfunction
  
      // next line that holds data, without comments
-@@ -1574,7 +1575,7 @@
+@@ -1630,7 +1631,7 @@
        delta_s = -1;
        file = $fopen(case_path("drift", "candidates.txt"), "r");
        if (file == 0)
@@ -117,7 +121,7 @@ diff -ruN a/tb/tb_ibiza_prs.sv b/tb/tb_ibiza_prs.sv
        while (next_line(file, line)) begin
          if ($sscanf(line, "%h %h %h %h %h", fields[0], fields[1], fields[2], fields[3], fields[4]) != 5)
            fatal($sformatf("bad line in candidates.txt: %s", line));
-@@ -1772,7 +1773,7 @@
+@@ -1828,7 +1829,7 @@
        // reset values
        expect_reg(REG_ID, ID_VALUE, '1, "ID");
        expect_reg(REG_CMD, 32'd0, '1, "CMD");
@@ -126,7 +130,7 @@ diff -ruN a/tb/tb_ibiza_prs.sv b/tb/tb_ibiza_prs.sv
        expect_reg(REG_WINDOW_CFG, 32'd0, MASK_WINDOW_CFG, "WINDOW_CFG");
        expect_reg(REG_DRIFT_CFG, 32'd0, MASK_DRIFT_CFG, "DRIFT_CFG");
        expect_reg(REG_PS_REGION, 32'd0, MASK_PS_REGION, "PS_REGION");
-@@ -2184,6 +2185,243 @@
+@@ -2240,6 +2241,243 @@
      endtask
  
      // ------------------------------------------------------------------
@@ -370,7 +374,7 @@ diff -ruN a/tb/tb_ibiza_prs.sv b/tb/tb_ibiza_prs.sv
      // run selection
  
      task automatic watchdog();
-@@ -2209,6 +2447,11 @@
+@@ -2266,6 +2504,11 @@
          "axi":        run_axi();
          "limits":     run_limits();
          "test_clock": run_test_clock();
@@ -382,7 +386,7 @@ diff -ruN a/tb/tb_ibiza_prs.sv b/tb/tb_ibiza_prs.sv
          default:      fatal($sformatf("unknown test %s", test_name));
        endcase
      endtask
-@@ -2226,6 +2469,9 @@
+@@ -2283,6 +2526,9 @@
  
      if ($value$plusargs("test=%s", test_name))
        ;

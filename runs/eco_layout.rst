@@ -508,7 +508,10 @@ Not run
 * ``make eco-timing`` is a report: it has no bar, and the sign-off judges
   timing.
 * STATUS bit 13 reads X in the four-state gate runs of both netlists until
-  the bench's second reset, because the bench starts clk_sleep after its
-  first release of rst_sleep_n (see Function). The bench's start order was
-  not changed. Whether a window that starts within three clk_sleep edges of
-  a release raises SLEEP_RESTART is not tested.
+  the bench's second reset, because the bench of these runs started
+  clk_sleep after its first release of rst_sleep_n (see Function). The bench
+  now runs clk_sleep for two edges in the sleep reset before that release,
+  and its rst_sleep run starts windows before the first clk_sleep edge after
+  a release and just after the first three. The gate runs of this record were
+  not repeated with that bench, so whether bit 13 is now known in them is not
+  checked.

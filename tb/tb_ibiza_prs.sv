@@ -1439,6 +1439,58 @@ module tb_ibiza_prs;
       check_single_paths(first, 1, what, 1);
     endtask
 
+    // A window that starts after a release of rst_sleep_n, before the first
+    // clk_sleep edge or at one of the next three, finds the restart set. The
+    // flag falls at the seventh edge after the release, and a window started
+    // after that must not find it again. The core clocks are stopped while
+    // the bench waits for clk_sleep.
+    task automatic early_sleep_window(int edges, int reference);
+      string what;
+      int first;
+      longint delta_s;
+      longint release_edges;
+      logic [31:0] status;
+
+      what = $sformatf("window at sleep edge %0d", edges);
+      stop_core_clocks();
+      rst_sleep_n = 1'b0;
+      wait_sleep_edges(2);
+
+      // Release early in a sleep period, so that the window before the first edge starts in time.
+      #((0.05 + 0.4 * random_fraction()) * sleep_period);
+      rst_sleep_n = 1'b1;
+      release_edges = sleep_edges;
+      note($sformatf("sleep reset released, %s next", what));
+      wait_sleep_edges(edges);
+      restart_core_clocks(1'b0);
+      start_measured(delta_s);
+      check(sleep_edges == release_edges + edges,
+            $sformatf("%s: START answered after %0d clk_sleep edges", what, sleep_edges - release_edges));
+      wait_bus_cycles(20);
+      read_status(status);
+      check(status[ST_SLEEP_RESTART] === 1'b1,
+            $sformatf("%s: SLEEP_RESTART is %b, expected 1", what, status[ST_SLEEP_RESTART]));
+      expect_prediction(1'b0, what);
+      clear_sticky();
+      sleep_window(0, what, first);
+      expect_report_flag(first, 1'b0, what);
+      check(reports[first] === reports[reference],
+            $sformatf("%s: report %016h differs from the unrotated report %016h",
+                      what, reports[first], reports[reference]));
+
+      // after the restart flag has fallen
+      stop_core_clocks();
+      wait_sleep_edges(int'(release_edges + 7 - sleep_edges));
+      restart_core_clocks(1'b0);
+      start_measured(delta_s);
+      wait_bus_cycles(20);
+      read_status(status);
+      check(status[ST_SLEEP_RESTART] === 1'b0,
+            $sformatf("window after the %s: SLEEP_RESTART is %b, expected 0", what, status[ST_SLEEP_RESTART]));
+      sleep_window(0, {"window after the ", what}, first);
+      expect_report_flag(first, 1'b0, {"window after the ", what});
+    endtask
+
     task automatic run_rst_sleep();
       int first[7];
       longint delta_s;
@@ -1481,6 +1533,10 @@ module tb_ibiza_prs;
       check_prediction(period, delta_s, "window 2", phase_step);
       sleep_window(3, "window 2", first[2]);
       expect_report_flag(first[2], 1'b1, "window 2");
+
+      // windows that start within three clk_sleep edges of a release
+      for (int edges = 0; edges <= 3; edges++)
+        early_sleep_window(edges, first[1]);
 
       // sleep reset while the core clocks are stopped
       stop_core_clocks();
@@ -2190,6 +2246,7 @@ module tb_ibiza_prs;
       real limit;
       case (test_name)
         "drift":      limit = 6.0e6;
+        "rst_sleep":  limit = 4.0e6;
         "test_clock": limit = 2.0e6;
         default:      limit = 3.0e6;
       endcase
