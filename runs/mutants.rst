@@ -281,6 +281,10 @@ hand on the bench of commit e077c52 with the changed assertions:
      - 10 of 10 for each seed
      - 10 of 10 for each seed
 
+The same fifty runs of each build were repeated on the bench of commit
+9bf4483, which starts clk_sleep before the first release of rst_sleep_n and
+adds the early sleep windows to rst_sleep, and all of them passed again.
+
 Before the change, the same build with the bound checks failed all ten runs
 from all ones on ``group_write_free``, and passed the workload and rst_sleep
 runs from the three random starts. The other runs were not repeated from
