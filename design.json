@@ -73,7 +73,9 @@
       "+test=drift",
       "+test=axi",
       "+test=limits",
-      "+test=test_clock"
+      "+test=test_clock",
+      "+test=empty_window",
+      "+test=reported"
     ]
   },
   "spec": "doc/plan.rst",

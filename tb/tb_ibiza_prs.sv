@@ -187,6 +187,7 @@ module tb_ibiza_prs;
   localparam int PREDICTION_CYCLES = 120;
 
   string test_name = "workload";
+  string cases_dir = "tests/cases";
   bit    test_ready = 1'b0;
   int    errors = 0;
   int unsigned random_state = 32'h1234_5678;
@@ -419,7 +420,7 @@ module tb_ibiza_prs;
     string case_settings[string];
 
     function automatic string case_path(string name, string file);
-      return {"tests/cases/", name, "/", file};
+      return {cases_dir, "/", name, "/", file};
     endfunction
 
     // next line that holds data, without comments
@@ -1630,7 +1631,7 @@ module tb_ibiza_prs;
       delta_s = -1;
       file = $fopen(case_path("drift", "candidates.txt"), "r");
       if (file == 0)
-        fatal("cannot open tests/cases/drift/candidates.txt");
+        fatal($sformatf("cannot open %s", case_path("drift", "candidates.txt")));
       while (next_line(file, line)) begin
         if ($sscanf(line, "%h %h %h %h %h", fields[0], fields[1], fields[2], fields[3], fields[4]) != 5)
           fatal($sformatf("bad line in candidates.txt: %s", line));
@@ -1828,7 +1829,7 @@ module tb_ibiza_prs;
       // reset values
       expect_reg(REG_ID, ID_VALUE, '1, "ID");
       expect_reg(REG_CMD, 32'd0, '1, "CMD");
-      expect_reg(REG_STATUS, 32'd1, 32'h0000_7F07, "STATUS after power-up");
+      expect_reg(REG_STATUS, 32'd1, 32'h0000_FF07, "STATUS after power-up");
       expect_reg(REG_WINDOW_CFG, 32'd0, MASK_WINDOW_CFG, "WINDOW_CFG");
       expect_reg(REG_DRIFT_CFG, 32'd0, MASK_DRIFT_CFG, "DRIFT_CFG");
       expect_reg(REG_PS_REGION, 32'd0, MASK_PS_REGION, "PS_REGION");
@@ -2240,6 +2241,243 @@ module tb_ibiza_prs;
     endtask
 
     // ------------------------------------------------------------------
+    // empty windows
+
+    // windows completed since the core reset, which set the store region and tag
+    int windows_run = 0;
+
+    task automatic run_case_at(string name);
+      int first;
+      first = reports.size();
+      start_case(name);
+      finish_case(name);
+      check_case(name, first, 1'(windows_run % 2), windows_run % 8);
+      windows_run++;
+    endtask
+
+    // EMPTY_WINDOW once the status lag has passed after WINDOW_DONE was seen
+    task automatic expect_empty_window(bit expected, string what);
+      logic [31:0] status;
+      wait_bus_cycles(16);
+      read_status(status);
+      if (status[ST_EMPTY_WINDOW] !== expected)
+        fail($sformatf("%s: EMPTY_WINDOW is %b after the status lag, expected %b (STATUS %08h)", what,
+                       status[ST_EMPTY_WINDOW], expected, status));
+      else
+        note($sformatf("%s: EMPTY_WINDOW %b", what, expected));
+    endtask
+
+    task automatic expect_case_empty(string what);
+      if (case_value("empty_window") == "")
+        fatal($sformatf("%s: the case gives no empty_window", what));
+      expect_empty_window(case_number("empty_window") != 0, what);
+    endtask
+
+    // Start the empty case, stream it and return once its count has ended it.
+    task automatic start_empty_case(output longint start_cycle, output longint end_cycle);
+      start_case("empty");
+      start_cycle = core_cycle;
+      stream_case("empty");
+      end_cycle = start_cycle + case_number("window_end_cycle") + 4;
+      wait (core_cycle >= end_cycle);
+    endtask
+
+    // Write a W1C and stop aclk after the edge that accepts it, so that the
+    // clear acts at the first edge after the restart, once the core has run
+    // for the given cycles.
+    task automatic clear_with_bus_stopped(logic [31:0] bits, longint core_cycles, string what);
+      longint accepted;
+      logic [1:0] response;
+      accepted = u_axi.write_edge;
+      fork
+        u_axi.write(REG_STATUS_CLR, bits, 4'hF, response);
+        begin
+          wait (u_axi.write_edge != accepted);
+          @(posedge aclk);
+          #(aclk_period / 4.0);
+          aclk_running = 1'b0;
+          note($sformatf("%s: aclk stopped after the edge that takes the W1C", what));
+          wait_core_cycles(core_cycles);
+          aclk_delay = random_fraction() * aclk_period;
+          aclk_running = 1'b1;
+          note($sformatf("%s: aclk restarted after %0d core cycles", what, core_cycles));
+        end
+      join
+      check(response === RESP_OKAY, $sformatf("%s: W1C answered %b", what, response));
+    endtask
+
+    task automatic run_empty_window();
+      int first;
+      logic [31:0] count_before;
+
+      power_up(1'b1);
+      hi_running = 1'b0;
+      ready_mode = 1;
+      windows_run = 0;
+      expect_reg(REG_STATUS, 32'd0, 32'd1 << ST_EMPTY_WINDOW, "EMPTY_WINDOW after power-up");
+
+      // the empty case: no report, invalid store words, EMPTY_WINDOW set
+      run_case_at("empty");
+      expect_case_empty("empty");
+      expect_reg(REG_WINDOW_COUNT, 32'd1, 32'hFFFF, "WINDOW_COUNT after the empty window");
+
+      // W1C of the other bits or without byte 1 keeps it, its own W1C clears it
+      write_reg(REG_STATUS_CLR, STICKY_MASK & ~(32'd1 << ST_EMPTY_WINDOW));
+      write_reg(REG_STATUS_CLR, 32'd1 << ST_EMPTY_WINDOW, 4'b1101);
+      expect_empty_window(1'b1, "after W1C of the other bits");
+      write_reg(REG_STATUS_CLR, 32'd1 << ST_EMPTY_WINDOW);
+      expect_empty_window(1'b0, "after its W1C");
+
+      // a window ended before its first symbol has no profile either
+      first = reports.size();
+      command(CMD_START, RESP_OKAY, "start");
+      command(CMD_END, RESP_OKAY, "end before the first symbol");
+      wait_window_done(8 * 8192, "window without a symbol");
+      windows_run++;
+      expect_empty_window(1'b1, "window without a symbol");
+      check(reports.size() == first, "a report came from a window without a symbol");
+      clear_sticky();
+
+      // an aborted window completes no end-of-window steps
+      read_reg(REG_WINDOW_COUNT, count_before);
+      command(CMD_START, RESP_OKAY, "start");
+      start_clocks(1'b1, 1'b0, 1'b0, 1'b0);
+      wait_lo_cycles(2);
+      random_phase();
+      clk_sel = 1'b0;
+      wait_lo_cycles(6);
+      rate_half = 1'b0;
+      wait_status(ST_CLK_ABORT, 1'b1, 80, "CLK_ABORT");
+      wait_status(ST_WINDOW_ACTIVE, 1'b0, 80, "window aborted");
+      wait_core_cycles(20000);
+      check(reports.size() == first, "a report came from an aborted window");
+      expect_reg(REG_WINDOW_COUNT, count_before, 32'hFFFF, "WINDOW_COUNT after an abort");
+      expect_reg(REG_STATUS, 32'd0, (32'd1 << ST_WINDOW_DONE) | (32'd1 << ST_EMPTY_WINDOW),
+                 "WINDOW_DONE and EMPTY_WINDOW after an abort");
+    endtask
+
+    task automatic run_reported();
+      int first;
+
+      power_up(1'b1);
+      hi_running = 1'b0;
+      ready_mode = 1;
+      windows_run = 0;
+
+      // windows that report leave EMPTY_WINDOW at 0
+      run_case_at("eight");
+      expect_case_empty("eight");
+      run_case_at("half");
+      expect_case_empty("half");
+
+      // one window for each TRP alone, so that every TRP's profile counts
+      for (int t = 0; t < 8; t++) begin
+        string what;
+        what = $sformatf("TRP %0d alone", t);
+        clear_trps();
+        window_slot0 = 3;
+        window_l0 = 5;
+        single_trp(t, 5, 0, 1, 40, 140.0);
+        program_window();
+        command(CMD_COMMIT, RESP_OKAY, {what, " commit"});
+        first = reports.size();
+        short_window(1, 0, 10, what);
+        windows_run++;
+        check_single_paths(first, 1, what);
+        check(reports.size() > first && reports[first][63:61] == 3'(t), $sformatf("%s: no report of TRP %0d", what, t));
+        expect_empty_window(1'b0, what);
+      end
+
+      // and leave it set after an empty window until its W1C
+      run_case_at("empty");
+      expect_case_empty("empty");
+      run_case_at("eight");
+      expect_empty_window(1'b1, "eight after the empty window");
+      write_reg(REG_STATUS_CLR, 32'd1 << ST_EMPTY_WINDOW);
+      expect_empty_window(1'b0, "after its W1C");
+      clear_trps();
+      window_slot0 = 3;
+      window_l0 = 5;
+      single_trp(0, 5, 0, 1, 40, 140.0);
+      program_window();
+      command(CMD_COMMIT, RESP_OKAY, "commit");
+      first = reports.size();
+      short_window(1, 0, 10, "bench-made window after the W1C");
+      windows_run++;
+      check_single_paths(first, 1, "bench-made window after the W1C");
+      expect_empty_window(1'b0, "bench-made window after the W1C");
+    endtask
+
+    task automatic run_empty_clear();
+      longint start_cycle;
+      longint end_cycle;
+      longint done_cycles;
+      logic [31:0] status;
+
+      power_up(1'b1);
+      hi_running = 1'b0;
+      ready_mode = 1;
+      windows_run = 0;
+
+      // window 1 sets EMPTY_WINDOW and gives the time from its end to WINDOW_DONE at aclk
+      start_empty_case(start_cycle, end_cycle);
+      forever begin
+        read_status(status);
+        if (status[ST_WINDOW_DONE] === 1'b1)
+          break;
+        if (core_cycle > start_cycle + case_number("done_by_cycle") + 20000) begin
+          fail($sformatf("window 1: no WINDOW_DONE by cycle %0d of the case", case_number("done_by_cycle")));
+          break;
+        end
+      end
+      done_cycles = core_cycle - end_cycle;
+      windows_run++;
+      note($sformatf("window 1: WINDOW_DONE seen %0d core cycles after the end", done_cycles));
+      expect_case_empty("window 1");
+      write_reg(REG_STATUS_CLR, 32'd1 << ST_WINDOW_DONE);
+
+      // Window 2: a W1C accepted after the window's end acts only once the
+      // core has finished the end-of-window steps, while the set is still on
+      // its way to aclk. It clears window 1's bit, and window 2 sets it again.
+      start_empty_case(start_cycle, end_cycle);
+      clear_with_bus_stopped(32'd1 << ST_EMPTY_WINDOW, 2 * done_cycles + 1000, "window 2");
+      windows_run++;
+      wait_bus_cycles(24);
+      read_status(status);
+      check(status[ST_WINDOW_DONE] === 1'b1, $sformatf("window 2: no WINDOW_DONE (STATUS %08h)", status));
+      check(status[ST_EMPTY_WINDOW] === 1'b1,
+            $sformatf("window 2: EMPTY_WINDOW lost to a W1C within the status lag (STATUS %08h)", status));
+
+      // a W1C after the lag clears it and leaves WINDOW_DONE
+      write_reg(REG_STATUS_CLR, 32'd1 << ST_EMPTY_WINDOW);
+      wait_bus_cycles(24);
+      read_status(status);
+      check(status[ST_EMPTY_WINDOW] === 1'b0 && status[ST_WINDOW_DONE] === 1'b1,
+            $sformatf("window 2: STATUS %08h after the W1C of EMPTY_WINDOW", status));
+      write_reg(REG_STATUS_CLR, 32'd1 << ST_WINDOW_DONE);
+
+      // a core reset keeps it, aresetn clears it
+      run_case_at("empty");
+      expect_case_empty("window 3");
+      core_reset_pulse("core reset");
+      wait_core_ready(200);
+      wait_bus_cycles(24);
+      read_status(status);
+      check(status[ST_EMPTY_WINDOW] === 1'b1, $sformatf("EMPTY_WINDOW cleared by a core reset (STATUS %08h)", status));
+      @(negedge bus_clock);
+      #(random_fraction() * aclk_period);
+      aresetn = 1'b0;
+      wait_bus_cycles(random_range(3, 10));
+      @(negedge bus_clock);
+      #(0.05 + random_fraction() * (aclk_period / 2.0 - 0.1));
+      aresetn = 1'b1;
+      wait_core_ready(200);
+      wait_bus_cycles(24);
+      read_status(status);
+      check((status & STICKY_MASK) == 0, $sformatf("sticky bits %08h after aresetn", status & STICKY_MASK));
+    endtask
+
+    // ------------------------------------------------------------------
     // run selection
 
     task automatic watchdog();
@@ -2266,6 +2504,11 @@ module tb_ibiza_prs;
         "axi":        run_axi();
         "limits":     run_limits();
         "test_clock": run_test_clock();
+        "empty_window": begin
+          run_empty_window();
+          run_empty_clear();
+        end
+        "reported":     run_reported();
         default:      fatal($sformatf("unknown test %s", test_name));
       endcase
     endtask
@@ -2282,6 +2525,9 @@ module tb_ibiza_prs;
     real period_ns;
 
     if ($value$plusargs("test=%s", test_name))
+      ;
+    // the folder of the case files, for a run from another folder
+    if ($value$plusargs("cases=%s", cases_dir))
       ;
     seed = 1;
     if ($value$plusargs("seed=%d", seed))

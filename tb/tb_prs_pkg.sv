@@ -38,7 +38,8 @@ package tb_prs_pkg;
   localparam int ST_CLK_ABORT          = 12;
   localparam int ST_SLEEP_RESTART      = 13;
   localparam int ST_REPORT_DROP        = 14;
-  localparam logic [31:0] STICKY_MASK  = 32'h0000_7F00;
+  localparam int ST_EMPTY_WINDOW       = 15;
+  localparam logic [31:0] STICKY_MASK  = 32'h0000_FF00;
 
   // AXI responses
   localparam logic [1:0] RESP_OKAY   = 2'b00;

@@ -211,6 +211,7 @@ module axi_regs_tb;
   logic [31:0] stub_drift = 32'h090A_0B0C;
   logic [15:0] stub_max_profile = 16'h1E18;
   logic        stub_prediction_invalid = 1'b0;
+  logic        stub_empty_window = 1'b0;
 
   always_comb begin
     core_status                    = '0;
@@ -222,6 +223,7 @@ module axi_regs_tb;
     core_status.ev_clk_abort       = events[3];
     core_status.ev_sleep_restart   = events[4];
     core_status.ev_report_drop     = events[5];
+    core_status.ev_empty_window    = stub_empty_window;
     core_status.report_drops       = stub_report_drops;
     core_status.window_count       = stub_window_count;
     core_status.period             = stub_period;
@@ -716,7 +718,7 @@ module axi_regs_tb;
     // sticky status, lag and W1C
     $display("axi_regs_tb: sticky status and STATUS_CLR");
     read_status(data);
-    check(data[14:8] === 7'd0, $sformatf("sticky bits %b after reset", data[14:8]));
+    check(data[15:8] === 8'd0, $sformatf("sticky bits %b after reset", data[15:8]));
     check(data[0] === 1'b1, "CORE_READY low with the core running");
     check(data[1] === 1'b0, "CLK_LO_ACTIVE at full rate");
     worst_lag = 0;
@@ -756,6 +758,47 @@ module axi_regs_tb;
     clk_sel = 1'b0;
     aclk_cycles(12);
     wait_core_ready(100);
+
+    // EMPTY_WINDOW is the window-done event taken with the empty level. The
+    // level turns over two core cycles after the event, as when the next
+    // window starts, which must not change the outcome.
+    $display("axi_regs_tb: EMPTY_WINDOW with the window-done event");
+    for (int round = 0; round < 4; round++) begin
+      bit empty;
+      empty = (round % 2 == 0);
+      stub_empty_window = empty;
+      @(posedge clk_core);
+      #(1.0);
+      events[0] = ~events[0];
+      @(posedge clk_core);
+      @(posedge clk_core);
+      #(1.0);
+      stub_empty_window = !empty;
+      lag = 0;
+      while (dut.u_bus.sticky[0] !== 1'b1 && lag < 100) begin
+        @(posedge aclk_int);
+        lag++;
+      end
+      if (lag > worst_lag) worst_lag = lag;
+      check(dut.u_bus.sticky[7] === empty,
+            $sformatf("EMPTY_WINDOW %b in the cycle of WINDOW_DONE, expected %b", dut.u_bus.sticky[7], empty));
+      aclk_cycles(20);
+      read_status(data);
+      check(data[8] === 1'b1 && data[15] === empty,
+            $sformatf("WINDOW_DONE %b and EMPTY_WINDOW %b after an event with the empty level %b", data[8], data[15], empty));
+      if (empty) begin
+        axi_write(ADDR_STATUS_CLR, 32'h0000_8000, 4'b1101, OKAY);
+        read_status(data);
+        check(data[15] === 1'b1, "STATUS_CLR without byte 1 cleared EMPTY_WINDOW");
+        axi_write(ADDR_STATUS_CLR, 32'hFFFF_7FFF, 4'hF, OKAY);
+        read_status(data);
+        check(data[15] === 1'b1 && data[14:8] === 7'd0, $sformatf("STATUS_CLR of the other bits left %b", data[15:8]));
+      end
+      axi_write(ADDR_STATUS_CLR, 32'h0000_FF00, 4'hF, OKAY);
+      read_status(data);
+      check(data[15:8] === 8'd0, $sformatf("STATUS_CLR left %b", data[15:8]));
+    end
+    stub_empty_window = 1'b0;
 
     // leave an odd toggle behind, which no later reset may report as an event
     @(posedge clk_core);
@@ -1141,7 +1184,7 @@ module axi_regs_tb;
       expect_read(ADDR_WINDOW_CFG, 32'd0, OKAY);
       expect_read(12'h100, 32'd0, OKAY);
       read_status(data);
-      check(data[14:8] === 7'd0, "sticky bits after aresetn");
+      check(data[15:8] === 8'd0, "sticky bits after aresetn");
       check(data[0] === 1'b1, "CORE_READY low after aresetn with the core running");
       shadow_trp = '0;
       shadow_win = '0;

@@ -40,6 +40,7 @@ module pwr_tb;
   logic                   rpt_ready;
   logic                   ev_report_drop;
   logic [15:0]            report_drops;
+  logic                   window_empty;
 
   pwr dut (.*);
 
@@ -102,6 +103,11 @@ module pwr_tb;
     win_start = 1'b1;
     @(negedge clk);
     win_start = 1'b0;
+    checks++;
+    if (window_empty !== 1'b1) begin
+      errors++;
+      $error("window_empty %b after the window start", window_empty);
+    end
   endtask
 
   // stream one profile; gap_percent sets the chance of idle cycles between taps
@@ -288,6 +294,10 @@ module pwr_tb;
     in_eow = 0;
     if (dump != 0) $fdisplay(dump, "eow %0d %0d %0d", ref_reported, ref_peak, report_drops);
     checks++;
+    if (window_empty !== !(ref_has.or())) begin
+      errors++;
+      $error("window_empty %b at eow_done, want %b", window_empty, !(ref_has.or()));
+    end
     if (cmp_index != 8 * 256 || !cmp_idle) begin
       errors++;
       $error("eow_done after %0d taps, cmp_idle %0d", cmp_index, cmp_idle);
