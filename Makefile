@@ -151,7 +151,7 @@ signoff: final
 	$(MAKE) view-files; views=$$?; \
 	signoff run $(SIGNOFF) --out $(BUILD)/signoff_full; status=$$?; \
 	scripts/run_checks.sh clock-report clock-paths gatesim scan-shift-final xcheck slvt-share utilization ir-drop \
-	  check-floorplan scan-shift equivalence && [ $$views -eq 0 ] && exit $$status
+	  check-views check-floorplan scan-shift equivalence && [ $$views -eq 0 ] && exit $$status
 
 # Threshold-voltage share and utilization of the final layout
 FINAL_DEF ?= $(RESULTS)/6_final.def
