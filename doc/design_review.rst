@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before any RTL was written, against the requirements
 alone, by working concrete cases through it. A second round of cases followed
 later, a layout review of the constraints, run records and layout picture
-after the first complete sign-off runs, and a release review before release
-1.0 was cut again. Each entry below gives the failing case,
+after the first complete sign-off runs, a release review before release
+1.0 was cut again, and a review of the clock switch revision of release 2.0. Each entry below gives the failing case,
 its severity, what changed in the plan, and the test or run that covers it.
 Where that test does not exist yet, the entry says so.
 
@@ -375,3 +375,108 @@ again.
        listed budgets, and the IR drop, whose workload dump would go into
        every fault's copy, stay manual.
      - sign-off faults at the release run; the own checks record
+
+Switch revision review
+----------------------
+
+Release 2.0 changes the clock switch: the leg merge is a NOR2, the core
+select an AOI22, and scan_clk enters the select through a NAND2 with
+test_mode. This change was reviewed against the requirements, the plan and
+the change alone, by working the switch, the reset and the mode changes
+through cycle by cycle, in four-state simulations of the switch with one
+rise and one fall delay per cell from the kit's SS and TT tables, and in
+static timing of the switch with a lumped tree in its place. The cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - clk_core must keep the selected source's polarity. With test_mode
+       low the select gives NOT(NOR(legs)), the OR of the gated legs; with
+       test_mode high it gives NOT(NAND(scan_clk, 1)), scan_clk. With both
+       legs off clk_core rests low, as before.
+     - none
+     - None needed.
+     - ``clk_ctrl_tb`` in ``make unit``; the bench's runs in all three modes
+   * - W2
+     - 200 switches and 200 core resets at random phase, both rates. Zero
+       delay gives 406.9 ps high and low. With SS cell delays the switch
+       output's shortest phase is 401.8 ps high, and 398.6 ps low after a
+       lumped seven-buffer tree with the timer's pulse width check and 5%
+       OCV.
+     - none
+     - The layout's clock report judges the phases at every sink with the
+       real tree: 400.7 ps at SS (run 38). The timer's OCV pairing is not
+       judged (see the clock pulse record).
+     - ``clk_ctrl_tb``; ``make clock-report``
+   * - W3
+     - Leaving test mode with the legs off or the functional clocks stopped
+       low, and scan_clk low: test_mode turns the select's B term off at once
+       and its A term on only after the test_mode inverter (about 15 ps at
+       SS), so the AOI22 drives clk_core high for about 9 ps. The old AO22
+       select rested low in this state.
+     - serious
+     - Integration rule: change test_mode only with clk_hi and clk_lo
+       stopped low or rst_core_n low, with scan_clk held high while test_mode
+       falls and low while it rises. An OAI22 select has no such hazard but
+       gives back about 5 ps of the pulse, which the layout does not have.
+     - none: the project's simulations have no cell delays, and the bench
+       never leaves test mode
+   * - W4
+     - Entering test mode with a leg high and scan_clk high turns the B term
+       on before the A term is off, a low runt of about 18 ps at SS.
+     - minor
+     - The rule of W3.
+     - none
+   * - W5
+     - scan_clk toggling while test_mode is low must not reach clk_core. The
+       NAND2 holds B1 high and B2 is low, so it cannot.
+     - none
+     - None needed.
+     - case analysis of test_mode in the full and half constraints
+   * - W6
+     - Core reset. ``core_delay`` has no reset, so core_rst rises only after
+       two clk_core edges. After rst_core_n falls the switch gives one or two
+       more rising edges, none in the gap of a source change. In about half
+       of 200 random-phase resets core_rst was still low when clk_core
+       stopped, and the core then runs one or two cycles from its old state
+       after the restart before core_rst rises. This holds since the two
+       plain stages of S8, in releases 1.0 and 1.1 too, and the design plan
+       states it under Core reset chain.
+     - serious
+     - Not changed in release 2.0: a reset of ``core_delay`` from the port
+       would put the reset's assertion on the D inputs of the core's
+       registers again, which S8 removed. Integration rule: assert
+       rst_core_n only with no window in progress, so that the core is idle
+       in those cycles, and treat the profile store as undefined after
+       power-up.
+     - none: listed as a known weakness
+   * - W7
+     - clk_sel pulses of 1 to 4 ns can turn both leg enables on together.
+       This is not new.
+     - minor
+     - Integration rule: hold clk_sel stable until the active-source status
+       bit follows it.
+     - none
+   * - W8
+     - clk_core is generated on the select's output through two inverting
+       cells in each functional mode and through the NAND2 and the select in
+       shift. The sense is positive in all three, so no ``-invert`` is
+       needed.
+     - none
+     - None needed.
+     - ``make clock-paths``
+   * - W9
+     - The select's rising delay from A1 differs by up to 5 ps over the
+       conditions of its other inputs. With scan_clk free at B1 the timer
+       took the worst and the best condition for the late and early edges.
+     - moderate
+     - scan_clk enters through the NAND2, so B1 is held high in the
+       functional modes and each edge has one delay.
+     - clock pulse record, the select's conditions

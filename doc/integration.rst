@@ -7,7 +7,7 @@ ports and registers are in the Ibiza-PRS interface, and the clocking and the
 floorplan are in the Ibiza-PRS design plan. Unless a figure names another
 run, it was measured on the layout of run 25 (commit cda8769), the layout of
 release 1.0, whose constraints trace clk_core's latency through the clock
-switch.
+switch. The figures of release 2.0 that differ are given under Release 2.0.
 
 Views
 -----
@@ -418,9 +418,18 @@ reset under Integration rules.
 
 To change the source, drive clk_sel (0 selects clk_hi, 1 selects clk_lo)
 between wake windows only, and keep both clocks running from the change
-until four cycles of clk_lo have passed. A change during a window aborts the
-window and sets CLK_ABORT. Keep both clocks running for the same time after
-every assertion of rst_core_n.
+until four cycles of clk_lo have passed. Hold clk_sel stable until the
+active-source status bit follows it, because a pulse of a few nanoseconds on
+clk_sel can turn both legs of the switch on together. A change during a
+window aborts the window and sets CLK_ABORT. Keep both clocks running for the
+same time after every assertion of rst_core_n.
+
+Assert rst_core_n only with no window in progress. The core's synchronous
+reset needs two clk_core edges, and the switch stops clk_core within one or
+two edges of the assertion, so the core can run one or two cycles from its
+state before the reset when clk_core restarts, before its reset takes hold.
+With the core idle those cycles change nothing. After power-up the profile
+store holds no defined profiles.
 
 Each reset can be asserted alone:
 
@@ -451,6 +460,11 @@ through the clock switch, and the aclk and clk_sleep registers through their
 test selects. The reset synchronisers are bypassed by their ports, so hold
 rst_core_n, aresetn and rst_sleep_n high. The enable flip-flops of the clock
 switch run on clk_hi and clk_lo and are not scanned.
+
+Change test_mode only with clk_hi and clk_lo stopped low or rst_core_n low,
+and hold scan_clk low while test_mode rises and high while it falls. The
+switch's core select inverts, and a change of test_mode at another level of
+scan_clk can put a runt pulse of 10 to 20 ps on clk_core.
 
 To shift, set scan_en to 1 and clock scan_clk at up to 100 MHz. scan_en is
 buffered inside the block and also enables the clock gates. To capture, keep
@@ -525,9 +539,9 @@ drift units (see the design plan, Spare cells). Each is named
 each input is tied low by a TIELO cell, the flip-flops' clock pins too. To
 use one, take its inputs off the tie nets and route the change in metal; the
 spare flip-flops are on no scan chain, so a change that uses one leaves the
-chains as they are. Release 1.1 uses 20 gates and 3 flip-flops of the groups
+chains as they are. Release 1.1 used 20 gates and 3 flip-flops of the groups
 ``queue_1``, ``regs_3`` and ``regs_4`` (see the record of the release 1.1
-layout ECO); 17 groups are untouched.
+layout ECO). In release 2.0 all 20 groups are unused.
 
 Release 1.1
 -----------
@@ -545,6 +559,80 @@ the same clocks, because three registers joined the trees and moved the mean
 arrival by less than 0.1 ps. The insertion reports give 327.5 ps at SS for
 clk_hi, as in release 1.0. Software reads bit 15 with the other sticky bits
 and clears it with STATUS_CLR bit 15.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new layout from synthesis on. It carries STATUS bit 15,
+EMPTY_WINDOW, in its RTL, with its registers on the scan chains, and a clock
+switch whose merge and core select invert (see the design plan, Clocks, and
+the clock pulse record). The outline, the pins, their order and layers, the
+macro places and the power grid are those of release 1.0: the abstract LEF in
+``views/`` is the same file. A top that holds release 1.0 or 1.1 therefore
+keeps its floorplan and routing to the block, and reads the new timing
+models, constraints and insertion reports from ``views/``, since the tree,
+the port budgets' reference arrivals and the arcs differ. The register map is
+that of release 1.1. The test procedure gains one rule: change test_mode only
+with clk_hi and clk_lo stopped low or rst_core_n low, with scan_clk low
+while test_mode rises and high while it falls (see Test). Outside test mode
+scan_clk no longer reaches the core select, so its level there does not
+matter.
+
+The figures of release 2.0 (run 38's layout, measured in run 39) that take
+the place of release 1.0's above: clk_core's insertion in the full mode from
+clk_hi, in ps, from ``views/insertion_full.rpt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Least
+     - Mean
+     - Most
+     - Skew
+     - clk_hi to clk_lo
+   * - SS
+     - 294.4
+     - 318.1
+     - 329.7
+     - 35.3
+     - 0.8
+   * - TT
+     - 223.5
+     - 241.0
+     - 250.8
+     - 27.3
+     - 0.9
+   * - FF
+     - 186.1
+     - 200.3
+     - 209.7
+     - 23.6
+     - 0.8
+
+The half mode, from clk_lo, is within 0.8 ps of these figures. The switch
+stage is 60.7 ps at SS and 35.0 ps at FF. The 16 scan chains hold 15,305
+flip-flops, the EMPTY_WINDOW registers among them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flip-flops
+     - scan_out against scan_in
+   * - 0, 2, 4, 6, 9, 11, 13
+     - 956
+     - same polarity
+   * - 1, 3, 5, 7, 8, 10, 12, 14, 15
+     - 957
+     - inverted
+
+Ten chains hold one to three lockup latches, which add no shift cycle, and
+the 40 spare flip-flops are on no chain (traced and shifted in the final
+netlist by the project's scan shift check, run 39). The sign-off's IR check
+reads 0.70% on VDD and 0.71% on VSS with the workload's power of 55.0 mW at
+TT (37.7 mW in the macros), so the top's drop to the M7 straps must stay
+within the remaining 2.30% and 2.29%. OWN_IR
 
 Estimates from the macros' typical views
 ----------------------------------------

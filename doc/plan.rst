@@ -253,6 +253,16 @@ While rst_core_n is low both legs are off and clk_core is stopped. When it
 rises, the selected leg turns on after its synchroniser. ``test_mode`` selects
 scan_clk after the switch.
 
+The legs' clock gates are merged by a NOR2, and the core select is an AOI22,
+so that the clock passes two inverting cells and keeps its polarity. Every
+buffer of the tree delays its fall more than its rise, which shortens the
+low phase at the sinks, and the inverting pair's own difference goes the
+other way. scan_clk enters the select through a NAND2 with test_mode, which
+holds the select's B1 input high outside test mode, so that each edge of the
+functional clock has one delay through the select. The clock pulse record
+gives the window that the tree leaves for the switch and the figures of the
+layout.
+
 Core reset chain
 ~~~~~~~~~~~~~~~~
 
