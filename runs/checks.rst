@@ -109,6 +109,12 @@ run 8 (see the clock tree and routing record).
      - ``FAIL  pulse/full/typical: edge figures missing or unreadable at
        u_regs.u_core.u_axi_sync.second$_DFF_PN0_/CLK`` and ``FAIL
        pulse/bench/typical: needs the edge figures of both legs``
+   * - ``make clock-report``, shortest pulse, inverting switch
+     - final database of run 33 (release 2.0's RTL with the NOR2x1 LVT merge
+       and BUFx4f in the tree)
+     - ``FAIL  pulse/bench/slow``: ``shortest low phase of 399.6 ps at
+       u_pwr.group_word[176]$_DFFE_PP_/CLK``, and the same line at TT
+       (399.8 ps) and FF (399.6 ps); every leg's own lines pass
    * - ``make scan-shift-final``
      - final netlist of run 20 with spare flip-flop ``spare_ctx_0_sdfhx1_0``'s
        SI on scan_en in place of its tie cell

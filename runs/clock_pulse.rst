@@ -338,3 +338,248 @@ tree and the inverting switch were not built. The bench's 406.9 ps is taken
 from the unit bench on the RTL, which was run once with seed 1 (200
 switches, 5125 pulses, shortest high and low 406.9 ps). The shift mode
 (scan_clk) is not covered.
+
+Window of the switch on release 1.0's tree (run 32)
+---------------------------------------------------
+
+Run 32 rebuilt release 1.0's layout (``make final`` of commit e077c52, the
+same figures as run 25) and ran ``make clock-report`` with two additions:
+``tree.MODE.CORNER.csv`` gives both edges at the input and output of every
+tree cell, and ``distortion.rpt`` (``scripts/clock_distortion.py``) splits
+each sink's fall less rise into the switch's part and the tree's share, and
+states the range of switch distortion for which every sink stays inside
+400 ps. A sink's phase is 406.9 ps plus or minus its fall less rise, so every
+sink must lie within -6.9 to +6.9 ps.
+
+.. list-table:: Tree share and the switch's window, full mode, ps
+   :header-rows: 1
+
+   * - Corner
+     - Edges
+     - Switch as built
+     - Tree share, min to max
+     - Switch window
+   * - SS
+     - late
+     - +7.7
+     - +1.2 to +11.1
+     - -8.1 to -4.2
+   * - SS
+     - early
+     - +3.5
+     - +1.0 to +9.6
+     - -7.9 to -2.6
+   * - TT
+     - late
+     - +3.9
+     - +6.0 to +9.5
+     - -12.9 to -2.6
+   * - TT
+     - early
+     - +1.1
+     - +4.8 to +7.6
+     - -11.7 to -0.7
+   * - FF
+     - late
+     - +2.3
+     - +5.2 to +9.2
+     - -12.2 to -2.2
+   * - FF
+     - early
+     - +0.3
+     - +3.8 to +7.2
+     - -10.7 to -0.3
+
+A window exists at every corner, because the tree's spread (9.9 ps at SS,
+3.5 to 4.0 ps at TT and FF) is below the 13.8 ps that the bar leaves. The
+tree needs no narrowing. The switch as built lies 8 to 12 ps above its
+window at SS, and 4 to 6 ps above it at TT and FF.
+
+By stage count at SS late, the six-stage paths (7,313 sinks) take +1.2 to
++9.1 ps, the seven-stage paths through a unit's clock gate (5,227) +7.5 to
++11.1 ps, and the eight-stage paths (1,440) +8.2 to +9.3 ps. At TT and FF the
+groups overlap within 3 ps. Each cell type's own step, input to output, is
+on average +0.9 to +2.3 ps late at SS (BUFx6f +0.9, BUFx12f +1.5, BUFx16f
++1.6, BUFx4f +1.6, the clock gates +2.0, BUFx24 +2.3), with single cells from
+-2.4 to +4.1 ps. The wires add nothing (-0.3 to 0.0 ps).
+
+The select's conditions
+-----------------------
+
+The switch's late and early figures differ by 4.2 ps at SS, far more than
+the 5% derates give on a few picoseconds. The core select's arcs carry
+conditions on its other inputs, and scan_clk at B1 is free in the functional
+modes, so the timer took the worst condition for the late edges and the best
+for the early ones. With scan_clk held by case analysis in the same session
+on run 32, the switch gives +3.0 ps late and +2.8 ps early at SS with B1 low,
+and +7.0 and +6.4 ps with B1 high. The revision therefore holds B1 at a
+fixed level outside test mode (scan_clk through a NAND2 with test_mode), so
+that each edge of the functional clock has one delay.
+
+Trials on release 1.0's routed tree
+-----------------------------------
+
+Switch cells were swapped in a separate session on run 32's routed database,
+with its parasitics read back from the final SPEF and B1 held by case
+analysis. The inverting merge and select invert the clock twice, so clk_core
+keeps its polarity. Shortest high and low phase of the bench's pulse through
+either leg or a change of leg, ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Merge, select, B1
+     - SS
+     - TT
+     - FF
+   * - NOR2x1 SLVT, AOI22x1 SLVT, high
+     - 399.1, 401.8
+     - 401.6, 402.0
+     - 402.7, 401.4
+   * - NOR2x1 LVT, AOI22x1 SLVT, high
+     - 400.1, 400.8
+     - 402.2, 401.4
+     - 403.1, 401.1
+   * - NOR2x1 RVT, AOI22x1 SLVT, high
+     - 400.7, 399.6
+     - 402.8, 400.9
+     - 403.3, 400.8
+   * - NOR2xp67 LVT, AOI22x1 SLVT, high
+     - 400.5, 399.8
+     - 402.0, 401.1
+     - 402.6, 401.1
+   * - NOR2x2 SLVT, AOI22x1 SLVT, high
+     - 397.7, 402.5
+     - 401.3, 402.1
+     - 402.7, 401.3
+   * - NOR2x1 SLVT, AOI22xp5 SLVT, high
+     - 397.5, 403.8
+     - 400.8, 402.5
+     - 402.8, 400.7
+   * - NOR2x1 SLVT, AOI22xp5 SLVT, low
+     - 404.2, 396.4
+     - 405.5, 396.2
+     - 406.5, 395.7
+   * - release 1.0 as built
+     - 410.4, 387.6
+     - 408.0, 393.1
+     - 407.2, 394.9
+
+The inverting pair with B1 high turns the switch's distortion round
+(NOR2x1 and AOI22x1 in SLVT: -6.7 ps late at SS, -5.2 at TT, -4.2 at FF), and
+meets 400 ps at TT and FF on the old tree. B1 low gives only -2.7 ps at SS.
+At SS the room is about 1 ps, so the result depends on the tree that the
+revision's own clock tree stage builds.
+
+Release 2.0's switch and tree (runs 33 to 38)
+---------------------------------------------
+
+Each run below is the whole flow from synthesis with the inverting switch
+and the EMPTY_WINDOW registers, routed, then ``make clock-report``. The clock
+tree stage's figures rest on placement estimates, which put the worst sink
+near +28 ps at SS for release 1.0 against +18.8 ps once routed (run 32), so
+every idea was routed: the flow takes about 4 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Merge, clock buffers, threads
+     - Bench pulse SS, TT, FF (high, low)
+     - Other clock misses
+   * - 33
+     - NOR2x1 LVT, with BUFx4f, 8
+     - 401.5, 399.6; 402.5, 399.8; 403.3, 399.6
+     - trunk
+   * - 34
+     - NOR2x1 SLVT, with BUFx4f, 4
+     - 400.7, 400.5; 401.9, 402.5; 402.9, 402.5
+     - trunk
+   * - 35
+     - NOR2x1 SLVT, without BUFx4f, 4
+     - 400.7, 402.6; 401.9, 402.0; 402.9, 401.3
+     - trunk
+   * - 36
+     - as 35 with the RTL naming the RVT cell, 8
+     - 400.7, 400.9; 401.9, 400.3; 402.9, 400.5
+     - trunk, gate and leaf 70.8 ps at SS
+   * - 37
+     - as 36, tree slew limit 45 ps, 8
+     - 400.7, 400.1; 401.9, 401.5; 402.9, 402.2
+     - trunk 253.6 ps at SS
+   * - 38
+     - as 35, 8
+     - 400.7, 402.6; 401.9, 402.0; 402.9, 401.3
+     - trunk
+
+In run 33 every leg's own phases passed, and the change of leg missed by up
+to 0.4 ps: the tree builder made 241 leaves BUFx4f, and the sinks behind them
+took up to +9.9 ps at FF. Run 34 moved the merge to SLVT, which adds about
+-1 ps at SS, and passed. Run 35 also left BUFx4f out of the tree builder's
+list, which narrowed the tree's share to +2.8 to +8.7 ps at SS (9.9 ps wide
+in run 33). Runs 36 and 37 show the spread of placement: the same cells with
+another netlist text give another tree, and both still pass the pulse.
+Release 2.0 takes run 38's configuration (the SLVT merge named in the RTL,
+no BUFx4f), which gave the same layout as run 35.
+
+.. list-table:: Run 38, full mode, ps
+   :header-rows: 1
+
+   * - Corner
+     - Switch, late, early
+     - Tree share, late
+     - Worst sink, late, early
+     - Bench pulse, high, low
+   * - SS
+     - -6.2, -3.9
+     - +2.8 to +8.7
+     - -3.4, -0.9
+     - 400.7, 402.6
+   * - TT
+     - -5.0, -3.1
+     - +6.2 to +8.4
+     - +3.2, +3.7
+     - 401.9, 402.0
+   * - FF
+     - -4.0, -2.5
+     - +5.7 to +8.3
+     - +4.3, +4.4
+     - 402.9, 401.3
+
+From run 38's report::
+
+   PASS  pulse/bench/slow: the bench's 406.9 ps pulse through either leg or a change of leg gives a shortest high phase of 400.7 ps at u_clk.u_core_select/Y and a shortest low phase of 402.6 ps at u_rot.part_ic_high[0][12]$_DFF_P_/CLK, limit 400
+   PASS  pulse/bench/typical: ... shortest high phase of 401.9 ps at u_clk.u_core_select/Y and a shortest low phase of 402.0 ps at u_re_buf.g_bank[2].u_sram.u_macro/clk, limit 400
+   PASS  pulse/bench/fast: ... shortest high phase of 402.9 ps at u_clk.u_core_select/Y and a shortest low phase of 401.3 ps at u_re_buf.g_bank[2].u_sram.u_macro/clk, limit 400
+
+At the clock tree stage, with placement estimates, run 38's tree gives a
+shortest phase of 400.6 ps high and 394.9 ps low at SS for the bench's pulse
+(the ``cts`` step of run 39). Release 1.0's tree gave 410.4 and 378.2 ps
+there and 410.4 and 387.6 ps routed, so routing added 9.4 ps to the low
+phase, and run 38's tree, which misses by 5.1 ps at that stage, passes with
+that room.
+
+The shortest phase is now at the switch output (the high phase at SS, 0.7 ps
+of room), where the inverting pair's own distortion is largest. The OCV
+pairing that ``pulse.rpt`` writes and does not judge stays low (355 ps at an
+SS sink), as it was for release 1.0, since it counts the derates of the
+whole insertion as distortion.
+
+The clock report runs in the router's timer. OpenSTA, which times the
+hand-off views flat, takes the core select's falling output slew from its B1
+input as well (50.5 ps at SS against 22.9 ps from A1), although the NAND2
+holds B1 high in the functional modes, so that the root buffer's fall delay
+grows by 6.6 ps and the falling edge reaches the sinks up to 7.1 ps later at
+SS (``make check-views``, run 39). B1 cannot switch there, so the router's
+timer's figure is the physical one. The clock report was not run under
+OpenSTA.
+
+Not checked
+~~~~~~~~~~~
+
+The trials on run 32 kept release 1.0's routes for the swapped cells. The
+pulse is judged on the layout's own edges at each corner with one derate
+side at a time, not with the timer's pulse width check. The shift mode's
+clk_core pulse is not covered. The margin at SS is 0.7 ps, so a later
+change of the tree or the placement can take it under 400 ps again, and the
+clock report must be run after every layout change.

@@ -29,3 +29,10 @@ run,netlist,change,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 29,RTL of run 13 with the release 1.1 patches,release run of release 1.1: make signoff in a fresh clone of 87cd800 (SIGNOFF PASS); then --release (failed on the fault entry eco_patch_drift),sign-off,36.9,0.0,6.9,- / -,0,33515
 30,RTL of run 13 with the release 1.1 patches,release run of release 1.1: make signoff in a fresh clone of 922fe79 (SIGNOFF PASS); then --release (SIGNOFF PASS; all four faults caught),sign-off,36.9,0.0,6.9,- / -,0,33515
 31,RTL of run 13,make signoff-1.0 on the release build of 922fe79 (release 1.0 with the shared sign-off settings in their own file): SIGNOFF PASS,sign-off,36.9,0.0,7.1,- / -,0,33515
+32,RTL of run 13,release 1.0's layout rebuilt (make final of e077c52) with the clock report's tree figures: the switch's window at every corner,route,35.4,0.0,12.9,- / -,0,33708
+33,release 2.0 RTL with the NOR2x1 LVT merge,inverting switch with BUFx4f in the tree: every leg passes 400 ps and the change of leg misses by up to 0.4 ps,route,17.9,0.0,10.2,- / -,0,34030
+34,release 2.0 RTL with the NOR2x1 SLVT merge,as 33 with the SLVT merge at 4 threads: the pulse passes at every corner,route,7.2,0.0,10.7,- / -,0,33890
+35,release 2.0 RTL with the NOR2x1 SLVT merge,as 34 without BUFx4f in the tree at 4 threads: the pulse passes with a narrower tree share,route,14.4,0.0,9.4,- / -,0,33936
+36,release 2.0 RTL naming the RVT merge,as 35 with another netlist text at 8 threads: the pulse passes and the gate and leaf stage misses by 0.8 ps,route,25.6,0.0,11.3,- / -,0,33940
+37,release 2.0 RTL naming the RVT merge,as 36 with a tree slew limit of 45 ps: the pulse passes and the trunk grows to 253.6 ps,route,37.4,0.0,12.1,- / -,0,33907
+38,release 2.0 RTL,release 2.0's configuration at 8 threads (the layout of run 35): the pulse passes at every corner,route,14.4,0.0,9.4,- / -,0,33936
