@@ -632,7 +632,9 @@ the 40 spare flip-flops are on no chain (traced and shifted in the final
 netlist by the project's scan shift check, run 39). The sign-off's IR check
 reads 0.70% on VDD and 0.71% on VSS with the workload's power of 55.0 mW at
 TT (37.7 mW in the macros), so the top's drop to the M7 straps must stay
-within the remaining 2.30% and 2.29%. OWN_IR
+within the remaining 2.30% and 2.29%. The project's own ``make ir-drop``,
+at SS with the macros at the specification's power, gives 0.83% on VDD and
+0.81% on VSS for the same workload, and is the safer one to budget with.
 
 Estimates from the macros' typical views
 ----------------------------------------
