@@ -244,11 +244,11 @@ written again from its databases, and the hand-off views of run 20.
        views``
      - 44 s, 62 s
    * - ``abstract_re_valid_setup_optimistic``
-     - ``make check-abstract-full-SS``
-     - full SS model, first setup entry of ``re_valid`` 10 ps lower
-     - ``most optimistic -9.8 ps at re_valid clk_hi setup_rising rise (limit
-       3)``
-     - 157 s (damaged, run 25, four CPUs)
+     - ``make check-abstract-full-FF`` (``-SS`` up to release 1.1)
+     - full FF model, first setup entry of ``re_valid`` 10 ps lower
+     - ``most optimistic -10.7 ps at re_valid clk_hi setup_rising rise
+       (limit 3)``
+     - 180 s (damaged, run 39's views, seven CPUs); 157 s at SS on run 25
    * - ``lef_re_valid_on_m6``
      - ``make check-lef``
      - the views' LEF with ``re_valid`` on M6
@@ -335,6 +335,10 @@ files that they damage: the placed DEF (``floorplan_re_valid_south``,
 signoff`` now writes both and runs the floorplan check, the scan shift of the
 placed netlist and its equivalence with the other own checks, and the next
 release run (run 27) planted the faults again and caught all fourteen (``PASS  faults  14 of 14 items passed``).
+In release 2.0 the SS check of the timing models fails on the clean views
+(``abstract_tree_fall`` in ``signoff/pending``), so the first release run
+stopped on ``abstract_re_valid_setup_optimistic`` (run 41), and the fault now
+damages the FF model. Run 42 caught all fourteen.
 
 Release 1.1
 -----------

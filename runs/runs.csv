@@ -36,3 +36,7 @@ run,netlist,change,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 36,release 2.0 RTL naming the RVT merge,as 35 with another netlist text at 8 threads: the pulse passes and the gate and leaf stage misses by 0.8 ps,route,25.6,0.0,11.3,- / -,0,33940
 37,release 2.0 RTL naming the RVT merge,as 36 with a tree slew limit of 45 ps: the pulse passes and the trunk grows to 253.6 ps,route,37.4,0.0,12.1,- / -,0,33907
 38,release 2.0 RTL,release 2.0's configuration at 8 threads (the layout of run 35): the pulse passes at every corner,route,14.4,0.0,9.4,- / -,0,33936
+39,release 2.0 RTL,make signoff in the working copy on run 38's layout (commit 540ee3e): every check but the record passes; the record then written with --record (SIGNOFF PASS),sign-off,20.3,0.0,2.7,- / -,0,33936
+40,release 2.0 RTL,release run of release 2.0: make signoff in a fresh clone of f78bad6 (SIGNOFF PASS; record 18 of 18),sign-off,20.3,0.0,2.7,- / -,0,33936
+41,release 2.0 RTL,--release on run 40's build (SIGNOFF FAIL on the fault entry abstract_re_valid_setup_optimistic: its SS check fails clean on the listed falling-edge latency),sign-off,20.3,0.0,2.7,- / -,0,33936
+42,release 2.0 RTL,release run of release 2.0: --release on run 40's build at commit 93d1e74 (SIGNOFF PASS; faults 14 of 14; record 18 of 18),sign-off,20.3,0.0,2.7,- / -,0,33936
