@@ -44,6 +44,22 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# Held inputs of the clock selects
+# The timer takes a cell's output slew from every input arc, also from pins that the case analysis holds, so the
+# slow edges of the test_mode net would set the slew at the root of each clock tree. Each select keeps only the arc
+# of the clock that this mode passes.
+set clock_selects [get_cells -quiet {u_clk.u_core_select u_clk.u_aclk_select u_clk.u_sleep_select}]
+if {![llength $clock_selects]} {
+  set clock_selects [get_cells {u_clk/u_core_select u_clk/u_aclk_select u_clk/u_sleep_select}]
+}
+# A2 is test_mode through u_test_invert, held at 1 by test_mode at 0.
+set_disable_timing -from A2 -to Y $clock_selects
+# B1 of the core select comes from u_scan_invert, the NAND2 of scan_clk and test_mode, held at 1 by test_mode at 0.
+# B1 of the AXI and sleep selects is scan_clk, which B2 at 0 blocks.
+set_disable_timing -from B1 -to Y $clock_selects
+# B2 is test_mode, held at 0.
+set_disable_timing -from B2 -to Y $clock_selects
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]

@@ -43,6 +43,25 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # the shift paths and the capture paths between the core, AXI and sleep trees are timed together at scan_clk.
 set_case_analysis 1 [get_ports test_mode]
 
+# Held inputs of the clock selects
+# The timer takes a cell's output slew from every input arc, also from pins that the case analysis holds, so the
+# slow edges of the test_mode net would set the slew at the root of each clock tree. Each select keeps only the
+# scan_clk arc.
+set clock_selects [get_cells -quiet {u_clk.u_core_select u_clk.u_aclk_select u_clk.u_sleep_select}]
+set scan_invert [get_cells -quiet u_clk.u_scan_invert]
+if {![llength $clock_selects]} {
+  set clock_selects [get_cells {u_clk/u_core_select u_clk/u_aclk_select u_clk/u_sleep_select}]
+  set scan_invert [get_cells u_clk/u_scan_invert]
+}
+# A1 carries the switch's functional clock, aclk or clk_sleep, which A2 at 0 blocks.
+set_disable_timing -from A1 -to Y $clock_selects
+# A2 is test_mode through u_test_invert, held at 0 by test_mode at 1.
+set_disable_timing -from A2 -to Y $clock_selects
+# B2 is test_mode, held at 1.
+set_disable_timing -from B2 -to Y $clock_selects
+# B of u_scan_invert, the NAND2 that passes scan_clk inverted to the core select, is test_mode, held at 1.
+set_disable_timing -from B -to Y $scan_invert
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]

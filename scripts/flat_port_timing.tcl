@@ -45,6 +45,17 @@ dict for {port value} $constants {
   set_case_analysis $value [get_ports $port]
 }
 
+# Disable the held inputs of the clock selects as the mode's constraints do
+# The block is taken from the views' constraints themselves, so that the flat timing and a top read the same arcs.
+set source [open $view_dir/$mode.sdc]
+set text [read $source]
+close $source
+if {![regexp {\n(# Held inputs of the clock selects\n.*?)\n\n} $text -> held] || ![string match *set_disable_timing* $held]} {
+  error "Flat timing: $mode.sdc has no block of held clock select inputs"
+}
+uplevel #0 $held
+puts "Flat timing: [regexp -all {\nset_disable_timing} $held] disabled arc lines from $mode.sdc"
+
 # Measure as the model is written
 # No driving cell, so the pins switch with zero slew, and no load on the outputs. The model's checks carry the
 # block's derates and its delays none, so the checks are measured first with the derates.
