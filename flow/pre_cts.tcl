@@ -56,7 +56,7 @@ set core_clock_net [output_net $core_select]
 puts "Clock set-up: switch [$merge getName], core select [$core_select getName] on [$core_clock_net getName]"
 
 # Use SLVT for the cells of the clock path
-# The switch and the clock gates take the fast flavour, as the tree's buffers do. The switch's gates go up one
+# The core select and the clock gates take the fast flavour, as the tree's buffers do. The switch's gates go up one
 # size. The units' gates go up to x4, because each drives the root buffer of a subtree of over 1,000 sinks, which
 # the tree builder can place some way off: as x2, the power unit's gate drove a BUFx24 16 um away in 31.5 ps at SS
 # (run 22), against 23.1 ps for the IFFT's gate beside its root.
@@ -79,10 +79,10 @@ foreach inst [$block getInsts] {
     incr swapped
   }
 }
-foreach inst [list $merge $core_select] {
-  fast_flavour $inst
-  incr swapped
-}
+# The merge keeps the LVT flavour that the RTL names. Its slower edges move the switch's fall less rise by about
+# +1 ps at SS, toward the middle of the window that the tree's spread leaves for the clk_core pulse.
+fast_flavour $core_select
+incr swapped
 foreach port {aclk clk_sleep} {
   foreach iterm [net_loads [[$block findBTerm $port] getNet]] {
     fast_flavour [$iterm getInst]

@@ -47,7 +47,7 @@ module clk_mux (
 
   // Merge the legs inverted. Every buffer delays its fall more than its rise, so the merge and the core select
   // both invert and their two differences take the tree's back off each clk_core phase instead of adding to it.
-  NOR2x1_ASAP7_75t_SL u_merge (
+  NOR2x1_ASAP7_75t_L u_merge (
     .A (hi_gated),
     .B (lo_gated),
     .Y (clk_out_n)

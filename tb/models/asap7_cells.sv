@@ -22,7 +22,7 @@ module ICGx1_ASAP7_75t_R (
 endmodule
 
 // Two-input NOR
-module NOR2x1_ASAP7_75t_SL (
+module NOR2x1_ASAP7_75t_L (
   input  logic A,
   input  logic B,
   output logic Y
