@@ -239,6 +239,24 @@ $(ABSTRACT_CHECKS): check-abstract-%:
 check-lef:
 	python3 scripts/check_lef.py $(VIEW_DIR)/$(TOP).lef --def $(FINAL_DEF)
 
+# Clock select arcs in the sign-off timer
+# Logic values, slews and input arcs of the clock selects, and the root buffers' delays, with each mode's
+# constraints and the sign-off's parasitics, as constrained and with the disabled select arcs taken away.
+SIGNOFF_PARASITICS ?= $(BUILD)/signoff_full/parasitics
+SELECT_CORNERS ?= SS
+.PHONY: select-arcs
+select-arcs:
+	mkdir -p $(VIEW_DIR)
+	for mode in $(VIEW_MODES); do \
+	  for corner in $(SELECT_CORNERS); do \
+	    SELECT_MODE=$$mode SELECT_CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) SELECT_DEF=$(FINAL_DEF) \
+	      SELECT_SPEF=$(SIGNOFF_PARASITICS)/$$corner.spef \
+	      $(PIN) openroad -no_init -no_splash -exit scripts/select_arcs.tcl > $(VIEW_DIR)/select_arcs.$$mode.$$corner.log 2>&1 \
+	      || { echo "FAIL  select-arcs/$$mode/$$corner, see $(VIEW_DIR)/select_arcs.$$mode.$$corner.log"; exit 1; }; \
+	    grep -c '^  ' $(VIEW_DIR)/select_arcs.$$mode.$$corner.log | sed "s|^|select-arcs/$$mode/$$corner: |;s|$$| lines|"; \
+	  done; \
+	done
+
 # Layout picture of the final layout for the README, drawn by OpenROAD's viewer and reduced to 32 colours
 LAYOUT_IMAGE ?= runs/route.png
 .PHONY: image
