@@ -6,8 +6,12 @@ set stage $::env(LAYOUT_STAGE)
 set reports $::env(CLOCK_REPORTS)
 set project [file normalize [file join [file dirname [info script]] ..]]
 set platform $::env(PLATFORM_DIR)
-set master [dict get {full clk_hi half clk_lo} $mode]
-puts "Clock report: $mode mode at the $corner corner on $stage"
+set master [dict get {full clk_hi half clk_lo shift scan_clk} $mode]
+set timer [expr {[info exists ::env(CLOCK_TIMER)] ? $::env(CLOCK_TIMER) : "router"}]
+if {$timer ni {router sta}} {
+  error "Clock report: CLOCK_TIMER is $timer, not router or sta"
+}
+puts "Clock report: $mode mode at the $corner corner on $stage in the [dict get {router router sta OpenSTA} $timer]"
 
 # Read the corner's libraries and the layout
 set lib_corner [dict get {slow SS typical TT fast FF} $corner]
@@ -20,7 +24,19 @@ foreach vt {LVT RVT SLVT} {
 }
 read_liberty $lib_dir/fakeram7_256x256.lib
 read_liberty $lib_dir/fakeram_256x128.lib
-read_db $::env(RESULTS_DIR)/$stage.odb
+if {$timer eq "sta"} {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef $platform/lef/fakeram7_256x256.lef
+  read_lef $platform/lef/fakeram_256x128.lef
+  set database $::env(CLOCK_DEF)
+  read_def $database
+} else {
+  set database $::env(RESULTS_DIR)/$stage.odb
+  read_db $database
+}
 
 # Read the mode's constraints on the built tree
 set ::clock_tree_built 1
@@ -28,7 +44,21 @@ read_sdc $project/constraints/$mode.sdc
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 
-# Take parasitics from the routes, or estimate them before routing
+# Run a report and return its text
+# OpenSTA's with_output_to_variable runs its body in a scope of its own and drops any error, so the command goes in
+# with its arguments already substituted, and an error is raised again here.
+proc report_text {args} {
+  set body "set ::report_failed \[[list catch $args ::report_error]\]"
+  with_output_to_variable text $body
+  if {$::report_failed} {
+    error "Clock report: [lindex $args 0] failed: $::report_error"
+  }
+  return $text
+}
+
+# Take parasitics from the sign-off's SPEF, from the routes, or estimate them before routing
+# A net that the SPEF leaves out would be timed with pin loads alone, so an unannotated driver fails the run
+# unless its net has no load (unused outputs of spare cells and adders, unconnected input ports).
 set block [ord::get_db_block]
 set routed 0
 foreach net [$block getNets] {
@@ -37,7 +67,46 @@ foreach net [$block getNets] {
     break
   }
 }
-if {$routed} {
+if {$timer eq "sta"} {
+  set spef $::env(CLOCK_SPEF)
+  if {![file isfile $spef]} {
+    error "Clock report: no parasitics file $spef"
+  }
+  puts "Clock report: reading the parasitics of $spef"
+  read_spef $spef
+  set text [report_text report_parasitic_annotation -report_unannotated]
+  if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
+    error "Clock report: no count of unannotated drivers in report_parasitic_annotation"
+  }
+  set loaded {}
+  foreach line [lrange [split $text \n] 1 end] {
+    set name [string trim $line]
+    if {$name eq ""} {
+      continue
+    }
+    if {[string match Found* $name]} {
+      break
+    }
+    if {[llength [get_pins -quiet $name]]} {
+      set net [get_nets -quiet -of_objects [get_pins $name]]
+      # An output that connects to nothing gives a NULL net.
+      if {$net eq "NULL"} {
+        set net {}
+      }
+    } elseif {[llength [get_ports -quiet $name]]} {
+      set net [get_nets -quiet $name]
+    } else {
+      error "Clock report: unannotated driver $name is neither a pin nor a port"
+    }
+    if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+      lappend loaded $name
+    }
+  }
+  puts "Clock report: $unannotated unannotated drivers, [llength $loaded] of them with loads"
+  if {[llength $loaded]} {
+    error "Clock report: $spef leaves loaded nets unannotated: [lrange $loaded 0 9]"
+  }
+} elseif {$routed} {
   puts "Clock report: extracting the routed wires"
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $reports/routes.$mode.$corner.spef
@@ -52,7 +121,7 @@ if {$routed} {
 # The falling edge's times include the source's fall time. A missing edge is left empty. Below an inverting cell
 # the source's rising edge arrives as a fall, so each edge takes the transition that the report gives it.
 proc edges {pin clock} {
-  with_output_to_variable text { report_arrival -digits 3 $pin }
+  set text [report_text report_arrival -digits 3 $pin]
   set times {"" "" "" ""}
   foreach {edge index marker} {^ 0 {\^} v 2 v} {
     if {![regexp "\\($clock $marker\\) r (\\S+) f (\\S+)" $text -> rise fall]} {
@@ -108,25 +177,73 @@ foreach pin [get_pins u_clk.u_core_select/*] {
 if {$select_input eq ""} {
   error "Clock report: $master does not reach [get_full_name $core_pin]"
 }
-with_output_to_variable text { report_dcalc -from $select_input -to $core_pin -max -digits 3 }
+
+# Find the arcs that the mode times
+# The select has one arc for each condition on its other inputs, and report_dcalc lists them all, in the order of
+# report_edges. The timer drops the arcs whose condition the held inputs make false, so only those that
+# report_edges neither disables nor leaves at zero delay count, and the late edge takes the largest of them.
+set text [report_text report_edges -from $select_input -to $core_pin]
+set timed {}
+set edge_lates {}
+foreach line [split $text \n] {
+  if {[regexp {^\S+ -> \S+ } $line]} {
+    lappend timed 1
+    lappend edge_lates ""
+  } elseif {[regexp {^\s+Disabled by} $line]} {
+    lset timed end 0
+  } elseif {[regexp {^\s+[\^v] -> \^ (-?[0-9.]+):(-?[0-9.]+)} $line -> - late]} {
+    lset edge_lates end $late
+    if {$late == 0} {
+      lset timed end 0
+    }
+  }
+}
 
 # Find the arc to the rising output before its delay, from a falling input where the select inverts. A lazy
 # quantifier makes the whole expression lazy in Tcl, which would read the delay's first digit only.
-set arc [string first {^ -> Y ^} $text]
-if {$arc < 0} {
-  set arc [string first {v -> Y ^} $text]
+set text [report_text report_dcalc -from $select_input -to $core_pin -max -digits 3]
+set arc_texts [lrange [split [string map {"Library: " \x01} $text] \x01] 1 end]
+if {![llength $timed] || [llength $arc_texts] != [llength $timed]} {
+  error "Clock report: [llength $arc_texts] arcs in report_dcalc and [llength $timed] in report_edges from [get_full_name $select_input]"
 }
-if {$arc < 0 || ![regexp -start $arc {Delay = ([0-9.]+)} $text -> select_delay]} {
-  error "Clock report: no rising delay of [get_full_name $core_pin] in report_dcalc"
+set select_delay ""
+foreach arc_text $arc_texts on $timed edge_late $edge_lates {
+  set arc [string first {^ -> Y ^} $arc_text]
+  if {$arc < 0} {
+    set arc [string first {v -> Y ^} $arc_text]
+  }
+  if {$arc < 0 || ![regexp -start $arc {Delay = ([0-9.]+)} $arc_text -> delay]} {
+    error "Clock report: no rising delay of [get_full_name $core_pin] in report_dcalc"
+  }
+  if {!$on} {
+    continue
+  }
+  if {$edge_late eq "" || abs($delay - $edge_late) > 0.01} {
+    error "Clock report: report_dcalc gives $delay ps and report_edges '$edge_late' for one timed arc of the select"
+  }
+  if {$select_delay eq "" || $delay > $select_delay} {
+    set select_delay $delay
+  }
+}
+if {$select_delay eq ""} {
+  error "Clock report: no timed arc from [get_full_name $select_input] to [get_full_name $core_pin]"
 }
 set switch_late [expr {[lindex [arrival $select_input $master] 1] + $late_cell_derate * $select_delay}]
 set core_origin [lindex [arrival $core_pin clk_core] 1]
-puts [format "Clock report: %s reaches %s at %.1f ps" $master [get_full_name $core_pin] $switch_late]
+
+# Check the sum against the timer's own start of clk_core, which carries the master's latency up to the select
+if {$core_origin eq "" || abs($switch_late - $core_origin) > 0.05} {
+  error [format "Clock report: the select's timed arc gives %.3f ps, and clk_core starts at %s ps" $switch_late $core_origin]
+}
+puts [format "Clock report: %s reaches %s at %.1f ps through %s, %d of %d arcs timed, %.3f ps; clk_core starts at %.1f ps" \
+  $master [get_full_name $core_pin] $switch_late [get_full_name $select_input] [tcl::mathop::+ {*}$timed] \
+  [llength $timed] $select_delay $core_origin]
 
 # Read the source's edges at its port
 # Each clk_core edge below is kept as its delay from the source's own edge, so that a phase at a pin is the
-# source's phase plus the difference of the two delays.
-lassign [edges [get_ports $master] $master] source_rise - source_fall -
+# source's phase plus the difference of the two delays. The late edges are read, because OpenSTA also counts its
+# search for clk_core's source latency among the master's arrivals, and that search starts the falling edge at 0.
+lassign [edges [get_ports $master] $master] - source_rise - source_fall
 if {$source_rise eq "" || $source_fall eq ""} {
   error "Clock report: no rising and falling edge of $master at its port"
 }
@@ -320,6 +437,7 @@ close $out
 set out [open $reports/switch.$mode.$corner.txt w]
 puts $out [format "switch_ps %.1f\nswitch_distance_um %.1f\nmaster %s" $switch_late $farthest $master]
 puts $out [format "source_period_ps %.3f\nsource_high_ps %.3f" $source_period [expr {$source_fall - $source_rise}]]
+puts $out "timer $timer\ndatabase $database\ndatabase_time [file mtime $database]"
 foreach key {core_rise_early_ps core_rise_late_ps core_fall_early_ps core_fall_late_ps} value $core_edges {
   puts $out "$key $value"
 }
@@ -332,7 +450,12 @@ puts $out "pin,cell,clock,rise_early_ps,rise_late_ps,fall_early_ps,fall_late_ps"
 foreach step [lreverse $trace] {
   lassign $step name cell clock
   set pin [expr {$cell eq "port" ? [get_ports $name] : [get_pins $name]}]
-  puts $out [join [list $name $cell $clock {*}[edge_delays [edges $pin $clock]]] ,]
+  set times [edges $pin $clock]
+  # Leave out OpenSTA's early fall of the master, which starts at 0 for the source latency search.
+  if {$timer eq "sta" && $clock eq $master} {
+    lset times 2 ""
+  }
+  puts $out [join [list $name $cell $clock {*}[edge_delays $times]] ,]
 }
 close $out
 puts "Clock report: [llength $rows] sinks written to $reports/sinks.$mode.$corner.csv"
