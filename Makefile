@@ -97,15 +97,17 @@ final: route
 
 # Clock tree figures
 # Insertion, skew, the match of clk_hi and clk_lo, the stage budget and the shortest clk_core pulse, for each
-# functional mode and corner. The reports for integration are written to $(CLOCK_REPORTS).
+# functional mode and corner, and the shortest pulse from scan_clk in the shift mode. The reports for integration
+# are written to $(CLOCK_REPORTS).
 CLOCK_STAGE ?= 6_final
 CLOCK_CORNERS ?= slow typical fast
+CLOCK_MODES := full half shift
 CLOCK_REPORTS := $(BUILD)/clock
 CLOCK_RUN ?= $(CLOCK_STAGE) of commit $(shell git rev-parse --short HEAD)
 clock-report:
 	mkdir -p $(CLOCK_REPORTS)
 	for corner in $(CLOCK_CORNERS); do \
-	  for mode in full half; do \
+	  for mode in $(CLOCK_MODES); do \
 	    $(STAGE_ENV) LAYOUT_STAGE=$(CLOCK_STAGE) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_REPORTS=$(abspath $(CLOCK_REPORTS)) \
 	      $(LAYOUT_SCRIPT) scripts/clock_report.tcl > $(CLOCK_REPORTS)/$$mode.$$corner.log 2>&1 || exit 1; \
 	    grep '^Clock report' $(CLOCK_REPORTS)/$$mode.$$corner.log; \
@@ -113,6 +115,48 @@ clock-report:
 	done
 	python3 scripts/clock_distortion.py $(CLOCK_REPORTS) --corners $(CLOCK_CORNERS) > $(CLOCK_REPORTS)/distortion.rpt
 	python3 scripts/clock_report.py $(CLOCK_REPORTS) --corners $(CLOCK_CORNERS) --run "$(CLOCK_RUN)"
+
+# Clock tree figures in OpenSTA
+# The final DEF is timed with the sign-off's parasitics of each corner, one target for each mode and corner, so
+# that make -j runs them side by side. Only the pulse lines are judged here, since make clock-report judges the
+# other clock targets, and the pulse lines of both timers are then compared. Run make clock-report first, because
+# the comparison reads its tables.
+CLOCK_STA_REPORTS := $(BUILD)/clock_sta
+CLOCK_DEF ?= $(RESULTS)/6_final.def
+CLOCK_SPEF_DIR ?= $(BUILD)/signoff_full/parasitics
+SPEF_CORNER_slow := SS
+SPEF_CORNER_typical := TT
+SPEF_CORNER_fast := FF
+CLOCK_STA = $(PIN) openroad -no_init -no_splash -threads $(THREADS) -exit
+CLOCK_STA_RUNS := $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES),clock-sta-$(mode)-$(corner)))
+
+.PHONY: clock-report-sta clock-pulse-timers $(CLOCK_STA_RUNS)
+clock-report-sta:
+	$(MAKE) -k $(CLOCK_STA_RUNS); runs=$$?; \
+	python3 scripts/clock_distortion.py $(CLOCK_STA_REPORTS) --corners $(CLOCK_CORNERS) \
+	  > $(CLOCK_STA_REPORTS)/distortion.rpt; distortion=$$?; \
+	python3 scripts/clock_report.py $(CLOCK_STA_REPORTS) --corners $(CLOCK_CORNERS) --judge pulse \
+	  --target clock-report-sta --run "$(CLOCK_RUN)"; pulse=$$?; \
+	$(MAKE) clock-pulse-timers; both=$$?; \
+	[ $$runs -eq 0 ] && [ $$distortion -eq 0 ] && [ $$pulse -eq 0 ] && [ $$both -eq 0 ]
+
+# Time one mode and corner
+# The tables of the run are removed first, so that a run that stops leaves none behind for the reports.
+$(CLOCK_STA_RUNS): clock-sta-%:
+	@mode=$(word 1,$(subst -, ,$*)); corner=$(word 2,$(subst -, ,$*)); \
+	  spef=$(abspath $(CLOCK_SPEF_DIR))/$(SPEF_CORNER_$(word 2,$(subst -, ,$*))).spef; \
+	  mkdir -p $(CLOCK_STA_REPORTS); rm -f $(CLOCK_STA_REPORTS)/*.$$mode.$$corner.*; \
+	  test -s $$spef || { echo "FAIL  clock-sta/$$mode/$$corner: no parasitics in $$spef"; exit 1; }; \
+	  CLOCK_TIMER=sta CLOCK_MODE=$$mode CLOCK_CORNER=$$corner LAYOUT_STAGE=$(CLOCK_STAGE) \
+	    CLOCK_DEF=$(abspath $(CLOCK_DEF)) CLOCK_SPEF=$$spef CLOCK_REPORTS=$(abspath $(CLOCK_STA_REPORTS)) \
+	    PLATFORM_DIR=$(PLATFORM_DIR) $(CLOCK_STA) scripts/clock_report.tcl > $(CLOCK_STA_REPORTS)/$$mode.$$corner.log 2>&1 \
+	    || { echo "FAIL  clock-sta/$$mode/$$corner: see $(CLOCK_STA_REPORTS)/$$mode.$$corner.log"; exit 1; }; \
+	  grep '^Clock report' $(CLOCK_STA_REPORTS)/$$mode.$$corner.log
+
+# Pulse lines of both timers side by side, from tables that are already written
+clock-pulse-timers:
+	python3 scripts/pulse_timers.py --router $(CLOCK_REPORTS) --sta $(CLOCK_STA_REPORTS) --corners $(CLOCK_CORNERS) \
+	  --out $(CLOCK_STA_REPORTS)/pulse_timers.rpt --run "$(CLOCK_RUN)"
 
 # Clock paths of clk_core in each mode, from the source port through the switch
 # A generated clock whose master cannot reach it (STA-1062) starts with no latency, so the warning fails the check.
@@ -150,7 +194,7 @@ port-slack:
 signoff: final
 	$(MAKE) view-files; views=$$?; \
 	signoff run $(SIGNOFF) --out $(BUILD)/signoff_full; status=$$?; \
-	scripts/run_checks.sh clock-report clock-paths gatesim scan-shift-final xcheck slvt-share utilization ir-drop \
+	scripts/run_checks.sh clock-report clock-report-sta clock-paths gatesim scan-shift-final xcheck slvt-share utilization ir-drop \
 	  check-views check-floorplan scan-shift equivalence && [ $$views -eq 0 ] && exit $$status
 
 # Threshold-voltage share and utilization of the final layout
