@@ -115,6 +115,33 @@ run 8 (see the clock tree and routing record).
      - ``FAIL  pulse/bench/slow``: ``shortest low phase of 399.6 ps at
        u_pwr.group_word[176]$_DFFE_PP_/CLK``, and the same line at TT
        (399.8 ps) and FF (399.6 ps); every leg's own lines pass
+   * - ``make clock-report-sta``
+     - release 2.0's layout with ``CLOCK_SPEF_DIR`` set to a folder that
+       holds the sign-off's ``SS.spef`` and ``TT.spef`` but no ``FF.spef``,
+       at the fast corner
+     - ``FAIL  clock-sta/full/fast: no parasitics in
+       .../FF.spef``, the same for the half and shift modes, ``FAIL
+       pulse/full/fast: no table`` and ``FAIL  pulse_timers/sta:
+       .../pulse.csv was written by the timer ''``, after 3 s
+   * - ``make clock-pulse-timers``
+     - the router's tables of release 2.0 with the late fall at the switch
+       output 1.0 ps earlier in ``switch.full.slow.txt``, and
+       ``scripts/clock_report.py`` run again on them
+     - ``FAIL  pulse_timers/full/slow/switch/high: router 399.7 ps at
+       u_clk.u_core_select/Y, OpenSTA 400.7 ps``, the same for the bench's
+       high phase, 8 failed against 6 on the unchanged tables
+   * - ``make clock-report-sta``, shift mode
+     - OpenSTA's tables of release 2.0 with scan_clk 395 ps high in
+       ``switch.shift.slow.txt``
+     - ``FAIL  pulse/shift/slow/switch``: ``from scan_clk at 395.0 ps high``,
+       ``shortest high 399.4 ps``, and ``FAIL
+       pulse_timers/shift/slow/switch/high: router 5004.4 ps ..., OpenSTA
+       399.4 ps``
+   * - ``make clock-pulse-timers``
+     - OpenSTA's ``pulse.csv`` of release 2.0 with an earlier date for its
+       database
+     - ``FAIL  pulse_timers/sta/database: .../6_final.def dated 1798000000
+       in the table and 1798070052 now``
    * - ``make scan-shift-final``
      - final netlist of run 20 with spare flip-flop ``spare_ctx_0_sdfhx1_0``'s
        SI on scan_en in place of its tie cell
@@ -279,6 +306,13 @@ Checks that stay manual
 the slow corner, in both modes), so no fault can turn a pass into a fail.
 It takes 34 s at the slow corner and can be entered once the tree meets its
 stage budgets.
+
+``make clock-report-sta`` fails on the clean layout of release 2.0, where
+six of OpenSTA's pulse lines miss 400 ps with the sign-off's parasitics
+(see the record of the shortest clk_core pulse, Both timers and the shift
+mode), so it is not entered either. It takes about 8 minutes with two
+OpenSTA sessions at a time. The changed tables above were copies in the
+build folder and are not kept.
 
 ``make ir-drop`` builds the final layout and a workload dump of 3.6 GB,
 which takes a gate simulation of 571 s. The drop alone on a layout and dump

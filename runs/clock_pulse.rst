@@ -583,3 +583,289 @@ side at a time, not with the timer's pulse width check. The shift mode's
 clk_core pulse is not covered. The margin at SS is 0.7 ps, so a later
 change of the tree or the placement can take it under 400 ps again, and the
 clock report must be run after every layout change.
+
+Both timers and the shift mode
+------------------------------
+
+The clock report runs in either timer. ``make clock-report`` times the
+routed database in the router with its own extraction, as before. ``make
+clock-report-sta`` times the final DEF in OpenSTA, the sign-off's timer,
+with the sign-off's parasitics of each corner (``SS.spef``, ``TT.spef`` and
+``FF.spef`` in the ``parasitics`` folder of the sign-off's output), and
+fails when one of them is missing. Both now also time the shift mode, whose
+pulse lines come from scan_clk's waveform (10,000 ps, 5,000 ps high)
+through u_scan_invert and B1 of the core select. The shift mode has pulse
+lines only, and the bench pulse stays a line of the functional modes. The
+OpenSTA target judges the pulse lines alone, writes its other clock figures
+as notes, and ends with ``pulse_timers.rpt``, which sets every line of both
+timers side by side with its room against 400 ps and fails on any miss.
+
+Both targets were run on release 2.0's routed layout (commit 93d1e74) and
+the outputs of its last sign-off run, with the working constraints, whose
+lines for the held inputs of the clock selects are not committed yet. The
+router's nine sessions and the reports took 1 min 50 s (``CPUS=8-11
+THREADS=4``).
+The nine OpenSTA sessions ran two at a time on the same CPUs with two
+threads each (``make -j2``) and took 8 min 14 s, about 1 min 40 s and 1.7
+GB each.
+
+.. list-table:: Shortest clk_core phases, ps, high and low
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Point
+     - Router
+     - OpenSTA
+     - Lower, room
+   * - full
+     - SS
+     - switch output
+     - 400.7, 410.8
+     - 400.7, 410.8
+     - 400.7, +0.7
+   * - full
+     - SS
+     - worst sink
+     - 403.5, 404.0
+     - 411.2, 395.8
+     - 395.8, -4.2
+   * - half
+     - SS
+     - switch output
+     - 807.8, 817.6
+     - 807.9, 817.5
+     - 807.8, +407.8
+   * - half
+     - SS
+     - worst sink
+     - 810.6, 810.7
+     - 818.4, 802.5
+     - 802.5, +402.5
+   * - shift
+     - SS
+     - switch output
+     - 5004.4, 4993.7
+     - 5004.4, 4993.7
+     - 4993.7, +4593.7
+   * - shift
+     - SS
+     - worst sink
+     - 5008.8, 4984.4
+     - 5016.8, 4977.0
+     - 4977.0, +4577.0
+   * - bench pulse
+     - SS
+     - change of leg
+     - 400.7, 402.6
+     - 400.7, 394.3
+     - 394.3, -5.7
+   * - full
+     - TT
+     - switch output
+     - 401.9, 410.0
+     - 402.0, 409.9
+     - 401.9, +1.9
+   * - full
+     - TT
+     - worst sink
+     - 408.1, 403.2
+     - 413.6, 397.3
+     - 397.3, -2.7
+   * - half
+     - TT
+     - switch output
+     - 809.3, 816.5
+     - 809.3, 816.5
+     - 809.3, +409.3
+   * - half
+     - TT
+     - worst sink
+     - 815.5, 809.8
+     - 820.8, 803.7
+     - 803.7, +403.7
+   * - shift
+     - TT
+     - switch output
+     - 5002.4, 4996.3
+     - 5002.4, 4996.3
+     - 4996.3, +4596.3
+   * - shift
+     - TT
+     - worst sink
+     - 5009.5, 4988.0
+     - 5014.0, 4982.0
+     - 4982.0, +4582.0
+   * - bench pulse
+     - TT
+     - change of leg
+     - 401.9, 402.0
+     - 402.0, 396.0
+     - 396.0, -4.0
+   * - full
+     - FF
+     - switch output
+     - 402.9, 409.4
+     - 402.9, 409.3
+     - 402.9, +2.9
+   * - full
+     - FF
+     - worst sink
+     - 408.4, 402.5
+     - 412.4, 396.9
+     - 396.9, -3.1
+   * - half
+     - FF
+     - switch output
+     - 810.4, 815.8
+     - 810.4, 815.8
+     - 810.4, +410.4
+   * - half
+     - FF
+     - worst sink
+     - 815.8, 808.9
+     - 819.7, 803.3
+     - 803.3, +403.3
+   * - shift
+     - FF
+     - switch output
+     - 5002.0, 4997.2
+     - 5001.9, 4997.2
+     - 4997.2, +4597.2
+   * - shift
+     - FF
+     - worst sink
+     - 5007.9, 4988.9
+     - 5011.0, 4983.3
+     - 4983.3, +4583.3
+   * - bench pulse
+     - FF
+     - change of leg
+     - 402.9, 401.3
+     - 402.9, 396.1
+     - 396.1, -3.9
+
+Every line of the router passes, and its functional-mode figures are those
+of run 39. In OpenSTA the worst sink's low phase in the full mode misses
+400 ps at every corner (395.8 ps at SS, 397.3 ps at TT, 396.9 ps at FF), and
+so does the bench pulse across a change of leg (394.3, 396.0 and 396.1 ps).
+At the switch output the two timers agree within 0.1 ps. The shift mode
+passes in both with more than 4,500 ps of room. From ``make
+clock-report-sta``::
+
+   FAIL  pulse_timers/full/slow/sinks/low: router 404.0 ps at u_rot.part_ic_high[0][23]$_DFF_P_/CLK, OpenSTA 395.8 ps at u_rot.lane_pipe[5][0][0]$_DFF_P_/CLK; lowest 395.8 ps, limit 400
+   FAIL  pulse_timers/bench/slow/all/low: router 402.6 ps at u_rot.part_ic_high[0][12]$_DFF_P_/CLK, OpenSTA 394.3 ps at u_rot.addr_pipe[6][2]$_DFF_P_/CLK; lowest 394.3 ps, limit 400
+   Pulse in both timers: 6 failed
+
+What differs between the timers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The miss comes from the parasitics rather than the timer. In a separate run
+OpenSTA timed the same DEF with the router's own SPEF of the final stage
+(``6_final.spef`` in the flow's results) in the full mode at SS and FF. It
+then agrees with the router within 0.12 ps on every sink's late fall less
+rise at SS (0.3 ps at FF):
+
+.. list-table:: Worst sink, full mode, ps
+   :header-rows: 1
+
+   * - Timer and parasitics
+     - Late fall less rise over the sinks, SS
+     - High, low at SS
+     - High, low at FF
+   * - router, its own extraction
+     - -3.4 to +2.5
+     - 403.5, 404.0
+     - 408.4, 402.5
+   * - OpenSTA, the router's SPEF
+     - -3.5 to +2.4
+     - 403.4, 402.6
+     - 408.8, 401.9
+   * - OpenSTA, the sign-off's SPEF
+     - +4.3 to +10.6
+     - 411.2, 395.8
+     - 412.4, 396.9
+
+The two extractions differ on the 56 clock nets that are routed under the
+non-default rule ``clock_trunk`` (0.16 um on M6 and M7). The sign-off's SPEF
+gives them a median of 1.73 times the router's resistance (up to 3.48
+times, 1,697 against 494 ohm on the root buffer's output net) and 0.65 times
+its capacitance. The other 323 clock nets agree within 3% in resistance
+and have 0.86 times the capacitance. On the path to
+``u_re_buf.bank_out[3][231]$_DFFE_PP_`` the rising edge takes 12.2 ps from
+the root buffer to the next one in OpenSTA against 6.0 ps in the router, and
+25.7 against 14.8 ps into ``clkbuf_2_0_0__2792_``. With slower input edges
+each buffer delays its fall more than its rise (see Cause), so that the
+tree's share at SS late grows from +2.8 to +8.7 ps in the router to +10.5
+to +16.8 ps in OpenSTA, and the switch's window (``distortion.rpt``) moves
+from -9.7 to -1.8 ps to -17.4 to -9.9 ps, against the switch's -6.2 ps. The
+ratios suggest that the sign-off's extraction does not apply the rule's
+width to these nets, which was not checked. Its three SPEF files hold one
+extraction and are the same byte for byte.
+
+The timers themselves differ at the core select. OpenSTA takes the select's
+output slew from every arc of A1, also from the two conditional arcs that
+the held inputs disable, and ``set_disable_timing -from A1`` cannot keep
+those apart from the timed arc. With the router's SPEF the rise slew at
+``u_clk.u_core_select/Y`` is 21.9 to 36.7 ps (early to late) in OpenSTA
+against 28.8 to 34.8 ps in the router, so the root buffer's early rise comes
+1.4 ps sooner at SS (0.7 ps at FF) and its late edges 0.4 ps later. That
+moves the early phases at the sinks by 1.4 ps at SS, which accounts for the
+difference between the first two rows above.
+
+The select's delay in the switch stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core select has four arcs from each input, one for each condition on
+the other inputs, and ``report_dcalc`` lists all four. The script took the
+first, which neither timer times in the functional modes (20.6 ps late at
+SS, against 19.4 ps for the timed arc). It now takes the largest of the arcs
+that ``report_edges`` shows as timed, and stops when the switch's sum differs
+from the timer's own start of clk_core. The pulse lines do not use this
+delay. The switch stage and every insertion fall by 1.3 ps at SS (60.7 to
+59.4 ps and 329.7 to 328.4 ps in the full mode) and by 0.9 to 1.0 ps at TT
+and FF, and the trunk, leaf, skew and match are unchanged. The insertion
+reports in ``views/`` and the integration notes hold the old figures, so
+the views written by the next ``make views`` differ from the committed ones
+by that amount until they are copied and committed.
+
+OpenSTA with the sign-off's parasitics gives, in the full mode at SS, an
+insertion of 328.5 ps (router 328.4 ps), a skew of 31.1 ps (35.3 ps), a
+trunk of 223.9 ps (226.4 ps) and a gate and leaf stage of 65.3 ps (67.0 ps).
+Its insertion at TT and FF is 259.6 and 224.1 ps, 9.8 and 15.3 ps over the
+router's. The target notes these figures and does not judge them, because
+``make clock-report`` judges those targets.
+
+Measuring in OpenSTA
+~~~~~~~~~~~~~~~~~~~~
+
+Three behaviours of OpenSTA shape the script:
+
+* Its ``with_output_to_variable`` runs the body in a scope of its own and
+  drops any error, so a report of a local variable came back empty. Every
+  report now goes through a helper that substitutes the arguments and raises
+  the error again.
+* The master's arrivals also hold OpenSTA's search for clk_core's source
+  latency, which starts the falling edge at 0, so the master's early fall
+  above the select is not the clock's (30.5 ps in place of 437.4 ps at A1,
+  full mode, SS). The source's edges are read late at the port, and the
+  traced path leaves that early fall empty.
+* The sign-off's SPEF leaves 481 drivers unannotated, none of them with a
+  load (unused outputs of spare cells and half adders, unused AXI input
+  ports). A loaded one fails the run.
+
+In the shift mode the RVT NAND2 ``u_scan_invert`` adds +7.7 ps of fall less
+rise at SS and the select takes 5.2 ps of it back, so the switch output
+carries +4.5 ps and the worst sink +23.0 ps late in OpenSTA (+14.7 ps in the
+router).
+
+Not checked
+~~~~~~~~~~~
+
+Which extraction is right was not checked against a reference. No sign-off
+was run on these figures. The OCV pairing is written to ``pulse.rpt`` and
+not judged. The shift lines take scan_clk's waveform from the constraints,
+since the tester's own duty cycle is not given. ``make clock-report-sta``
+fails on the clean layout, so it cannot be entered as a planted fault yet,
+and the miss has no row in ``signoff/pending``. The figures depend on the
+working constraints, which are not committed.
