@@ -153,6 +153,18 @@ $(CLOCK_STA_RUNS): clock-sta-%:
 	    || { echo "FAIL  clock-sta/$$mode/$$corner: see $(CLOCK_STA_REPORTS)/$$mode.$$corner.log"; exit 1; }; \
 	  grep '^Clock report' $(CLOCK_STA_REPORTS)/$$mode.$$corner.log
 
+# The same in OpenSTA with the router's extraction
+# The sign-off's extraction gives the trunk nets under the clock_trunk rule the default wire width, where the
+# layout has the rule's width, so this run stands in for the pulse lines until that is mended. ASAP7 has one set
+# of RC rules, so one SPEF serves every corner.
+ROUTE_SPEF_DIR := $(BUILD)/spef_routes
+.PHONY: clock-report-sta-routes
+clock-report-sta-routes:
+	mkdir -p $(ROUTE_SPEF_DIR)
+	test -s $(RESULTS)/6_final.spef || { echo "FAIL  clock-report-sta-routes: no $(RESULTS)/6_final.spef"; exit 1; }
+	for corner in SS TT FF; do ln -sfn $(abspath $(RESULTS))/6_final.spef $(ROUTE_SPEF_DIR)/$$corner.spef; done
+	$(MAKE) clock-report-sta CLOCK_SPEF_DIR=$(ROUTE_SPEF_DIR) CLOCK_STA_REPORTS=$(BUILD)/clock_sta_routes
+
 # Pulse lines of both timers side by side, from tables that are already written
 clock-pulse-timers:
 	python3 scripts/pulse_timers.py --router $(CLOCK_REPORTS) --sta $(CLOCK_STA_REPORTS) --corners $(CLOCK_CORNERS) \
@@ -194,7 +206,7 @@ port-slack:
 signoff: final
 	$(MAKE) view-files; views=$$?; \
 	signoff run $(SIGNOFF) --out $(BUILD)/signoff_full; status=$$?; \
-	scripts/run_checks.sh clock-report clock-report-sta clock-paths gatesim scan-shift-final xcheck slvt-share utilization ir-drop \
+	scripts/run_checks.sh clock-report clock-report-sta clock-report-sta-routes clock-paths gatesim scan-shift-final xcheck slvt-share utilization ir-drop \
 	  check-views check-floorplan scan-shift equivalence && [ $$views -eq 0 ] && exit $$status
 
 # Threshold-voltage share and utilization of the final layout
