@@ -52,6 +52,22 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# Held inputs of the clock selects
+# The timer takes a cell's output slew from every input arc, also from pins that the case analysis holds, so the
+# slow edges of the test_mode net would set the slew at the root of each clock tree. Each select keeps only the arc
+# of the clock that this mode passes.
+set clock_selects [get_cells -quiet {u_clk.u_core_select u_clk.u_aclk_select u_clk.u_sleep_select}]
+if {![llength $clock_selects]} {
+  set clock_selects [get_cells {u_clk/u_core_select u_clk/u_aclk_select u_clk/u_sleep_select}]
+}
+# A2 is test_mode through u_test_invert, held at 1 by test_mode at 0.
+set_disable_timing -from A2 -to Y $clock_selects
+# B1 of the core select comes from u_scan_invert, the NAND2 of scan_clk and test_mode, held at 1 by test_mode at 0.
+# B1 of the AXI and sleep selects is scan_clk, which B2 at 0 blocks.
+set_disable_timing -from B1 -to Y $clock_selects
+# B2 is test_mode, held at 0.
+set_disable_timing -from B2 -to Y $clock_selects
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -71,7 +87,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fa
 # Propagate the clocks on the built tree, as the budgets below assume
 set_propagated_clock [all_clocks]
 
-set outside [list -clock clk_core -reference_pin [get_pins {u_rot.part_ic_high\[1\]\[15\]$_DFF_P_/CLK}]]
+set outside [list -clock clk_core -reference_pin [get_pins {u_ifft.g_twiddle\[2\].u_cmul.product\[4\]$_DFF_P_/CLK}]]
 set re_ports [get_ports {re_data[*] re_valid re_index[*] re_sos}]
 set_input_delay {*}$outside -max [expr {0.45 * $core_period}] $re_ports
 set_input_delay {*}$outside -min 0 $re_ports
@@ -91,7 +107,7 @@ set_output_delay {*}$outside -max [expr {0.40 * $core_period}] [get_ports {scan_
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # AXI4-Lite slave, east
-set outside [list -clock aclk -reference_pin [get_pins {u_regs.u_bus.hold_trp\[297\]$_DFFE_PP_/CLK}]]
+set outside [list -clock aclk -reference_pin [get_pins {u_regs.u_bus.aw_word\[0\]$_DFFE_PP_/CLK}]]
 set axi_inputs [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready
                            s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*]
