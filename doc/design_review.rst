@@ -385,7 +385,9 @@ test_mode. This change was reviewed against the requirements, the plan and
 the change alone, by working the switch, the reset and the mode changes
 through cycle by cycle, in four-state simulations of the switch with one
 rise and one fall delay per cell from the kit's SS and TT tables, and in
-static timing of the switch with a lumped tree in its place. The cases:
+static timing of the switch with a lumped tree in its place. Release 2.1's
+changes (W10 and W11) were worked through with the timer's own reports of
+the selects and on the routed trees of runs 43 to 45. The cases:
 
 .. list-table::
    :header-rows: 1
@@ -480,3 +482,27 @@ static timing of the switch with a lumped tree in its place. The cases:
      - scan_clk enters through the NAND2, so B1 is held high in the
        functional modes and each edge has one delay.
      - clock pulse record, the select's conditions
+   * - W10
+     - The timer takes each select's output slew from every input arc, also
+       from the inputs that the case analysis holds. In the full mode B2
+       (test_mode, 94 ps at SS) gives the core select's output a late slew
+       of 49.6 ps, where the clock's own arc from A1 gives 24.4 ps, and the
+       falling edge of clk_core reaches the sinks 6 to 7 ps later in OpenSTA
+       than in the router's timer, which writes the timing models.
+     - moderate
+     - Release 2.1: each mode's constraints disable the arcs of the select
+       inputs that its case analysis holds, and name the logic that holds
+       them.
+     - ``make select-arcs``; ``make check-views``; the held-input check of
+       the gate-level bench (``tb/tb_held_pins.sv``)
+   * - W11
+     - With those arcs disabled the flow builds another tree. Its share of
+       fall less rise at SS spans -0.7 to +9.8 ps, and with the merge in SLVT
+       the switch (-6.2 ps late) sits at the lower end of the window that
+       this leaves (-6.2 to -2.9 ps): one sink's high phase is 399.9 ps
+       (run 43).
+     - serious
+     - Release 2.1: the merge keeps the LVT flavour that the RTL names,
+       which moves the switch to -5.3 ps late and -3.2 ps early at SS, inside
+       its window with 2.1 ps to spare (run 45).
+     - ``make clock-report``; ``make clock-report-sta-routes``

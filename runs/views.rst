@@ -375,6 +375,122 @@ signoff/ibiza_prs.toml --only rebuilt`` compared them with ``build/views``::
 The committed views are those of run 22 and are to be replaced with the
 final layout's by ``make views copy-views``.
 
+Release 2.1: held select inputs
+-------------------------------
+
+Release 2.0's models gave clk_hi's falling-edge tree latency 7.1 ps below
+flat timing at SS (298.6 ps against 305.6 ps, full mode), clk_lo's the same
+in the half mode, and scan_clk's 5.4 ps below in the shift mode, against the
+3 ps that ``make check-views`` allows for an optimistic arc. The row
+``abstract_tree_fall`` held it. ``make select-arcs`` (``scripts/select_arcs.tcl``)
+reports the clock selects in the sign-off timer, OpenROAD's OpenSTA, with each
+mode's constraints, the final DEF and the sign-off's parasitics at SS. It was
+first run on release 2.0's layout (run 39's build) with the constraints of
+commit e6ba25a, which reports the arcs as constrained and then again with
+the new disabled arcs taken away, as release 2.0 timed them.
+
+In the full mode the case analysis of test_mode at 0 gives u_scan_invert's B
+the value 0 and its output, the core select's B1, the value 1; A2 is 1 and B2
+is 0, and A1, the merged clock, is the only input that switches.
+``report_disabled_edges`` lists every arc from A2, B1 and B2 to Y as
+disabled by the constants, so no path runs through them. The delay
+calculation still takes the output slew from each of them. The held pins
+carry the slews of the test_mode net (B2 94.4 ps rising at SS, A2 64.8 ps,
+B1 47.6 ps), and ``report_dcalc`` of each arc gives Y these output slews:
+
+.. list-table:: Core select at SS, full mode, release 2.0's layout, ps
+   :header-rows: 1
+
+   * - Arc to Y
+     - Y falling, delay and slew
+     - Y rising, delay and slew
+   * - A1 (the clock)
+     - 13.1, 22.8 to 24.4
+     - 15.8 to 20.6, 26.8 to 36.6
+   * - A2 (held at 1)
+     - 20.2 to 21.1, 36.1 to 38.1
+     - 22.7 to 28.5, 36.8 to 45.3
+   * - B1 (held at 1)
+     - 16.2 to 17.1, 32.4 to 34.0
+     - 20.7 to 24.1, 34.6 to 41.6
+   * - B2 (held at 0)
+     - 24.1 to 25.6, 47.5 to 49.6
+     - 23.1 to 26.5, 41.1 to 47.4
+
+The ranges are over the arcs' conditions. The late slew at Y is the largest
+of all arcs, 49.6 ps falling and 47.4 ps rising, both from B2, where A1 alone
+gives 24.4 and 36.6 ps. The held input whose slew enters is therefore B2
+(test_mode itself), not B1 as the row stated, with A2 and B1 above A1 as
+well. The root buffer (``clkbuf_0__2792_``, BUFx24) then takes 33.8 ps for
+the fall instead of 27.8 ps, and its late falling output arrives 6.3 ps later
+(495.6 ps against 489.3 ps) and its rising output 1.8 ps later. The early
+slews, and so the early arrivals, are A1's in both cases.
+
+In the shift mode test_mode at 1 holds A2 at 0, B2 at 1 and u_scan_invert's B
+at 1. scan_clk passes the NAND2 and B1, and A1 still carries the switch's
+clock, which A2 blocks. Without the disabled arcs the NAND2's late output
+slew is 47.6 ps rising and 41.5 ps falling (from its B), against 38.6 and
+24.5 ps from scan_clk, and the select's output slew is B2's again. The root
+buffer's late falling output arrives 4.9 ps later (5124.1 ps against
+5119.2 ps) and its rising output 4.3 ps later.
+
+Each mode's constraints now disable, beside the case analysis, the arcs of
+the inputs that it holds: A2, B1 and B2 to Y of the three selects in full and
+half, and A1, A2 and B2 to Y of the selects and B to Y of u_scan_invert in
+shift. Each line names the value that holds the pin and the cell that gives
+it. The flat timing of ``make check-views`` takes the same block from the
+views' constraints. The router's timer, which writes the models and the clock
+report, had timed the select from A1 alone.
+
+On release 2.1's layout (run 45, sign-off parasitics of ``signoff run --only
+parasitics``) the core select's late output slew is 36.8 ps rising and 24.8 ps
+falling as constrained, and 44.9 and 44.0 ps with the arcs taken away, and the
+root buffer's late falling output arrives 5.0 ps apart. ``make check-views``
+on run 45's views:
+
+.. list-table:: Tree latency of the model against flat timing, late, ps
+   :header-rows: 1
+
+   * - Mode, corner
+     - Release 2.0, falling edge
+     - Release 2.1, rising edge
+     - Release 2.1, falling edge
+   * - full (clk_hi), SS
+     - 298.6 / 305.6 (-7.1)
+     - 311.4 / 311.9 (-0.5)
+     - 311.9 / 312.5 (-0.6)
+   * - full, TT
+     - -4.3
+     - 237.4 / 237.7 (-0.3)
+     - 239.4 / 239.8 (-0.4)
+   * - full, FF
+     - within -2.9
+     - 198.5 / 198.6 (-0.2)
+     - 200.4 / 200.7 (-0.3)
+   * - half (clk_lo), SS
+     - -7.1
+     - 310.4 / 310.9 (-0.5)
+     - 310.9 / 311.4 (-0.6)
+   * - shift (scan_clk), SS
+     - -5.4
+     - 345.7 / 345.8 (-0.1)
+     - 357.8 / 358.3 (-0.5)
+   * - shift, TT
+     - -3.5
+     - 258.5 / 258.6 (-0.1)
+     - 268.5 / 268.7 (-0.3)
+
+Every arc of the nine models now lies within the limits::
+
+   PASS  abstract/full/SS: 1016 arcs of 247 ports, most optimistic +1.7 ps at scan_out[1] clk_hi early_rising rise (limit 3), most pessimistic +18.0 ps at s_axi_araddr[9] aclk hold_rising fall (limit 20)
+   PASS  abstract/full/FF: 1016 arcs of 247 ports, most optimistic -2.3 ps at clk_sleep clk_sleep tree_max fall (limit 3), most pessimistic +9.2 ps at s_axi_araddr[9] aclk hold_rising fall (limit 20)
+   PASS  abstract/shift/SS: 1012 arcs of 247 ports, most optimistic -1.0 ps at rst_core_n scan_clk setup_rising rise (limit 3), most pessimistic +17.9 ps at s_axi_araddr[9] scan_clk hold_rising fall (limit 20)
+
+The half mode gives the full mode's extremes, and TT lies between SS and
+FF. The row ``abstract_tree_fall`` left the pending list. The release
+figures of these checks are those of the release runs in the release 2.1
+record.
+
 Not checked
 -----------
 
