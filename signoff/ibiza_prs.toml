@@ -114,12 +114,10 @@ says = "sources /opt/signoff/sdc.tcl, which is not one of the views"
 needs = ["build/views/ibiza_prs.v", "build/views/ibiza_prs.spef"]
 release = true
 
-# The fast corner alone, whose check passes on the clean views; at SS and TT the models' falling-edge clock tree
-# latency already fails it (abstract_tree_fall in signoff/pending).
 [[fault]]
 name = "abstract_re_valid_setup_optimistic"
-build = "python3 tests/faults/damage.py lib-arc build/views/ibiza_prs_full_FF.lib re_valid clk_hi setup_rising rise_constraint -10"
-command = "make check-abstract-full-FF"
+build = "python3 tests/faults/damage.py lib-arc build/views/ibiza_prs_full_SS.lib re_valid clk_hi setup_rising rise_constraint -10"
+command = "make check-abstract-full-SS"
 says = "at re_valid clk_hi setup_rising rise"
 needs = ["build/views/ibiza_prs.v", "build/views/ibiza_prs.spef"]
 release = true
