@@ -9,7 +9,7 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
-from scan_shift import ROOT, Netlist, cell_model, read_liberty  # noqa: E402
+from scan_shift import HELD_PIN_START, ROOT, Netlist, cell_model, held_pins_bind, read_liberty  # noqa: E402
 
 BENCH = ["tb/tb_prs_pkg.sv", "tb/tb_clock.sv", "tb/tb_axi_master.sv", "tb/tb_ibiza_prs.sv"]
 PERIOD = "+period_ns=0.813802"
@@ -51,9 +51,16 @@ def main():
     models.write_text("\n".join(text))
     print(f"gatesim: {len(netlist.instances)} instances of {len(used)} cells, models in {models}", flush=True)
 
+    # held inputs of the clock selects, watched from the first release of the core reset
+    held_bind = out / "held_pins.sv"
+    try:
+        held_bind.write_text(held_pins_bind(netlist, "rst_core_n", "scripts/gatesim.py"))
+    except ValueError as error:
+        sys.exit(f"gatesim: {error}")
+
     files = out / "files.f"
     paths = [models, *[path.resolve() for path in args.models], args.netlist.resolve()]
-    paths += [ROOT / name for name in BENCH]
+    paths += [ROOT / name for name in BENCH] + [ROOT / "tb/tb_held_pins.sv", held_bind]
     files.write_text("\n".join(str(path) for path in paths) + "\n")
 
     # one run a test, from the project's root where the bench finds its cases
@@ -71,6 +78,9 @@ def main():
         lines = log.read_text(errors="replace").splitlines()
         passed = code == 0 and "BENCH PASS" in lines[-20:] + [line.strip() for line in lines[-20:]]
         errors = [line for line in lines if "ERROR" in line][:3]
+        if not any(HELD_PIN_START in line for line in lines):
+            passed = False
+            errors.append("the check of the clock selects' held inputs did not start")
         return test, passed, code, time.monotonic() - begin, errors
 
     print(f"gatesim: {len(args.tests)} runs, {args.jobs} at a time, logs in {out}", flush=True)
