@@ -139,6 +139,31 @@ run 8 (see the clock tree and routing record).
      - every run fails: ``power unit: accumulator clock gate open with no tap
        for 12 cycles and no end-of-window step``; ``make unit`` fails
        ``pwr_tb``
+   * - ``make gatesim``, held inputs of the clock selects
+     - final netlist of the release 2.0 database with B2 of
+       ``u_clk.u_aclk_select`` on ``clknet_0_aclk`` in place of test_mode,
+       which leaves the select's output alone while scan_clk is low
+       (``GATE_TESTS=axi``)
+     - ``axi FAIL  exit 1``: ``held pin u_clk.u_aclk_select B2 reads 1 at
+       86524.783 ns, held at 0 in the functional modes``, then ``changed
+       from 1 to 0 at 86525.235 ns``. The bench's own checks pass, and the
+       run ends with ``140422 failures of the checks bound into the units``
+       and BENCH FAIL
+   * - ``make scan-shift-final``, held inputs of the clock selects
+     - final netlist of the release 2.0 database with A2 of
+       ``u_clk.u_aclk_select`` on ``scan_in[0]`` in place of the inverted
+       test_mode, which leaves the select's output alone while aclk is low
+     - ``scan: held pins FAIL``: ``held pin u_clk.u_aclk_select A2 changed
+       from 0 to 1 at 11.000 ns, held at 0 in shift mode``, and the
+       simulation exits with 1. All 16 chains shift as traced, 34 passed
+       and 2 failed
+   * - ``make bench-checks``, held inputs of the clock selects
+     - copy of ``rtl/`` with B2 of ``u_aclk_select`` on aclk
+       (``BENCH_TESTS="axi test_clock"``)
+     - both runs fail: ``held pin u_clk.u_aclk_select B2 reads 1 at
+       86524.783 ns, held at 0 in the functional modes`` in axi, ``reads 0
+       at 22.300 ns, held at 1 in shift mode`` in test_clock. Verilator,
+       with the same copy, stops both runs at that first message
 
 The other checks pass on their unchanged inputs and on the layouts of runs 14
 and 15 (``make clock-paths`` on run 18). The view checks ran on the run 15
@@ -153,7 +178,11 @@ compared. The shortest-pulse lines of ``make clock-report`` fail on run 22
 itself at every corner (see the record of the shortest clk_core pulse). Note
 that the equivalence checker ends a faulty netlist with
 no proof rather than a counterexample, which still fails the target but
-does not point at the fault.
+does not point at the fault. The check of the clock selects' held inputs
+passes on the unchanged netlists of the release 2.0 database in ``make
+gatesim`` (workload, half, axi and limits), ``make scan-shift-final``,
+``make scan-shift`` and, on the RTL, ``make bench-checks``. It is not among
+the planted faults.
 
 Planted faults
 --------------
