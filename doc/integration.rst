@@ -636,6 +636,106 @@ within the remaining 2.30% and 2.29%. The project's own ``make ir-drop``,
 at SS with the macros at the specification's power, gives 0.83% on VDD and
 0.81% on VSS for the same workload, and is the safer one to budget with.
 
+Release 2.1
+-----------
+
+Release 2.1 is a new layout from the clock tree on, with the same outline,
+pins, macro places and power grid as releases 1.0 and 2.0, and the same LEF
+file. Two things changed. Each mode's constraints disable the timing arcs of
+the clock select inputs that the mode's case analysis holds, and the clock
+switch's merge stays in LVT (see the design review, W10 and W11). Read the
+new timing models, constraints and insertion reports from ``views/``.
+
+If you time the block flat, from its netlist and SPEF with constraints of
+your own, carry the same lines, because OpenSTA otherwise takes the selects'
+output slews from the held inputs as well and delays the falling edge of
+every clock of the block by up to 6 ps at SS. In the full and half modes:
+
+.. code-block:: tcl
+
+   set clock_selects [get_cells {u_clk.u_core_select u_clk.u_aclk_select u_clk.u_sleep_select}]
+   set_disable_timing -from A2 -to Y $clock_selects
+   set_disable_timing -from B1 -to Y $clock_selects
+   set_disable_timing -from B2 -to Y $clock_selects
+
+In the shift mode:
+
+.. code-block:: tcl
+
+   set_disable_timing -from A1 -to Y $clock_selects
+   set_disable_timing -from A2 -to Y $clock_selects
+   set_disable_timing -from B2 -to Y $clock_selects
+   set_disable_timing -from B -to Y [get_cells u_clk.u_scan_invert]
+
+These arcs cannot switch in their mode: test_mode holds A2 and B2, and the
+NAND2 u_scan_invert holds the core select's B1 at 1 outside test mode. The
+block's gate-level bench checks that these pins never change once the core
+reset is released. The stand-alone constraints in ``views/`` carry the same
+lines with the names found by query. The models' falling-edge tree latency
+now agrees with flat timing:
+
+.. list-table:: Largest clock tree latency, falling edge, SS, ps
+   :header-rows: 1
+
+   * - Clock
+     - Release 2.0, model and flat
+     - Release 2.1, model and flat
+   * - clk_hi (full)
+     - 298.6, 305.6
+     - 311.9, 312.5
+   * - clk_lo (half)
+     - 7.1 apart
+     - 310.9, 311.4
+   * - scan_clk (shift)
+     - 5.4 apart
+     - 357.8, 358.3
+
+The block's SPEF in ``views/`` comes from the router's extraction, which
+gives the 56 clock trunk nets under the ``clock_trunk`` rule their drawn
+width (0.160 um on M6 and M7). OpenROAD's ``extract_parasitics`` on the
+block's DEF gives those nets the default width, with 1.7 times the
+resistance for the median net (3.5 times on the root net) and about two
+thirds of the capacitance, so a top that extracts the
+block itself sees a slower trunk and, in OpenSTA, a clk_core pulse up to
+about 5 ps shorter than the block's own figures. Use the block's SPEF for
+its inside.
+
+The insertion of clk_core in the full mode from clk_hi, in ps, from
+``views/insertion_full.rpt`` (run 45's layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Least
+     - Mean
+     - Most
+     - Skew
+     - clk_hi to clk_lo
+   * - SS
+     - 321.5
+     - 333.4
+     - 342.1
+     - 20.6
+     - 1.1
+   * - TT
+     - 241.3
+     - 251.2
+     - 259.4
+     - 18.1
+     - 0.9
+   * - FF
+     - 198.1
+     - 207.0
+     - 215.6
+     - 17.5
+     - 0.9
+
+The switch stage is 61.5 ps at SS and 34.9 ps at FF, and the half mode lies
+within 1.1 ps of these figures. The insertion at SS is 12.4 ps larger than
+in release 2.0 and the skew 14.7 ps smaller, so a top balanced to release
+2.0's reports must take the new figures.
+
 Estimates from the macros' typical views
 ----------------------------------------
 

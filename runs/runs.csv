@@ -40,3 +40,7 @@ run,netlist,change,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 40,release 2.0 RTL,release run of release 2.0: make signoff in a fresh clone of f78bad6 (SIGNOFF PASS; record 18 of 18),sign-off,20.3,0.0,2.7,- / -,0,33936
 41,release 2.0 RTL,--release on run 40's build (SIGNOFF FAIL on the fault entry abstract_re_valid_setup_optimistic: its SS check fails clean on the listed falling-edge latency),sign-off,20.3,0.0,2.7,- / -,0,33936
 42,release 2.0 RTL,release run of release 2.0: --release on run 40's build at commit 93d1e74 (SIGNOFF PASS; faults 14 of 14; record 18 of 18),sign-off,20.3,0.0,2.7,- / -,0,33936
+43,release 2.1 RTL with the NOR2x1 SLVT merge,held select arcs disabled in every mode's constraints: a new tree whose shortest high phase at an SS sink is 399.9 ps in the router,route,12.7,0.0,11.5,- / -,0,33976
+44,as 43 with the RTL naming the LVT merge,the flow's set-up still swaps the merge to SLVT: the same cells in another netlist text give another tree that passes (bench pulse 400.7 ps at SS),route,10.6,0.0,12.9,- / -,0,33937
+45,release 2.1 RTL,the merge stays LVT: the switch moves to -5.3 ps late at SS and every pulse line passes in the router (bench pulse 401.5 ps at SS),route,23.6,0.0,12.8,- / -,0,33875
+46,release 2.1 RTL,signoff run --record on run 45's layout in the working copy (commit 35249ed): SIGNOFF PASS and the record written,sign-off,28.4,0.0,9.1,- / -,0,33875
