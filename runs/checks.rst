@@ -336,12 +336,13 @@ the slow corner, in both modes), so no fault can turn a pass into a fail.
 It takes 34 s at the slow corner and can be entered once the tree meets its
 stage budgets.
 
-``make clock-report-sta`` fails on the clean layout of release 2.0, where
-six of OpenSTA's pulse lines miss 400 ps with the sign-off's parasitics
-(see the record of the shortest clk_core pulse, Both timers and the shift
-mode), so it is not entered either. It takes about 8 minutes with two
-OpenSTA sessions at a time. The changed tables above were copies in the
-build folder and are not kept.
+``make clock-report-sta`` fails on the clean layouts of release 2.0 and
+release 2.1, where OpenSTA's low phases at the sinks miss 400 ps with the
+sign-off's parasitics (395.0 ps at SS in release 2.1, see the record of the
+shortest clk_core pulse), and ``make clock-report-sta-routes`` fails on
+release 2.1's clean layout by 0.04 ps at SS, so neither is entered. Each
+takes 8 to 20 minutes with two or three OpenSTA sessions at a time. The
+changed tables above were copies in the build folder and are not kept.
 
 ``make ir-drop`` builds the final layout and a workload dump of 3.6 GB,
 which takes a gate simulation of 571 s. The drop alone on a layout and dump
@@ -400,8 +401,10 @@ placed netlist and its equivalence with the other own checks, and the next
 release run (run 27) planted the faults again and caught all fourteen (``PASS  faults  14 of 14 items passed``).
 In release 2.0 the SS check of the timing models fails on the clean views
 (``abstract_tree_fall`` in ``signoff/pending``), so the first release run
-stopped on ``abstract_re_valid_setup_optimistic`` (run 41), and the fault now
-damages the FF model. Run 42 caught all fourteen.
+stopped on ``abstract_re_valid_setup_optimistic`` (run 41), and the fault
+damaged the FF model. Run 42 caught all fourteen. In release 2.1 the SS
+models pass clean, since the held select arcs are disabled, and the fault
+damages the SS model again.
 
 Release 1.1
 -----------

@@ -869,3 +869,135 @@ since the tester's own duty cycle is not given. ``make clock-report-sta``
 fails on the clean layout, so it cannot be entered as a planted fault yet,
 and the miss has no row in ``signoff/pending``. The figures depend on the
 working constraints, which are not committed.
+
+Release 2.1's trees (runs 43 to 45)
+-----------------------------------
+
+With the held select arcs disabled in every mode's constraints (commit
+e6ba25a), the flow builds another placement and tree from global placement
+on, so each idea below was routed and measured with ``make clock-report``.
+Runs 44 and 45 share their netlist and placement, and differ only in the
+merge's flavour, which the flow's clock set-up sets before the tree is
+built.
+
+.. list-table:: Router's timer, SS unless named, ps
+   :header-rows: 1
+
+   * - Run
+     - Merge
+     - Switch, late and early
+     - Tree share at SS, late
+     - Bench pulse SS, TT, FF (high, low)
+   * - 43
+     - NOR2x1 SLVT
+     - -6.2, -3.9
+     - -0.7 to +9.8
+     - 399.9, 401.6; 401.9, 401.1; 402.9, 400.6
+   * - 44
+     - NOR2x1 SLVT, the RTL naming the LVT cell
+     - -6.2, -3.9
+     - +0.5 to +8.1
+     - 400.7, 402.4; 401.9, 403.3; 402.9, 403.1
+   * - 45
+     - NOR2x1 LVT
+     - -5.3, -3.2
+     - +0.5 to +8.2
+     - 401.5, 401.5; 402.5, 402.8; 403.3, 403.0
+
+Run 43 missed at one SS sink (399.9 ps high), since the switch sat at the
+lower end of the window that its tree leaves (-6.2 to -2.9 ps late). In run
+44 the RTL named the LVT merge and the flow still swapped it to SLVT, so the
+cells are run 43's, and the new netlist text alone gave a tree that passed
+with 0.7 ps of room. Keeping the merge in LVT (run 45) moves the switch by
++0.9 ps late and +0.7 ps early at SS on the same tree, into the middle of
+its window (late -7.4 to -1.2 ps, early -7.8 to -0.1 ps), with 1.5 ps of room
+on both phases of the bench pulse. Run 45's insertion at SS is 342.1 ps, its
+skew 20.6 ps and its clk_hi to clk_lo match 1.1 ps.
+
+Release 2.1 in both timers
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 45's layout was timed with ``make clock-report`` (router),
+``make clock-report-sta`` (OpenSTA with the parasitics of the sign-off run
+46) and ``make clock-report-sta-routes`` (OpenSTA with the router's SPEF of
+the final stage), three OpenSTA sessions on three CPUs at a time, about 20
+minutes for each OpenSTA target. Shortest phases, high and low, ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Corner
+     - Router
+     - OpenSTA, sign-off parasitics
+     - OpenSTA, router's SPEF
+   * - full, switch output
+     - SS
+     - 401.6, 410.1
+     - 401.7, 410.0
+     - 401.6, 410.1
+   * - full, worst sink
+     - SS
+     - 402.1, 403.0
+     - 408.7, 396.6
+     - 402.2, 401.5
+   * - bench pulse, change of leg
+     - SS
+     - 401.6, 401.5
+     - 401.6, 395.0
+     - 401.6, 400.0
+   * - bench pulse, change of leg
+     - TT
+     - 402.5, 402.8
+     - 402.5, 397.0
+     - 402.5, 401.9
+   * - bench pulse, change of leg
+     - FF
+     - 403.3, 403.0
+     - 403.3, 397.8
+     - 403.3, 402.4
+   * - shift, worst sink
+     - SS
+     - 5006.6, 4984.0
+     - 5013.5, 4979.1
+     - 5006.9, 4984.0
+
+The half mode's phases come from clk_lo's 813.8 ps and the shift mode's from
+scan_clk's 5,000 ps, so those lines pass by more than 400 ps in every timer.
+The router passes every line at SS, TT and FF. OpenSTA with the sign-off's
+parasitics misses the low phase at the sinks by up to 5.0 ps, and OpenSTA
+with the router's SPEF misses only the bench pulse's low phase at SS, by
+0.04 ps (399.96 ps).
+
+The extraction of the trunk
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trunk nets are routed under the non-default rule ``clock_trunk``, whose
+width on M6 and M7 is 0.160 um (the DEF's NONDEFAULTRULES). A KLayout query
+of run 45's GDS finds the root net's M7 segment 0.160 um wide (x 90.624 to
+90.784 um, y 1.472 to 43.488 um), so the layout holds the rule's width. The
+root net has 474 ohm and 19.6 fF in the router's SPEF, 1,681 ohm and 12.3 fF
+in the sign-off's, and 1,520 ohm and 12.3 fF from OpenROAD's own
+``extract_parasitics`` on the final DEF with the same rules file (the
+sign-off adds its via resistances). The sign-off's extraction therefore gives
+these nets the default width, with more resistance and less capacitance than
+the drawn wires, and the slower trunk edges lengthen each buffer's fall more
+than its rise. The row ``clock_pulse`` of ``signoff/pending`` holds it as a
+fault of the tool.
+
+The 0.04 ps that remain with the router's SPEF come from the core select.
+Its A1 arcs carry conditions on B1 and B2, and OpenSTA times only the arc
+whose condition the held inputs meet, but takes the output's early slew also
+from the other two, which are faster. ``set_disable_timing`` names pins, not
+conditions, so the constraints cannot remove them without removing the
+timed arc. The root buffer's early edges then come 1.4 ps sooner than in the
+router, which shortens the early-paired low phase by as much.
+
+Not checked
+~~~~~~~~~~~
+
+No reference extraction of the trunk was run, beyond the width in the GDS.
+Disabling the select's unused conditional arcs one by one, as timing edges,
+was not tried, since it would change what the flow's timer and the
+sign-off's exception check read. The OCV pairing is written to ``pulse.rpt``
+and not judged.
