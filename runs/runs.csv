@@ -44,3 +44,6 @@ run,netlist,change,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 44,as 43 with the RTL naming the LVT merge,the flow's set-up still swaps the merge to SLVT: the same cells in another netlist text give another tree that passes (bench pulse 400.7 ps at SS),route,10.6,0.0,12.9,- / -,0,33937
 45,release 2.1 RTL,the merge stays LVT: the switch moves to -5.3 ps late at SS and every pulse line passes in the router (bench pulse 401.5 ps at SS),route,23.6,0.0,12.8,- / -,0,33875
 46,release 2.1 RTL,signoff run --record on run 45's layout in the working copy (commit 35249ed): SIGNOFF PASS and the record written,sign-off,28.4,0.0,9.1,- / -,0,33875
+47,release 2.1 RTL,release run of release 2.1: make signoff in a fresh clone of 3d4f7fb (SIGNOFF PASS; record 18 of 18; own checks 11 passed and 3 failed on the listed rows),sign-off,28.4,0.0,9.1,- / -,0,33875
+48,release 2.1 RTL,--release on run 47's build started before run 47's own checks had written the placed DEF and netlist (SIGNOFF FAIL on four faults with no file to damage),sign-off,28.4,0.0,9.1,- / -,0,33875
+49,release 2.1 RTL,release run of release 2.1: --release on run 47's build at commit a11e381 (SIGNOFF PASS; faults 14 of 14; record 18 of 18),sign-off,28.4,0.0,9.1,- / -,0,33875
