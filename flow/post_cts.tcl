@@ -48,14 +48,16 @@ proc driver_of {net} {
 # Hang each macro on the register tree
 # A fakeram clock pin loads as much as 25 flip-flops, so each macro gets a buffer of its own beside its pin, fed
 # from the input of the nearest leaf buffer, which puts the macro at the depth of the registers. The buffer is a
-# size up from a leaf, for the macro's load and the wire to its pin.
+# size up from a leaf, for the macro's load and the wire to its pin. A macro behind its own clock gate takes the
+# gate in the buffer's place, so the gate's delay stands for the buffer's.
 set hung 0
+set gated 0
 foreach entry $macro_clock_nets {
-  lassign $entry name net_name
+  lassign $entry name sink_name sink_pin net_name
   set macro [$block findInst $name]
-  set pin [$macro findITerm clk]
+  set pin [[$block findInst $sink_name] findITerm $sink_pin]
   set net [$block findNet $net_name]
-  lassign [$pin getAvgXY] found pin_x pin_y
+  lassign [[$macro findITerm clk] getAvgXY] found pin_x pin_y
   set nearest ""
   set distance 0
   foreach leaf [tree_leaves $net] {
@@ -75,6 +77,19 @@ foreach entry $macro_clock_nets {
     puts "Macro clocks: $name back on [$net getName], which has no leaf buffer"
     continue
   }
+
+  # Feed the macro's own gate from the leaf buffer's input
+  if {$sink_name ne $name} {
+    set gate [$block findInst $sink_name]
+    $pin connect [[$nearest findITerm A] getNet]
+    $gate setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+    $gate setPlacementStatus PLACED
+    puts [format "Macro clocks: %s behind %s beside %s, %.1f um from its pin" $name $sink_name [$nearest getName] \
+            [expr {$distance / double($um)}]]
+    incr gated
+    continue
+  }
+
   set buffer [odb::dbInst_create $block [$db findMaster $::env(CLOCK_MACRO_BUFFER)] "${name}_clock_buffer"]
   set leaf [odb::dbNet_create $block "${name}_clock"]
   $leaf setSigType CLOCK
@@ -86,6 +101,7 @@ foreach entry $macro_clock_nets {
   puts [format "Macro clocks: %s beside %s, %.1f um from its pin" $name [$nearest getName] [expr {$distance / double($um)}]]
   incr hung
 }
+puts "Macro clocks: $gated macros behind their own clock gates"
 puts "Macro clocks: $hung macros on buffers of their own"
 detailed_placement
 

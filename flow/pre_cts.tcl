@@ -209,17 +209,32 @@ if {[info exists ::env(MATCH_LENGTH_TCL)]} {
 
 # Take the macros off the tree
 # The tree builder would give them a tree of their own that runs early against the registers, so their clock
-# pins hang on the register tree after it is built.
+# pins hang on the register tree after it is built. A macro behind the clock gate of its SRAM wrapper leaves the
+# gate on its pin and takes the gate's clock input off instead.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
 set macro_clock_nets {}
+set macro_gates 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set pin [$inst findITerm clk]
-  lappend macro_clock_nets [list [$inst getName] [[$pin getNet] getName]]
+  set driver [net_driver [$pin getNet]]
+  if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]] && [llength [net_loads [$pin getNet]]] == 1} {
+    set pin [$driver findITerm CLK]
+    incr macro_gates
+  }
+  lappend macro_clock_nets [list [$inst getName] [[$pin getInst] getName] [[$pin getMTerm] getName] [[$pin getNet] getName]]
   $pin disconnect
 }
-puts "Clock set-up: [llength $macro_clock_nets] macro clock pins taken off the tree"
+puts "Clock set-up: [llength $macro_clock_nets] macro clocks taken off the tree, $macro_gates of them at their clock gates"
 
 # Estimate clock wires on M5
 # The platform's estimate (51 ohm/um) is the resistance of the lowest layers; the tree runs higher.

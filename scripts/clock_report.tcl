@@ -327,7 +327,8 @@ foreach {pin kind} $sinks {
   if {![dict exists $leaves $leaf_name]} {
     set leaf_input [input_of $leaf_cell]
     set leaf_start [expr {$leaf_input eq "" ? $late : [lindex [arrival $leaf_input clk_core] 1]}]
-    set gate [gate_above $leaf_cell]
+    # A macro's own clock gate is its leaf, whose delay the leaf stage holds already
+    set gate [expr {[string match ICG* [get_property $leaf_cell ref_name]] ? "" : [gate_above $leaf_cell]}]
     if {$gate ne "" && ![dict exists $gate_delay $gate]} {
       dict set gate_delay $gate [expr {[lindex [arrival [get_pins $gate/GCLK] clk_core] 1] - [lindex [arrival [get_pins $gate/CLK] clk_core] 1]}]
     }
