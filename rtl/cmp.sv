@@ -2,6 +2,7 @@
 module cmp (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic [15:0]  window_count,
   input  logic         cmp_valid,
   input  logic [2:0]   cmp_trp,
@@ -202,12 +203,13 @@ module cmp (
   end
 
   sram_256x128 u_store (
-    .clk   (clk),
-    .ce    (mem_ce),
-    .we    (mem_we),
-    .addr  (mem_addr),
-    .wdata (mem_wdata),
-    .rdata (mem_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (mem_ce),
+    .we      (mem_we),
+    .addr    (mem_addr),
+    .wdata   (mem_wdata),
+    .rdata   (mem_rdata)
   );
 
   // read handshake; a new request is taken only after ps_rd_req was seen low

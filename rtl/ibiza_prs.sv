@@ -197,6 +197,7 @@ module ibiza_prs
     .clk         (clk_core),
     .rst         (core_rst),
     .rst_core_n  (rst_core_n),
+    .scan_en     (scan_en),
     .n_half      (n_half),
     .capture_en  (capture_en),
     .re_valid    (re_valid),
@@ -388,6 +389,7 @@ module ibiza_prs
   cmp u_cmp (
     .clk          (clk_core),
     .rst          (core_rst),
+    .scan_en      (scan_en),
     .window_count (window_count),
     .cmp_valid    (cmp_valid),
     .cmp_trp      (cmp_trp),

@@ -456,12 +456,13 @@ module ifft #(
   // every group has two words in each bank.
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     sram_256x256 u_store (
-      .clk   (gclk),
-      .ce    (bank_ce[bank]),
-      .we    (bank_we[bank]),
-      .addr  (bank_addr[bank]),
-      .wdata (write_data),
-      .rdata (bank_rdata[bank])
+      .clk     (gclk),
+      .scan_en (scan_en),
+      .ce      (bank_ce[bank]),
+      .we      (bank_we[bank]),
+      .addr    (bank_addr[bank]),
+      .wdata   (write_data),
+      .rdata   (bank_rdata[bank])
     );
   end
 

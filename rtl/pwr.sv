@@ -328,12 +328,13 @@ module pwr
   group_write_free: assert property (@(posedge gclk) disable iff (rst !== 1'b0 || rst_core_n !== 1'b1) group_done |-> !write_pending);
 
   sram_256x256 u_acc (
-    .clk   (gclk),
-    .ce    (mem_ce),
-    .we    (mem_we),
-    .addr  (mem_addr),
-    .wdata (mem_wdata),
-    .rdata (mem_rdata)
+    .clk     (gclk),
+    .scan_en (scan_en),
+    .ce      (mem_ce),
+    .we      (mem_we),
+    .addr    (mem_addr),
+    .wdata   (mem_wdata),
+    .rdata   (mem_rdata)
   );
 
   assign acc_busy = tap_valid_r | tap_busy | acc_read_early | acc_read_req | add_valid | write_pending | mem_ce | (|read_pipe);

@@ -3,6 +3,7 @@ module re_buf (
   input  logic         clk,
   input  logic         rst,
   input  logic         rst_core_n,
+  input  logic         scan_en,
   input  logic         n_half,
   input  logic         capture_en,
   input  logic         re_valid,
@@ -210,12 +211,13 @@ module re_buf (
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     sram_256x256 u_sram (
-      .clk   (clk),
-      .ce    (bank_ce[bank]),
-      .we    (bank_we[bank]),
-      .addr  (bank_addr[bank]),
-      .wdata (bank_wdata),
-      .rdata (bank_rdata[bank])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (bank_ce[bank]),
+      .we      (bank_we[bank]),
+      .addr    (bank_addr[bank]),
+      .wdata   (bank_wdata),
+      .rdata   (bank_rdata[bank])
     );
   end
 

@@ -26,7 +26,7 @@ BENCHES = [
 ]
 
 # benches whose units carry the checks of the top-level bench
-BOUND_CHECKS = {"re_buf", "pwr"}
+BOUND_CHECKS = {"ifft", "re_buf", "pwr", "cmp"}
 BOUND_FILES = [ROOT / "tb" / "tb_prs_pkg.sv", ROOT / "tb" / "tb_unit_checks.sv"]
 
 SWITCH_TARGET = 200

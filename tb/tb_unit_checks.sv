@@ -120,6 +120,66 @@ module tb_pwr_checks
 
 endmodule
 
+module tb_sram_checks
+  import tb_prs_pkg::*;
+#(
+  parameter int WIDTH      = 256,
+  parameter bit HOLD_WDATA = 1'b0
+) (
+  input logic             clk,
+  input logic             macro_clk,
+  input logic             scan_en,
+  input logic             ce,
+  input logic [7:0]       addr,
+  input logic [WIDTH-1:0] wdata
+);
+
+  // count rising edges at the macro's clock pin
+  int unsigned macro_edges = 0;
+
+  always @(posedge macro_clk) begin
+    macro_edges <= macro_edges + 1;
+  end
+
+  // Judge a cycle only when ce was known in it and in the cycle before, and
+  // scan_en was low in both, because the gate opens for scan_en. The enables
+  // of the data registers are unknown until the core reset, so a change from
+  // an unknown address or write data is not judged either.
+  logic judged;
+
+  assign judged = !$isunknown({$past(ce, 2, 1'b1, @(posedge clk)), $past(ce, 1, 1'b1, @(posedge clk))}) &&
+                  $past(scan_en, 2, 1'b1, @(posedge clk)) === 1'b0 && $past(scan_en, 1, 1'b1, @(posedge clk)) === 1'b0;
+
+  // The edge of a cycle with ce high is counted by the next edge of clk.
+  edge_per_access: assert property (@(posedge clk) disable iff (scan_en !== 1'b0)
+                                    judged |-> (macro_edges - $past(macro_edges)) == ($past(ce) ? 1 : 0))
+    else begin
+      unit_check_failures++;
+      if (unit_check_failures <= UNIT_CHECK_MESSAGES)
+        $error("%m: %0d macro clock edges in a cycle with ce %b", $sampled(macro_edges) - $past(macro_edges),
+               $past(ce));
+    end
+
+  address_held: assert property (@(posedge clk) disable iff (scan_en !== 1'b0)
+                                 (judged && ce === 1'b0 && !$isunknown($past(addr))) |-> addr === $past(addr))
+    else begin
+      unit_check_failures++;
+      if (unit_check_failures <= UNIT_CHECK_MESSAGES)
+        $error("%m: address changed from %h to %h with ce low", $past(addr), $sampled(addr));
+    end
+
+  if (HOLD_WDATA) begin : g_wdata
+    write_data_held: assert property (@(posedge clk) disable iff (scan_en !== 1'b0)
+                                      (judged && ce === 1'b0 && !$isunknown($past(wdata))) |-> wdata === $past(wdata))
+      else begin
+        unit_check_failures++;
+        if (unit_check_failures <= UNIT_CHECK_MESSAGES)
+          $error("%m: write data changed with ce low");
+      end
+  end
+
+endmodule
+
 bind re_buf tb_re_buf_checks u_checks (
   .clk        (clk),
   .rst        (rst),
@@ -140,4 +200,29 @@ bind pwr tb_pwr_checks u_checks (
   .token_valid (token_valid),
   .eow_trp     (eow_trp),
   .eow_count   (eow_count)
+);
+
+// check every macro's clock and address
+bind sram_256x256 tb_sram_checks #(
+  .WIDTH      (256),
+  .HOLD_WDATA (1'b0)
+) u_checks (
+  .clk       (clk),
+  .macro_clk (u_macro.clk),
+  .scan_en   (scan_en),
+  .ce        (ce),
+  .addr      (addr),
+  .wdata     (wdata)
+);
+
+bind sram_256x128 tb_sram_checks #(
+  .WIDTH      (128),
+  .HOLD_WDATA (1'b0)
+) u_checks (
+  .clk       (clk),
+  .macro_clk (u_macro.clk),
+  .scan_en   (scan_en),
+  .ce        (ce),
+  .addr      (addr),
+  .wdata     (wdata)
 );

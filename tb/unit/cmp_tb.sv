@@ -19,6 +19,7 @@ module cmp_tb;
   logic [7:0]   ps_rd_addr;
   logic         ps_rd_ack;
   logic [127:0] ps_rd_data;
+  logic         scan_en = 1'b0;
 
   cmp dut (.*);
 

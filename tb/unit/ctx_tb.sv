@@ -57,6 +57,7 @@ module ctx_tb;
     .clk         (clk),
     .rst         (rst),
     .rst_core_n  (1'b1),
+    .scan_en     (1'b0),
     .n_half      (n_half),
     .capture_en  (capture_en),
     .re_valid    (re_valid),

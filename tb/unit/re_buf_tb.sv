@@ -23,6 +23,7 @@ module re_buf_tb;
     .clk         (clk),
     .rst         (rst),
     .rst_core_n  (rst_core_n),
+    .scan_en     (1'b0),
     .n_half      (1'b0),
     .capture_en  (capture_en),
     .re_valid    (re_valid),
