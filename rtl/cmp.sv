@@ -197,8 +197,18 @@ module cmp (
     end
   end
 
-  // write data is only sampled with mem_we, so it needs no enable
-  always_ff @(posedge clk) begin
+  // Load the write data only with a group's write, so that it stays still
+  // while the store is idle.
+  logic wdata_clk;
+
+  clk_gate u_wdata_gate (
+    .clk     (clk),
+    .en      (group_end),
+    .scan_en (scan_en),
+    .gclk    (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
     mem_wdata <= store_word;
   end
 

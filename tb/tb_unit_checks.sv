@@ -202,7 +202,8 @@ bind pwr tb_pwr_checks u_checks (
   .eow_count   (eow_count)
 );
 
-// check every macro's clock and address
+// The IFFT store and the accumulator share their write data between banks or
+// load it a cycle ahead of the write, so only the profile store's is held.
 bind sram_256x256 tb_sram_checks #(
   .WIDTH      (256),
   .HOLD_WDATA (1'b0)
@@ -217,7 +218,7 @@ bind sram_256x256 tb_sram_checks #(
 
 bind sram_256x128 tb_sram_checks #(
   .WIDTH      (128),
-  .HOLD_WDATA (1'b0)
+  .HOLD_WDATA (1'b1)
 ) u_checks (
   .clk       (clk),
   .macro_clk (u_macro.clk),
