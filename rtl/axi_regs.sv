@@ -9,6 +9,7 @@ module axi_regs
   input  logic                   rst_core_n,
   input  logic                   aresetn,
   input  logic                   test_mode,
+  input  logic                   scan_en,
 
   input  logic [11:0]            s_axi_awaddr,
   input  logic                   s_axi_awvalid,
@@ -65,6 +66,7 @@ module axi_regs
     .aresetn         (aresetn),
     .rst_core_n      (rst_core_n),
     .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .s_axi_awaddr    (s_axi_awaddr),
     .s_axi_awvalid   (s_axi_awvalid),
     .s_axi_awready   (s_axi_awready),
@@ -106,6 +108,7 @@ module axi_regs
     .rst_core_n      (rst_core_n),
     .aresetn         (aresetn),
     .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .request         (request),
     .request_ps      (request_ps),
     .request_cmd     (request_cmd),

@@ -7,6 +7,7 @@ module axi_regs_bus
   input  logic                   aresetn,
   input  logic                   rst_core_n,
   input  logic                   test_mode,
+  input  logic                   scan_en,
 
   input  logic [11:0]            s_axi_awaddr,
   input  logic                   s_axi_awvalid,
@@ -475,11 +476,21 @@ module axi_regs_bus
 
   // Holding registers change only when a new COMMIT is sent, so no reset
   // can hand the core a mixed set.
-  always_ff @(posedge aclk) begin
-    if (grant_write & write_cmd[0]) begin
-      hold_trp <= shadow_trp;
-      hold_win <= shadow_win;
-    end
+  logic hold_load;
+  logic hold_clk;
+
+  assign hold_load = grant_write & write_cmd[0];
+
+  clk_gate u_hold_gate (
+    .clk     (aclk),
+    .en      (hold_load),
+    .scan_en (scan_en),
+    .gclk    (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_trp <= shadow_trp;
+    hold_win <= shadow_win;
   end
 
   // write steps
@@ -607,12 +618,24 @@ module axi_regs_bus
   end
 
   // shadow register writes
-  always_ff @(posedge aclk) begin
+  logic shadow_en;
+  logic shadow_clk;
+
+  assign shadow_en = axi_rst | write_plain;
+
+  clk_gate u_shadow_gate (
+    .clk     (aclk),
+    .en      (shadow_en),
+    .scan_en (scan_en),
+    .gclk    (shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk) begin
     if (axi_rst) begin
       shadow_win <= '0;
       shadow_trp <= '0;
       ps_region  <= 1'b0;
-    end else if (write_plain) begin
+    end else begin
       if (aw_word[9:5] == 5'b00010) begin
         case (aw_word[1:0])
           2'd0: begin

@@ -7,6 +7,7 @@ module axi_regs_core
   input  logic                   rst_core_n,
   input  logic                   aresetn,
   input  logic                   test_mode,
+  input  logic                   scan_en,
 
   input  logic                   request,
   input  logic                   request_ps,
@@ -170,10 +171,22 @@ module axi_regs_core
   end
 
   // sample a fresh word each time a request is raised
-  always_ff @(posedge clk) begin
+  logic status_en;
+  logic status_clk;
+
+  assign status_en = core_rst | status_sample;
+
+  clk_gate u_status_gate (
+    .clk     (clk),
+    .en      (status_en),
+    .scan_en (scan_en),
+    .gclk    (status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
     if (core_rst) begin
       status_held <= '0;
-    end else if (status_sample) begin
+    end else begin
       status_held                  <= core_status;
       status_held.ev_report_drop   <= event_word[5];
       status_held.ev_empty_window  <= event_word[6];
@@ -336,18 +349,28 @@ module axi_regs_core
 
   // Load the working set from the holding registers, which aclk keeps
   // still until the answer; the working set is kept through every reset.
-  always_ff @(posedge clk) begin
-    if (load_pending & run_n) begin
-      trp_cfg <= hold_trp;
-      win_cfg <= hold_win;
-    end
+  logic config_load;
+  logic config_clk;
+
+  assign config_load = load_pending & run_n;
+
+  clk_gate u_config_gate (
+    .clk     (clk),
+    .en      (config_load),
+    .scan_en (scan_en),
+    .gclk    (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
+    trp_cfg <= hold_trp;
+    win_cfg <= hold_win;
   end
 
   // a commit accepted since the core reset
   always_ff @(posedge clk) begin
     if (core_rst) begin
       committed <= 1'b0;
-    end else if (load_pending & run_n) begin
+    end else if (config_load) begin
       committed <= 1'b1;
     end
   end

@@ -245,10 +245,18 @@ module cmp (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pipe[1]) begin
-      ps_rd_data <= mem_rdata;
-    end
+  // gate the read data with the store's read pipe
+  logic read_clk;
+
+  clk_gate u_read_gate (
+    .clk     (clk),
+    .en      (read_pipe[1]),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    ps_rd_data <= mem_rdata;
   end
 
   assign cmp_idle = ~(in_valid | or_valid | len_valid | man_valid | (mem_ce & mem_we));

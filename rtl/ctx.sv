@@ -4,6 +4,7 @@ module ctx
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
   input  logic                   n_half,
   input  trp_cfg_t [NUM_TRP-1:0] trp_cfg,
   input  win_cfg_t               win_cfg,
@@ -423,6 +424,7 @@ module ctx
   ctx_load u_load (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .n_half    (n_half),
     .start     (load_start),
     .abort     (load_abort),

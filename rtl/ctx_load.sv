@@ -2,6 +2,7 @@
 module ctx_load (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         n_half,
   input  logic         start,
   input  logic         abort,
@@ -150,11 +151,17 @@ module ctx_load (
 
   // word register, loaded three cycles after rd_en
   logic [255:0] word;
+  logic         word_clk;
 
-  always_ff @(posedge clk) begin
-    if (rd_valid) begin
-      word <= rd_data;
-    end
+  clk_gate u_word_gate (
+    .clk     (clk),
+    .en      (rd_valid),
+    .scan_en (scan_en),
+    .gclk    (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word <= rd_data;
   end
 
   // RE selection

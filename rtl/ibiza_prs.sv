@@ -109,6 +109,7 @@ module ibiza_prs
     .rst_core_n    (rst_core_n),
     .aresetn       (aresetn),
     .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .s_axi_awaddr  (s_axi_awaddr),
     .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (s_axi_awready),
@@ -239,6 +240,7 @@ module ibiza_prs
   ctx u_ctx (
     .clk             (clk_core),
     .rst             (core_rst),
+    .scan_en         (scan_en),
     .n_half          (n_half),
     .trp_cfg         (trp_cfg),
     .win_cfg         (win_cfg),

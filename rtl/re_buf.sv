@@ -138,6 +138,19 @@ module re_buf (
     if (start_word) begin
       stage_word <= item_word;
     end
+  end
+
+  // gate the staging word with item_valid
+  logic stage_clk;
+
+  clk_gate u_stage_gate (
+    .clk     (clk),
+    .en      (item_valid),
+    .scan_en (scan_en),
+    .gclk    (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
     for (int slot = 0; slot < 8; slot++) begin
       if (item_valid && (start_word || item_slot == slot[2:0])) begin
         stage_data[32*slot +: 32] <= (item_slot == slot[2:0]) ? item_data : 32'd0;
@@ -146,21 +159,37 @@ module re_buf (
   end
 
   // written maps, one bit per word of each half
+  // Each half's map has its own clock gate, open on a reset, a clear or a
+  // flush into that half.
   logic [511:0] written [2];
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      written[0] <= '0;
-      written[1] <= '0;
-    end else begin
-      for (int half = 0; half < 2; half++) begin
-        if (swap && write_half != half[0]) begin
-          written[half] <= '0;
-        end else if (flush && write_half == half[0]) begin
-          written[half][stage_word] <= 1'b1;
-        end
+  for (genvar half = 0; half < 2; half++) begin : g_written
+    logic [511:0] map;
+    logic         clear;
+    logic         mark;
+    logic         written_en;
+    logic         written_clk;
+
+    assign clear      = swap & (write_half != half[0]);
+    assign mark       = flush & (write_half == half[0]);
+    assign written_en = rst | clear | mark;
+
+    clk_gate u_gate (
+      .clk     (clk),
+      .en      (written_en),
+      .scan_en (scan_en),
+      .gclk    (written_clk)
+    );
+
+    always_ff @(posedge written_clk) begin
+      if (rst || clear) begin
+        map <= '0;
+      end else if (mark) begin
+        map[stage_word] <= 1'b1;
       end
     end
+
+    assign written[half] = map;
   end
 
   // macro input registers
@@ -201,9 +230,20 @@ module re_buf (
         bank_addr[bank] <= rd_addr[7:0];
       end
     end
-    if (flush) begin
-      bank_wdata <= stage_data;
-    end
+  end
+
+  // gate the write data with flush
+  logic wdata_clk;
+
+  clk_gate u_wdata_gate (
+    .clk     (clk),
+    .en      (flush),
+    .scan_en (scan_en),
+    .gclk    (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
+    bank_wdata <= stage_data;
   end
 
   // banks 0 and 1 form half A, banks 2 and 3 half B
@@ -252,12 +292,23 @@ module re_buf (
     read_written[1] <= read_written[0];
   end
 
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 4; bank++) begin
-      if (read_pending[1][bank]) begin
-        bank_out[bank] <= bank_rdata[bank];
-      end
+  // one clock gate for each bank's output register
+  for (genvar bank = 0; bank < 4; bank++) begin : g_out
+    logic [255:0] data;
+    logic         out_clk;
+
+    clk_gate u_gate (
+      .clk     (clk),
+      .en      (read_pending[1][bank]),
+      .scan_en (scan_en),
+      .gclk    (out_clk)
+    );
+
+    always_ff @(posedge out_clk) begin
+      data <= bank_rdata[bank];
     end
+
+    assign bank_out[bank] = data;
   end
 
   // words not written since the half was emptied read as zero

@@ -137,6 +137,7 @@ module axi_regs_tb;
     .rst_core_n    (rst_core_n),
     .aresetn       (aresetn),
     .test_mode     (1'b0),
+    .scan_en       (1'b0),
     .s_axi_awaddr  (awaddr),
     .s_axi_awvalid (awvalid),
     .s_axi_awready (awready),

@@ -76,6 +76,7 @@ module ctx_tb;
   ctx u_dut (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (1'b0),
     .n_half          (n_half),
     .trp_cfg         (trp_cfg),
     .win_cfg         (win_cfg),
