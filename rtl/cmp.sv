@@ -2,6 +2,7 @@
 module cmp (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic [15:0]  window_count,
   input  logic         cmp_valid,
   input  logic [2:0]   cmp_trp,
@@ -196,18 +197,29 @@ module cmp (
     end
   end
 
-  // write data is only sampled with mem_we, so it needs no enable
-  always_ff @(posedge clk) begin
+  // Load the write data only with a group's write, so that it stays still
+  // while the store is idle.
+  logic wdata_clk;
+
+  clk_gate u_wdata_gate (
+    .clk     (clk),
+    .en      (group_end),
+    .scan_en (scan_en),
+    .gclk    (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
     mem_wdata <= store_word;
   end
 
   sram_256x128 u_store (
-    .clk   (clk),
-    .ce    (mem_ce),
-    .we    (mem_we),
-    .addr  (mem_addr),
-    .wdata (mem_wdata),
-    .rdata (mem_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (mem_ce),
+    .we      (mem_we),
+    .addr    (mem_addr),
+    .wdata   (mem_wdata),
+    .rdata   (mem_rdata)
   );
 
   // read handshake; a new request is taken only after ps_rd_req was seen low
@@ -233,10 +245,18 @@ module cmp (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pipe[1]) begin
-      ps_rd_data <= mem_rdata;
-    end
+  // gate the read data with the store's read pipe
+  logic read_clk;
+
+  clk_gate u_read_gate (
+    .clk     (clk),
+    .en      (read_pipe[1]),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    ps_rd_data <= mem_rdata;
   end
 
   assign cmp_idle = ~(in_valid | or_valid | len_valid | man_valid | (mem_ce & mem_we));
