@@ -106,15 +106,89 @@ if {$timer eq "sta"} {
   if {[llength $loaded]} {
     error "Clock report: $spef leaves loaded nets unannotated: [lrange $loaded 0 9]"
   }
-} elseif {$routed} {
-  puts "Clock report: extracting the routed wires"
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $reports/routes.$mode.$corner.spef
-  read_spef $reports/routes.$mode.$corner.spef
-  file delete $reports/routes.$mode.$corner.spef
-} else {
-  puts "Clock report: estimating wires from the placement"
-  estimate_parasitics -placement
+}
+
+# Disable the core select's arcs that the held inputs rule out
+# OpenSTA times neither a conditional arc whose condition the case values make false nor the default arc beside a
+# true one, but it still takes the output slew from both (an early rise of 21.9 ps in place of 28.8 ps at SS), and
+# set_disable_timing by pin would take the timed arc as well. These arcs are disabled here as timing edges, each
+# checked against its own condition first, and the run stops where there are none.
+proc condition_value {condition values} {
+  set names [lsort -unique [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*} $condition]]
+  set unknown {}
+  foreach name $names {
+    if {![dict exists $values $name]} {
+      error "Clock report: condition $condition names $name, which is no input of the select"
+    }
+    if {[dict get $values $name] ni {0 1}} {
+      lappend unknown $name
+    }
+  }
+  set results {}
+  for {set guess 0} {$guess < (1 << [llength $unknown])} {incr guess} {
+    set known $values
+    foreach name $unknown {
+      dict set known $name [expr {($guess >> [lsearch $unknown $name]) & 1}]
+    }
+    set text [string map {* && + ||} $condition]
+    foreach name $names {
+      set text [regsub -all "\\m$name\\M" $text [dict get $known $name]]
+    }
+    if {[catch {expr $text} result]} {
+      error "Clock report: cannot evaluate the condition $condition: $result"
+    }
+    lappend results [expr {$result ? 1 : 0}]
+  }
+  set results [lsort -unique $results]
+  return [expr {[llength $results] == 1 ? $results : "X"}]
+}
+
+if {$timer eq "sta"} {
+  set select_output [get_pins u_clk.u_core_select/Y]
+  set select_inputs [get_pins u_clk.u_core_select/* -filter "direction == input"]
+  set values {}
+  foreach pin $select_inputs {
+    dict set values [get_property $pin lib_pin_name] [sta::pin_sim_logic_value $pin]
+  }
+  set case_values [join [lmap {name value} $values {string cat $name=$value}]]
+
+  # Find the held arcs of each input that the constraints leave on
+  set held_arcs {}
+  foreach pin $select_inputs {
+    set timed {}
+    set true_conditions {}
+    foreach edge [get_timing_edges -from $pin -to $select_output] {
+      if {![$edge is_disabled_constraint]} {
+        lappend timed $edge
+        if {[$edge cond] ne "" && [condition_value [$edge cond] $values] eq "1"} {
+          lappend true_conditions [$edge cond]
+        }
+      }
+    }
+    foreach edge $timed {
+      if {![$edge is_disabled_constant]} {
+        continue
+      }
+      set condition [$edge cond]
+      if {$condition eq "" && [llength $true_conditions]} {
+        set reason "the default arc, beside $true_conditions, which holds"
+      } elseif {$condition ne "" && [condition_value $condition $values] eq "0"} {
+        set reason "when $condition, which is false"
+      } else {
+        error "Clock report: OpenSTA holds the arc from [get_full_name $pin] when '$condition', which $case_values allow"
+      }
+      lappend held_arcs $edge
+      puts "Clock report: disabling u_clk.u_core_select [get_property $pin lib_pin_name] -> Y, $reason"
+    }
+  }
+  if {![llength $held_arcs]} {
+    error "Clock report: no held arc of u_clk.u_core_select to disable in the $mode mode at $case_values"
+  }
+
+  # Disable them and show the output slews that remain
+  set_disable_timing $held_arcs
+  set slews [lindex [split [string trim [report_text report_slews $select_output]] \n] end]
+  puts "Clock report: [llength $held_arcs] held select arcs disabled at $case_values, slews [lrange $slews 1 end]"
 }
 
 # Read both edges of a clock at a pin, early and late, in ps
