@@ -1001,3 +1001,242 @@ Disabling the select's unused conditional arcs one by one, as timing edges,
 was not tried, since it would change what the flow's timer and the
 sign-off's exception check read. The OCV pairing is written to ``pulse.rpt``
 and not judged.
+
+The select's held arcs in OpenSTA (runs 50 and 51)
+--------------------------------------------------
+
+The core select (AOI22x1_ASAP7_75t_SL) has four arcs from A1 to Y in the
+kit's Liberty: three with a ``when`` condition on A2, B1 and B2, and a
+default arc without one. In the functional modes the case values hold A2 and
+B1 at 1 and B2 at 0, so only the arc ``when (A2*B1)*!B2`` applies. OpenSTA
+finds this itself. ``report_disabled_edges`` lists the other three as
+disabled by constant, and ``report_edges`` times only that arc. Its delay
+calculation, however, still computes the three held arcs and merges their
+output slews into the select's output. In run 38's layout at SS with the
+router's SPEF, the early rise slew (21.9 ps) comes from ``when (A2*!B1)*!B2``
+and the late one (36.7 ps) from the default arc and ``when (A2*!B1)*B2``.
+The timed arc alone gives 28.8 and 34.8 ps, as in the router's timer. Only
+an edge that is disabled by a constraint is left out of the slews, which is
+why the constraints disable the held pins.
+
+OpenSTA offers two means:
+
+* ``set_disable_timing`` takes timing edges from ``get_timing_edges -from
+  PIN -to PIN``. Each Liberty timing group is one edge, so each conditional
+  arc can be disabled alone, and ``$edge cond`` gives its condition.
+* The variable ``sta_cond_default_arcs_enabled`` (1 by default) turns off
+  every default arc that has conditional arcs beside it, in the whole design.
+
+Tries
+~~~~~
+
+Each try was made in one OpenSTA session on run 38's layout (release 2.0,
+the layout of the build that these runs read), full mode at SS, with the
+release 2.1 constraints. Slews at the select's output and the root buffer's
+(``clkbuf_0__2792_``, BUFx24) delays, rise and fall, early and late, ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Parasitics
+     - Select slew, rise, fall
+     - Root buffer delay, rise, fall
+   * - as constrained
+     - router
+     - 21.90:36.66, 18.91:24.47
+     - 26.48:29.70, 28.26:29.78
+   * - ``sta_cond_default_arcs_enabled 0``
+     - router
+     - 21.66:36.33, 18.91:24.47
+     - 26.43:29.63, 28.26:29.78
+   * - false conditional arcs disabled
+     - router
+     - 28.80:36.66, 18.91:22.89
+     - 27.95:29.70, 28.26:29.37
+   * - the same with ``sta_cond_default_arcs_enabled 0``
+     - router
+     - 28.64:34.45, 18.91:22.86
+     - 27.92:29.23, 28.26:29.36
+   * - false conditional arcs and the default arc disabled
+     - router
+     - 28.80:34.79, 18.91:22.86
+     - 27.95:29.30, 28.26:29.36
+   * - as constrained
+     - sign-off
+     - 21.82:36.56, 18.84:24.39
+     - 24.26:27.46, 26.30:27.78
+   * - ``sta_cond_default_arcs_enabled 0``
+     - sign-off
+     - 21.59:36.24, 18.84:24.39
+     - 24.21:27.39, 26.30:27.78
+   * - false conditional arcs disabled
+     - sign-off
+     - 28.71:36.56, 18.84:22.82
+     - 25.75:27.46, 26.30:27.37
+   * - false conditional arcs and the default arc disabled
+     - sign-off
+     - 28.71:34.69, 18.84:22.79
+     - 25.75:27.06, 26.30:27.36
+
+The variable is not usable. It disables 270,165 default arcs over the
+design, some of them on the path of clk_hi to the select, so that clk_core's
+rising edge starts at 0 ps at the select's output. It also leaves the early
+slew of the false conditional arc. Disabling the two false conditional arcs
+moves the early rise slew to the timed arc's 28.8 ps, and disabling the
+default arc as well moves the late one to 34.8 ps. The select's timed delay
+and clk_core's start are unchanged in every try that keeps the variable at 1.
+
+The pulse lines of the last two tries and of the constrained timing come
+from ``make clock-report-sta`` and ``make clock-report-sta-routes`` on run
+38's layout (run 50), shortest phase high and low, ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Router's SPEF, as constrained
+     - Router's SPEF, false arcs
+     - Router's SPEF, false and default arcs
+     - Sign-off SPEF, as constrained
+     - Sign-off SPEF, false arcs
+     - Sign-off SPEF, false and default arcs
+   * - full, worst sink, SS
+     - 403.4, 402.6
+     - 403.0, 404.1
+     - 403.4, 404.1
+     - 411.2, 395.8
+     - 410.7, 396.8
+     - 411.2, 396.4
+   * - bench pulse, SS
+     - 400.7, 401.2
+     - 400.7, 402.7
+     - 400.7, 402.7
+     - 400.7, 394.3
+     - 400.7, 395.8
+     - 400.7, 395.5
+   * - bench pulse, TT
+     - 401.9, 401.0
+     - 401.9, 402.0
+     - 401.9, 402.0
+     - 402.0, 396.0
+     - 402.0, 396.8
+     - 402.0, 396.5
+   * - bench pulse, FF
+     - 402.9, 400.8
+     - 402.9, 401.4
+     - 402.9, 401.4
+     - 402.9, 396.1
+     - 402.9, 396.4
+     - 402.9, 396.3
+
+The variable's tries were not run through the clock report, since the
+report stops when clk_core's start differs from the switch's sum.
+
+The step in the clock report
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The OpenSTA mode of ``scripts/clock_report.tcl`` now disables the core
+select's held arcs as timing edges, after the parasitics are read. It takes
+every input that the constraints leave on, and every edge from it that
+OpenSTA holds by constant. It evaluates each edge's own condition against
+the case values of the select's inputs, over both values of every input
+that is not held. A conditional arc is disabled only if its condition is
+false for every such value, and the default arc only if a conditional arc
+beside it is true. Any other held edge stops the run, and so does a mode in
+which no edge is found. The constraints are unchanged, so the flow's timer
+and the sign-off read the arcs as before. Each log lists the edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Case values at the select
+     - Disabled edges
+   * - full, half
+     - A2=1, B1=1, B2=0
+     - A1 to Y: the default arc, ``when (A2*!B1)*!B2``, ``when (A2*!B1)*B2``
+   * - shift
+     - A2=0, B2=1
+     - B1 to Y: ``when (!A1*A2)*B2``
+
+In the shift mode A1 carries the functional clock, so the other two B1
+arcs and the default arc stay. With test_mode left free the step finds no
+held edge and stops the run (``no held arc of u_clk.u_core_select to
+disable``).
+
+Release 2.1 (run 51)
+~~~~~~~~~~~~~~~~~~~~
+
+Run 51 is ``make clock-report-sta`` and ``make clock-report-sta-routes`` of
+commit dfabfb7 on run 45's layout, with the sign-off's parasitics of run 46.
+The select's output slews at SS are now 29.0 to 35.0 ps for the rise with
+the router's SPEF (28.9 to 34.9 ps with the sign-off's). Shortest phases,
+high and low, ps, before (the OpenSTA tables of run 45) and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Router's SPEF, before
+     - Router's SPEF, after
+     - Sign-off SPEF, before
+     - Sign-off SPEF, after
+   * - full, worst sink, SS
+     - 402.2, 401.5
+     - 402.1, 403.0
+     - 408.7, 396.6
+     - 408.7, 397.9
+   * - full, worst sink, TT
+     - 406.9, 403.3
+     - 406.7, 404.2
+     - 410.9, 398.2
+     - 410.7, 398.3
+   * - full, worst sink, FF
+     - 407.7, 403.6
+     - 407.5, 404.2
+     - 411.1, 398.7
+     - 410.4, 398.9
+   * - bench pulse, SS
+     - 401.6, 399.99
+     - 401.6, 401.45
+     - 401.6, 395.0
+     - 401.6, 396.45
+   * - bench pulse, TT
+     - 402.5, 401.9
+     - 402.5, 402.9
+     - 402.5, 397.0
+     - 402.5, 397.3
+   * - bench pulse, FF
+     - 403.3, 402.4
+     - 403.3, 403.0
+     - 403.3, 397.8
+     - 403.3, 398.0
+
+With the router's SPEF every pulse line now passes at SS, TT and FF::
+
+   PASS  pulse/bench/slow: ... shortest high phase of 401.5 ps at u_clk.u_core_select/Y and a shortest low phase of 401.5 ps at u_rot.addr_pipe[5][9]$_DFF_P_/CLK, limit 400
+   Clock pulse lines: all passed
+
+The table of run 45 holds 399.99 ps for the bench pulse's low phase at SS,
+where the text above gives 399.96 ps. With the sign-off's parasitics six
+lines still miss (396.45 ps at SS, 397.3 ps at TT and 398.0 ps at FF for the
+bench pulse). The step gains only 0.1 to 1.5 ps there, because the root
+buffer's early edge was not the main cause. What remains is the sign-off's
+extraction of the 56 trunk nets under the ``clock_trunk`` rule, which gives
+them the default wire width. The project cannot set that, and no setting of
+the timer mends it.
+
+Not checked
+~~~~~~~~~~~
+
+The build that these runs read as release 2.1's layout holds run 38's
+layout (its merge is NOR2x1_ASAP7_75t_SL, and its CTS stamp names the clock
+set-up before the merge was kept in LVT), so the tries ran there and run 51
+read run 45's own build. ``make clock-pulse-timers`` failed in both targets
+of run 51, since the router's tables in run 45's build were last written at
+the clock tree stage and at SS only, and the router was not run again. The
+step was seen to fail on a bad input only in a separate session with
+test_mode left free, not through ``make``. No sign-off was run. The step
+covers the core select only; the AXI and sleep selects keep their held arcs
+in the slews, and they do not drive clk_core.

@@ -47,3 +47,5 @@ run,netlist,change,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 47,release 2.1 RTL,release run of release 2.1: make signoff in a fresh clone of 3d4f7fb (SIGNOFF PASS; record 18 of 18; own checks 11 passed and 3 failed on the listed rows),sign-off,28.4,0.0,9.1,- / -,0,33875
 48,release 2.1 RTL,--release on run 47's build started before run 47's own checks had written the placed DEF and netlist (SIGNOFF FAIL on four faults with no file to damage),sign-off,28.4,0.0,9.1,- / -,0,33875
 49,release 2.1 RTL,release run of release 2.1: --release on run 47's build at commit a11e381 (SIGNOFF PASS; faults 14 of 14; record 18 of 18),sign-off,28.4,0.0,9.1,- / -,0,33875
+50,release 2.0 RTL,OpenSTA clock reports on run 38's layout with release 2.1's constraints: the core select's held arcs disabled as timing edges and by sta_cond_default_arcs_enabled,clock report,14.4,0.0,9.4,- / -,0,33936
+51,release 2.1 RTL,make clock-report-sta and clock-report-sta-routes of commit dfabfb7 on run 45's layout: with the held select arcs disabled every pulse line passes with the router's SPEF (bench pulse 401.45 ps at SS) and six miss with the sign-off's (396.45 ps),clock report,23.6,0.0,12.8,- / -,0,33875
