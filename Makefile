@@ -458,3 +458,18 @@ ir-analysis:
 	$(STAGE_ENV) LAYOUT_STAGE=6_final IR_DIR=$(abspath $(IR_DIR)) IR_VCD=$(abspath $(WORKLOAD_DUMP)) \
 	  $(LAYOUT_SCRIPT) scripts/ir_drop.tcl \
 	  > $(IR_DIR)/ir_drop.log 2>&1; status=$$?; grep -E '^(PASS|FAIL)|^IR drop|^Total power' $(IR_DIR)/ir_drop.log; exit $$status
+
+# Share of cycles in which each SRAM is enabled, over the workload run on the RTL
+# The probe is bound into the SRAM wrappers and the top, and prints its counts when the run ends. The counts cover
+# the whole run, the window of the sign-off's power figures.
+MACRO_ACTIVITY_DIR := $(CHECK_DIR)/macro_activity
+MACRO_INSTANCES ?= 8
+.PHONY: macro-activity
+macro-activity:
+	mkdir -p $(MACRO_ACTIVITY_DIR)
+	printf '%s\n' $(RTL_FILES) $(BENCH_FILES) tb/tb_macro_activity.sv > $(MACRO_ACTIVITY_DIR)/files.f
+	$(call SIMULATE,$(MACRO_ACTIVITY_DIR)/files.f,tb_ibiza_prs,1,+test=workload +period_ns=$(BENCH_PERIOD)) \
+	  > $(MACRO_ACTIVITY_DIR)/workload.log 2>&1 || { echo "FAIL  macro-activity: see $(MACRO_ACTIVITY_DIR)/workload.log"; exit 1; }
+	grep -q '^BENCH PASS$$' $(MACRO_ACTIVITY_DIR)/workload.log || { echo "FAIL  macro-activity: no BENCH PASS"; exit 1; }
+	grep -E '^(MACRO ACTIVITY|CORE CYCLES) ' $(MACRO_ACTIVITY_DIR)/workload.log > $(MACRO_ACTIVITY_DIR)/counts.txt || true
+	python3 scripts/macro_activity.py $(MACRO_ACTIVITY_DIR)/counts.txt --macros $(MACRO_INSTANCES) | tee $(MACRO_ACTIVITY_DIR)/counts.rpt
