@@ -473,3 +473,30 @@ macro-activity:
 	grep -q '^BENCH PASS$$' $(MACRO_ACTIVITY_DIR)/workload.log || { echo "FAIL  macro-activity: no BENCH PASS"; exit 1; }
 	grep -E '^(MACRO ACTIVITY|CORE CYCLES) ' $(MACRO_ACTIVITY_DIR)/workload.log > $(MACRO_ACTIVITY_DIR)/counts.txt || true
 	python3 scripts/macro_activity.py $(MACRO_ACTIVITY_DIR)/counts.txt --macros $(MACRO_INSTANCES) | tee $(MACRO_ACTIVITY_DIR)/counts.rpt
+
+# Power breakdown of a routed layout at TT on the sign-off's workload activity
+# POWER_RUN is a sign-off output folder, for example a release's record. Its macro Liberty is used because it
+# gives the SRAM read arc as combinational, so the timer keeps the workload's activity on the read data pins.
+POWER_RUN ?= $(BUILD)/signoff_full
+POWER_DB ?= $(POWER_RUN)/layout/final.odb
+POWER_SPEF ?= $(POWER_RUN)/parasitics/TT.spef
+POWER_ACTIVITY ?= $(POWER_RUN)/activity/activity.tcl
+POWER_SIGNOFF ?= $(POWER_RUN)/report.json
+POWER_MACRO_LIBS ?= $(POWER_RUN)/power/macro0.lib $(POWER_RUN)/power/macro1.lib
+POWER_CELL_LIBS := $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,AO_$(vt)_TT_nldm_211120.lib.gz \
+	INVBUF_$(vt)_TT_nldm_220122.lib.gz OA_$(vt)_TT_nldm_211120.lib.gz SEQ_$(vt)_TT_nldm_220123.lib \
+	SIMPLE_$(vt)_TT_nldm_211120.lib.gz))
+POWER_DIR ?= $(BUILD)/power
+POWER_LABEL ?= $(POWER_RUN)
+.PHONY: power-report
+power-report:
+	mkdir -p $(POWER_DIR)
+	rm -f $(POWER_DIR)/*.tsv $(POWER_DIR)/pins.txt
+	POWER_OUT=$(abspath $(POWER_DIR)) POWER_DB=$(abspath $(POWER_DB)) POWER_SPEF=$(abspath $(POWER_SPEF)) \
+	  POWER_ACTIVITY=$(abspath $(POWER_ACTIVITY)) POWER_LIBS="$(POWER_CELL_LIBS)" \
+	  POWER_MACRO_LIBS="$(abspath $(POWER_MACRO_LIBS))" POWER_DRIVER=BUFx2_ASAP7_75t_R POWER_LOAD_FF=5 \
+	  POWER_CLOCK_PORTS="$(CLOCK_PORTS)" \
+	  $(PIN) openroad -no_init -no_splash -threads $(THREADS) -exit scripts/power_report.tcl > $(POWER_DIR)/power.log 2>&1 \
+	  || { grep -v STA-1212 $(POWER_DIR)/power.log | tail -5; echo "FAIL  power-report: see $(POWER_DIR)/power.log"; exit 1; }
+	python3 scripts/power_report.py $(POWER_DIR) --signoff $(POWER_SIGNOFF) --limits signoff/ibiza_prs.limits.toml \
+	  --run "$(POWER_LABEL)" > $(POWER_DIR)/power.rpt; status=$$?; cat $(POWER_DIR)/power.rpt; exit $$status
