@@ -79,7 +79,9 @@ gives, so the parts add up to the instance's internal power exactly.
 ``build/power/power.rpt`` and compares the totals with the sign-off. It
 fails on a missing input or table, an unparsed line, more than 5% of the
 pins without workload activity, or a total that differs from the sign-off by
-more than 0.5%.
+more than 0.5%. On two CPUs the target takes about 13 minutes, half of it in
+the SRAM pin split, because each group's change makes the timer propagate all
+activities again.
 
 The share of cycles in which each SRAM is enabled comes from ``make
 macro-activity``. It runs the top-level testbench with ``+test=workload`` on
@@ -374,6 +376,14 @@ register groups, which needs their load share measured first.
 Failure on a bad input
 ----------------------
 
+An activity file cut after 180,000 of its 361,192 lines ends before the loop
+that applies the activity, so no pin receives any, and the report fails::
+
+    make power-report POWER_RUN=/var/cache/ibiza_prs/build/signoff_record POWER_ACTIVITY=build/power_bad/activity.tcl POWER_DIR=build/power_bad/out
+    Power report: 360621 pins, 360621 without workload activity
+    Activity: 360621 pins, 360621 without workload activity (100.00%)
+    FAIL  power-report: 100.00% of the pins have no workload activity, over 5%
+
 With a parasitics file that does not exist, the Tcl stops before it reads
 anything and the target fails::
 
@@ -384,8 +394,6 @@ anything and the target fails::
 Unchecked and failed
 --------------------
 
-* ``make power-report`` was run once on a bad input, an activity file cut
-  after 180,000 of its 361,192 lines (see Failure on a bad input).
 * The clock trace follows every cell on a clock net. It found 375 tree
   cells, 5 clock gates, 15,335 register clock pins and 8 SRAM clock pins,
   and it matches the sign-off's clock group to 0.0001 mW, but it is not
