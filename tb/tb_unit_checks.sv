@@ -145,10 +145,16 @@ module tb_sram_checks
   // scan_en was low in both, because the gate opens for scan_en. The enables
   // of the data registers are unknown until the core reset, so a change from
   // an unknown address or write data is not judged either.
-  logic judged;
+  logic [1:0] ce_history   = 2'bxx;
+  logic [1:0] scan_history = 2'b11;
+  logic       judged;
 
-  assign judged = !$isunknown({$past(ce, 2, 1'b1, @(posedge clk)), $past(ce, 1, 1'b1, @(posedge clk))}) &&
-                  $past(scan_en, 2, 1'b1, @(posedge clk)) === 1'b0 && $past(scan_en, 1, 1'b1, @(posedge clk)) === 1'b0;
+  always @(posedge clk) begin
+    ce_history   <= {ce_history[0], ce};
+    scan_history <= {scan_history[0], scan_en};
+  end
+
+  assign judged = !$isunknown(ce_history) && scan_history === 2'b00;
 
   // The edge of a cycle with ce high is counted by the next edge of clk.
   edge_per_access: assert property (@(posedge clk) disable iff (scan_en !== 1'b0)
@@ -177,6 +183,46 @@ module tb_sram_checks
           $error("%m: write data changed with ce low");
       end
   end
+
+endmodule
+
+module tb_clk_gate_checks
+  import tb_prs_pkg::*;
+(
+  input logic clk,
+  input logic en,
+  input logic scan_en,
+  input logic gclk
+);
+
+  // count rising edges of the gated clock
+  int unsigned gated_edges = 0;
+
+  always @(posedge gclk) begin
+    gated_edges <= gated_edges + 1;
+  end
+
+  // judge a cycle only with en known and scan_en low in it and the cycle before
+  logic [1:0] en_history   = 2'bxx;
+  logic [1:0] scan_history = 2'b11;
+  logic       judged;
+
+  always @(posedge clk) begin
+    en_history   <= {en_history[0], en};
+    scan_history <= {scan_history[0], scan_en};
+  end
+
+  assign judged = !$isunknown(en_history) && scan_history === 2'b00;
+
+  // The gate passes the edge of a cycle whose en was high, which the next edge of clk counts.
+  edge_per_enable: assert property (@(posedge clk) disable iff (scan_en !== 1'b0)
+                                    judged |-> (gated_edges - $past(gated_edges)) == ($past(en) ? 1 : 0))
+    else begin
+      unit_check_failures++;
+      if (unit_check_failures <= UNIT_CHECK_MESSAGES)
+        $error("%m: %0d gated clock edges in a cycle with en %b", $sampled(gated_edges) - $past(gated_edges),
+               $past(en));
+    end
 
 endmodule
 
@@ -226,4 +272,12 @@ bind sram_256x128 tb_sram_checks #(
   .ce        (ce),
   .addr      (addr),
   .wdata     (wdata)
+);
+
+// check every clock gate against its own enable
+bind clk_gate tb_clk_gate_checks u_checks (
+  .clk     (clk),
+  .en      (en),
+  .scan_en (scan_en),
+  .gclk    (gclk)
 );
