@@ -136,6 +136,35 @@ The profile store has two regions of 128 words. Window w writes region
 w mod 2, so the store always holds the last two wake windows. It is never
 reset and no reset writes it.
 
+A macro draws its clock power on every clock edge, whether ce_in is high or
+not. Each wrapper therefore gates its macro's clock with ce (``u_gate``, see
+Scan and clock gating), so that the clock pin sees an edge only in the cycles
+that access the macro. The macro does nothing on an edge with ce_in low, so
+the gate changes no function. The registers that drive the address and write
+data also keep still while a macro is idle, where that costs no flip-flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Address
+     - Write data
+   * - RE buffer, banks 0 to 3
+     - loaded only with the bank's access
+     - one register for all four banks, loaded only with a write to one of
+       them
+   * - IFFT store, banks 0 and 1
+     - loaded only with the bank's access
+     - one register for both banks, loaded only for a load or butterfly
+       write, which can fall a cycle before the write or go to the other
+       bank
+   * - accumulator
+     - loaded only with an access
+     - loaded when a group completes, one or two cycles before its write
+   * - profile store
+     - loaded only with an access
+     - loaded only with a write
+
 Processing schedule
 -------------------
 
@@ -629,8 +658,121 @@ Full scan in 16 chains of equal length, ordered by placement, on scan_in[i]
 and scan_out[i]. In test mode scan_clk drives clk_core through u_clk and the
 aclk and clk_sleep registers through their test selects, and the reset
 synchronisers are bypassed by their ports. Clock gates (``clk_gate``, ICG
-with SE = scan_en) sit on the IFFT datapath and store, the rotator, and the
-accumulator logic and macro.
+with SE = scan_en) sit on the IFFT datapath, the rotator, the accumulator
+logic, every macro and the register groups that idle for long stretches. A
+gate in scan mode is always open.
+
+The enable of each register group's gate is exactly the group's load
+condition, with the group's synchronous reset where it has one, so every
+register takes the same value in every cycle as without the gate. The
+enables come from flip-flops through a few gates and never from a port of
+the block, because the gate's clock arrives earlier than the registers' and
+leaves the enable less time. The gates of the IFFT's registers and stores
+sit behind the IFFT's own gate, and that of the accumulator behind the power
+unit's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clock
+     - Enable
+     - Gated flip-flops
+   * - ``u_ifft.u_gate``
+     - clk_core
+     - IFFT busy or ld_valid
+     - IFFT datapath
+   * - ``u_rot.u_gate``
+     - clk_core
+     - ``hw_valid`` or a half-word in the rotator's pipeline
+     - rotator datapath
+   * - ``u_pwr.u_gate``
+     - clk_core
+     - tap, accumulator work or end-of-window step (``gate_en``)
+     - accumulator logic
+   * - ``u_re_buf.g_bank[b].u_sram.u_gate``
+     - clk_core
+     - ``bank_ce[b]``
+     - RE buffer macro b
+   * - ``u_ifft.g_bank[b].u_store.u_gate``
+     - IFFT clock
+     - ``bank_ce[b]``
+     - IFFT store macro b
+   * - ``u_pwr.u_acc.u_gate``
+     - accumulator clock
+     - ``mem_ce``
+     - accumulator macro
+   * - ``u_cmp.u_store.u_gate``
+     - clk_core
+     - ``mem_ce``
+     - profile store macro
+   * - ``u_re_buf.g_out[b].u_gate``
+     - clk_core
+     - ``read_pending[1][b]``
+     - ``bank_out[b]``, 256
+   * - ``u_re_buf.g_written[h].u_gate``
+     - clk_core
+     - reset, swap that empties half h, or flush into half h
+     - ``written[h]``, 512
+   * - ``u_re_buf.u_stage_gate``
+     - clk_core
+     - ``item_valid``
+     - ``stage_data``, 256
+   * - ``u_re_buf.u_wdata_gate``
+     - clk_core
+     - ``flush``
+     - ``bank_wdata``, 256
+   * - ``u_ifft.g_read[b].u_gate``
+     - IFFT clock
+     - ``read_pending[b]``
+     - ``read_data[b]``, 256
+   * - ``u_ifft.u_write_gate``
+     - IFFT clock
+     - ``load_write`` or ``word_ready``
+     - ``write_data``, 256
+   * - ``u_ifft.u_select.u_first_gate``
+     - IFFT clock
+     - ``load_first``
+     - ``words[0]`` and ``words[1]``, 512
+   * - ``u_ifft.u_select.u_second_gate``
+     - IFFT clock
+     - ``load_second``
+     - ``words[2]`` and ``words[3]``, 512
+   * - ``u_pwr.u_queue.g_entry[e].u_gate``
+     - clk_core
+     - a push taken with the write pointer at e
+     - report queue entry e, 64
+   * - ``u_cmp.u_wdata_gate``
+     - clk_core
+     - ``group_end``
+     - ``mem_wdata``, 128
+   * - ``u_cmp.u_read_gate``
+     - clk_core
+     - ``read_pipe[1]``
+     - ``ps_rd_data``, 128
+   * - ``u_ctx.u_load.u_word_gate``
+     - clk_core
+     - ``rd_valid``
+     - ``word``, 256
+   * - ``u_regs.u_core.u_config_gate``
+     - clk_core
+     - ``load_pending`` and ``run_n``
+     - ``trp_cfg`` and ``win_cfg``, 498
+   * - ``u_regs.u_core.u_status_gate``
+     - clk_core
+     - core reset or ``status_sample``
+     - ``status_held``, 153
+   * - ``u_regs.u_bus.u_shadow_gate``
+     - aclk
+     - AXI reset or ``write_plain``
+     - ``shadow_trp``, ``shadow_win`` and ``ps_region``, 499
+   * - ``u_regs.u_bus.u_hold_gate``
+     - aclk
+     - COMMIT granted (``grant_write`` with command bit 0)
+     - ``hold_trp`` and ``hold_win``, 498
+
+The clock switch's own gates in ``clk_mux`` are described under the clock
+switch.
 
 The accumulator's gate is open only while u_pwr has work: a tap at its input
 or in the power pipeline, an accumulator read or write still to be done, or an
