@@ -106,6 +106,15 @@ if {$timer eq "sta"} {
   if {[llength $loaded]} {
     error "Clock report: $spef leaves loaded nets unannotated: [lrange $loaded 0 9]"
   }
+} elseif {$routed} {
+  puts "Clock report: extracting the routed wires"
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $reports/routes.$mode.$corner.spef
+  read_spef $reports/routes.$mode.$corner.spef
+  file delete $reports/routes.$mode.$corner.spef
+} else {
+  puts "Clock report: estimating wires from the placement"
+  estimate_parasitics -placement
 }
 
 # Disable the core select's arcs that the held inputs rule out
