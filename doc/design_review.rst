@@ -5,7 +5,8 @@ The plan was reviewed before any RTL was written, against the requirements
 alone, by working concrete cases through it. A second round of cases followed
 later, a layout review of the constraints, run records and layout picture
 after the first complete sign-off runs, a release review before release
-1.0 was cut again, and a review of the clock switch revision of release 2.0. Each entry below gives the failing case,
+1.0 was cut again, a review of the clock switch revision of release 2.0, and a review of the
+clock gates of release 2.2. Each entry below gives the failing case,
 its severity, what changed in the plan, and the test or run that covers it.
 Where that test does not exist yet, the entry says so.
 
@@ -506,3 +507,85 @@ the selects and on the routed trees of runs 43 to 45. The cases:
        which moves the switch to -5.3 ps late and -3.2 ps early at SS, inside
        its window with 2.1 ps to spare (run 45).
      - ``make clock-report``; ``make clock-report-sta-routes``
+
+Clock gates of release 2.2
+--------------------------
+
+Release 2.2 adds a clock gate in each SRAM wrapper, enabled by the macro's
+chip enable, and clock gates on the register groups that idle for long
+stretches (the table of gates is in the plan, Scan and clock gating). The
+cases below were worked through the RTL cycle by cycle and, for timing, on
+the first routed layout of the change (run 52).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - First access after each reset. Only the written maps, the shadow
+       registers and the held status have a synchronous reset, and each of
+       their gates opens on it. Every other enable comes from flip-flops that
+       reset to 0. After rst_core_n rises the first RE is taken at the fifth
+       clk_core edge and the macro's gate passes the edge after the flush, as
+       before the change. No fault found.
+     - none
+     - none
+     - ``make unit``; ``make xcheck``; ``make bench-checks`` (rst_core,
+       rst_axi)
+   * - G2
+     - Back-to-back RE writes at full rate and a ping-pong swap. At a
+       symbol start the swap and the last flush fall in one cycle, and the
+       last word's mark goes to the old half while the new half's map clears,
+       each through its own gate. No fault found.
+     - none
+     - none
+     - ``re_buf_tb`` with the bound checks ``edge_per_access`` and
+       ``address_held``; the workload run
+   * - G3
+     - Clock switch while a gate is open. clk_core stops low, so each
+       latch is transparent and holds an enable from flip-flops that do not
+       move while the clock is stopped. The configuration gate's enable
+       includes run_n, which the AXI side's cancel asserts asynchronously
+       after rst_core_n falls, while the selected leg may still run. A load
+       in that cycle can make the latch metastable. The same race reached the
+       working-set registers' inputs before the change.
+     - low
+     - Open. Take run_n into the gate's enable through a flip-flop.
+     - none yet
+   * - G4
+     - Shift and capture. scan_en opens every new gate, also the two levels
+       under the IFFT's gate. In capture a group takes its edge only when its
+       enable is high. During shift the macros take writes of chain data, as
+       before the change. No fault found.
+     - none
+     - none
+     - ``make scan-shift`` on the placed netlist of run 52 (16 chains)
+   * - G5
+     - Timing at SS. The enable of the gate that feeds the north-east RE
+       buffer macro meets setup with 443 ps to spare. Hold at the macro pins
+       is met after repair, but the gate takes about 48 ps where the macro
+       buffer took 31.5, and the tree stage needed 4,699 hold buffers where
+       release 2.1 needed 2,584. Insertion reaches 367.2 ps at the profile
+       store's macro (limit 350) and the gate and leaf stage 79.0 ps (budget
+       70). The macro gates delay their rising output 2.2 to 4.6 ps more than
+       the falling one, and the cascaded gates under the IFFT's gate lengthen
+       the low phase by up to 5.5 ps, so the shortest high phase is 399.1 ps
+       at the accumulator's macro (run 52).
+     - serious
+     - Open. Run 53 feeds each macro gate one stage higher in the tree.
+       The spread of fall less rise across the gates must also narrow, for
+       example by no cascaded gates under the IFFT's gate.
+     - ``make clock-report`` at SS, TT and FF
+   * - G6
+     - The clock report's router branch had lost its wire extraction, so a
+       router run timed the tree with no wires and passed run 52's insertion
+       at 251.5 ps.
+     - serious
+     - The branch is restored. On release 2.1's layout the report gives its
+       recorded 342.1 ps and 401.5 ps again.
+     - ``make clock-report``
