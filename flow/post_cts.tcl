@@ -49,7 +49,7 @@ proc driver_of {net} {
 # A fakeram clock pin loads as much as 25 flip-flops, so each macro gets a buffer of its own beside its pin, fed
 # from the input of the nearest leaf buffer, which puts the macro at the depth of the registers. The buffer is a
 # size up from a leaf, for the macro's load and the wire to its pin. A macro behind its own clock gate takes the
-# gate in the buffer's place, so the gate's delay stands for the buffer's.
+# gate in the buffer's place.
 set hung 0
 set gated 0
 foreach entry $macro_clock_nets {
@@ -78,10 +78,17 @@ foreach entry $macro_clock_nets {
     continue
   }
 
-  # Feed the macro's own gate from the leaf buffer's input
+  # Feed the macro's own gate from the input of the leaf buffer's driver
+  # The gate takes about 48 ps at SS where a leaf buffer takes 30, so it starts one stage up to keep the macro
+  # within the registers' insertion.
   if {$sink_name ne $name} {
     set gate [$block findInst $sink_name]
-    $pin connect [[$nearest findITerm A] getNet]
+    set feed [[$nearest findITerm A] getNet]
+    set parent [driver_of $feed]
+    if {$parent ne "" && [string match BUF* [[$parent getMaster] getName]]} {
+      set feed [[$parent findITerm A] getNet]
+    }
+    $pin connect $feed
     $gate setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
     $gate setPlacementStatus PLACED
     puts [format "Macro clocks: %s behind %s beside %s, %.1f um from its pin" $name $sink_name [$nearest getName] \
