@@ -231,23 +231,12 @@ module ifft #(
     end
   end
 
-  // one clock gate for each bank's read register
-  for (genvar bank = 0; bank < 2; bank++) begin : g_read
-    logic [255:0] data;
-    logic         read_clk;
-
-    clk_gate u_gate (
-      .clk     (gclk),
-      .en      (read_pending[bank]),
-      .scan_en (scan_en),
-      .gclk    (read_clk)
-    );
-
-    always_ff @(posedge read_clk) begin
-      data <= bank_rdata[bank];
+  always_ff @(posedge gclk) begin
+    for (int bank = 0; bank < 2; bank++) begin
+      if (read_pending[bank]) begin
+        read_data[bank] <= bank_rdata[bank];
+      end
     end
-
-    assign read_data[bank] = data;
   end
 
   // butterfly inputs
@@ -258,7 +247,6 @@ module ifft #(
 
   ifft_select u_select (
     .clk         (gclk),
-    .scan_en     (scan_en),
     .read_data   (read_data),
     .load_first  (load_first),
     .first_bank  (read_bank),
@@ -364,22 +352,11 @@ module ifft #(
 
   // write data and block exponent
   logic word_written;
-  logic write_data_en;
-  logic write_data_clk;
 
-  assign write_data_en = load_write | word_ready;
-
-  clk_gate u_write_gate (
-    .clk     (gclk),
-    .en      (write_data_en),
-    .scan_en (scan_en),
-    .gclk    (write_data_clk)
-  );
-
-  always_ff @(posedge write_data_clk) begin
+  always_ff @(posedge gclk) begin
     if (load_write) begin
       write_data <= {load_data, low_half};
-    end else begin
+    end else if (word_ready) begin
       write_data <= {result, result_held};
     end
   end

@@ -1,7 +1,6 @@
 // IFFT read crossbar and butterfly inputs
 module ifft_select (
   input  logic                  clk,
-  input  logic                  scan_en,
   input  logic [1:0][255:0]     read_data,
   input  logic                  load_first,
   input  logic                  first_bank,
@@ -15,38 +14,18 @@ module ifft_select (
 );
 
   // group buffer, one word per value of the pass digit
-  // Each pair of words has its own clock gate, open on its load.
   logic [3:0][255:0] words;
-  logic [1:0][255:0] first_pair;
-  logic [1:0][255:0] second_pair;
-  logic              first_clk;
-  logic              second_clk;
 
-  clk_gate u_first_gate (
-    .clk     (clk),
-    .en      (load_first),
-    .scan_en (scan_en),
-    .gclk    (first_clk)
-  );
-
-  clk_gate u_second_gate (
-    .clk     (clk),
-    .en      (load_second),
-    .scan_en (scan_en),
-    .gclk    (second_clk)
-  );
-
-  always_ff @(posedge first_clk) begin
-    first_pair[0] <= read_data[first_bank];
-    first_pair[1] <= read_data[~first_bank];
+  always_ff @(posedge clk) begin
+    if (load_first) begin
+      words[0] <= read_data[first_bank];
+      words[1] <= read_data[~first_bank];
+    end
+    if (load_second) begin
+      words[3] <= read_data[second_bank];
+      words[2] <= read_data[~second_bank];
+    end
   end
-
-  always_ff @(posedge second_clk) begin
-    second_pair[1] <= read_data[second_bank];
-    second_pair[0] <= read_data[~second_bank];
-  end
-
-  assign words = {second_pair, first_pair};
 
   // The second pair of a group is still in the bank registers for the first
   // butterfly, so that step reads it there instead of from the buffer.
