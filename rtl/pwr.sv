@@ -666,7 +666,6 @@ module pwr
   ) u_queue (
     .clk       (clk),
     .rst       (rst),
-    .scan_en   (scan_en),
     .push      (push_report),
     .push_data (report),
     .pop       (rpt_ready),

@@ -5,7 +5,6 @@ module pwr_queue #(
 ) (
   input  logic             clk,
   input  logic             rst,
-  input  logic             scan_en,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -30,26 +29,11 @@ module pwr_queue #(
   assign accept   = push & ~full;
   assign head     = entries[read_ptr];
 
-  // storage, one clock gate for each entry
-  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
-    logic [WIDTH-1:0] data;
-    logic             entry_en;
-    logic             entry_clk;
-
-    assign entry_en = accept & (write_ptr == PTR_WIDTH'(entry));
-
-    clk_gate u_gate (
-      .clk     (clk),
-      .en      (entry_en),
-      .scan_en (scan_en),
-      .gclk    (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      data <= push_data;
+  // storage
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      entries[write_ptr] <= push_data;
     end
-
-    assign entries[entry] = data;
   end
 
   // pointers and fill level
