@@ -667,9 +667,12 @@ condition, with the group's synchronous reset where it has one, so every
 register takes the same value in every cycle as without the gate. The
 enables come from flip-flops through a few gates and never from a port of
 the block, because the gate's clock arrives earlier than the registers' and
-leaves the enable less time. The gates of the IFFT's registers and stores
-sit behind the IFFT's own gate, and that of the accumulator behind the power
-unit's.
+leaves the enable less time. The gates of the IFFT's stores sit behind the
+IFFT's own gate, and that of the accumulator behind the power unit's. No
+register group behind the IFFT's gate has a gate of its own, and neither do
+the report queue's entries: a second gate in series gave the tree its
+deepest branch, to which every other sink was balanced, and a gate over 64
+registers gave the shortest clk_core low phase at SS.
 
 .. list-table::
    :header-rows: 1
@@ -722,26 +725,6 @@ unit's.
      - clk_core
      - ``flush``
      - ``bank_wdata``, 256
-   * - ``u_ifft.g_read[b].u_gate``
-     - IFFT clock
-     - ``read_pending[b]``
-     - ``read_data[b]``, 256
-   * - ``u_ifft.u_write_gate``
-     - IFFT clock
-     - ``load_write`` or ``word_ready``
-     - ``write_data``, 256
-   * - ``u_ifft.u_select.u_first_gate``
-     - IFFT clock
-     - ``load_first``
-     - ``words[0]`` and ``words[1]``, 512
-   * - ``u_ifft.u_select.u_second_gate``
-     - IFFT clock
-     - ``load_second``
-     - ``words[2]`` and ``words[3]``, 512
-   * - ``u_pwr.u_queue.g_entry[e].u_gate``
-     - clk_core
-     - a push taken with the write pointer at e
-     - report queue entry e, 64
    * - ``u_cmp.u_wdata_gate``
      - clk_core
      - ``group_end``
