@@ -49,3 +49,7 @@ run,netlist,change,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 49,release 2.1 RTL,release run of release 2.1: --release on run 47's build at commit a11e381 (SIGNOFF PASS; faults 14 of 14; record 18 of 18),sign-off,28.4,0.0,9.1,- / -,0,33875
 50,release 2.0 RTL,OpenSTA clock reports on run 38's layout with release 2.1's constraints: the core select's held arcs disabled as timing edges and by sta_cond_default_arcs_enabled,clock report,14.4,0.0,9.4,- / -,0,33936
 51,release 2.1 RTL,make clock-report-sta and clock-report-sta-routes of commit dfabfb7 on run 45's layout: with the held select arcs disabled every pulse line passes with the router's SPEF (bench pulse 401.45 ps at SS) and six miss with the sign-off's (396.45 ps),clock report,23.6,0.0,12.8,- / -,0,33875
+52,release 2.2 RTL with 8 macro gates and 28 register group gates,clock gate in each SRAM wrapper in the place of the macro buffer: 35.17 mW at TT but insertion 367.2 ps and bench pulse 399.1 ps at SS,route,23.1,0.0,12.7,- / -,0,33437
+53,as 52,each macro gate fed one stage higher in the tree: macros within the registers' insertion; the tree balanced to the IFFT's gates in series (358.1 ps at SS),route,7.9,0.0,12.9,- / -,0,33264
+54,release 2.2 RTL without gates below the IFFT's own gate,insertion 344.8 ps at SS; the report queue's small gated subtrees give the shortest low phase (397.9 ps bench pulse at SS),route,14.3,0.0,12.4,- / -,0,33767
+55,release 2.2 RTL without gates on the report queue's entries,insertion 347.3 ps at SS; bench pulse 398.9 ps high at the accumulator's macro and 398.2 ps low at the rotator at SS,route,16.7,0.0,6.5,- / -,0,33421

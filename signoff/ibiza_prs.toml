@@ -1,4 +1,4 @@
-# Ibiza-PRS sign-off, release 2.0
+# Ibiza-PRS sign-off, release 2.2
 include = ["signoff/ibiza_prs.limits.toml", "signoff/ibiza_prs.common.toml"]
 design = "design.json"
 
@@ -6,6 +6,11 @@ design = "design.json"
 synth = "build/synth/ibiza_prs.v"
 def = "build/flow/results/asap7/ibiza_prs/base/6_final.def"
 gds = "build/flow/results/asap7/ibiza_prs/base/6_final.gds"
+
+# Workload power at TT, a quarter below release 2.1's 55.0 mW
+[[goal]]
+figure = "power_mw"
+max = 41.0
 
 # Committed hand-off views, against those that make view-files writes from the final layout
 [[rebuilt]]
