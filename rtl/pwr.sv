@@ -327,7 +327,9 @@ module pwr
   // the write of a group has left before the next group completes.
   group_write_free: assert property (@(posedge gclk) disable iff (rst !== 1'b0 || rst_core_n !== 1'b1) group_done |-> !write_pending);
 
-  sram_256x256 u_acc (
+  sram_256x256 #(
+    .GATED (1'b0)
+  ) u_acc (
     .clk     (gclk),
     .scan_en (scan_en),
     .ce      (mem_ce),

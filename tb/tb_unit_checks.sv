@@ -124,7 +124,8 @@ module tb_sram_checks
   import tb_prs_pkg::*;
 #(
   parameter int WIDTH      = 256,
-  parameter bit HOLD_WDATA = 1'b0
+  parameter bit HOLD_WDATA = 1'b0,
+  parameter bit GATED      = 1'b1
 ) (
   input logic             clk,
   input logic             macro_clk,
@@ -156,9 +157,10 @@ module tb_sram_checks
 
   assign judged = !$isunknown(ce_history) && scan_history === 2'b00;
 
-  // The edge of a cycle with ce high is counted by the next edge of clk.
+  // The edge of a cycle with ce high is counted by the next edge of clk. A
+  // wrapper built without its gate passes every edge.
   edge_per_access: assert property (@(posedge clk) disable iff (scan_en !== 1'b0)
-                                    judged |-> (macro_edges - $past(macro_edges)) == ($past(ce) ? 1 : 0))
+                                    judged |-> (macro_edges - $past(macro_edges)) == (($past(ce) || !GATED) ? 1 : 0))
     else begin
       unit_check_failures++;
       if (unit_check_failures <= UNIT_CHECK_MESSAGES)
@@ -252,7 +254,8 @@ bind pwr tb_pwr_checks u_checks (
 // load it a cycle ahead of the write, so only the profile store's is held.
 bind sram_256x256 tb_sram_checks #(
   .WIDTH      (256),
-  .HOLD_WDATA (1'b0)
+  .HOLD_WDATA (1'b0),
+  .GATED      (GATED)
 ) u_checks (
   .clk       (clk),
   .macro_clk (u_macro.clk),
