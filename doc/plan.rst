@@ -139,7 +139,8 @@ reset and no reset writes it.
 A macro draws its clock power on every clock edge, whether ce_in is high or
 not. Each wrapper therefore gates its macro's clock with ce (``u_gate``, see
 Scan and clock gating), so that the clock pin sees an edge only in the cycles
-that access the macro. The macro does nothing on an edge with ce_in low, so
+that access the macro. The accumulator's wrapper is built without the gate
+(``GATED`` at 0), because its clock comes through the power unit's gate. The macro does nothing on an edge with ce_in low, so
 the gate changes no function. The registers that drive the address and write
 data also keep still while a macro is idle, where that costs no flip-flops.
 
@@ -659,7 +660,7 @@ and scan_out[i]. In test mode scan_clk drives clk_core through u_clk and the
 aclk and clk_sleep registers through their test selects, and the reset
 synchronisers are bypassed by their ports. Clock gates (``clk_gate``, ICG
 with SE = scan_en) sit on the IFFT datapath, the rotator, the accumulator
-logic, every macro and the register groups that idle for long stretches. A
+logic, every macro but the accumulator's and the register groups that idle for long stretches. A
 gate in scan mode is always open.
 
 The enable of each register group's gate is exactly the group's load
@@ -668,7 +669,9 @@ register takes the same value in every cycle as without the gate. The
 enables come from flip-flops through a few gates and never from a port of
 the block, because the gate's clock arrives earlier than the registers' and
 leaves the enable less time. The gates of the IFFT's stores sit behind the
-IFFT's own gate, and that of the accumulator behind the power unit's. No
+IFFT's own gate. The accumulator's macro has no gate of its own, because
+the power unit's gate already stops its clock away from its accesses, and a
+second gate in series shortened its clock's high phase at SS. No
 register group behind the IFFT's gate has a gate of its own, and neither do
 the report queue's entries: a second gate in series gave the tree its
 deepest branch, to which every other sink was balanced, and a gate over 64
@@ -693,18 +696,14 @@ registers gave the shortest clk_core low phase at SS.
      - clk_core
      - tap, accumulator work or end-of-window step (``gate_en``)
      - accumulator logic
-   * - ``u_re_buf.g_bank[b].u_sram.u_gate``
+   * - ``u_re_buf.g_bank[b].u_sram.g_gate.u_gate``
      - clk_core
      - ``bank_ce[b]``
      - RE buffer macro b
-   * - ``u_ifft.g_bank[b].u_store.u_gate``
+   * - ``u_ifft.g_bank[b].u_store.g_gate.u_gate``
      - IFFT clock
      - ``bank_ce[b]``
      - IFFT store macro b
-   * - ``u_pwr.u_acc.u_gate``
-     - accumulator clock
-     - ``mem_ce``
-     - accumulator macro
    * - ``u_cmp.u_store.u_gate``
      - clk_core
      - ``mem_ce``
