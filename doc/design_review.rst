@@ -577,10 +577,13 @@ the first routed layout of the change (run 52).
        the low phase by up to 5.5 ps, so the shortest high phase is 399.1 ps
        at the accumulator's macro (run 52).
      - serious
-     - Open. Run 53 feeds each macro gate one stage higher in the tree.
-       The spread of fall less rise across the gates must also narrow, for
-       example by no cascaded gates under the IFFT's gate.
-     - ``make clock-report`` at SS, TT and FF
+     - Each macro gate is fed one stage higher in the tree (run 53). No
+       register group below the IFFT's gate and no report queue entry has a
+       gate (runs 54 and 55), and the accumulator's macro has none of its own
+       (run 56). Insertion is then 345.5 ps at SS and every sink line of the
+       pulse passes. Open: the bench pulse's low phase at SS (399.3 ps) and
+       the gate and leaf stage (80.0 ps), see the release 2.2 record.
+     - ``make clock-report`` at SS, TT and FF (runs 52 to 56)
    * - G6
      - The clock report's router branch had lost its wire extraction, so a
        router run timed the tree with no wires and passed run 52's insertion

@@ -10,7 +10,7 @@ by the macro's chip enable, and register groups that idle for long stretches
 have gates enabled by their load conditions. The goal is at most 41.0 mW at
 TT with every target of release 2.1 kept. Release 2.2 is not cut yet: the
 layouts below meet the power goal and timing in the router, and miss the
-clk_core pulse at SS.
+clk_core bench pulse at SS by 0.7 ps at best (run 56).
 
 Layouts
 -------
@@ -69,16 +69,27 @@ full mode. Power is ``signoff run --only power`` at TT on the workload.
      - 403.2 / 400.0
    * - 55
      - no gates on the report queue's entries
-     - see below
+     - 36.88
      - 347.3
      - 47.9
      - 87.0
      - 398.9 / 398.2
      - 402.5 / 401.3
      - 403.3 / 401.3
+   * - 56
+     - no gate of its own at the accumulator's macro
+     - RUN56POWER
+     - 345.5
+     - 37.1
+     - 80.0
+     - 401.1 / 399.3
+     - 402.5 / 401.2
+     - 403.3 / 401.5
 
 Setup and hold met in the router's final report of every run (run 52
-+23.1/+12.7 ps, run 53 +7.9/+12.9, run 54 +14.3/+12.4, run 55 +16.7/+6.5).
++23.1/+12.7 ps, run 53 +7.9/+12.9, run 54 +14.3/+12.4, run 55 +16.7/+6.5,
+run 56 +10.8/+12.5). The first row is release 2.1's, whose bench pulse is
+given as its shortest phase.
 The sign-off's timing, DRC, LVS and IR checks were not run on any of them.
 
 Run 52
@@ -119,10 +130,26 @@ the sinks is now about 14 ps, where the two phases leave 13.8 ps, so the tree
 has no place for the switch that passes both. The gate and leaf stage misses
 its 70 ps budget at SS in every run.
 
+Run 56
+------
+
+The accumulator's macro already sits behind the power unit's gate, which is
+open only near its accesses, so its own gate saved under 0.1 mW (0.078 mW of
+clock power in release 2.1). Its wrapper is now built without the gate, and
+every sink line of the pulse passes at SS (shortest high 401.2 ps at an RE
+buffer macro, shortest low 400.9 ps). The bench pulse, which adds the change
+of leg, still misses its low phase by 0.7 ps at SS, at the registers behind
+the context unit's word gate (``u_ctx.u_load.word``). The spread of fall
+less rise in the bench pulse is now -5.8 to +7.6 ps, 13.4 ps of the
+13.8 ps that the two phases leave, with its middle 0.9 ps toward the low
+phase.
+
 Open
 ----
 
-- The clk_core pulse at SS (bench pulse 398.2 ps, run 55).
-- The gate and leaf stage budget at SS (87.0 ps against 70, run 55).
-- The trunk stage budget, as in release 2.1 (243.3 ps at SS, run 55).
+- The clk_core bench pulse at SS (low phase 399.3 ps, run 56). The spread
+  is within the window, so a move of the switch by about 1 ps, or narrower
+  subtrees below the register gates, should pass it. Neither was tried.
+- The gate and leaf stage budget at SS (80.0 ps against 70, run 56).
+- The trunk stage budget, as in release 2.1 (245.3 ps at SS, run 56).
 - The sign-off, views and release runs of release 2.2.

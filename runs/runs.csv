@@ -53,3 +53,4 @@ run,netlist,change,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 53,as 52,each macro gate fed one stage higher in the tree: macros within the registers' insertion; the tree balanced to the IFFT's gates in series (358.1 ps at SS),route,7.9,0.0,12.9,- / -,0,33264
 54,release 2.2 RTL without gates below the IFFT's own gate,insertion 344.8 ps at SS; the report queue's small gated subtrees give the shortest low phase (397.9 ps bench pulse at SS),route,14.3,0.0,12.4,- / -,0,33767
 55,release 2.2 RTL without gates on the report queue's entries,insertion 347.3 ps at SS; bench pulse 398.9 ps high at the accumulator's macro and 398.2 ps low at the rotator at SS,route,16.7,0.0,6.5,- / -,0,33421
+56,release 2.2 RTL with the accumulator's macro ungated,every sink line of the pulse passes at SS; the bench pulse's low phase is 399.3 ps at u_ctx.u_load.word at SS,route,10.8,0.0,12.5,- / -,0,33449
