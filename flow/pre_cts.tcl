@@ -79,8 +79,11 @@ foreach inst [$block getInsts] {
     incr swapped
   }
 }
-# The merge keeps the LVT flavour that the RTL names. Its slower edges move the switch's fall less rise by about
-# +1 ps at SS, toward the middle of the window that the tree's spread leaves for the clk_core pulse.
+# The merge takes SLVT too. Its faster edges move the switch's fall less rise by about -1 ps at SS, toward the
+# middle of the window that the tree's spread leaves for the clk_core pulse, since the register gates' subtrees
+# shorten the low phase more than the macro gates shorten the high phase.
+fast_flavour $merge
+incr swapped
 fast_flavour $core_select
 incr swapped
 foreach port {aclk clk_sleep} {
