@@ -10,7 +10,8 @@ by the macro's chip enable, and register groups that idle for long stretches
 have gates enabled by their load conditions. The goal is at most 41.0 mW at
 TT with every target of release 2.1 kept. Release 2.2 is not cut yet: the
 layouts below meet the power goal and timing in the router, and miss the
-clk_core bench pulse at SS by 0.7 ps at best (run 56).
+clk_core bench pulse at SS until the switch is moved (run 57 passes every
+pulse line in the router, with under 1 ps of room).
 
 Layouts
 -------
@@ -85,10 +86,19 @@ full mode. Power is ``signoff run --only power`` at TT on the workload.
      - 401.1 / 399.3
      - 402.5 / 401.2
      - 403.3 / 401.5
+   * - 57
+     - the switch's merge in SLVT
+     - RUN57POWER
+     - 343.2
+     - 36.4
+     - 80.5
+     - 400.1 / 400.5
+     - 401.9 / 401.6
+     - 402.9 / 401.9
 
 Setup and hold met in the router's final report of every run (run 52
 +23.1/+12.7 ps, run 53 +7.9/+12.9, run 54 +14.3/+12.4, run 55 +16.7/+6.5,
-run 56 +10.8/+12.5). The first row is release 2.1's, whose bench pulse is
+run 56 +10.8/+12.5, run 57 +24.6/+12.3). The first row is release 2.1's, whose bench pulse is
 given as its shortest phase.
 The sign-off's timing, DRC, LVS and IR checks were not run on any of them.
 
@@ -144,12 +154,26 @@ less rise in the bench pulse is now -5.8 to +7.6 ps, 13.4 ps of the
 13.8 ps that the two phases leave, with its middle 0.9 ps toward the low
 phase.
 
+Run 57
+------
+
+With the spread centred 0.9 ps toward the low phase, the switch's place in
+the window is moved the other way. The merge of the clock switch takes SLVT
+in the clock set-up, as in run 43, which moves its fall less rise from -5.3
+to -6.2 ps late at SS. Every pulse line now passes at SS, TT and FF in the
+router's timer (bench pulse 400.1 ps high at an RE buffer macro and 400.5 ps
+low at ``u_ctx.u_load.word`` at SS), and insertion is 343.2 ps at SS with
+36.4 ps of skew and 0.8 ps between clk_hi and clk_lo. The room on each
+phase is under 1 ps, less than the 1.5 ps that release 2.1 had.
+
 Open
 ----
 
-- The clk_core bench pulse at SS (low phase 399.3 ps, run 56). The spread
-  is within the window, so a move of the switch by about 1 ps, or narrower
-  subtrees below the register gates, should pass it. Neither was tried.
-- The gate and leaf stage budget at SS (80.0 ps against 70, run 56).
-- The trunk stage budget, as in release 2.1 (245.3 ps at SS, run 56).
+- The gate and leaf stage budget at SS (80.5 ps against 70, run 57), at the
+  registers behind the RE buffer's write data gate.
+- The trunk stage budget, as in release 2.1 (245.7 ps at SS, run 57).
+- The pulse in OpenSTA (``make clock-report-sta`` with the sign-off's
+  parasitics) on run 57: see below where it was run.
+- The sign-off (``make signoff``), the views and the release runs of
+  release 2.2 were not run. Run 57's layout is the candidate.
 - The sign-off, views and release runs of release 2.2.

@@ -54,3 +54,4 @@ run,netlist,change,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 54,release 2.2 RTL without gates below the IFFT's own gate,insertion 344.8 ps at SS; the report queue's small gated subtrees give the shortest low phase (397.9 ps bench pulse at SS),route,14.3,0.0,12.4,- / -,0,33767
 55,release 2.2 RTL without gates on the report queue's entries,insertion 347.3 ps at SS; bench pulse 398.9 ps high at the accumulator's macro and 398.2 ps low at the rotator at SS,route,16.7,0.0,6.5,- / -,0,33421
 56,release 2.2 RTL with the accumulator's macro ungated,every sink line of the pulse passes at SS; the bench pulse's low phase is 399.3 ps at u_ctx.u_load.word at SS,route,10.8,0.0,12.5,- / -,0,33449
+57,release 2.2 RTL as 56,the switch's merge in SLVT in the clock set-up (fall less rise -6.2 ps late at SS): every pulse line passes at SS TT and FF in the router (bench pulse 400.1 ps high and 400.5 ps low at SS); insertion 343.2 ps,route,24.6,0.0,12.3,- / -,0,33429
