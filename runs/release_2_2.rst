@@ -79,7 +79,7 @@ full mode. Power is ``signoff run --only power`` at TT on the workload.
      - 403.3 / 401.3
    * - 56
      - no gate of its own at the accumulator's macro
-     - RUN56POWER
+     - 36.98
      - 345.5
      - 37.1
      - 80.0
@@ -166,14 +166,26 @@ low at ``u_ctx.u_load.word`` at SS), and insertion is 343.2 ps at SS with
 36.4 ps of skew and 0.8 ps between clk_hi and clk_lo. The room on each
 phase is under 1 ps, less than the 1.5 ps that release 2.1 had.
 
+OpenSTA on run 57's routed DEF with the router's extraction (``make
+clock-report-sta-routes``, with the core select's held arcs disabled as
+timing edges) passes every pulse line as well and agrees with the router's
+timer within 0.1 ps at SS::
+
+    PASS  pulse/bench/slow: the bench's 406.9 ps pulse through either leg or a change of leg gives a
+          shortest high phase of 400.1 ps at u_re_buf.g_bank[2].u_sram.u_macro/clk and a shortest low
+          phase of 400.5 ps at u_ctx.u_load.word[78]$_DFF_P_/CLK, limit 400
+    Clock pulse lines: all passed
+    PASS  pulse_timers/full/slow/sinks/low: router 401.9 ps at u_ctx.u_load.word[78]$_DFF_P_/CLK,
+          OpenSTA 401.8 ps at u_ctx.u_load.word[110]$_DFF_P_/CLK; lowest 401.8 ps, limit 400
+
 Open
 ----
 
 - The gate and leaf stage budget at SS (80.5 ps against 70, run 57), at the
   registers behind the RE buffer's write data gate.
 - The trunk stage budget, as in release 2.1 (245.7 ps at SS, run 57).
-- The pulse in OpenSTA (``make clock-report-sta`` with the sign-off's
-  parasitics) on run 57: see below where it was run.
+- The pulse in OpenSTA with the sign-off's parasitics (``make
+  clock-report-sta``) was not run on run 57, since the sign-off was not.
 - The sign-off (``make signoff``), the views and the release runs of
   release 2.2 were not run. Run 57's layout is the candidate.
 - The sign-off, views and release runs of release 2.2.
