@@ -16,6 +16,12 @@ pulse line in the router, with under 1 ps of room).
 Layouts
 -------
 
+.. image:: release_2_2.png
+   :width: 360
+
+Run 57's routed layout (``make image``), with the outline, pins and macro
+places of release 2.1.
+
 Each run is ``make final`` and ``make clock-report`` at SS, TT and FF on the
 router's extraction. Setup and hold are the layout flow's final report in the
 full mode. Power is ``signoff run --only power`` at TT on the workload.
