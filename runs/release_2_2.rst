@@ -94,7 +94,7 @@ full mode. Power is ``signoff run --only power`` at TT on the workload.
      - 403.3 / 401.5
    * - 57
      - the switch's merge in SLVT
-     - RUN57POWER
+     - 36.98
      - 343.2
      - 36.4
      - 80.5
@@ -169,7 +169,8 @@ in the clock set-up, as in run 43, which moves its fall less rise from -5.3
 to -6.2 ps late at SS. Every pulse line now passes at SS, TT and FF in the
 router's timer (bench pulse 400.1 ps high at an RE buffer macro and 400.5 ps
 low at ``u_ctx.u_load.word`` at SS), and insertion is 343.2 ps at SS with
-36.4 ps of skew and 0.8 ps between clk_hi and clk_lo. The room on each
+36.4 ps of skew and 0.8 ps between clk_hi and clk_lo. The workload draws
+36.98 mW at TT (9.768 uJ), 18.04 mW below release 2.1. The room on each
 phase is under 1 ps, less than the 1.5 ps that release 2.1 had.
 
 OpenSTA on run 57's routed DEF with the router's extraction (``make
