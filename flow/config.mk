@@ -25,6 +25,11 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(PLATFOR
 export CORE_UTILIZATION_TARGET = 0.53
 export CORE_ASPECT = 1.5
 export CELL_AREA_GROWTH = 0.10
+
+# Outline frozen at RTL freeze
+# Derived from release 1.0's netlist by floorplan.tcl, which still reports the size that the netlist would give.
+export DIE_AREA = 0 0 309.42 206.28
+export CORE_AREA = 0 0 309.42 206.28
 export MACRO_CHANNEL_MIN = 14
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
@@ -70,8 +75,14 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # of the power unit's subtree (fan-out 43 to 49) it took 43 ps at SS where the IFFT's BUFx6f leaves took 37.
 # BUFx4f is left out too: with the inverting switch the tree builder made 241 of its leaves BUFx4f, and the sinks
 # behind them took the largest share of fall less rise (up to 9.9 ps at FF against 8.3 ps without them).
-export CLOCK_BUFFERS = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+# BUFx24 stays the root alone. Below it, the tree builder used it on leaves of about 20 sinks and on padding
+# stages, where it falls 2.6 to 2.8 ps slower than it rises at SS; five such stages gave the RE buffer's output
+# registers a low phase of 399.9 ps (run 59). As BUFx12f the same stage was also 4 ps faster.
+export CLOCK_BUFFERS = BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
 export CLOCK_MACRO_BUFFER = BUFx16f_ASAP7_75t_SL
+# A macro's own clock gate drives the macro's clock pin alone. ICGx4 falls 2.9 ps faster than it rises into that
+# load at SS, which put the IFFT store macros' high phase at 398.7 ps (run 58); ICGx8DC rises and falls alike.
+export CLOCK_MACRO_GATE = ICGx8DC_ASAP7_75t_SL
 export CTS_ARGS = -buf_list {$(CLOCK_BUFFERS)} -root_buf BUFx24_ASAP7_75t_SL -no_inverters -apply_ndr none \
 	-max_skew 40 -max_slew 50
 

@@ -65,9 +65,24 @@ while {[off_track [expr {$height - $pin_from_top}] $track_offset $track_pitch]} 
   set height [expr {$height + 2 * $row_height}]
 }
 set width [expr {$site_width * round($height * $::env(CORE_ASPECT) / $site_width)}]
+puts [format "Floorplan: macros %.0f um2, cells %.0f um2, core %.3f x %.3f um" $macro_area $cell_area $width $height]
+
+# Keep the frozen outline
+# The outline was sized from the netlist at RTL freeze. A later netlist of another size must not move the
+# edges, pins, macros and grid of the hand-off views, so a set DIE_AREA takes the place of the derived size.
+if {[info exists ::env(DIE_AREA)] && $::env(DIE_AREA) ne ""} {
+  lassign $::env(DIE_AREA) x0 y0 width height
+  if {$x0 != 0 || $y0 != 0 || $::env(CORE_AREA) ne $::env(DIE_AREA)} {
+    error "Floorplan: DIE_AREA and CORE_AREA must be one rectangle from the origin"
+  }
+  if {[off_track [expr {$height - $pin_from_top}] $track_offset $track_pitch]} {
+    error "Floorplan: the frozen height of $height um puts the north banks' pins off the M4 tracks"
+  }
+  puts [format "Floorplan: frozen core %.3f x %.3f um, %.1f%% of it for the netlist's macros and cells" \
+    $width $height [expr {100 * ($macro_area + $cell_area * (1 + $::env(CELL_AREA_GROWTH))) / ($width * $height)}]]
+}
 set ::env(DIE_AREA) "0 0 $width $height"
 set ::env(CORE_AREA) "0 0 $width $height"
-puts [format "Floorplan: macros %.0f um2, cells %.0f um2, core %.3f x %.3f um" $macro_area $cell_area $width $height]
 
 # Find the macros by unit
 proc unit_macros {unit} {

@@ -79,8 +79,9 @@ foreach entry $macro_clock_nets {
   }
 
   # Feed the macro's own gate from the input of the leaf buffer's driver
-  # The gate takes about 48 ps at SS where a leaf buffer takes 30, so it starts one stage up to keep the macro
-  # within the registers' insertion.
+  # As ICGx4 the gate took about 48 ps at SS where a leaf buffer takes 30, so it starts one stage up. As ICGx8DC
+  # it takes about 30 ps, and the macros are then clocked up to 45 ps ahead of the registers' mean (run 60),
+  # which the timing repair below allows for.
   if {$sink_name ne $name} {
     set gate [$block findInst $sink_name]
     set feed [[$nearest findITerm A] getNet]
@@ -89,6 +90,7 @@ foreach entry $macro_clock_nets {
       set feed [[$parent findITerm A] getNet]
     }
     $pin connect $feed
+    $gate swapMaster [$db findMaster $::env(CLOCK_MACRO_GATE)]
     $gate setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
     $gate setPlacementStatus PLACED
     puts [format "Macro clocks: %s behind %s beside %s, %.1f um from its pin" $name $sink_name [$nearest getName] \
