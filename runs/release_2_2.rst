@@ -101,12 +101,40 @@ full mode. Power is ``signoff run --only power`` at TT on the workload.
      - 400.1 / 400.5
      - 401.9 / 401.6
      - 402.9 / 401.9
+   * - 58
+     - the outline of release 1.0
+     - not run
+     - 346.2
+     - 35.6
+     - 82.3
+     - 398.7 / 399.9
+     - 401.9 / 401.9
+     - 402.9 / 402.5
+   * - 59
+     - macro gates as ICGx8DC
+     - not run
+     - 347.6
+     - 56.7
+     - 82.4
+     - 400.7 / 399.9
+     - 401.9 / 402.0
+     - 402.9 / 402.7
+   * - 60
+     - BUFx24 at the clock root only
+     - see the release runs
+     - 350.0
+     - 68.0
+     - 71.3
+     - 400.6 / 401.5
+     - 401.9 / 401.9
+     - 402.9 / 401.2
 
 Setup and hold met in the router's final report of every run (run 52
 +23.1/+12.7 ps, run 53 +7.9/+12.9, run 54 +14.3/+12.4, run 55 +16.7/+6.5,
-run 56 +10.8/+12.5, run 57 +24.6/+12.3). The first row is release 2.1's, whose bench pulse is
-given as its shortest phase.
-The sign-off's timing, DRC, LVS and IR checks were not run on any of them.
+run 56 +10.8/+12.5, run 57 +24.6/+12.3, run 58 +15.6/+12.2, run 59
++20.6/+12.3, run 60 +14.0/+12.4). The first row is release 2.1's, whose bench
+pulse is given as its shortest phase. The sign-off's timing, DRC, LVS and IR
+checks were not run on runs 52 to 59.
 
 Run 52
 ------
@@ -184,6 +212,86 @@ timer within 0.1 ps at SS::
     Clock pulse lines: all passed
     PASS  pulse_timers/full/slow/sinks/low: router 401.9 ps at u_ctx.u_load.word[78]$_DFF_P_/CLK,
           OpenSTA 401.8 ps at u_ctx.u_load.word[110]$_DFF_P_/CLK; lowest 401.8 ps, limit 400
+
+Run 58: the outline of release 1.0
+-----------------------------------
+
+The floorplan sized the core from the netlist's cell area. Release 2.2's
+netlist is smaller (11,117 um2 of cells against release 1.0's 11,457), so
+runs 52 to 57 had a core of 306.18 x 204.12 um, and the abstract written from
+run 57 moved every pin and the outline against release 2.1's LEF::
+
+    <   SIZE 309.42 BY 206.28 ;
+    >   SIZE 306.18 BY 204.12 ;
+
+The outline is now set in the flow's configuration as release 1.0's, 309.42 x
+206.28 um, and the floorplan still reports the size that the netlist would
+give (52.0% of the frozen core for the netlist's macros and cells, with the
+allowance for taps and the tree). The LEF written from this outline equals
+release 2.1's byte for byte. On the larger core the pulse missed at SS. The
+two IFFT store macros had a high phase of 398.7 ps, with fall less rise of
+-8.2 ps at their pins (the switch -6.2 ps, the tree -1.9 ps). Their ICGx4
+gates, each driving one macro pin, fall 2.9 ps faster than they rise. The low
+phase was 399.9 ps at the RE buffer's output registers
+(``u_re_buf.item_data``), below five lightly loaded BUFx16f and BUFx24 stages
+that each fall 2.1 to 2.8 ps slower than they rise.
+
+Run 59: macro gates as ICGx8DC
+------------------------------
+
+Each macro gate was swapped in a timing session on run 58's routed database,
+with the router's extraction, and the macro pin's phases read at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate at ``u_ifft.g_bank[0]``
+     - High phase, late (ps)
+     - High phase, early (ps)
+   * - ICGx4 (SLVT, runs 52 to 58)
+     - 398.72
+     - 399.66
+   * - ICGx5
+     - 399.98
+     - 400.14
+   * - ICGx6p67DC
+     - 401.42
+     - 403.29
+   * - ICGx8DC
+     - 402.11
+     - 403.94
+   * - ICGx8DC in LVT
+     - 400.15
+     - 402.23
+
+The flow now puts ICGx8DC in SLVT at every macro gate. In run 59 the macros'
+fall less rise lies between -1.9 and -4.9 ps at SS. The gate is about 18 ps
+faster, so the macros are clocked earlier and skew rose to 56.7 ps. The
+shortest low phase stayed at the RE buffer's output registers.
+
+Run 60: BUFx24 at the clock root only
+-------------------------------------
+
+Swapping single buffers of that branch in the same way on run 59's database
+showed the cause: the last two stages as BUFx12f in the place of BUFx24 cut
+the registers' fall less rise by 2.3 and 1.7 ps at SS, and their arrival by
+4 ps. BUFx24 is now the root buffer only, and the tree builder takes BUFx16f,
+BUFx12f and BUFx6f below it. The tree's share of fall less rise across the sinks
+spread over 12.5 ps late at SS in run 58 and 10.2 ps in run 59, and over
+7.4 ps now, and every pulse line passes at SS, TT
+and FF in the router's timer::
+
+    PASS  pulse/bench/slow: the bench's 406.9 ps pulse through either leg or a change of leg gives a
+          shortest high phase of 400.6 ps at u_clk.u_core_select/Y and a shortest low phase of 401.5 ps
+          at u_cmp.ps_rd_data[105]$_DFF_P_/CLK, limit 400
+    late: the switch's own distortion must lie in -8.4 to -2.0 ps
+
+The switch itself now gives the shortest high phase, and the window left for
+it is 6.4 ps wide where run 58 left 1.3 ps. The price is insertion, which is
+350.0 ps at SS at ``u_drift.correction[10]``, with no room under the 350 ps
+target, and skew of 68.0 ps. The gate and leaf stage fell to 71.3 ps at SS.
+Rebuilt from commit a6132c4 with the settings committed, the flow gave the
+same final DEF.
 
 Open
 ----

@@ -55,3 +55,6 @@ run,netlist,change,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 55,release 2.2 RTL without gates on the report queue's entries,insertion 347.3 ps at SS; bench pulse 398.9 ps high at the accumulator's macro and 398.2 ps low at the rotator at SS,route,16.7,0.0,6.5,- / -,0,33421
 56,release 2.2 RTL with the accumulator's macro ungated,every sink line of the pulse passes at SS; the bench pulse's low phase is 399.3 ps at u_ctx.u_load.word at SS,route,10.8,0.0,12.5,- / -,0,33449
 57,release 2.2 RTL as 56,the switch's merge in SLVT in the clock set-up (fall less rise -6.2 ps late at SS): every pulse line passes at SS TT and FF in the router (bench pulse 400.1 ps high and 400.5 ps low at SS); insertion 343.2 ps,route,24.6,0.0,12.3,- / -,0,33429
+58,release 2.2 RTL as 56,outline frozen at release 1.0's 309.42 x 206.28 um (runs 52 to 57 had 306.18 x 204.12 from the smaller netlist): LEF equal to release 2.1's; bench pulse 398.7 ps high at the IFFT store macros and 399.9 ps low at SS; insertion 346.2 ps,route,15.6,0.0,12.2,- / -,0,33483
+59,as 58,macro gates ICGx8DC in place of ICGx4: macros' fall less rise from -8.2 to -4.9 ps at worst; bench pulse 400.7 ps high and 399.9 ps low at the RE buffer's output registers at SS; skew 56.7 ps,route,20.6,0.0,12.3,- / -,0,33418
+60,as 58,BUFx24 at the clock root only and macro gates ICGx8DC: every pulse line passes at SS TT and FF (bench pulse 400.6 ps high and 401.5 ps low at SS); insertion 350.0 ps; skew 68.0 ps; gate and leaf 71.3 ps,route,14.0,0.0,12.4,- / -,0,33467
