@@ -580,12 +580,14 @@ the first routed layout of the change (run 52).
      - Each macro gate is fed one stage higher in the tree (run 53). No
        register group below the IFFT's gate and no report queue entry has a
        gate (runs 54 and 55), and the accumulator's macro has none of its own
-       (run 56). The switch's merge takes SLVT, which centres the switch in
-       the window that the gated tree leaves (run 57). Insertion is then
-       343.2 ps at SS and every pulse line passes at SS, TT and FF in the
-       router, with under 1 ps of room. Open: the gate and leaf stage (80.5
-       ps at SS), see the release 2.2 record.
-     - ``make clock-report`` at SS, TT and FF (runs 52 to 57)
+       (run 56). The switch's merge takes SLVT (run 57). On release 1.0's
+       outline, which runs 52 to 57 had lost, the macro gates are ICGx8DC,
+       which rise and fall alike into the macro pin, and BUFx24 is kept to
+       the tree's root (run 60). Insertion is then 350.0 ps at SS and every
+       pulse line passes at SS, TT and FF in the router, with 0.6 ps of room
+       at the switch's output. Open: the gate and leaf stage (71.3 ps at SS),
+       see the release 2.2 record.
+     - ``make clock-report`` at SS, TT and FF (runs 52 to 60)
    * - G6
      - The clock report's router branch had lost its wire extraction, so a
        router run timed the tree with no wires and passed run 52's insertion

@@ -609,6 +609,12 @@ failing test.
    * - routed cells and taps (run 14)
      - 12,639 um2, 52.6% utilization with the macros
 
+This outline is set in the flow's configuration and holds for every later
+netlist, so that the pins, macro places, power grid and abstract stay those
+of release 1.0. The floorplan still reports the core that a netlist would
+size. Release 2.2's netlist, with 11,117 um2 of cells, would give 306.18 x
+204.12 um.
+
 Spare cells
 ~~~~~~~~~~~
 

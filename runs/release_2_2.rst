@@ -293,6 +293,21 @@ target, and skew of 68.0 ps. The gate and leaf stage fell to 71.3 ps at SS.
 Rebuilt from commit a6132c4 with the settings committed, the flow gave the
 same final DEF.
 
+Run 62, not kept: lightly loaded buffers sized down
+----------------------------------------------------
+
+To win back insertion, BUFx24 went back into the tree builder's list, and
+after the tree each BUFx24 or BUFx16f below the root that drives at most four
+buffers or 32 sinks was swapped to BUFx12f (19 buffers). Insertion fell to
+348.5 ps at SS and skew to 56.9 ps, but the gate and leaf stage rose to
+82.0 ps and setup to +11.1 ps, and the bench pulse stayed where run 60 has
+it (400.7 ps high at the switch, 401.6 ps low). In both layouts the shortest
+high phase is the switch's own output, which the tree cannot move. The
+merge in LVT would centre the switch in its window (+1.0 ps of fall less
+rise at SS, measured by a swap on run 59's database), but its switch
+stage was 61.5 ps at SS in release 2.1 against 59.4 ps now, and neither
+layout has 2 ps of insertion to spare. Run 60 is kept.
+
 Open
 ----
 

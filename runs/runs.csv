@@ -58,3 +58,5 @@ run,netlist,change,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 58,release 2.2 RTL as 56,outline frozen at release 1.0's 309.42 x 206.28 um (runs 52 to 57 had 306.18 x 204.12 from the smaller netlist): LEF equal to release 2.1's; bench pulse 398.7 ps high at the IFFT store macros and 399.9 ps low at SS; insertion 346.2 ps,route,15.6,0.0,12.2,- / -,0,33483
 59,as 58,macro gates ICGx8DC in place of ICGx4: macros' fall less rise from -8.2 to -4.9 ps at worst; bench pulse 400.7 ps high and 399.9 ps low at the RE buffer's output registers at SS; skew 56.7 ps,route,20.6,0.0,12.3,- / -,0,33418
 60,as 58,BUFx24 at the clock root only and macro gates ICGx8DC: every pulse line passes at SS TT and FF (bench pulse 400.6 ps high and 401.5 ps low at SS); insertion 350.0 ps; skew 68.0 ps; gate and leaf 71.3 ps,route,14.0,0.0,12.4,- / -,0,33467
+62,as 60,tried and not kept: BUFx24 in the tree builder's list again and every lightly loaded BUFx24 or BUFx16f below the root (at most four buffers or 32 sinks) swapped to BUFx12f after the tree (19 buffers): insertion 348.5 ps; skew 56.9 ps; gate and leaf 82.0 ps; bench pulse 400.7 ps high at the switch and 401.6 ps low at SS,route,11.1,0.0,12.5,- / -,0,33388
+63,as 60,signoff run --record on run 60's layout with its views committed: SIGNOFF PASS (29 passed); power 37.13 mW at TT; setup +22.4 ps; hold +9.8 ps; IR drop 0.28% VDD and 0.30% VSS; mutants 27 of 30 and 17 of 20,signoff,22.4,0.0,9.8,- / -,0,33467
