@@ -7,7 +7,8 @@ ports and registers are in the Ibiza-PRS interface, and the clocking and the
 floorplan are in the Ibiza-PRS design plan. Unless a figure names another
 run, it was measured on the layout of run 25 (commit cda8769), the layout of
 release 1.0, whose constraints trace clk_core's latency through the clock
-switch. The figures of release 2.0 that differ are given under Release 2.0.
+switch. The figures of later releases that differ are given under each
+release's own section, the last being Release 2.2.
 
 Views
 -----
@@ -54,7 +55,7 @@ committed view with the one just built (the LEF, the constraints and the
 reports exactly, the models' figures within 1%). ``make signoff`` writes the
 views before the check runs. After a layout change, refresh the folder with
 ``make views copy-views`` and commit ``views/``. The views now in ``views/``
-were written from the layout of run 25.
+were written from the layout of run 60 (release 2.2).
 
 The constraint files are written from the project's constraints on the
 routed design. Each port budget counts from the clock arrival at one
@@ -735,6 +736,66 @@ The switch stage is 61.5 ps at SS and 34.9 ps at FF, and the half mode lies
 within 1.1 ps of these figures. The insertion at SS is 12.4 ps larger than
 in release 2.0 and the skew 14.7 ps smaller, so a top balanced to release
 2.0's reports must take the new figures.
+
+Release 2.2
+-----------
+
+Release 2.2 is a new layout from synthesis, with the outline, pins, macro
+places and power grid of release 1.0 and the same LEF file, byte for byte.
+Each macro's clock is now gated by its chip enable inside the block, and so
+are the clocks of register groups that idle for long stretches. No port
+changes its function, timing budget or reset behaviour. Read the new timing
+models, constraints and insertion reports from ``views/``. The constraints
+differ from release 2.1's only in the reference pins of their port budgets,
+and the disabled select arcs of Release 2.1 still hold for flat timing.
+
+The insertion of clk_core in the full mode from clk_hi, in ps, from
+``views/insertion_full.rpt`` (run 60's layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Least
+     - Mean
+     - Most
+     - Skew
+     - clk_hi to clk_lo
+   * - SS
+     - 282.0
+     - 327.4
+     - 350.0
+     - 68.0
+     - 0.9
+   * - TT
+     - 212.8
+     - 247.8
+     - 262.9
+     - 50.1
+     - 0.9
+   * - FF
+     - 176.2
+     - 205.6
+     - 216.8
+     - 40.6
+     - 0.8
+
+The mean at SS is 6.0 ps below release 2.1's and the most 7.9 ps above it.
+The macros are now clocked ahead of the registers (282.0 to 321.6 ps at SS),
+behind their gates, which is inside the block and needs nothing from the
+top. A top balanced to release 2.1's reports must take the new figures.
+
+Budget the block's power with the workload figure of the sign-off's power
+check: 37.13 mW at TT, against 55.02 mW in release 2.1 (run 63). Of this,
+25.38 mW is in the macros, which includes the specification's fixed figure
+of 3.0 mW for each 256x256 macro and 2.0 mW for the 256x128 one (23.0 mW in
+all), and 3.12 mW is in the clock network. The workload's energy is 9.81 uJ
+(14.53 uJ in release 2.1). The sign-off's IR check reads a static drop of
+0.28% on VDD and 0.30% on VSS with the grid fed over its M7 pins (run 63).
+The project's own ``make ir-drop``, at SS with the macros at the
+specification's power, reads 0.51% on VDD and 0.49% on VSS (run 64), and is
+the safer one to budget with: the top's drop to the M7 straps must then stay
+within 2.49% on VDD and 2.51% on VSS.
 
 Estimates from the macros' typical views
 ----------------------------------------

@@ -1240,3 +1240,36 @@ step was seen to fail on a bad input only in a separate session with
 test_mode left free, not through ``make``. No sign-off was run. The step
 covers the core select only; the AXI and sleep selects keep their held arcs
 in the slews, and they do not drive clk_core.
+
+Release 2.2 (runs 60, 63 and 64)
+--------------------------------
+
+Release 2.2 adds clock gates in front of seven macros and sixteen register
+groups, which changes the spread of fall less rise across the sinks (see the
+release 2.2 record for runs 52 to 62). On run 60's layout the three timers
+give, for the bench pulse at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Timer and parasitics
+     - High phase (ps)
+     - Low phase (ps)
+   * - router, own extraction (``make clock-report``)
+     - 400.6 at u_clk.u_core_select/Y
+     - 401.5
+   * - OpenSTA, router's extraction (``make clock-report-sta-routes``)
+     - 400.7
+     - 401.6
+   * - OpenSTA, sign-off's parasitics (``make clock-report-sta``, run 63's
+       SPEF)
+     - 400.7
+     - 394.3
+
+The sign-off command of version 1.6d was tried again on this layout. Its
+extraction still gives the trunk nets under the ``clock_trunk`` rule (96 of
+them in release 2.2) the default wire width: the root net
+``clknet_0__2792_`` has 1,821.6 ohm and 13.2 fF in its SPEF at SS, against
+502.3 ohm and 21.3 fF in the router's extraction. The low phase with its
+parasitics is 2.2 ps shorter than release 2.1's (396.45 ps), because the
+tree has more trunk nets under the rule.

@@ -483,3 +483,61 @@ to better than 0.001%, and all 327,910 pins carry workload activity.
 
 The SRAMs' clock-pin power falls from 13.636 mW to 1.249 mW. Leakage rises
 because the layout has 4,296 SLVT cells against 2,840 in run 47.
+
+Release 2.2 (run 63)
+--------------------
+
+Run 63 is the sign-off with ``--record`` on run 60's layout, the layout of
+release 2.2. ``make power-report POWER_RUN=build/signoff_rec`` broke its
+power down with the same scripts. Every total agrees with the sign-off's
+figures to better than 0.001%, and all 334,503 pins carry workload activity.
+
+.. list-table:: Release 2.1 (run 47), the first gated layout (run 52) and release 2.2 (run 63), TT
+   :header-rows: 1
+
+   * - Figure
+     - Run 47
+     - Run 52
+     - Run 63
+   * - total (mW)
+     - 55.017
+     - 35.169
+     - 37.127
+   * - SRAMs, Liberty (mW)
+     - 14.702
+     - 2.302
+     - 2.379
+   * - sequential (mW)
+     - 11.044
+     - 5.570
+     - 6.940
+   * - clock (mW)
+     - 4.565
+     - 2.771
+     - 3.117
+   * - combinational (mW)
+     - 1.706
+     - 1.526
+     - 1.691
+   * - leakage (mW)
+     - 1.136
+     - 1.167
+     - 1.184
+   * - fixed SRAM figures (mW)
+     - 23.000
+     - 23.000
+     - 23.000
+   * - energy (uJ)
+     - 14.5329
+     - 9.2900
+     - 9.8072
+
+Sequential power is 1.37 mW above run 52's. In run 52 the registers behind
+the IFFT's gate and the report queue's entries had gates of their own, which
+runs 54 and 55 took out. The IFFT's registers now draw 2.348 mW at their
+clock pins and the report queue's entries 0.533 mW. The accumulator's macro,
+clocked behind the power unit's gate alone, draws 0.078 mW at its clock pin.
+The two IFFT store macros have the largest Liberty power of the macros
+(0.563 mW each at the clock pin, 0.419 clock transitions per ns over the
+workload), and the RE buffer's four macros draw 0.026 mW each. Leakage is
+87% in the macros' Liberty figure, and the 6,238 SLVT cells give 8% of it.

@@ -8,10 +8,10 @@ clock pins, charged on every clk_core edge whether the macro is accessed or
 not (see the power record). Each SRAM wrapper now has a clock gate enabled
 by the macro's chip enable, and register groups that idle for long stretches
 have gates enabled by their load conditions. The goal is at most 41.0 mW at
-TT with every target of release 2.1 kept. Release 2.2 is not cut yet: the
-layouts below meet the power goal and timing in the router, and miss the
-clk_core bench pulse at SS until the switch is moved (run 57 passes every
-pulse line in the router, with under 1 ps of room).
+TT with every target of release 2.1 kept. Runs 52 to 57 reached the power
+goal on a core that the smaller netlist had shrunk. Run 58 restored release
+1.0's outline, and runs 59 and 60 brought the clk_core pulse back within its
+400 ps at SS on it. Run 60's layout is release 2.2: 37.13 mW at TT (run 63).
 
 Layouts
 -------
@@ -19,7 +19,7 @@ Layouts
 .. image:: release_2_2.png
    :width: 360
 
-Run 57's routed layout (``make image``), with the outline, pins and macro
+Run 60's routed layout (``make image``), with the outline, pins and macro
 places of release 2.1.
 
 Each run is ``make final`` and ``make clock-report`` at SS, TT and FF on the
@@ -308,14 +308,82 @@ rise at SS, measured by a swap on run 59's database), but its switch
 stage was 61.5 ps at SS in release 2.1 against 59.4 ps now, and neither
 layout has 2 ps of insertion to spare. Run 60 is kept.
 
+Release runs
+------------
+
+Run 63: ``signoff run --record`` in the working copy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first sign-off of release 2.2, on run 60's layout with its views
+committed (commit 0d80fff). Every check passed, and the moved figures were
+written to ``runs/signoff.csv``::
+
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ibiza_prs: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The moved figures: power 37.13 mW (was 55.02 mW), setup +22.4 ps (+28.4),
+hold +9.8 ps (+9.1), cell area 12,319 um2 (12,727), wire length 591,697 um
+(633,765), 67,909 cells after synthesis (74,954), 113,637 timed endpoints
+(113,561) and 4,424 excepted endpoints (5,402). The die area and outline are
+release 2.1's.
+
+Run 64: ``make signoff CPUS=0-7 THREADS=8`` in a fresh clone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fresh clone of commit e144364 with an empty build folder (96 minutes, CI
+beside it for 12 of them). It rebuilt run 60's layout (the same final DEF, and
+the clock report's figures to the digit), and the record matched in full:
+
+.. code-block:: text
+
+   PASS  rebuilt      15 of 15 items passed, 3 s
+   PASS  bench        19 of 19 items passed, 96 s
+   PASS  slack        66 of 66 items passed, 304 s
+   PASS  equiv        6 of 6 items passed, 446 s
+   PASS  lvs          7 of 7 items passed, 448 s
+   PASS  gatesim      24 of 24 items passed, 909 s
+   PASS  power        6 of 6 items passed, 992 s
+   PASS  drc          3 of 3 items passed, 1172 s
+   PASS  ir           2 of 2 items passed, 1214 s
+   PASS  mutants      2 of 2 items passed, 1312 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ibiza_prs: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The project's own checks that followed ended::
+
+   missed: clock-report clock-report-sta
+   12 passed, 2 failed
+
+Both misses are rows of ``signoff/pending``. The router's clock report fails
+the trunk budget (255.2 ps at SS) and the gate and leaf budget (71.3 ps),
+and passes every pulse line (bench pulse 400.6 ps high and 401.5 ps low at
+SS). ``make clock-report-sta`` misses the low phase with the sign-off's
+parasitics (394.3 ps at SS), and ``make clock-report-sta-routes`` passes
+every line. ``make ir-drop`` read 0.51% on VDD and 0.49% on VSS at SS, and
+``make check-views`` passed every model (most optimistic -1.5 ps, most
+pessimistic +17.4 ps).
+
+The release faults were read against this build before ``--release``. The
+utilization fault expected ``utilization: 42.``, which release 2.1's 53.1%
+gave on a die 25% wider. Release 2.2's 52.4% gives 41.9%, so the fault now
+expects the check's failure line (``FAIL  utilization:``), which the damaged
+DEF was seen to print.
+
 Open
 ----
 
-- The gate and leaf stage budget at SS (80.5 ps against 70, run 57), at the
-  registers behind the RE buffer's write data gate.
-- The trunk stage budget, as in release 2.1 (245.7 ps at SS, run 57).
-- The pulse in OpenSTA with the sign-off's parasitics (``make
-  clock-report-sta``) was not run on run 57, since the sign-off was not.
-- The sign-off (``make signoff``), the views and the release runs of
-  release 2.2 were not run. Run 57's layout is the candidate.
-- The sign-off, views and release runs of release 2.2.
+- The gate and leaf stage budget at SS (71.3 ps against 70, run 64), at the
+  status registers behind their gate.
+- The trunk stage budget, as in release 2.1 (255.2 ps at SS, run 64).
+- The pulse in OpenSTA with the sign-off's parasitics (394.3 ps at SS, run
+  64), a ``tool:`` row.
+- Insertion at SS is 350.0 ps with no room, and the pulse has 0.6 ps of room
+  at the switch's output in the router's timer.
+- Two kinds of clock gate mutant survive the sign-off's mutant check, since
+  the gate then stays open, which changes power and not function. A gate's
+  enable held at 1 (the earlier run's survivor) is caught by the bound edge
+  check of ``make bench-checks``. The IFFT gate's test enable held at 1
+  (survivor 25 of runs 63 and 64) was applied to a copy of the RTL and
+  passed ``make bench-checks`` too, because the bound edge check is disabled
+  while the gate's own test enable is high.

@@ -107,7 +107,7 @@ release = true
 name = "utilization_wider_die"
 build = "python3 tests/faults/damage.py def-widen build/flow/results/asap7/ibiza_prs/base/6_final.def 1.25"
 command = "make utilization"
-says = "utilization: 42."
+says = "FAIL  utilization:"
 needs = ["build/flow/results/asap7/ibiza_prs/base/6_final.def"]
 release = true
 
