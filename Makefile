@@ -381,7 +381,7 @@ BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.js
 .PHONY: bench-checks
 bench-checks:
 	mkdir -p $(BENCH_CHECKS_DIR)
-	printf '%s\n' $(patsubst rtl/%,$(CHECK_RTL)/%,$(RTL_FILES)) $(BENCH_FILES) tb/tb_unit_checks.sv tb/tb_held_pins.sv \
+	printf '%s\n' $(patsubst rtl/%,$(CHECK_RTL)/%,$(RTL_FILES)) $(BENCH_FILES) tb/tb_unit_checks.sv tb/tb_held_pins.sv tb/tb_gate_test_enable.sv \
 	  > $(BENCH_CHECKS_DIR)/files.f
 	test -n "$(BENCH_TESTS)" || { echo "FAIL  bench-checks: no runs in design.json"; exit 1; }
 	status=0; for run in $(BENCH_TESTS); do \

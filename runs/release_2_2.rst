@@ -386,4 +386,7 @@ Open
   check of ``make bench-checks``. The IFFT gate's test enable held at 1
   (survivor 25 of runs 63 and 64) was applied to a copy of the RTL and
   passed ``make bench-checks`` too, because the bound edge check is disabled
-  while the gate's own test enable is high.
+  while the gate's own test enable is high. A bound check of every gate's
+  test enable against the block's scan_en (``tb/tb_gate_test_enable.sv``)
+  now fails all runs of ``make bench-checks`` on that copy and passes them
+  on the release's RTL; the sign-off's mutant count does not include it.
