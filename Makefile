@@ -170,6 +170,19 @@ clock-pulse-timers:
 	python3 scripts/pulse_timers.py --router $(CLOCK_REPORTS) --sta $(CLOCK_STA_REPORTS) --corners $(CLOCK_CORNERS) \
 	  --out $(CLOCK_STA_REPORTS)/pulse_timers.rpt --run "$(CLOCK_RUN)"
 
+# Probe of a clock gate's cell: the late clock arrival at a sink with the gate's cell swapped in place on the routes
+# The figures estimate a change that the layout would still have to build. Not part of make signoff.
+PROBE_GATE ?= u_regs.u_core.u_status_gate.u_icg
+PROBE_SINK ?= u_regs.u_core.status_held[33]$$_SDFF_PP0_/CLK
+PROBE_CELLS ?= ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx5p33DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL
+.PHONY: gate-size-probe
+gate-size-probe:
+	mkdir -p $(CLOCK_REPORTS)
+	$(STAGE_ENV) PROBE_GATE='$(PROBE_GATE)' PROBE_SINK='$(PROBE_SINK)' PROBE_CELLS='$(PROBE_CELLS)' \
+	  $(LAYOUT_SCRIPT) scripts/gate_size_probe.tcl > $(CLOCK_REPORTS)/gate_size_probe.log 2>&1; status=$$?; \
+	  grep '^Gate probe' $(CLOCK_REPORTS)/gate_size_probe.log; \
+	  if [ $$status -ne 0 ]; then tail -3 $(CLOCK_REPORTS)/gate_size_probe.log; exit 1; fi
+
 # Clock paths of clk_core in each mode, from the source port through the switch
 # A generated clock whose master cannot reach it (STA-1062) starts with no latency, so the warning fails the check.
 .PHONY: clock-paths
