@@ -22,10 +22,10 @@ layout, the patched sources and the metal-only change, and signs off release
      - Change
      - Release runs
    * - 2.2
-     - named in the README
+     - 493433e
      - Clock gates on each macro and on the register groups that idle for
        long stretches, for power, with no change of function
-     - 64 (``make signoff`` in a fresh clone of e144364) and 65
+     - 66 (``make signoff`` in a fresh clone of 0b685b0) and 67
        (``--release``)
    * - 2.1
      - a11e381
@@ -74,6 +74,9 @@ The workload draws 37.13 mW at TT against release 2.1's 55.02 mW (run 63).
 The layouts, the figures and the runs that did not reach the targets are in
 the record of release 2.2, the power breakdown in the power record, and the
 design review of the gates in the design review, Clock gates of release 2.2.
+Run 64, ``make signoff`` in a fresh clone of e144364, gave the same figures,
+but its ``--release`` run (run 65) was cut off with its machine; runs 66 and
+67 are the release runs on the machine that replaced it.
 
 Release 2.1
 -----------

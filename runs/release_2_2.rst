@@ -370,6 +370,104 @@ gave on a die 25% wider. Release 2.2's 52.4% gives 41.9%, so the fault now
 expects the check's failure line (``FAIL  utilization:``), which the damaged
 DEF was seen to print.
 
+Run 65: ``--release``, cut off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/ibiza_prs.toml --release`` started on run 64's build
+with the clone brought to commit 0b685b0. The machine was shut down while it
+ran, so it ended with no verdict, and run 64's build went with the machine.
+
+Run 66: ``make signoff CPUS=0-7 THREADS=8`` in a fresh clone, on a new machine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fresh clone of commit 0b685b0 with an empty build folder on the machine
+that replaced run 64's. Synthesis and the layout stages took 8 minutes, the
+views and the sign-off 58 (with continuous integration beside it for 20 of
+them) and the project's own checks    missed: clock-report clock-report-sta
+   12 passed, 2 failed_MINUTES. It rebuilt run 60's layout: the record matched in
+full, and the clock report gave run 60's figures to the digit (insertion
+350.0 ps, skew 68.0 ps, match 0.9 ps, trunk 255.2 ps, gate and leaf 71.3 ps,
+bench pulse 400.6 ps high and 401.5 ps low at SS).
+
+.. code-block:: text
+
+   PASS  rebuilt      15 of 15 items passed, 5 s
+   PASS  bench        19 of 19 items passed, 176 s
+   PASS  slack        66 of 66 items passed, 772 s
+   PASS  lvs          7 of 7 items passed, 975 s
+   PASS  equiv        6 of 6 items passed, 1178 s
+   PASS  gatesim      24 of 24 items passed, 1890 s
+   PASS  power        6 of 6 items passed, 1907 s
+   PASS  ir           2 of 2 items passed, 2676 s
+   PASS  drc          3 of 3 items passed, 2946 s
+   PASS  mutants      2 of 2 items passed, 3038 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ibiza_prs: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The project's own checks that followed ended::
+
+   missed: clock-report clock-report-sta
+   12 passed, 2 failed
+
+The misses are the rows of ``signoff/pending``, as in run 64, with the same
+figures: the trunk and the gate and leaf budgets in the router's clock
+report, and the low phase at 394.3 ps at SS in OpenSTA with the sign-off's
+parasitics. ``make ir-drop`` read 0.51% on VDD and 0.49% on VSS, and ``make
+check-views`` passed every model (most optimistic -1.5 ps, most pessimistic
++17.4 ps). The mutant survivors were run 64's: 5, 25 and 26 of all, and 102,
+104 and 110 of control. Before routing,
+at the clock tree stage, the gate and leaf stage was 68.7 ps, at
+``u_pwr.acc_word[92]``. ``make gate-size-probe`` on this layout swapped the
+status registers' gate cell in place on the routes and timed the late
+arrival at ``u_regs.u_core.status_held[33]`` at SS: -0.7 ps with ICGx5,
+-4.6 ps with ICGx5p33DC and -7.6 ps with ICGx8DC, against ICGx4. The probe
+neither places nor routes the new cell, and its skew and pulse lines were
+not measured. No layout was built with it, since every release run would
+then be needed again.
+
+Run 67: ``signoff run signoff/ibiza_prs.toml --release`` on run 66's build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 66's build with the clone brought to commit 493433e (68 minutes), after
+the project's own checks of run 66 had ended. The commits after 0b685b0 add
+the bound check of the gates' test enables to ``make bench-checks``, the
+virtual environment of continuous integration, ``make gate-size-probe`` and
+the gate and leaf row's new text; none changes the RTL, the constraints, the
+flow, the sign-off's bench or the views. Every planted fault was caught, and
+the record matched in full:
+
+.. code-block:: text
+
+   PASS  rebuilt      15 of 15 items passed, 6 s
+   PASS  lvs          7 of 7 items passed, 605 s
+   PASS  bench        19 of 19 items passed, 883 s
+   PASS  equiv        6 of 6 items passed, 898 s
+   PASS  slack        66 of 66 items passed, 927 s
+   PASS  power        6 of 6 items passed, 1392 s
+   PASS  ir           2 of 2 items passed, 1774 s
+   PASS  gatesim      24 of 24 items passed, 2541 s
+   PASS  drc          3 of 3 items passed, 3193 s
+   PASS  mutants      2 of 2 items passed, 3482 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       14 of 14 items passed, 547 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... power_mw=37.127 ...
+   SIGNOFF PASS ibiza_prs: 31 passed; not applicable: frozen, antenna, levels
+
+Release 2.2 is commit 493433e.
+
+Continuous integration on the new machine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the machine of run 66, ``.ci/run`` stopped before ``make test``: with the
+system's PATH, ``python3`` is a Python that its distribution manages, and pip
+refuses to install beside it. The run now installs pytest and NumPy into a
+virtual environment of its own and puts it first on PATH. With an empty HOME
+and the system's PATH it gave ``9 passed, 0 failed`` in a fresh clone of
+commit 4565765 with the changed file, and again in one of 493433e (20
+minutes each, beside run 66).
+
 Open
 ----
 

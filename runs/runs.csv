@@ -61,3 +61,6 @@ run,netlist,change,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 62,as 60,tried and not kept: BUFx24 in the tree builder's list again and every lightly loaded BUFx24 or BUFx16f below the root (at most four buffers or 32 sinks) swapped to BUFx12f after the tree (19 buffers): insertion 348.5 ps; skew 56.9 ps; gate and leaf 82.0 ps; bench pulse 400.7 ps high at the switch and 401.6 ps low at SS,route,11.1,0.0,12.5,- / -,0,33388
 63,as 60,signoff run --record on run 60's layout with its views committed: SIGNOFF PASS (29 passed); power 37.13 mW at TT; setup +22.4 ps; hold +9.8 ps; IR drop 0.28% VDD and 0.30% VSS; mutants 27 of 30 and 17 of 20,signoff,22.4,0.0,9.8,- / -,0,33467
 64,as 60,make signoff in a fresh clone of e144364 with an empty build: same final DEF as run 60; SIGNOFF PASS (30 passed) with the record 18 of 18; own checks 12 passed and 2 failed (clock-report on the trunk and gate and leaf budgets; clock-report-sta on the pulse with the sign-off's parasitics at 394.3 ps),signoff,22.4,0.0,9.8,- / -,0,33467
+65,as 60,signoff run --release on run 64's build with the clone at 0b685b0: cut off when its machine was shut down; no verdict,sign-off,-,-,-,- / -,-,-
+66,as 60,make signoff CPUS=0-7 THREADS=8 in a fresh clone of 0b685b0 with an empty build on the machine that replaced run 64's: same figures as run 60; SIGNOFF PASS (30 passed) with the record 18 of 18; own checks 12 passed and 2 failed (clock-report on the trunk and gate and leaf budgets; clock-report-sta on the pulse with the sign-off's parasitics at 394.3 ps),signoff,22.4,0.0,9.8,- / -,0,33467
+67,as 60,signoff run --release on run 66's build with the clone at 493433e: SIGNOFF PASS (31 passed) with faults 14 of 14 and the record 18 of 18; power 37.127 mW,signoff,22.4,0.0,9.8,- / -,0,33467
