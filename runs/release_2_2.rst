@@ -468,11 +468,80 @@ and the system's PATH it gave ``9 passed, 0 failed`` in a fresh clone of
 commit 4565765 with the changed file, and again in one of 493433e (20
 minutes each, beside run 66).
 
+Runs 68 and 69, after the release: larger register-group gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two layouts built from synthesis on commit 5af23fb with one line of
+``flow/pre_cts.tcl`` changed, where the clock set-up sizes the units' gates,
+to judge the gate and leaf row. Neither change is committed, because the
+views and the record of release 2.2 belong to run 60's layout, and a new
+layout needs the views, the record and the release runs again. ``make final``
+and ``make clock-report``, 8 minutes each, in clones with
+``CPUS=0-6 THREADS=7`` and ``CPUS=7-13 THREADS=7`` side by side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS, routed (router)
+     - Run 60, release 2.2
+     - Run 68: status gate ICGx5p33DC
+     - Run 69: every unit and group gate ICGx5p33DC
+   * - insertion, full mode
+     - 350.0 ps
+     - 342.1 ps
+     - 342.5 ps
+   * - skew
+     - 68.0 ps
+     - 59.9 ps
+     - 71.4 ps
+   * - clk_hi and clk_lo match
+     - 0.9 ps
+     - 0.8 ps
+     - 0.8 ps
+   * - trunk (budget 110 ps)
+     - 255.2 ps
+     - 244.9 ps
+     - 247.3 ps
+   * - gate and leaf (budget 70 ps)
+     - 71.3 ps
+     - 68.9 ps, at ``u_pwr.mem_wdata[11]``
+     - 71.5 ps, at ``u_re_buf.g_out[1].data[130]``
+   * - bench pulse, high and low
+     - 400.6 and 401.5 ps
+     - 400.7 and 401.2 ps
+     - 400.5 and 401.4 ps
+   * - setup and hold at the router's last report
+     - +14.0 and +12.4 ps
+     - +10.6 and +13.1 ps
+     - +19.7 and +12.2 ps
+   * - cell area
+     - 33,467 um2
+     - 33,431 um2
+     - 33,518 um2
+
+Run 68 passes every line of the clock report at SS, TT and FF but the trunk
+budget (TT: bench pulse 401.9 and 401.2 ps; FF: 402.9 and 401.2 ps; the
+shift mode's shortest phase 4993.6 ps at SS), with no DRC violation after
+detailed routing. Its clock report at the clock tree stage, before routing,
+missed insertion (360.6 ps) and the bench pulse's low phase (394.4 ps), which
+the routed layout meets, as run 66's clock tree stage missed them too
+(362.1 ps and 393.8 ps) with the routed layout meeting both. Run
+69 misses the gate and leaf budget at the RE buffer's output registers. The
+change of run 68 is, in the loop that gives the units' gates their size::
+
+   fast_flavour $inst [expr {[string match u_clk.* [$inst getName]] ? "x2" :
+       [string match u_regs.u_core.u_status_gate.* [$inst getName]] ? "x5p33DC" : "x4"}]
+
+Run 68 is the candidate for the next layout of this RTL. The sign-off, the
+views, OpenSTA's pulse lines, the IR drop and the power of run 68 were not
+run.
+
 Open
 ----
 
-- The gate and leaf stage budget at SS (71.3 ps against 70, run 64), at the
-  status registers behind their gate.
+- The gate and leaf stage budget at SS (71.3 ps against 70, runs 64 and 66),
+  at the status registers behind their gate. Run 68, not released, meets it
+  with a larger status gate.
 - The trunk stage budget, as in release 2.1 (255.2 ps at SS, run 64).
 - The pulse in OpenSTA with the sign-off's parasitics (394.3 ps at SS, run
   64), a ``tool:`` row.

@@ -64,3 +64,5 @@ run,netlist,change,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 65,as 60,signoff run --release on run 64's build with the clone at 0b685b0: cut off when its machine was shut down; no verdict,sign-off,-,-,-,- / -,-,-
 66,as 60,make signoff CPUS=0-7 THREADS=8 in a fresh clone of 0b685b0 with an empty build on the machine that replaced run 64's: same figures as run 60; SIGNOFF PASS (30 passed) with the record 18 of 18; own checks 12 passed and 2 failed (clock-report on the trunk and gate and leaf budgets; clock-report-sta on the pulse with the sign-off's parasitics at 394.3 ps),signoff,22.4,0.0,9.8,- / -,0,33467
 67,as 60,signoff run --release on run 66's build with the clone at 493433e: SIGNOFF PASS (31 passed) with faults 14 of 14 and the record 18 of 18; power 37.127 mW,signoff,22.4,0.0,9.8,- / -,0,33467
+68,as 60,after the release and not committed: the status gate ICGx5p33DC in place of ICGx4 before the clock tree; every clock report line passes at SS TT and FF but the trunk (244.9 ps): insertion 342.1 ps; skew 59.9 ps; gate and leaf 68.9 ps; bench pulse 400.7 ps high and 401.2 ps low at SS; sign-off not run,route,10.6,0.0,13.1,- / -,0,33431
+69,as 60,after the release and not committed: every unit and group gate ICGx5p33DC before the clock tree: gate and leaf 71.5 ps at the RE buffer's output registers; insertion 342.5 ps; skew 71.4 ps; bench pulse 400.5 ps high and 401.4 ps low at SS,route,19.7,0.0,12.2,- / -,0,33518
