@@ -981,7 +981,7 @@ module tb_ibiza_prs;
       if (r >= 64'h8_0000)
         r -= 64'h10_0000;
       correction = (r <<< 16) >>> gain_shift;
-      return 32'(longint'(period) + correction);
+      return 32'(longint'(period) - correction);
     endfunction
 
     // Check DRIFT and PHASE_STEP of the window just started against the period
