@@ -133,11 +133,11 @@ RE input
 
 At most one RE arrives per cycle, and there is no backpressure. An RE with
 re_sos high starts a new symbol. Within a symbol re_index must rise strictly;
-an RE whose index is not above the previous one of its symbol is dropped and
-sets RE_ORDER in STATUS. REs are taken only while a window is active, from
-its first re_sos on, and never while the core is in reset. An RE that the FFT
-does not deliver reads as 0. The grid index counts subcarriers from the lower
-edge of the grid, with DC at N/2.
+an RE whose index is not above that of the last RE taken in its symbol is
+dropped and sets RE_ORDER in STATUS. REs are taken only while a window is
+active, from its first re_sos on, and never while the core is in reset. An RE
+that the FFT does not deliver reads as 0. The grid index counts subcarriers
+from the lower edge of the grid, with DC at N/2.
 
 Report output
 ~~~~~~~~~~~~~
@@ -168,18 +168,24 @@ in STATUS.
    * - 31:0
      - peak power P_max
 
-The queue holds eight reports. A report that finds the queue full is dropped
-and counted in REPORT_DROPS.
+The queue holds eight reports, the one on rpt_data included. A report that
+finds the queue full is dropped and counted in REPORT_DROPS.
 
 Registers
 ---------
 
 Addresses are byte addresses. Accesses must be 32 bits wide and aligned;
 s_axi_wstrb selects the bytes written. Unmapped addresses read as 0, ignore
-writes and answer OKAY. Registers marked *core* need clk_core: the access
-answers SLVERR while the core is in reset, while aresetn is low, while
-clk_core is stopped, or while the block recovers from a stopped clock
-(STATUS.CORE_READY low).
+writes and answer OKAY. Bits that the tables do not list read as 0, and
+writes to them are ignored. A write to an RO register, PS_WINDOW included, is
+ignored and answers OKAY, also while the core is unavailable. STATUS_CLR reads
+as 0. Registers marked *core* need clk_core: every access to CMD and every
+read of PS_WINDOW answers SLVERR while the core is in reset, while aresetn is
+low, while clk_core is stopped, or while the block recovers from a stopped
+clock (STATUS.CORE_READY low). When clk_core stops, CORE_READY falls within
+21 aclk cycles after its last rising edge, and a core access that is still
+waiting then is answered one aclk cycle later. A core access answered SLVERR
+because the core is unavailable sets no sticky bit.
 
 .. list-table::
    :header-rows: 1
@@ -220,7 +226,8 @@ clk_core is stopped, or while the block recovers from a stopped clock
      - RW
      - 0
      - bit 0 drift correction enable, bit 1 measurement enable, 4:2 m
-       (2^m sleep periods, 0 .. 6), 9:5 gain shift g, 14:12 reference TRP
+       (2^m sleep periods, 0 .. 6, and 7 must not be written), 9:5 gain
+       shift g, 14:12 reference TRP
    * - 0x018
      - PS_REGION
      - RW
@@ -255,7 +262,9 @@ clk_core is stopped, or while the block recovers from a stopped clock
      - MAX_PROFILE
      - RO
      - 0
-     - longest profile in clk_core cycles since the core reset
+     - longest profile in clk_core cycles since the core reset. It reads
+       7,719 once a full-rate profile has completed, 4,135 while only
+       half-rate profiles have, and 0 before the first
    * - 0x100 + 16t
      - TRP_CTRL(t)
      - RW
@@ -271,7 +280,8 @@ clk_core is stopped, or while the block recovers from a stopped clock
      - TRP_BAND(t)
      - RW
      - 0
-     - 11:0 first subcarrier k_start, 24:16 n_PRB (1 .. 272)
+     - 11:0 first subcarrier k_start, 24:16 n_PRB (1 .. 272 in NR, and a
+       larger value is accepted when k_start + 12 n_PRB <= 4096)
    * - 0x10C + 16t
      - TRP_WIN(t)
      - RW
@@ -303,11 +313,13 @@ STATUS:
    * - 2
      - WINDOW_ACTIVE
      - live
-     - a window is in progress
+     - a window is in progress, from its START until its end-of-window steps
+       are done or it is aborted
    * - 3
      - PREDICTION_INVALID
      - live
-     - the current or last window had no valid drift prediction
+     - the current or last window had no valid drift prediction. It reads
+       1 after a core reset until the first window start
    * - 8
      - WINDOW_DONE
      - sticky
@@ -319,7 +331,8 @@ STATUS:
    * - 10
      - OVERRUN
      - sticky
-     - a symbol boundary came before the previous symbol was processed
+     - a symbol boundary came before every TRP of the previous symbol had
+       passed its load step
    * - 11
      - RE_ORDER
      - sticky
@@ -365,7 +378,10 @@ and SLVERR otherwise. Commands act in the order COMMIT, START, END.
 * START starts a window with the working set. It is refused while a window is
   active, or when no commit has been accepted since the core reset.
 * END ends the active window at a final symbol boundary. It is refused when
-  no window is active.
+  no window is active. END after the window's last symbol boundary, while its
+  last symbol and end-of-window steps run, is accepted and does nothing. END
+  before the window's first re_sos ends it with no symbol, so the window is
+  empty.
 
 Profile-store reads
 ~~~~~~~~~~~~~~~~~~~
@@ -394,12 +410,20 @@ Where requests meet
      - old or new word, order free
    * - report queue full
      - the report is dropped and counted
-   * - RE index not above the previous one
+   * - RE index not above that of the last RE taken in its symbol
      - the RE is dropped, RE_ORDER set
-   * - symbol boundary while the previous symbol is still processed
-     - the TRP in its load step is abandoned, the remaining TRPs of that
-       symbol are skipped, a TRP past its load step completes, and OVERRUN
-       is set
+   * - symbol boundary before every TRP of the previous symbol has passed
+       its load step
+     - the TRP in its Gold initialisation or load step is abandoned, the
+       TRPs not yet started are skipped, a TRP past its load step completes,
+       and OVERRUN is set. A boundary that finds only a TRP past its load
+       step lets it complete and sets nothing. A boundary that comes before
+       the scheduler has started on the previous symbol sets OVERRUN also
+       when that symbol holds no TRP
+   * - END and a re_sos at about the same time
+     - order free. The re_sos either starts a last symbol that END then ends
+       at once, as a boundary before the previous symbol has been processed,
+       or it comes after the end and is ignored
    * - clk_sel change during a window
      - the window is aborted at once, with no reports, compression or drift
        update, and CLK_ABORT is set
@@ -417,7 +441,8 @@ Resets
    * - rst_core_n
      - clk_core stops after its current high phase. Core units idle, RE
        buffer halves and report queue empty, rpt_valid low, RE input ignored.
-       The drift predictor returns to its reset state. The profile store and
+       The drift predictor returns to its reset state, so PERIOD, PHASE_STEP
+       and DRIFT read their reset values. The profile store and
        the working set keep their values. Accesses that need the core answer SLVERR until CORE_READY is
        set
    * - aresetn
@@ -443,7 +468,7 @@ First transfer after a reset
   CORE_READY rises within 24 aclk cycles after that; until then a core access
   answers SLVERR. rpt_valid stays low until a report is queued, and REs are
   taken only after a START has been accepted.
-* rst_sleep_n: the sleep counter counts from the fifth clk_sleep edge after
+* rst_sleep_n: the sleep counter becomes 1 at the fifth clk_sleep edge after
   the release. SLEEP_RESTART follows the table below.
 
 The sleep reset reaches the sleep domain through a synchroniser and two delay
@@ -457,7 +482,8 @@ clear. The sleep domain takes that request from the fifth edge on, so the
 restart ends at the seventh edge, or at the third edge after that start if the
 start is later. The core sees the end in its next four clk_core cycles. No
 other window start raises SLEEP_RESTART before the next assertion of
-rst_sleep_n.
+rst_sleep_n, except that a core reset before a raised restart has ended can
+leave it pending, so the next window start may raise SLEEP_RESTART again.
 
 .. list-table::
    :header-rows: 1
@@ -477,7 +503,8 @@ rst_sleep_n.
    * - from the fourth edge on, the first start since the assertion
      - raised
      - the third edge after the start
-   * - any further start before the next assertion
+   * - any further start before the next assertion, with no core reset
+       before the restart ended
      - not raised
      -
 
@@ -497,9 +524,10 @@ Integration rules
 
 * Keep both clk_hi and clk_lo running from a change of clk_sel, and from the
   assertion of rst_core_n, until four cycles of clk_lo have passed. Change
-  clk_sel only between windows.
+  clk_sel only between windows. Stop clk_core only between windows.
 * Hold rst_core_n low for at least four cycles of clk_lo with both clocks
   running at power-up.
+* Hold aresetn low for at least two rising edges of aclk.
 * Deliver every RE of a symbol within one symbol time of its re_sos.
 * Read the profile store after WINDOW_DONE.
 * After a window start has raised SLEEP_RESTART, keep rst_sleep_n high until
