@@ -182,20 +182,24 @@ rate in brackets.
 
    * - Step
      - Cycles
-   * - Gold sequence initialisation (1,600 steps at eight steps a cycle)
-     - 200 (200)
+   * - pick of the TRP and Gold sequence initialisation (three cycles of
+       pick, three of seed, 1,600 steps at eight steps a cycle, one to start
+       the load)
+     - 207 (207)
    * - load: RE buffer read, descrambling, rotation, write of 512 (256) words
-       to the IFFT store
-     - 1,024 (512)
+       to the IFFT store, one half-word a cycle and 16 cycles of pipeline
+     - 1,040 (528)
    * - six passes (half rate: one radix-2 pass and five radix-4 passes), each
+       of 128 (64) groups of eight cycles and 10 cycles to the last write,
        with 12 cycles or fewer from first read to first write
-     - 6 x 1,036 (6 x 524)
-   * - unload of the 256-tap window to the power unit, one tap a cycle at least
-     - 256 (256)
+     - 6 x 1,034 (6 x 522)
+   * - unload of the 256-tap window to the power unit, one tap a cycle, with
+       four cycles from the first address to the first tap
+     - 260 (260)
    * - accumulator write-back tail
      - 8 (8)
    * - total
-     - 7,704 (4,120)
+     - 7,719 (4,135)
 
 The limits are 8,192 cycles (4,352) per profile, so four profiles take at most
 32,768 of the 43,840 cycles of a symbol (17,408 of 21,920). The profile time
@@ -500,7 +504,9 @@ stored value. At half rate a clk_core cycle counts as two.
   counter after the window starts to the 2^m-th change after that, and sets
   P_meas = (C x rate) << (16 - m), rate being 1 at full rate and 2 at half
   rate (m = 0 .. 6). At the end of the window P_s takes P_meas, when the
-  measurement completed, before the rate correction below.
+  measurement completed, before the rate correction below. A sleep reset
+  during the window leaves P_s and PERIOD undefined until the next
+  measurement completes.
 * **Prediction.** At each window start, with Δs the sleep cycles since the
   previous window start (24 bits, modulo 2^24), the drift is
   d = Δs x (P_s - 37,500 x 2^16), 48 bits two's complement, in clk_hi cycles
@@ -516,8 +522,10 @@ stored value. At half rate a clk_core cycle counts as two.
   position in clk_hi cycles is p = (w_0 + τ_peak) x (10 or 20), and the
   residual r = p - p_ref (20 bits signed) corrects the period:
   P_s = P_s + ((r << 16) >>> g) modulo 2^32, with g from the drift
-  configuration. No correction is made before p_ref has a value. p_ref takes
-  p whenever the reference TRP reported.
+  configuration. The reference TRP has reported when it accumulated at least
+  one profile in the window, also when its report was dropped. No correction
+  is made before p_ref has a value. p_ref takes p whenever the reference TRP
+  reported.
 * **Sleep restart.** A reset of the sleep domain sets a sticky flag that the
   core reads at the next window start. The prediction of that window is
   invalid, the previous start is forgotten and P_s is kept but needs a new
