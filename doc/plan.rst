@@ -521,11 +521,13 @@ stored value. At half rate a clk_core cycle counts as two.
   valid and the reference TRP (drift configuration) reported, the peak
   position in clk_hi cycles is p = (w_0 + τ_peak) x (10 or 20), and the
   residual r = p - p_ref (20 bits signed) corrects the period:
-  P_s = P_s + ((r << 16) >>> g) modulo 2^32, with g from the drift
-  configuration. The reference TRP has reported when it accumulated at least
-  one profile in the window, also when its report was dropped. No correction
-  is made before p_ref has a value. p_ref takes p whenever the reference TRP
-  reported.
+  P_s = P_s - ((r << 16) >>> g) modulo 2^32, with g from the drift
+  configuration. When P_s is below the true period, the rotation delays the
+  profile by less than the true drift and the peak lands early (r < 0), so the
+  residual is subtracted. The reference TRP has reported when it accumulated
+  at least one profile in the window, also when its report was dropped. No
+  correction is made before p_ref has a value. p_ref takes p whenever the
+  reference TRP reported.
 * **Sleep restart.** A reset of the sleep domain sets a sticky flag that the
   core reads at the next window start. The prediction of that window is
   invalid, the previous start is forgotten and P_s is kept but needs a new
