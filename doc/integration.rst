@@ -405,7 +405,7 @@ clk_core is its first out of reset, and CORE_READY rises within 24 aclk
 cycles after that. Release aresetn with aclk running. A beat presented from
 the fifth rising edge of aclk after the release is accepted. Release
 rst_sleep_n with clk_sleep running, which means at least two rising edges of
-clk_sleep while rst_sleep_n is low, and the sleep counter counts from its
+clk_sleep while rst_sleep_n is low, and the sleep counter becomes 1 at its
 fifth clk_sleep edge. The sleep reset reaches the sleep domain through two
 delay registers without a reset, and those two edges flush them. A window may
 then start at any time, even before the release, and the first start raises
