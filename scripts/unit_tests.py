@@ -23,6 +23,8 @@ BENCHES = [
     ("drift", "drift_vectors.py"),
     ("axi_regs", None),
     ("clk_ctrl", None),
+    ("core_reset", None),
+    ("clk_abort", None),
 ]
 
 # benches whose units carry the checks of the top-level bench

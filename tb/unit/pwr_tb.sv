@@ -11,6 +11,7 @@ module pwr_tb;
   always #5 clk = ~clk;
 
   // unit under test
+  logic                   test_mode;
   logic                   scan_en;
   logic                   n_half;
   trp_cfg_t [NUM_TRP-1:0] trp_cfg;
@@ -26,6 +27,7 @@ module pwr_tb;
   logic [2:0]             tap_trp;
   logic                   acc_done;
   logic                   eow_start;
+  logic                   win_abort;
   logic                   eow_done;
   logic                   cmp_valid;
   logic [2:0]             cmp_trp;
@@ -342,6 +344,56 @@ module pwr_tb;
     end
   endtask
 
+  // End-of-window steps aborted in one state of one TRP. The reports queued before the abort still come out,
+  // and nothing of the window follows it.
+  task automatic aborted_end(logic [2:0] state, int trp);
+    int cycles;
+    int kept;
+    logic [63:0] window_reports [$];
+    expect_reports();
+    window_reports = expected_reports;
+    expected_reports.delete();
+    foreach (window_reports[i]) begin
+      if (window_reports[i][63:61] < 3'(trp)) begin
+        expected_reports.push_back(window_reports[i]);
+      end
+    end
+    kept = expected_reports.size();
+    cmp_index = 0;
+    in_eow = 1;
+    @(negedge clk);
+    eow_start = 1'b1;
+    @(negedge clk);
+    eow_start = 1'b0;
+    cycles = 1;
+    while (!(dut.eow_state == state && dut.eow_trp == 3'(trp))) begin
+      @(negedge clk);
+      cycles++;
+      if (cycles > 20000) begin
+        $error("end-of-window state %0d of TRP %0d not reached", state, trp);
+        errors++;
+        break;
+      end
+    end
+    win_abort = 1'b1;
+    @(negedge clk);
+    win_abort = 1'b0;
+    repeat (300) begin
+      checks++;
+      if (dut.eow_state != 3'd0 || dut.token_valid != 3'd0 || dut.push_report || cmp_valid || eow_done) begin
+        errors++;
+        $error("after the abort: state %0d, tokens %b, push %b, cmp_valid %b, eow_done %b", dut.eow_state,
+               dut.token_valid, dut.push_report, cmp_valid, eow_done);
+        break;
+      end
+      @(negedge clk);
+    end
+    in_eow = 0;
+    $display("abort in state %0d of TRP %0d, %0d cycles after eow_start: %0d taps streamed, %0d reports kept", state,
+             trp, cycles, cmp_index, kept);
+    drain_reports();
+  endtask
+
   task automatic check_drops();
     checks++;
     if (report_drops != 16'(expected_drops) || ev_report_drop != expected_drops[0]) begin
@@ -349,6 +401,10 @@ module pwr_tb;
       $error("report_drops %0d ev %0d, want %0d", report_drops, ev_report_drop, expected_drops);
     end
   endtask
+
+  // states of the aborts: peak pass, its wait, first-arrival pass, its wait, report, zero TRP, drain
+  logic [2:0] abort_states [7] = '{3'd1, 3'd2, 3'd3, 3'd4, 3'd5, 3'd6, 3'd7};
+  int         abort_trps [7]   = '{0, 2, 2, 5, 2, 3, 7};
 
   initial begin
     string dump_name;
@@ -363,6 +419,7 @@ module pwr_tb;
     cmp_index = 0;
     in_eow = 0;
     ready_percent = 50;
+    test_mode = 1'b0;
     scan_en = 1'b0;
     n_half = 1'b0;
     trp_cfg = '0;
@@ -377,6 +434,7 @@ module pwr_tb;
     tap_exp = '0;
     tap_trp = '0;
     eow_start = 1'b0;
+    win_abort = 1'b0;
     rst = 1'b1;
     rst_core_n = 1'b0;
     repeat (4) @(negedge clk);
@@ -477,6 +535,29 @@ module pwr_tb;
     check_drops();
 
     if (dump != 0) $fclose(dump);
+    dump = 0;
+
+    // windows 6 to 12: the end-of-window steps aborted in each state, outside the record
+    $display("windows 6 to 12: end-of-window steps aborted");
+    win_cfg.thr_shift = 4'd2;
+    win_cfg.ref_trp = 3'd2;
+    foreach (abort_states[i]) begin
+      start_window();
+      send_profile(0, 5, 10, 20000);
+      send_profile(2, 6, 10, 20000);
+      send_profile(5, 7, 10, 20000);
+      aborted_end(abort_states[i], abort_trps[i]);
+    end
+
+    // window 13: a whole window after the aborts
+    $display("window 13: after the aborts");
+    start_window();
+    send_profile(1, 4, 10, 9000);
+    send_profile(6, 4, 10, 9000);
+    end_window(2);
+    drain_reports();
+    check_drops();
+
     $display("FIGURE pwr_tail_cycles %0d", max_tail);
     $display("pwr_tb: %0d checks, %0d reports, %0d errors", checks, reports_seen, errors);
     if (errors == 0) begin
