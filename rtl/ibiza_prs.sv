@@ -355,6 +355,7 @@ module ibiza_prs
     .clk            (clk_core),
     .rst            (core_rst),
     .rst_core_n     (rst_core_n),
+    .test_mode      (test_mode),
     .scan_en        (scan_en),
     .n_half         (n_half),
     .trp_cfg        (trp_cfg),

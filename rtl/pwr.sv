@@ -5,6 +5,7 @@ module pwr
   input  logic                   clk,
   input  logic                   rst,
   input  logic                   rst_core_n,
+  input  logic                   test_mode,
   input  logic                   scan_en,
   input  logic                   n_half,
   input  trp_cfg_t [NUM_TRP-1:0] trp_cfg,
@@ -654,6 +655,28 @@ module pwr
     cmp_has   <= (e1_kind == KIND_FIRST);
   end
 
+  // report port enable
+  // The port has its own copy of the core reset chain, because the core reset reaches the queue only from the
+  // first to third clk_core edge after the restart. rpt_valid and the pop stay low from the assertion of
+  // rst_core_n through the fourth edge after it. report_delay[0] can catch the assertion in its setup window, as
+  // the core chain's first plain stage can, and report_sync_n masks it until two edges have reloaded it.
+  logic       report_sync_n;
+  logic [1:0] report_delay;
+  logic       report_open;
+
+  rst_sync u_report_sync (
+    .clk       (clk),
+    .rst_n_in  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_n_out (report_sync_n)
+  );
+
+  always_ff @(posedge clk) begin
+    report_delay <= {report_delay[0], report_sync_n};
+  end
+
+  assign report_open = report_sync_n & (&report_delay);
+
   // report queue
   logic [63:0] report;
   logic        queue_nonempty;
@@ -670,14 +693,13 @@ module pwr
     .rst       (rst),
     .push      (push_report),
     .push_data (report),
-    .pop       (rpt_ready),
+    .pop       (rpt_ready & report_open),
     .head      (rpt_data),
     .nonempty  (queue_nonempty),
     .dropped   (queue_dropped)
   );
 
-  // rpt_valid drops with the raw reset because clk_core stops during a core reset
-  assign rpt_valid = queue_nonempty & rst_core_n;
+  assign rpt_valid = queue_nonempty & report_open;
 
   // dropped reports
   always_ff @(posedge clk) begin
