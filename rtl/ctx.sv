@@ -14,6 +14,7 @@ module ctx
   output logic                   win_active,
   output logic                   win_start,
   output logic                   win_end,
+  output logic                   win_abort,
   output logic                   capture_en,
   input  logic                   sos_seen,
   output logic                   close_half,
@@ -96,6 +97,7 @@ module ctx
   logic [1:0] drain_left;
 
   assign abort_window = clk_sel_changed & (win_state != W_IDLE);
+  assign win_abort    = abort_window;
   assign count_end    = (win_cfg.sym_count != 8'd0) & (symbol_count == win_cfg.sym_count);
 
   always_comb begin

@@ -156,6 +156,7 @@ module ibiza_prs
 
   logic        win_start;
   logic        win_end;
+  logic        win_abort;
   logic        ref_reported;
   logic [7:0]  ref_peak;
   logic [31:0] phase_step;
@@ -250,6 +251,7 @@ module ibiza_prs
     .win_active      (win_active),
     .win_start       (win_start),
     .win_end         (win_end),
+    .win_abort       (win_abort),
     .capture_en      (capture_en),
     .sos_seen        (sos_seen),
     .close_half      (close_half),
@@ -371,6 +373,7 @@ module ibiza_prs
     .tap_trp        (tap_trp),
     .acc_done       (acc_done),
     .eow_start      (eow_start),
+    .win_abort      (win_abort),
     .eow_done       (eow_done),
     .cmp_valid      (cmp_valid),
     .cmp_trp        (cmp_trp),

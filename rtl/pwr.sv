@@ -21,6 +21,7 @@ module pwr
   input  logic [2:0]             tap_trp,
   output logic                   acc_done,
   input  logic                   eow_start,
+  input  logic                   win_abort,
   output logic                   eow_done,
   output logic                   cmp_valid,
   output logic [2:0]             cmp_trp,
@@ -363,7 +364,7 @@ module pwr
   assign count_end     = (eow_count == 8'hFF);
   assign eow_read      = ((eow_state == EOW_PEAK) || (eow_state == EOW_FIRST)) && (eow_count[2:0] == 3'd0);
   assign eow_read_addr = {eow_trp, eow_count[7:3]};
-  assign push_report   = (eow_state == EOW_REPORT);
+  assign push_report   = (eow_state == EOW_REPORT) & ~win_abort;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -373,6 +374,9 @@ module pwr
       eow_done     <= 1'b0;
       ref_reported <= 1'b0;
       ref_peak     <= '0;
+    end else if (win_abort) begin
+      eow_state <= EOW_IDLE;
+      eow_done  <= 1'b0;
     end else begin
       eow_done <= 1'b0;
       case (eow_state)
@@ -456,7 +460,7 @@ module pwr
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || win_abort) begin
       token_valid <= '0;
     end else begin
       token_valid <= {token_valid[1:0], token_issue};
@@ -487,7 +491,7 @@ module pwr
   logic [31:0] e1_value;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || win_abort) begin
       e1_valid <= 1'b0;
     end else begin
       e1_valid <= token_valid[2];
@@ -641,7 +645,7 @@ module pwr
 
   // tap stream to compression
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || win_abort) begin
       cmp_valid <= 1'b0;
     end else begin
       cmp_valid <= e1_valid & (e1_kind != KIND_PEAK);
