@@ -5,6 +5,7 @@ module pwr
   input  logic                   clk,
   input  logic                   rst,
   input  logic                   rst_core_n,
+  input  logic                   test_mode,
   input  logic                   scan_en,
   input  logic                   n_half,
   input  trp_cfg_t [NUM_TRP-1:0] trp_cfg,
@@ -20,6 +21,7 @@ module pwr
   input  logic [2:0]             tap_trp,
   output logic                   acc_done,
   input  logic                   eow_start,
+  input  logic                   win_abort,
   output logic                   eow_done,
   output logic                   cmp_valid,
   output logic [2:0]             cmp_trp,
@@ -362,7 +364,7 @@ module pwr
   assign count_end     = (eow_count == 8'hFF);
   assign eow_read      = ((eow_state == EOW_PEAK) || (eow_state == EOW_FIRST)) && (eow_count[2:0] == 3'd0);
   assign eow_read_addr = {eow_trp, eow_count[7:3]};
-  assign push_report   = (eow_state == EOW_REPORT);
+  assign push_report   = (eow_state == EOW_REPORT) & ~win_abort;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -372,6 +374,9 @@ module pwr
       eow_done     <= 1'b0;
       ref_reported <= 1'b0;
       ref_peak     <= '0;
+    end else if (win_abort) begin
+      eow_state <= EOW_IDLE;
+      eow_done  <= 1'b0;
     end else begin
       eow_done <= 1'b0;
       case (eow_state)
@@ -455,7 +460,7 @@ module pwr
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || win_abort) begin
       token_valid <= '0;
     end else begin
       token_valid <= {token_valid[1:0], token_issue};
@@ -486,7 +491,7 @@ module pwr
   logic [31:0] e1_value;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || win_abort) begin
       e1_valid <= 1'b0;
     end else begin
       e1_valid <= token_valid[2];
@@ -640,7 +645,7 @@ module pwr
 
   // tap stream to compression
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || win_abort) begin
       cmp_valid <= 1'b0;
     end else begin
       cmp_valid <= e1_valid & (e1_kind != KIND_PEAK);
@@ -653,6 +658,28 @@ module pwr
     cmp_value <= e1_value;
     cmp_has   <= (e1_kind == KIND_FIRST);
   end
+
+  // report port enable
+  // The port has its own copy of the core reset chain, because the core reset reaches the queue only from the
+  // first to third clk_core edge after the restart. rpt_valid and the pop stay low from the assertion of
+  // rst_core_n through the fourth edge after it. report_delay[0] can catch the assertion in its setup window, as
+  // the core chain's first plain stage can, and report_sync_n masks it until two edges have reloaded it.
+  logic       report_sync_n;
+  logic [1:0] report_delay;
+  logic       report_open;
+
+  rst_sync u_report_sync (
+    .clk       (clk),
+    .rst_n_in  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_n_out (report_sync_n)
+  );
+
+  always_ff @(posedge clk) begin
+    report_delay <= {report_delay[0], report_sync_n};
+  end
+
+  assign report_open = report_sync_n & (&report_delay);
 
   // report queue
   logic [63:0] report;
@@ -670,14 +697,13 @@ module pwr
     .rst       (rst),
     .push      (push_report),
     .push_data (report),
-    .pop       (rpt_ready),
+    .pop       (rpt_ready & report_open),
     .head      (rpt_data),
     .nonempty  (queue_nonempty),
     .dropped   (queue_dropped)
   );
 
-  // rpt_valid drops with the raw reset because clk_core stops during a core reset
-  assign rpt_valid = queue_nonempty & rst_core_n;
+  assign rpt_valid = queue_nonempty & report_open;
 
   // dropped reports
   always_ff @(posedge clk) begin
