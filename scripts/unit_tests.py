@@ -17,6 +17,7 @@ BENCHES = [
     ("ifft", None),
     ("re_buf", None),
     ("ctx", "ctx_vectors.py"),
+    ("window_end", None),
     ("rot", "rot_vectors.py"),
     ("pwr", "pwr_vectors.py"),
     ("cmp", "cmp_vectors.py"),
