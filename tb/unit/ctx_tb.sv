@@ -595,6 +595,7 @@ module ctx_tb;
   endtask
 
   int window_count_expected = 0;
+  int order_errors = 0;
   int overrun_toggles = 0;
   int abort_toggles = 0;
   logic last_overrun = 1'b0;
@@ -608,6 +609,9 @@ module ctx_tb;
     end
     if (!rst && ev_clk_abort != last_clk_abort) begin
       abort_toggles++;
+    end
+    if (!rst && order_error) begin
+      order_errors++;
     end
   end
 
@@ -673,6 +677,22 @@ module ctx_tb;
     send_symbol(30, 1'b0, 2);
     wait_window_end();
     check_window_end("count");
+
+    $display("ctx_tb: ending re_sos followed at once by a lower index and another re_sos");
+    pulse_start();
+    for (int s = 0; s < 3; s++) begin
+      next_symbol(60);
+    end
+    drain_jobs();
+    send_re(1500, 1'b1, 1'b0);
+    queue_jobs(2);
+    send_re(200, 1'b0, 1'b0);
+    send_re(3, 1'b1, 1'b0);
+    for (int k = 4; k < 300; k++) begin
+      send_re(k, 1'b0, 1'b0);
+    end
+    wait_window_end();
+    check_window_end("count, no gap");
 
     $display("ctx_tb: symbol count reached by the one-symbol timer");
     win_cfg.sym_count = 8'd2;
@@ -816,6 +836,9 @@ module ctx_tb;
     if (eow_count != window_count_expected || win_end_count != window_count_expected) begin
       fail($sformatf("%0d eow_start and %0d win_end for %0d windows", eow_count, win_end_count,
                      window_count_expected));
+    end
+    if (order_errors != 0) begin
+      fail($sformatf("order_error pulsed %0d times", order_errors));
     end
     if (profiles_done < 30 || comb_res < 20000) begin
       fail($sformatf("only %0d profiles and %0d comb REs checked", profiles_done, comb_res));
