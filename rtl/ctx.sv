@@ -48,7 +48,7 @@ module ctx
   typedef enum logic [2:0] {
     W_IDLE,
     W_RUN,
-    W_DRAIN,
+    W_CLOSE,
     W_FINISH,
     W_EOW
   } win_state_t;
@@ -93,7 +93,6 @@ module ctx
   logic       count_end;
   logic       boundary;
   logic       final_boundary;
-  logic [1:0] drain_left;
 
   assign abort_window = clk_sel_changed & (win_state != W_IDLE);
   assign count_end    = (win_cfg.sym_count != 8'd0) & (symbol_count == win_cfg.sym_count);
@@ -106,9 +105,9 @@ module ctx
         boundary       = sos_seen;
         final_boundary = sos_seen & (count_end | cmd_end | timer_done);
       end
-      W_DRAIN: begin
-        boundary       = sos_seen | (drain_left == 2'd0);
-        final_boundary = boundary;
+      W_CLOSE: begin
+        boundary       = 1'b1;
+        final_boundary = 1'b1;
       end
       default: begin
       end
@@ -182,7 +181,6 @@ module ctx
       capture_slot   <= '0;
       timer_on       <= 1'b0;
       timer          <= '0;
-      drain_left     <= '0;
     end else begin
       win_start  <= 1'b0;
       win_end    <= 1'b0;
@@ -237,22 +235,16 @@ module ctx
                 timer    <= n_half ? 16'd21919 : 16'd43839;
               end
             end else if (cmd_end || timer_done) begin
-              win_state  <= W_DRAIN;
+              win_state  <= W_CLOSE;
               capture_en <= 1'b0;
               timer_on   <= 1'b0;
-              drain_left <= 2'd1;
             end
           end
 
-          // REs accepted before capture_en fell may still carry a re_sos
-          W_DRAIN: begin
-            drain_left <= drain_left - 2'd1;
-            if (sos_seen) begin
-              win_state <= W_FINISH;
-            end else if (drain_left == 2'd0) begin
-              win_state  <= W_FINISH;
-              close_half <= 1'b1;
-            end
+          // close the half being written
+          W_CLOSE: begin
+            win_state  <= W_FINISH;
+            close_half <= 1'b1;
           end
 
           W_FINISH: begin

@@ -58,6 +58,12 @@ module re_buf (
   assign out_of_order = take & ~port_sos & in_symbol & ~above_last;
   assign new_word     = port_sos | (port_index[11:3] != last_index[11:3]);
 
+  // Pass a re_sos to the window in the cycle that takes it, so that an ending
+  // re_sos drops capture_en before the next RE. rst_core_n is left out to
+  // keep the asynchronous port off the window's state, which the core reset
+  // that follows clears.
+  assign sos_seen = port_valid & capture_en & port_sos;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       in_symbol   <= 1'b0;
@@ -120,9 +126,7 @@ module re_buf (
     if (rst) begin
       stage_valid <= 1'b0;
       write_half  <= 1'b0;
-      sos_seen    <= 1'b0;
     end else begin
-      sos_seen <= item_valid & item_sos;
       if (item_valid) begin
         stage_valid <= 1'b1;
       end else if (item_close) begin
