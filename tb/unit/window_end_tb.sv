@@ -25,7 +25,6 @@ module window_end_tb;
   localparam int ST_CLK_ABORT     = 12;
 
   localparam logic [31:0] STICKY_MASK = 32'h0000_FF00;
-  localparam int          SYMBOL_CYCLES = 43840;
 
   // clocks
   logic clk_hi = 1'b0;
@@ -140,12 +139,20 @@ module window_end_tb;
     .test_mode     (1'b0)
   );
 
-  // The bench runs at full rate, so clk_hi times the RE and report ports. Reports are taken at the falling edge
-  // before the rising edge that accepts them.
+  // The bench follows the rate that it has selected, between windows only. Reports are taken at the falling
+  // edge before the rising edge that accepts them.
+  bit          half = 1'b0;
+  logic        core_clk;
   longint      core_cycle = 0;
   logic [63:0] reports [$];
 
-  always @(negedge clk_hi) begin
+  assign core_clk = half ? clk_lo : clk_hi;
+
+  function automatic int symbol_cycles();
+    return half ? 21920 : 43840;
+  endfunction
+
+  always @(negedge core_clk) begin
     core_cycle++;
     if (rpt_valid === 1'b1) begin
       reports.push_back(rpt_data);
@@ -286,7 +293,7 @@ module window_end_tb;
     end
   endtask
 
-  // RE port, driven at the falling edge of clk_hi
+  // RE port, driven at the falling edge of clk_core
   function automatic logic [31:0] re_value(int index, int salt);
     logic [31:0] mixed;
     mixed = 32'(index) * 32'h9E37_79B1 ^ 32'(salt) * 32'h85EB_CA77;
@@ -297,7 +304,7 @@ module window_end_tb;
   endfunction
 
   task automatic send_re(bit sos, int index, int salt);
-    @(negedge clk_hi);
+    @(negedge core_clk);
     re_valid = 1'b1;
     re_sos   = sos;
     re_index = 12'(index);
@@ -306,7 +313,7 @@ module window_end_tb;
 
   task automatic idle_re(longint cycles);
     repeat (cycles) begin
-      @(negedge clk_hi);
+      @(negedge core_clk);
       re_valid = 1'b0;
       re_sos   = 1'b0;
       re_index = '0;
@@ -378,7 +385,7 @@ module window_end_tb;
   task automatic finish_window(string name, output result_t result);
     logic [31:0] value;
     wait_status(ST_WINDOW_DONE, 1'b1, 200000, name);
-    repeat (64) @(negedge clk_hi);
+    repeat (64) @(negedge core_clk);
     read_reg(REG_STATUS, result.status);
     result.reports = reports;
     reports.delete();
@@ -469,6 +476,13 @@ module window_end_tb;
     end
   endtask
 
+  task automatic switch_rate(bit to_half);
+    clk_sel = to_half;
+    wait_status(ST_CLK_LO_ACTIVE, to_half, 2000, "rate switch");
+    wait_status(ST_CORE_READY, 1'b1, 2000, "core ready after the rate switch");
+    half = to_half;
+  endtask
+
   // stop a run that hangs
   initial begin
     #5ms;
@@ -526,7 +540,7 @@ module window_end_tb;
     note("A after the one-symbol time: the same REs once the window has ended");
     start_window(8'b0000_0001, 1);
     send_symbol(100, 1298, 2, 1);
-    idle_re(sos_cycle + SYMBOL_CYCLES + 20 - core_cycle);
+    idle_re(sos_cycle + symbol_cycles() + 20 - core_cycle);
     send_tail_a();
     finish_window("A after the symbol time", result);
     judge("A after the symbol time", result, reference_a);
@@ -565,10 +579,10 @@ module window_end_tb;
       string name;
       name = $sformatf("B at the symbol time %s%0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
       note($sformatf("%s: ending re_sos %0d cycles after the S-th, the next one in the following cycle", name,
-                     SYMBOL_CYCLES + offset));
+                     symbol_cycles() + offset));
       start_window(8'b0000_0011, 1);
       send_symbol(100, 1299, 1, 1);
-      idle_re(sos_cycle + SYMBOL_CYCLES + offset - core_cycle - 1);
+      idle_re(sos_cycle + symbol_cycles() + offset - core_cycle - 1);
       send_tail_b(0);
       finish_window(name, result);
       judge(name, result, reference_b);
@@ -584,10 +598,10 @@ module window_end_tb;
       start_window(8'b0000_0011, 1);
       send_symbol(100, 1299, 1, 1);
       send_tail_b(0);
-      repeat (3000) @(negedge clk_hi);
-      clk_sel = 1'b1;
+      repeat (3000) @(negedge core_clk);
+      switch_rate(1'b1);
       wait_status(ST_CLK_ABORT, 1'b1, 2000, "abort");
-      repeat (20000) @(negedge clk_hi);
+      repeat (10000) @(negedge core_clk);
       read_reg(REG_STATUS, status);
       note($sformatf("abort: STATUS %08h, %0d reports", status, reports.size()));
       if (status[ST_WINDOW_ACTIVE] || status[ST_WINDOW_DONE] || !status[ST_CLK_LO_ACTIVE]) begin
@@ -602,9 +616,7 @@ module window_end_tb;
         fail($sformatf("abort: WINDOW_COUNT %0d, expected %0d", value[15:0], windows_done));
       end
       reports.delete();
-      clk_sel = 1'b0;
-      wait_status(ST_CLK_LO_ACTIVE, 1'b0, 2000, "back to full rate");
-      wait_status(ST_CORE_READY, 1'b1, 2000, "core ready at full rate");
+      switch_rate(1'b0);
       if (errors == errors_before) begin
         cases_passed++;
         note("abort: pass");
@@ -621,7 +633,51 @@ module window_end_tb;
     finish_window("B, gap 0 after the abort", result);
     judge("B, gap 0 after the abort", result, reference_b);
 
-    $display("window_end_tb: %0d cycles of clk_hi, %0d windows, %0d errors", core_cycle, windows_done, errors);
+    // the same ends at half rate
+    switch_rate(1'b1);
+    note("A at half rate, reference");
+    start_window(8'b0000_0001, 1);
+    send_symbol(100, 1298, 2, 1);
+    send_re(1'b1, 1500, 2);
+    idle_re(1);
+    finish_window("A at half rate, reference", reference_a);
+    check_reference("A at half rate, reference", reference_a, 1);
+
+    note("A at half rate: REs right after the ending re_sos");
+    start_window(8'b0000_0001, 1);
+    send_symbol(100, 1298, 2, 1);
+    send_tail_a();
+    finish_window("A at half rate", result);
+    judge("A at half rate", result, reference_a);
+
+    note("B at half rate, reference");
+    start_window(8'b0000_0011, 1);
+    send_symbol(100, 1299, 1, 1);
+    send_re(1'b1, 0, 3);
+    idle_re(1);
+    finish_window("B at half rate, reference", reference_b);
+    check_reference("B at half rate, reference", reference_b, 2);
+
+    for (int gap = 0; gap <= 1; gap++) begin
+      string name;
+      name = $sformatf("B at half rate, gap %0d", gap);
+      note($sformatf("%s: next re_sos %0d idle cycles after the ending one", name, gap));
+      start_window(8'b0000_0011, 1);
+      send_symbol(100, 1299, 1, 1);
+      send_tail_b(gap);
+      finish_window(name, result);
+      judge(name, result, reference_b);
+    end
+
+    note("B at half rate at the symbol time: ending re_sos one symbol time after the S-th, the next one at once");
+    start_window(8'b0000_0011, 1);
+    send_symbol(100, 1299, 1, 1);
+    idle_re(sos_cycle + symbol_cycles() - core_cycle - 1);
+    send_tail_b(0);
+    finish_window("B at half rate at the symbol time", result);
+    judge("B at half rate at the symbol time", result, reference_b);
+
+    $display("window_end_tb: %0d cycles of clk_core, %0d windows, %0d errors", core_cycle, windows_done, errors);
     $display("window_end_tb: %0d passed, %0d failed", cases_passed, cases_failed);
     if (cases_failed != 0 || errors != 0) begin
       $fatal(1, "window_end_tb failed");
