@@ -357,6 +357,10 @@ module window_end_tb;
   // an ending re_sos on index 0 alone, then after gap idle cycles another re_sos that starts a symbol of 300 REs.
   task automatic send_tail_a();
     send_re(1'b1, 1500, 2);
+    send_low_indices();
+  endtask
+
+  task automatic send_low_indices();
     for (int k = 200; k < 300; k += 2) begin
       send_re(1'b0, k, 2);
     end
@@ -411,15 +415,15 @@ module window_end_tb;
   endfunction
 
   // compare a window with its reference run and judge the case
-  task automatic judge(string name, result_t result, result_t reference);
+  task automatic judge(string name, result_t result, result_t reference, bit order_expected = 1'b0);
     int errors_before;
     errors_before = errors;
     note($sformatf("%s: STATUS %08h, %0d reports", name, result.status, result.reports.size()));
     foreach (result.reports[i]) begin
       note($sformatf("%s: report %s", name, report_text(result.reports[i])));
     end
-    if (result.status[ST_RE_ORDER]) begin
-      fail($sformatf("%s: STATUS.RE_ORDER set", name));
+    if (result.status[ST_RE_ORDER] != order_expected) begin
+      fail($sformatf("%s: STATUS.RE_ORDER %b, expected %b", name, result.status[ST_RE_ORDER], order_expected));
     end
     if (result.status[ST_OVERRUN] || result.status[ST_CLK_ABORT]) begin
       fail($sformatf("%s: STATUS %08h has OVERRUN or CLK_ABORT set", name, result.status));
@@ -545,6 +549,20 @@ module window_end_tb;
     finish_window("A after the symbol time", result);
     judge("A after the symbol time", result, reference_a);
 
+    // An RE one symbol time after the S-th re_sos is past the end, and one a cycle earlier is still taken.
+    for (int offset = 0; offset >= -1; offset--) begin
+      string name;
+      name = $sformatf("A, lower indices from the symbol time %s", offset == 0 ? "on" : "-1 on");
+      note($sformatf("%s: REs 200, 202, ... from %0d cycles after the S-th re_sos, no re_sos", name,
+                     symbol_cycles() + offset));
+      start_window(8'b0000_0001, 1);
+      send_symbol(100, 1298, 2, 1);
+      idle_re(sos_cycle + symbol_cycles() + offset - core_cycle - 1);
+      send_low_indices();
+      finish_window(name, result);
+      judge(name, result, reference_a, offset < 0);
+    end
+
     // input B: TRPs 0 and 1, ending re_sos on index 0, the next re_sos 0, 1 or 2 idle cycles later
     note("B, reference: S = 1, ending re_sos alone");
     start_window(8'b0000_0011, 1);
@@ -649,6 +667,14 @@ module window_end_tb;
     send_tail_a();
     finish_window("A at half rate", result);
     judge("A at half rate", result, reference_a);
+
+    note("A at half rate, lower indices from the symbol time on");
+    start_window(8'b0000_0001, 1);
+    send_symbol(100, 1298, 2, 1);
+    idle_re(sos_cycle + symbol_cycles() - core_cycle - 1);
+    send_low_indices();
+    finish_window("A at half rate, lower indices from the symbol time on", result);
+    judge("A at half rate, lower indices from the symbol time on", result, reference_a);
 
     note("B at half rate, reference");
     start_window(8'b0000_0011, 1);
