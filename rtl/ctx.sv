@@ -82,6 +82,9 @@ module ctx
                      (capture_slot == 5'd19) ? 5'd0 : capture_slot + 5'd1;
 
   // one symbol time after the last counted re_sos
+  // The timer loads the symbol time less two, because it starts the cycle
+  // after the re_sos and capture_en falls the cycle after it expires. The last
+  // RE taken then comes one cycle before the symbol time is up.
   logic        timer_on;
   logic [15:0] timer;
   logic        timer_done;
@@ -232,7 +235,7 @@ module ctx
               end
               if (win_cfg.sym_count != 8'd0 && symbol_count + 8'd1 == win_cfg.sym_count) begin
                 timer_on <= 1'b1;
-                timer    <= n_half ? 16'd21919 : 16'd43839;
+                timer    <= n_half ? 16'd21918 : 16'd43838;
               end
             end else if (cmd_end || timer_done) begin
               win_state  <= W_CLOSE;
