@@ -33,7 +33,7 @@ def peak_position(w0, tau_peak, half):
 
 def corrected_period(period, residual, gain_shift):
     residual = to_signed(residual, 20)
-    return (period + ((residual << 16) >> gain_shift)) & WORD
+    return (period - ((residual << 16) >> gain_shift)) & WORD
 
 
 def delay_samples(step, n):

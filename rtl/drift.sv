@@ -358,7 +358,9 @@ module drift
     end
   end
 
-  // correction pipeline, one stage per state above; the residual holds it steady
+  // Correction pipeline, one stage per state above; the residual holds it
+  // steady. A late peak means that the estimate is too long, so the scaled
+  // residual is subtracted as its inverse plus one.
   always_ff @(posedge clk) begin
     end_position <= {1'b0, ref_w0} + {5'd0, end_peak};
     if (n_half) begin
@@ -367,7 +369,7 @@ module drift
       end_clocks <= 17'({end_position, 3'd0}) + 17'({end_position, 1'd0});
     end
     correction <= 32'(residual_wide >>> win_cfg.gain_shift);
-    low_sum    <= {1'b0, period_estimate[15:0]} + {1'b0, correction[15:0]};
+    low_sum    <= {1'b0, period_estimate[15:0]} + {1'b0, ~correction[15:0]} + 17'd1;
   end
 
   // Period estimate. The core reset is the only reset that reaches this unit,
@@ -378,7 +380,7 @@ module drift
     end else if (end_apply_meas) begin
       period_estimate <= meas_period;
     end else if (end_state == END_ADD_HIGH && end_correct) begin
-      period_estimate <= {period_estimate[31:16] + correction[31:16] + {15'd0, low_sum[16]}, low_sum[15:0]};
+      period_estimate <= {period_estimate[31:16] + ~correction[31:16] + {15'd0, low_sum[16]}, low_sum[15:0]};
     end
   end
 

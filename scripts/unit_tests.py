@@ -21,6 +21,7 @@ BENCHES = [
     ("pwr", "pwr_vectors.py"),
     ("cmp", "cmp_vectors.py"),
     ("drift", "drift_vectors.py"),
+    ("drift_rate", None),
     ("axi_regs", None),
     ("clk_ctrl", None),
 ]

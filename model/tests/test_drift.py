@@ -40,10 +40,10 @@ def test_negative_drift_wraps():
 
 
 def test_rate_correction():
-    cases = [(drift.NOMINAL_PERIOD, 30, 2, drift.NOMINAL_PERIOD + (30 << 14)),
-             (drift.NOMINAL_PERIOD, -30, 4, drift.NOMINAL_PERIOD - (30 << 12)),
-             (drift.NOMINAL_PERIOD, (1 << 20) - 1, 0, drift.NOMINAL_PERIOD - (1 << 16)),
-             (drift.NOMINAL_PERIOD, -1, 31, drift.NOMINAL_PERIOD - 1)]
+    cases = [(drift.NOMINAL_PERIOD, 30, 2, drift.NOMINAL_PERIOD - (30 << 14)),
+             (drift.NOMINAL_PERIOD, -30, 4, drift.NOMINAL_PERIOD + (30 << 12)),
+             (drift.NOMINAL_PERIOD, (1 << 20) - 1, 0, drift.NOMINAL_PERIOD + (1 << 16)),
+             (drift.NOMINAL_PERIOD, -1, 31, drift.NOMINAL_PERIOD + 1)]
     for period, residual, gain, expected in cases:
         got = drift.corrected_period(period, residual, gain)
         print(f"residual {residual} with gain shift {gain}: period {got:#010x}")
@@ -61,8 +61,8 @@ def test_predictor_validity():
     print(f"second window, measured period {unit.period:#010x}: valid {unit.valid}, drift {unit.drift:#x}")
     assert unit.valid and unit.drift == 1000 << 16
     unit.end_window(False, 2, reference_report=52, w0=1000)
-    print(f"reference moved two taps: period {unit.period:#010x}")
-    assert unit.period == drift.NOMINAL_PERIOD + (1 << 16) + ((20 << 16) >> 2)
+    print(f"reference moved two taps later: period {unit.period:#010x}")
+    assert unit.period == drift.NOMINAL_PERIOD + (1 << 16) - ((20 << 16) >> 2)
     unit.start_window(2100, restart=False, drift_enable=False)
     assert not unit.valid and unit.phase_step == 0
     unit.start_window(3100, restart=True, drift_enable=True)
@@ -92,3 +92,30 @@ def test_predicted_step_moves_peak():
     print(f"path at tap 20, predicted drift of 100 samples: peak at {fields['tau_peak']}, "
           f"valid bit {fields['prediction_valid']}")
     assert fields["tau_peak"] == 120 and fields["prediction_valid"] == 1
+
+
+def test_rate_correction_follows_sleep_clock():
+    # the reference TRP's path sits at tap 100 and arrives early by the true drift
+    unit = drift.DriftPredictor()
+    base_tap = 100
+    gap = 3
+
+    def run_window(count, true_period, measured_cycles=None):
+        unit.start_window(count, restart=count == 0, drift_enable=True)
+        true_drift = gap * (true_period - 37500) if unit.valid else 0
+        shift = drift.delay_samples(unit.phase_step, 4096) - true_drift / 10
+        peak = round(base_tap + shift)
+        unit.end_window(False, 2, reference_report=peak, w0=0, measured_cycles=measured_cycles, m=1)
+        error = unit.period / 65536 - true_period
+        print(f"sleep count {count}, true period {true_period}: peak at tap {peak}, "
+              f"period estimate {unit.period / 65536:.2f}, error {error:+.1f} clk_hi cycles")
+        return error
+
+    run_window(0, 37540, measured_cycles=2 * 37540)
+    errors = [run_window(gap * window, 37540) for window in (1, 2)]
+    assert errors == [0.0, 0.0]
+    errors = [unit.period / 65536 - 37580]
+    errors += [run_window(gap * window, 37580) for window in (3, 4, 5)]
+    print(f"error after the sleep clock slowed: {errors}")
+    assert errors[:2] == [-40.0, -10.0]
+    assert all(errors[0] < error < 0 for error in errors[1:])

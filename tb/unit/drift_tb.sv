@@ -192,7 +192,7 @@ module drift_tb;
       position = (longint'(w0) + longint'(peak)) * (half ? 20 : 10);
       if (ref_valid && ref_position_known) begin
         residual = signed_bits(position - ref_position, 20);
-        ref_period = (ref_period + ((residual <<< 16) >>> gain)) & 64'hFFFF_FFFF;
+        ref_period = (ref_period - ((residual <<< 16) >>> gain)) & 64'hFFFF_FFFF;
       end
       ref_position = position;
       ref_position_known = 1;
