@@ -71,11 +71,16 @@ module drift
     .q   (restart_sync)
   );
 
-  // sleep count and its changes
+  // Sleep count and restart flag, in step one stage after their synchronisers.
+  // The count takes a value only when two samples agree, so it never holds a
+  // mix of the bits that the counter's reset clears at one edge.
   logic [23:0] gray_last;
   logic [23:0] sleep_count;
   logic        sleep_tick;
   logic [23:0] gray_binary;
+  logic        restart_last;
+  logic        restart_now;
+  logic        count_cleared;
 
   always_comb begin
     for (int i = 0; i < 24; i++) begin
@@ -85,15 +90,26 @@ module drift
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      gray_last   <= '0;
-      sleep_count <= '0;
-      sleep_tick  <= 1'b0;
+      gray_last    <= '0;
+      sleep_count  <= '0;
+      sleep_tick   <= 1'b0;
+      restart_last <= 1'b0;
+      restart_now  <= 1'b0;
     end else begin
-      gray_last   <= gray_sync;
-      sleep_count <= gray_binary;
-      sleep_tick  <= (gray_sync != gray_last);
+      gray_last    <= gray_sync;
+      restart_last <= restart_sync;
+      restart_now  <= restart_last;
+      sleep_tick   <= 1'b0;
+      if (gray_sync == gray_last) begin
+        sleep_count <= gray_binary;
+        sleep_tick  <= (gray_binary != sleep_count);
+      end
     end
   end
+
+  // A zero count while the restart is pending is the sleep reset's, which
+  // holds the counter until its fifth edge after the release.
+  assign count_cleared = restart_now & (sleep_count == 24'd0);
 
   // window start bookkeeping
   logic [23:0] start_count;
@@ -108,7 +124,7 @@ module drift
   // The clear request stays high until the flag is seen low and then returns
   // to 0, so a core reset in between cannot clear a later restart. While it is
   // high the flag is not counted again.
-  assign restart_seen  = restart_sync & ~restart_clear;
+  assign restart_seen  = restart_now & ~restart_clear;
   assign prediction_ok = start_known & measured & win_cfg.drift_en & ~restart_seen;
 
   always_ff @(posedge clk) begin
@@ -125,13 +141,16 @@ module drift
         start_known <= 1'b1;
         pred_valid  <= prediction_ok;
         sleep_delta <= sleep_count - start_count;
+      end else if (restart_clear && count_cleared) begin
+        // a start ahead of the counter's reset takes the restarted value
+        start_count <= '0;
       end
       if (win_start && restart_seen) begin
         ev_sleep_restart <= ~ev_sleep_restart;
         restart_clear    <= 1'b1;
         measured         <= 1'b0;
       end else begin
-        if (restart_clear && !restart_sync) begin
+        if (restart_clear && !restart_now) begin
           restart_clear <= 1'b0;
         end
         if (end_apply_meas) begin
@@ -255,12 +274,14 @@ module drift
     end else begin
       case (meas_state)
         MEAS_WAIT: begin
-          if (sleep_tick) begin
+          if (sleep_tick && !count_cleared) begin
             meas_state <= MEAS_COUNT;
           end
         end
         MEAS_COUNT: begin
-          if (sleep_tick && meas_last) begin
+          if (count_cleared) begin
+            meas_state <= MEAS_WAIT;
+          end else if (sleep_tick && meas_last) begin
             meas_state <= MEAS_SCALE;
           end
         end

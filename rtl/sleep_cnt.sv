@@ -26,14 +26,14 @@ module sleep_cnt (
     end
   end
 
-  // The reset input also forces both outputs directly, because a window may
-  // start before the synchronised reset reaches the flip-flops three
-  // clk_sleep edges later. Both fall back to their flip-flops at a clk_sleep
-  // edge, without a glitch.
+  // The reset input raises the restart flag at once, because a window may
+  // start before the synchronised reset reaches the flip-flops three clk_sleep
+  // edges later. The Gray count comes straight from its flip-flops, so it
+  // changes only at clk_sleep edges.
   logic hold;
 
   assign hold    = rst | ~rst_n_in;
-  assign gray    = hold ? 24'd0 : gray_count;
+  assign gray    = gray_count;
   assign restart = hold | restart_flag;
 
   // clear request from the core

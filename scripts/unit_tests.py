@@ -22,6 +22,7 @@ BENCHES = [
     ("cmp", "cmp_vectors.py"),
     ("drift", "drift_vectors.py"),
     ("drift_rate", None),
+    ("sleep_crossing", None),
     ("axi_regs", None),
     ("clk_ctrl", None),
 ]

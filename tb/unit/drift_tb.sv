@@ -130,7 +130,14 @@ module drift_tb;
     seen_1    <= sleep_gray;
     seen_2    <= seen_1;
     seen_last <= seen_2;
-    if (tick_record && seen_2 !== seen_last) tick_cycles.push_back(core_cycle);
+    if (tick_record && seen_2 !== seen_last) begin
+      // the sleep reset's clear to zero restarts the measurement
+      if (seen_2 === 24'd0 && sleep_restart) begin
+        tick_cycles.delete();
+      end else begin
+        tick_cycles.push_back(core_cycle);
+      end
+    end
   end
 
   // reference predictor
@@ -222,6 +229,9 @@ module drift_tb;
     end
     count = longint'(gray_to_binary(sleep_gray));
     restart = sleep_was_reset;
+
+    // a start during the sleep reset takes the restarted counter's value
+    if (restart && sleep_rst) count = 0;
     sleep_was_reset = 0;
     model_start(count, restart, drift_en);
     if (restart) ref_restart_toggles++;
@@ -356,7 +366,7 @@ module drift_tb;
     repeat (10) @(negedge clk);
     check(period === 32'h927C_0000, "period not at its reset value");
     check(pred_valid === 1'b0 && phase_step === '0, "prediction not clear after reset");
-    check(sleep_restart === 1'b1 && sleep_gray === '0, "sleep outputs not forced while the sleep domain is in reset");
+    check(sleep_restart === 1'b1 && sleep_gray === '0, "sleep outputs not at their reset values while the sleep domain is in reset");
 
     $display("window 0: started while the sleep domain is still in reset");
     fork
