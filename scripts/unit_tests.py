@@ -22,6 +22,8 @@ BENCHES = [
     ("pwr", "pwr_vectors.py"),
     ("cmp", "cmp_vectors.py"),
     ("drift", "drift_vectors.py"),
+    ("drift_rate", None),
+    ("sleep_crossing", None),
     ("axi_regs", None),
     ("clk_ctrl", None),
     ("core_reset", None),
