@@ -54,6 +54,7 @@ module axi_regs
   logic                   answer;
   logic [2:0]             answer_ok;
   logic [31:0]            answer_data;
+  logic                   answer_due;
   logic                   status_request;
   core_status_t           status_held;
   logic                   status_ack;
@@ -95,6 +96,7 @@ module axi_regs
     .answer          (answer),
     .answer_ok       (answer_ok),
     .answer_data     (answer_data),
+    .answer_due      (answer_due),
     .status_request  (status_request),
     .status_held     (status_held),
     .status_ack      (status_ack),
@@ -119,6 +121,7 @@ module axi_regs
     .answer          (answer),
     .answer_ok       (answer_ok),
     .answer_data     (answer_data),
+    .answer_due      (answer_due),
     .status_request  (status_request),
     .status_held     (status_held),
     .status_ack      (status_ack),

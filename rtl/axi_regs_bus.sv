@@ -39,6 +39,7 @@ module axi_regs_bus
   input  logic                   answer,
   input  logic [2:0]             answer_ok,
   input  logic [31:0]            answer_data,
+  input  logic                   answer_due,
 
   input  logic                   status_request,
   input  core_status_t           status_held,
@@ -78,11 +79,12 @@ module axi_regs_bus
   logic core_down;
   logic link_rst;
   logic answer_seen;
+  logic due_seen;
   logic status_seen;
   logic activity_seen;
   logic lo_active_seen;
 
-  rst_sync u_core_sync (
+  rst_sync #(.STAGES(2)) u_core_sync (
     .clk       (aclk),
     .rst_n_in  (rst_core_n),
     .test_mode (test_mode),
@@ -92,11 +94,20 @@ module axi_regs_bus
   assign core_down = ~core_sync_n;
   assign link_rst  = axi_rst | core_down | cancel;
 
+  // The answer and its verdict are followed through a link reset, because a
+  // command can act after the reset has withdrawn its request.
   sync_bits u_answer_sync (
     .clk (aclk),
-    .rst (link_rst),
+    .rst (axi_rst),
     .d   (answer),
     .q   (answer_seen)
+  );
+
+  sync_bits u_due_sync (
+    .clk (aclk),
+    .rst (axi_rst),
+    .d   (answer_due),
+    .q   (due_seen)
   );
 
   sync_bits u_status_sync (
@@ -115,7 +126,7 @@ module axi_regs_bus
 
   sync_bits u_lo_active_sync (
     .clk (aclk),
-    .rst (axi_rst),
+    .rst (1'b0),
     .d   (clk_lo_active),
     .q   (lo_active_seen)
   );
@@ -289,8 +300,9 @@ module axi_regs_bus
     end
   end
 
+  // The copy follows the core, so only a core reset clears it.
   always_ff @(posedge aclk) begin
-    if (axi_rst) begin
+    if (core_down) begin
       status_copy                    <= '0;
       status_copy.prediction_invalid <= 1'b1;
       status_copy.period             <= PERIOD_RESET;
@@ -420,13 +432,32 @@ module axi_regs_bus
   logic grant_read;
   logic link_answered;
   logic write_refused;
+  logic write_verdict;
+  logic [3:0] lost_count;
+  logic lost_done;
 
   assign link_warm_done = (link_warm == 2'd3);
-  assign link_free      = ~request & ~answer_seen & link_warm_done & link_fresh & core_ready;
+  assign link_free      = ~request & ~answer_seen & ~due_seen & link_warm_done & link_fresh & core_ready;
   assign grant_write    = link_free & (write_step == STEP_WANT);
   assign grant_read     = link_free & (read_step == STEP_WANT) & ~grant_write;
   assign link_answered  = request & answer_seen;
   assign write_refused  = |(request_cmd & ~answer_ok);
+  assign write_verdict  = (write_step == STEP_CORE) &
+                          (answer_seen | (~core_ready & lost_done & due_seen & cancel & ~core_down));
+
+  // After the link is lost with a command in the core, wait until an answer
+  // raised before the core saw the withdrawn request has crossed.
+  localparam logic [3:0] LOST_WAIT = 4'd8;
+
+  assign lost_done = (lost_count == LOST_WAIT);
+
+  always_ff @(posedge aclk) begin
+    if (axi_rst | core_ready | (write_step != STEP_CORE)) begin
+      lost_count <= '0;
+    end else if (!lost_done) begin
+      lost_count <= lost_count + 4'd1;
+    end
+  end
 
   // wait until the answer synchroniser holds samples taken after a reset
   always_ff @(posedge aclk) begin
@@ -523,12 +554,14 @@ module axi_regs_bus
           write_step_next = STEP_CORE;
         end
       end
+      // A verdict decides whenever one has crossed. With clk_core stopped
+      // in the edges before its answer, the command acts at the restart.
       default: begin
-        if (link_answered) begin
+        if (write_verdict) begin
           write_step_next = STEP_IDLE;
           write_respond   = 1'b1;
           write_resp_next = write_refused ? RESP_SLVERR : RESP_OKAY;
-        end else if (!core_ready) begin
+        end else if (!core_ready && lost_done) begin
           write_step_next = STEP_IDLE;
           write_respond   = 1'b1;
           write_resp_next = RESP_SLVERR;
@@ -586,14 +619,14 @@ module axi_regs_bus
         end
       end
       default: begin
-        if (link_answered) begin
-          read_step_next = STEP_IDLE;
-          read_respond   = 1'b1;
-          read_data_next = answer_data;
-        end else if (!core_ready) begin
+        if (!core_ready) begin
           read_step_next = STEP_IDLE;
           read_respond   = 1'b1;
           read_resp_next = RESP_SLVERR;
+        end else if (link_answered) begin
+          read_step_next = STEP_IDLE;
+          read_respond   = 1'b1;
+          read_data_next = answer_data;
         end
       end
     endcase
@@ -688,7 +721,7 @@ module axi_regs_bus
   always_comb begin
     sticky_set    = '0;
     sticky_set[0] = event_flip[0];
-    sticky_set[1] = link_answered & (write_step == STEP_CORE) & request_cmd[0] & ~answer_ok[0];
+    sticky_set[1] = write_verdict & request_cmd[0] & ~answer_ok[0];
     sticky_set[2] = event_flip[1];
     sticky_set[3] = event_flip[2];
     sticky_set[4] = event_flip[3];

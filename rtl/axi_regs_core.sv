@@ -19,6 +19,7 @@ module axi_regs_core
   output logic                   answer,
   output logic [2:0]             answer_ok,
   output logic [31:0]            answer_data,
+  output logic                   answer_due,
 
   output logic                   status_request,
   output core_status_t           status_held,
@@ -43,12 +44,10 @@ module axi_regs_core
     STATE_IDLE,
     STATE_COMMIT,
     STATE_CHECK,
-    STATE_LOAD,
     STATE_START,
-    STATE_SETTLE,
-    STATE_END,
+    STATE_DUE,
+    STATE_LAST,
     STATE_ANSWER,
-    STATE_HOLD,
     STATE_PS_ISSUE,
     STATE_PS_WAIT
   } state_t;
@@ -59,23 +58,21 @@ module axi_regs_core
   logic run_n;
   logic link_rst;
 
-  rst_sync u_core_sync (
+  rst_sync #(.STAGES(2)) u_core_sync (
     .clk       (clk),
     .rst_n_in  (rst_core_n),
     .test_mode (test_mode),
     .rst_n_out (core_alive_n)
   );
 
-  rst_sync u_axi_sync (
+  rst_sync #(.STAGES(2)) u_axi_sync (
     .clk       (clk),
     .rst_n_in  (aresetn),
     .test_mode (test_mode),
     .rst_n_out (axi_alive_n)
   );
 
-  // The cancel acts while clk_core is stopped, through the asynchronous
-  // assertion of this synchroniser, so nothing left over runs at the restart.
-  rst_sync u_run_sync (
+  rst_sync #(.STAGES(2)) u_run_sync (
     .clk       (clk),
     .rst_n_in  (~cancel),
     .test_mode (test_mode),
@@ -199,22 +196,20 @@ module axi_regs_core
   end
 
   // command and read sequencer
-  state_t                 state;
-  logic [2:0]             op_cmd;
-  logic [7:0]             op_ps_addr;
-  logic [1:0]             op_ps_word;
-  logic [1:0]             accepted;
-  logic                   end_taken;
-  logic                   started;
-  logic                   settle_count;
-  logic                   committed;
-  logic                   load_pending;
-  logic                   start_pending;
-  logic                   end_pending;
-  logic                   check_start;
-  logic                   check_done;
-  logic                   check_pass;
-  logic                   ps_busy;
+  state_t      state;
+  logic [2:0]  op_cmd;
+  logic [7:0]  op_ps_addr;
+  logic [1:0]  op_ps_word;
+  logic        commit_ok;
+  logic        start_ok;
+  logic        end_ok;
+  logic        committed;
+  logic        check_start;
+  logic        check_done;
+  logic        check_pass;
+  logic        ps_busy;
+  logic        answer_raise;
+  logic [1:0]  answer_hold;
 
   // take the request's fields
   always_ff @(posedge clk) begin
@@ -229,30 +224,31 @@ module axi_regs_core
     end
   end
 
+  // Verdicts, in the order COMMIT, START, END
+  assign start_ok = op_cmd[1] & ~win_active & (committed | commit_ok);
+  assign end_ok   = op_cmd[2] & (win_active | start_ok);
+
+  // A command acts only at the edge that raises its answer, so a stop of
+  // clk_core cannot split the two. The verdict and answer_due are set two
+  // edges earlier, because after a restart the core still takes two edges
+  // before the withdrawn request and the cancel reach it. A command stopped
+  // with answer_due high therefore acts at the restart, and the AXI side
+  // answers it from the verdict.
+  assign answer_raise = (state == STATE_LAST) & request_seen & ~link_rst;
+
   always_ff @(posedge clk) begin
     if (link_rst) begin
-      state         <= STATE_IDLE;
-      accepted      <= '0;
-      started       <= 1'b0;
-      settle_count  <= 1'b0;
-      load_pending  <= 1'b0;
-      start_pending <= 1'b0;
-      end_pending   <= 1'b0;
-      check_start   <= 1'b0;
-      answer        <= 1'b0;
-      answer_ok     <= '0;
-      answer_data   <= '0;
+      state       <= STATE_IDLE;
+      commit_ok   <= 1'b0;
+      check_start <= 1'b0;
+      answer_due  <= 1'b0;
     end else begin
-      load_pending  <= 1'b0;
-      start_pending <= 1'b0;
-      end_pending   <= 1'b0;
-      check_start   <= 1'b0;
+      check_start <= 1'b0;
       case (state)
         STATE_IDLE: begin
           if (request_seen && !answer) begin
-            accepted <= '0;
-            started  <= 1'b0;
-            state    <= request_ps ? STATE_PS_ISSUE : STATE_COMMIT;
+            commit_ok <= 1'b0;
+            state     <= request_ps ? STATE_PS_ISSUE : STATE_COMMIT;
           end
         end
         STATE_COMMIT: begin
@@ -265,52 +261,24 @@ module axi_regs_core
         end
         STATE_CHECK: begin
           if (check_done) begin
-            if (check_pass) begin
-              load_pending <= 1'b1;
-              accepted[0]  <= 1'b1;
-              state        <= STATE_LOAD;
-            end else begin
-              state <= STATE_START;
-            end
+            commit_ok <= check_pass;
+            state     <= STATE_START;
           end
-        end
-        STATE_LOAD: begin
-          state <= STATE_START;
         end
         STATE_START: begin
-          if (op_cmd[1] && !win_active && committed) begin
-            start_pending <= 1'b1;
-            accepted[1]   <= 1'b1;
-            started       <= 1'b1;
-            settle_count  <= 1'b0;
-            state         <= STATE_SETTLE;
-          end else begin
-            state <= STATE_END;
-          end
+          answer_ok  <= {end_ok, start_ok, commit_ok};
+          answer_due <= 1'b1;
+          state      <= STATE_DUE;
         end
-        // give ctx two cycles to raise win_active before END is weighed
-        STATE_SETTLE: begin
-          settle_count <= 1'b1;
-          if (settle_count) begin
-            state <= STATE_END;
-          end
+        STATE_DUE: begin
+          state <= STATE_LAST;
         end
-        STATE_END: begin
-          end_pending <= end_taken;
-          answer      <= 1'b1;
-          answer_ok   <= {end_taken, accepted};
-          state       <= STATE_HOLD;
+        STATE_LAST: begin
+          answer_due <= 1'b0;
+          state      <= STATE_IDLE;
         end
         STATE_ANSWER: begin
-          answer    <= 1'b1;
-          answer_ok <= '0;
-          state     <= STATE_HOLD;
-        end
-        STATE_HOLD: begin
-          if (!request_seen) begin
-            answer <= 1'b0;
-            state  <= STATE_IDLE;
-          end
+          state <= STATE_IDLE;
         end
         STATE_PS_ISSUE: begin
           if (!ps_busy) begin
@@ -330,12 +298,49 @@ module axi_regs_core
     end
   end
 
-  assign end_taken = op_cmd[2] & (win_active | started);
+  // Hold the answer until the request falls, and for four edges at least, so
+  // that aclk sees it even when the request was withdrawn just before.
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      answer      <= 1'b0;
+      answer_hold <= '0;
+    end else if (answer_raise || (state == STATE_ANSWER && request_seen && !link_rst)) begin
+      answer      <= 1'b1;
+      answer_hold <= '0;
+    end else if (answer) begin
+      if (answer_hold != 2'd3) begin
+        answer_hold <= answer_hold + 2'd1;
+      end else if (!request_seen) begin
+        answer <= 1'b0;
+      end
+    end
+  end
 
-  // Loads and pulses decided before a clock stop must not act at the restart,
-  // because aclk has already answered them with SLVERR.
-  assign cmd_start = start_pending & run_n;
-  assign cmd_end   = end_pending & run_n;
+  // The working set loads at the answer edge, ctx takes START one edge later
+  // from the new set, and END one edge after that, when the window is
+  // running. The pulses are kept from the link resets, because the answer
+  // that promises them may already be crossing.
+  logic config_load;
+  logic start_pending;
+  logic end_next;
+  logic end_pending;
+
+  assign config_load = answer_raise & answer_ok[0];
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      start_pending <= 1'b0;
+      end_next      <= 1'b0;
+      end_pending   <= 1'b0;
+    end else begin
+      start_pending <= answer_raise & answer_ok[1];
+      end_next      <= answer_raise & answer_ok[2];
+      end_pending   <= end_next;
+    end
+  end
+
+  assign cmd_start = start_pending;
+  assign cmd_end   = end_pending;
 
   axi_regs_check u_check (
     .clk   (clk),
@@ -349,10 +354,7 @@ module axi_regs_core
 
   // Load the working set from the holding registers, which aclk keeps
   // still until the answer; the working set is kept through every reset.
-  logic config_load;
   logic config_clk;
-
-  assign config_load = load_pending & run_n;
 
   clk_gate u_config_gate (
     .clk     (clk),

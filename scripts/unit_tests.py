@@ -22,6 +22,8 @@ BENCHES = [
     ("cmp", "cmp_vectors.py"),
     ("drift", "drift_vectors.py"),
     ("axi_regs", None),
+    ("link_reset", None),
+    ("link_block", None),
     ("clk_ctrl", None),
 ]
 

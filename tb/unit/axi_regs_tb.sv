@@ -273,7 +273,7 @@ module axi_regs_tb;
   int working_set_loads = 0;
 
   always @(posedge clk_core) begin
-    if (dut.u_core.load_pending === 1'b1 && dut.u_core.run_n === 1'b1) working_set_loads++;
+    if (dut.u_core.config_load === 1'b1) working_set_loads++;
   end
 
   // edge counter of aclk
@@ -1263,11 +1263,12 @@ module axi_regs_tb;
       fork
         axi_write_timed(ADDR_CMD, 32'd3, 4'hF, 0, 0, response, accept_write, answer_cycles);
         begin
-          // stop right after the edge that decides a load or a start, or at random
+          // stop right after the edge that holds the verdict, after the
+          // edge that acts on it, or at random
           if (round % 4 == 0) begin
             @(posedge clk_core);
             #(1.0);
-            while (dut.u_core.load_pending !== 1'b1) begin
+            while (dut.u_core.answer_due !== 1'b1) begin
               @(posedge clk_core);
               #(1.0);
             end
@@ -1343,7 +1344,7 @@ module axi_regs_tb;
         begin
           @(posedge clk_core);
           #(1.0);
-          while (dut.u_core.load_pending !== 1'b1) begin
+          while (dut.u_core.config_load !== 1'b1) begin
             @(posedge clk_core);
             #(1.0);
           end

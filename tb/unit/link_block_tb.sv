@@ -1,0 +1,496 @@
+// Register link races at the block's ports
+`timescale 1ps / 1fs
+
+module link_block_tb;
+
+  localparam real HI_PERIOD    = 813.802;
+  localparam real LO_PERIOD    = 1627.604;
+  localparam real AXI_PERIOD   = 1627.604;
+  localparam real SLEEP_PERIOD = 30517578.0;
+
+  localparam logic [1:0] OKAY   = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  localparam logic [11:0] ADDR_CMD          = 12'h004;
+  localparam logic [11:0] ADDR_STATUS       = 12'h008;
+  localparam logic [11:0] ADDR_STATUS_CLR   = 12'h00C;
+  localparam logic [11:0] ADDR_WINDOW_CFG   = 12'h010;
+  localparam logic [11:0] ADDR_PS_REGION    = 12'h018;
+  localparam logic [11:0] ADDR_REPORT_DROPS = 12'h01C;
+  localparam logic [11:0] ADDR_WINDOW_COUNT = 12'h020;
+  localparam logic [11:0] ADDR_PERIOD       = 12'h024;
+  localparam logic [11:0] ADDR_PHASE_STEP   = 12'h028;
+  localparam logic [11:0] ADDR_DRIFT        = 12'h02C;
+  localparam logic [11:0] ADDR_MAX_PROFILE  = 12'h030;
+
+  localparam logic [31:0] CMD_COMMIT = 32'd1;
+  localparam logic [31:0] CMD_START  = 32'd2;
+  localparam logic [31:0] CMD_END    = 32'd4;
+
+  localparam logic [11:0] SET_A = 12'h111;
+  localparam logic [11:0] SET_B = 12'h222;
+
+  // sources, each selected source can stop low
+  logic clk_hi = 1'b0;
+  logic clk_lo = 1'b0;
+  logic aclk = 1'b0;
+  logic clk_sleep = 1'b0;
+  bit   hi_on = 1'b1;
+  bit   lo_on = 1'b1;
+  bit   always_on = 1'b1;
+
+  task automatic run_clock(ref logic clk, input real period, input real phase, ref bit running);
+    real next_edge;
+    next_edge = phase;
+    forever begin
+      if (!running) begin
+        clk = 1'b0;
+        wait (running);
+        next_edge = $realtime + phase;
+      end
+      #(next_edge - $realtime);
+      clk = 1'b1;
+      next_edge += period / 2.0;
+      #(next_edge - $realtime);
+      clk = 1'b0;
+      next_edge += period / 2.0;
+    end
+  endtask
+
+  initial begin
+    fork
+      run_clock(clk_hi, HI_PERIOD, 90.0, hi_on);
+      run_clock(clk_lo, LO_PERIOD * 1.000041, 333.0, lo_on);
+      run_clock(aclk, AXI_PERIOD * 0.999983, 500.0, always_on);
+      run_clock(clk_sleep, SLEEP_PERIOD, 700.0, always_on);
+    join_none
+  end
+
+  // block
+  logic        clk_sel = 1'b0;
+  logic        rst_core_n = 1'b0;
+  logic        aresetn = 1'b0;
+  logic        rst_sleep_n = 1'b0;
+  logic [63:0] rpt_data;
+  logic        rpt_valid;
+  logic [11:0] awaddr = '0;
+  logic        awvalid = 1'b0;
+  logic        awready;
+  logic [31:0] wdata = '0;
+  logic [3:0]  wstrb = '0;
+  logic        wvalid = 1'b0;
+  logic        wready;
+  logic [1:0]  bresp;
+  logic        bvalid;
+  logic [11:0] araddr = '0;
+  logic        arvalid = 1'b0;
+  logic        arready;
+  logic [31:0] rdata;
+  logic [1:0]  rresp;
+  logic        rvalid;
+  logic [15:0] scan_out;
+
+  ibiza_prs dut (
+    .clk_hi        (clk_hi),
+    .clk_lo        (clk_lo),
+    .clk_sel       (clk_sel),
+    .aclk          (aclk),
+    .clk_sleep     (clk_sleep),
+    .scan_clk      (1'b0),
+    .rst_core_n    (rst_core_n),
+    .aresetn       (aresetn),
+    .rst_sleep_n   (rst_sleep_n),
+    .re_data       (32'd0),
+    .re_valid      (1'b0),
+    .re_index      (12'd0),
+    .re_sos        (1'b0),
+    .rpt_data      (rpt_data),
+    .rpt_valid     (rpt_valid),
+    .rpt_ready     (1'b1),
+    .s_axi_awaddr  (awaddr),
+    .s_axi_awvalid (awvalid),
+    .s_axi_awready (awready),
+    .s_axi_wdata   (wdata),
+    .s_axi_wstrb   (wstrb),
+    .s_axi_wvalid  (wvalid),
+    .s_axi_wready  (wready),
+    .s_axi_bresp   (bresp),
+    .s_axi_bvalid  (bvalid),
+    .s_axi_bready  (1'b1),
+    .s_axi_araddr  (araddr),
+    .s_axi_arvalid (arvalid),
+    .s_axi_arready (arready),
+    .s_axi_rdata   (rdata),
+    .s_axi_rresp   (rresp),
+    .s_axi_rvalid  (rvalid),
+    .s_axi_rready  (1'b1),
+    .scan_in       (16'd0),
+    .scan_out      (scan_out),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0)
+  );
+
+  // checks
+  int failures = 0;
+  int checks = 0;
+
+  task automatic check(bit condition, string what);
+    checks++;
+    if (!condition) begin
+      failures++;
+      $display("%t ERROR %s", $realtime, what);
+    end
+  endtask
+
+  // AXI master; beat_taken marks the edge that accepts a write or a read
+  event beat_taken;
+  int   answer_cycles;
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, output logic [1:0] response);
+    @(negedge aclk);
+    awaddr = address;
+    awvalid = 1'b1;
+    wdata = data;
+    wstrb = 4'hF;
+    wvalid = 1'b1;
+    do @(posedge aclk); while (!(awready && wready));
+    -> beat_taken;
+    @(negedge aclk);
+    awvalid = 1'b0;
+    wvalid = 1'b0;
+    answer_cycles = 0;
+    while (bvalid !== 1'b1) begin
+      @(posedge aclk);
+      answer_cycles++;
+      if (answer_cycles > 400) begin
+        check(1'b0, $sformatf("write to %h not answered", address));
+        break;
+      end
+    end
+    response = bresp;
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    @(negedge aclk);
+    araddr = address;
+    arvalid = 1'b1;
+    do @(posedge aclk); while (!arready);
+    -> beat_taken;
+    @(negedge aclk);
+    arvalid = 1'b0;
+    answer_cycles = 0;
+    while (rvalid !== 1'b1) begin
+      @(posedge aclk);
+      answer_cycles++;
+      if (answer_cycles > 400) begin
+        check(1'b0, $sformatf("read of %h not answered", address));
+        break;
+      end
+    end
+    data = rdata;
+    response = rresp;
+  endtask
+
+  task automatic write_okay(input logic [11:0] address, input logic [31:0] data, input string what);
+    logic [1:0] response;
+    axi_write(address, data, response);
+    check(response === OKAY, $sformatf("%s answered %b", what, response));
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    logic [1:0] response;
+    axi_read(ADDR_STATUS, status, response);
+  endtask
+
+  task automatic wait_core_ready();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+    end while (status[0] !== 1'b1 && polls < 200);
+    check(status[0] === 1'b1, "CORE_READY did not return");
+  endtask
+
+  task automatic aclk_cycles(int count);
+    repeat (count) @(posedge aclk);
+  endtask
+
+  // working set of one TRP, with n_id telling set A from set B
+  task automatic program_set(logic [11:0] n_id);
+    write_okay(12'h100, 32'h0000_0001, "TRP_CTRL(0)");
+    write_okay(12'h104, {20'd0, n_id}, "TRP_SEQ(0)");
+    write_okay(12'h108, 32'h0001_0000, "TRP_BAND(0)");
+    write_okay(ADDR_WINDOW_CFG, 32'd0, "WINDOW_CFG");
+  endtask
+
+  function automatic logic [11:0] working_n_id();
+    return dut.u_regs.u_core.trp_cfg[0].n_id;
+  endfunction
+
+  task automatic end_window();
+    logic [31:0] status;
+    logic [1:0] response;
+    int polls;
+    read_status(status);
+    if (status[2] === 1'b1) begin
+      axi_write(ADDR_CMD, CMD_END, response);
+      check(response === OKAY, "END of a running window refused");
+    end
+    polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+    end while (status[2] !== 1'b0 && polls < 3000);
+    check(status[2] === 1'b0, "window did not end");
+  endtask
+
+  function automatic logic [31:0] store_word(int address, int word);
+    return {8'(address), 4'(word), 4'h7, 8'(address * 5 + word), 8'hA0 | 8'(word)};
+  endfunction
+
+  // profile-store reads and commands racing a core reset
+  task automatic run_core_reset_races();
+    logic [31:0] data;
+    logic [1:0]  response;
+    logic [31:0] status;
+    logic [11:0] address;
+    int          stale;
+    int          refused;
+    int          answered;
+
+    $display("link_block_tb: profile-store reads and commits racing rst_core_n");
+    for (int a = 0; a < 256; a++) begin
+      dut.u_cmp.u_store.u_macro.mem[a] = {store_word(a, 3), store_word(a, 2), store_word(a, 1), store_word(a, 0)};
+    end
+    write_okay(ADDR_PS_REGION, 32'd0, "PS_REGION");
+    stale = 0;
+    refused = 0;
+    answered = 0;
+    for (int round = 0; round < 64; round++) begin
+      int delay;
+      clk_sel = round[0];
+      aclk_cycles(30);
+      wait_core_ready();
+      delay = 2 + (round / 2) % 16;
+      address = 12'h800 | 12'($urandom_range(0, 511) * 4);
+      fork
+        axi_read(address, data, response);
+        begin
+          @(beat_taken);
+          aclk_cycles(delay);
+          #(real'($urandom_range(0, 1627)));
+          rst_core_n = 1'b0;
+        end
+      join
+      if (response === OKAY) begin
+        answered++;
+        if (data !== store_word(int'(address[10:4]), int'(address[3:2]))) begin
+          stale++;
+          check(1'b0, $sformatf("PS_WINDOW %h racing rst_core_n %0d cycles after acceptance: OKAY with %h, word %h",
+                                address, delay, data, store_word(int'(address[10:4]), int'(address[3:2]))));
+        end
+      end else begin
+        check(response === SLVERR, $sformatf("PS_WINDOW read racing rst_core_n answered %b", response));
+        refused++;
+      end
+      #(LO_PERIOD * 6.0);
+      rst_core_n = 1'b1;
+    end
+    $display("link_block_tb: reads racing rst_core_n: %0d OKAY, %0d SLVERR, %0d OKAY with a wrong word",
+             answered, refused, stale);
+
+    // commits of a valid set racing a core reset
+    stale = 0;
+    refused = 0;
+    answered = 0;
+    for (int round = 0; round < 48; round++) begin
+      int delay;
+      clk_sel = round[0];
+      aclk_cycles(30);
+      wait_core_ready();
+      program_set(SET_A + 12'(round));
+      write_okay(ADDR_STATUS_CLR, 32'h0000_FF00, "STATUS_CLR");
+      delay = 2 + (round / 2) % 24;
+      fork
+        axi_write(ADDR_CMD, CMD_COMMIT, response);
+        begin
+          @(beat_taken);
+          aclk_cycles(delay);
+          #(real'($urandom_range(0, 1627)));
+          rst_core_n = 1'b0;
+        end
+      join
+      #(LO_PERIOD * 6.0);
+      rst_core_n = 1'b1;
+      wait_core_ready();
+      if (response === OKAY) begin
+        answered++;
+        check(working_n_id() === SET_A + 12'(round), "COMMIT racing rst_core_n answered OKAY without loading");
+      end else begin
+        refused++;
+      end
+      read_status(status);
+      if (status[9] === 1'b1) stale++;
+      check(status[9] === 1'b0, $sformatf("COMMIT of a valid set racing rst_core_n %0d cycles after acceptance set COMMIT_REFUSED",
+                                          delay));
+      axi_write(ADDR_CMD, CMD_START, response);
+      check(response === SLVERR, "START after a core reset without a commit accepted");
+    end
+    $display("link_block_tb: commits racing rst_core_n: %0d OKAY, %0d SLVERR, %0d with COMMIT_REFUSED set",
+             answered, refused, stale);
+  endtask
+
+  // commands racing a stop of the selected clock
+  task automatic stop_and_restart(int delay);
+    @(beat_taken);
+    aclk_cycles(delay);
+    #(real'($urandom_range(0, 1627)));
+    if (clk_sel) lo_on = 1'b0; else hi_on = 1'b0;
+    fork
+      begin : ready_fall
+        wait (dut.u_regs.u_bus.core_ready === 1'b0);
+      end
+      begin
+        aclk_cycles(300);
+        check(1'b0, "CORE_READY did not fall with clk_core stopped");
+        disable ready_fall;
+      end
+    join_any
+    disable fork;
+    #50000.0;
+    lo_on = 1'b1;
+    hi_on = 1'b1;
+  endtask
+
+  task automatic run_clock_stop_races();
+    logic [1:0]  response;
+    logic [31:0] status;
+    int          split;
+    int          outcome_okay;
+    int          outcome_refused;
+    int          worst_answer;
+
+    $display("link_block_tb: COMMIT and START racing a stop of clk_core");
+    worst_answer = 0;
+    split = 0;
+    outcome_okay = 0;
+    outcome_refused = 0;
+    for (int round = 0; round < 112; round++) begin
+      int  delay;
+      bit  is_commit;
+      clk_sel = round[0];
+      is_commit = round[1];
+      delay = (round / 4) % 28;
+      aclk_cycles(30);
+      wait_core_ready();
+      end_window();
+
+      // set A committed, the shadows then B for a COMMIT
+      program_set(SET_A);
+      write_okay(ADDR_CMD, CMD_COMMIT, "COMMIT of set A");
+      if (is_commit) write_okay(12'h104, {20'd0, SET_B}, "TRP_SEQ(0) of set B");
+      fork
+        axi_write(ADDR_CMD, is_commit ? CMD_COMMIT : CMD_START, response);
+        stop_and_restart(delay);
+      join
+      if (answer_cycles > worst_answer) worst_answer = answer_cycles;
+      aclk_cycles(40);
+      wait_core_ready();
+      aclk_cycles(20);
+      if (response === OKAY) outcome_okay++; else outcome_refused++;
+      if (is_commit) begin
+        if (response === OKAY && working_n_id() !== SET_B || response !== OKAY && working_n_id() !== SET_A) begin
+          split++;
+          check(1'b0, $sformatf("COMMIT with clk_core stopped %0d cycles after acceptance (clk_sel %0d) answered %b with working set %h",
+                                delay, clk_sel, response, working_n_id()));
+        end
+      end else begin
+        read_status(status);
+        if (status[2] !== (response === OKAY)) begin
+          split++;
+          check(1'b0, $sformatf("START with clk_core stopped %0d cycles after acceptance (clk_sel %0d) answered %b with WINDOW_ACTIVE %b",
+                                delay, clk_sel, response, status[2]));
+        end
+      end
+    end
+    $display("link_block_tb: commands across a stop: %0d OKAY, %0d SLVERR, %0d with the effect and the answer apart",
+             outcome_okay, outcome_refused, split);
+    $display("link_block_tb: commands across a stop answered within %0d aclk cycles of acceptance", worst_answer);
+    end_window();
+  endtask
+
+  // core-fed registers across aresetn alone
+  task automatic run_axi_reset_reads();
+    logic [31:0] core_values [7];
+    logic [31:0] data;
+    logic [1:0]  response;
+    logic [11:0] addresses [7];
+    int          wrong;
+
+    $display("link_block_tb: core-fed registers across aresetn alone");
+    addresses = '{ADDR_WINDOW_COUNT, ADDR_MAX_PROFILE, ADDR_PERIOD, ADDR_STATUS, ADDR_REPORT_DROPS,
+                  ADDR_PHASE_STEP, ADDR_DRIFT};
+    clk_sel = 1'b1;
+    aclk_cycles(30);
+    wait_core_ready();
+    program_set(SET_A);
+    write_okay(ADDR_CMD, CMD_COMMIT, "COMMIT before the windows");
+    for (int window = 0; window < 2; window++) begin
+      write_okay(ADDR_CMD, CMD_START, "START");
+      aclk_cycles(50);
+      end_window();
+    end
+    aclk_cycles(40);
+    for (int i = 0; i < 7; i++) begin
+      axi_read(addresses[i], core_values[i], response);
+    end
+    core_values[3] &= 32'h0000_000F;
+    check(core_values[0] === 32'd2, $sformatf("WINDOW_COUNT %0d after two windows", core_values[0]));
+    check(core_values[3][1] === 1'b1, "CLK_LO_ACTIVE low at half rate");
+    wrong = 0;
+    for (int round = 0; round < 12; round++) begin
+      int low_edges;
+      low_edges = 2 + round % 7;
+      @(negedge aclk);
+      #(real'($urandom_range(0, 700)));
+      aresetn = 1'b0;
+      aclk_cycles(low_edges);
+      #(real'($urandom_range(100, 1500)));
+      aresetn = 1'b1;
+      for (int i = 0; i < 7; i++) begin
+        int first;
+        first = (i + round) % 7;
+        axi_read(addresses[first], data, response);
+        if (addresses[first] == ADDR_STATUS) data &= 32'h0000_000F;
+        if (response !== OKAY || data !== core_values[first]) begin
+          wrong++;
+          check(1'b0, $sformatf("read of %h after aresetn (low %0d edges) answered %b with %h, core value %h",
+                                addresses[first], low_edges, response, data, core_values[first]));
+        end
+      end
+    end
+    $display("link_block_tb: %0d reads of core-fed registers after aresetn gave a value other than the core's", wrong);
+  endtask
+
+  initial begin
+    #(LO_PERIOD * 10.0);
+    rst_core_n = 1'b1;
+    rst_sleep_n = 1'b1;
+    #(AXI_PERIOD * 2.3);
+    aresetn = 1'b1;
+    aclk_cycles(40);
+    wait_core_ready();
+    run_core_reset_races();
+    run_clock_stop_races();
+    run_axi_reset_reads();
+    $display("link_block_tb: %0d checks", checks);
+    $display("link_block_tb: %0d passed, %0d failed", checks - failures, failures);
+    if (failures != 0) begin
+      $fatal(1, "link_block_tb failed");
+    end
+    $finish;
+  end
+
+endmodule
