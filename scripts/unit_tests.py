@@ -25,6 +25,8 @@ BENCHES = [
     ("drift_rate", None),
     ("sleep_crossing", None),
     ("axi_regs", None),
+    ("link_reset", None),
+    ("link_block", None),
     ("clk_ctrl", None),
     ("core_reset", None),
     ("clk_abort", None),
