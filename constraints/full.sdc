@@ -110,7 +110,7 @@ set_output_delay {*}$outside -min 0 $axi_outputs
 # Asynchronous inputs
 # clk_sel and rst_sleep_n enter synchronisers only, so their delay is bounded by a clk_hi period.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {clk_sel rst_sleep_n}]
-# aresetn and rst_core_n also gate the AXI handshake and rpt_valid directly, so their bound is an aclk period,
+# aresetn and rst_core_n also gate the AXI handshake and rpt_valid without a register, so their bound is an aclk period,
 # which includes the output delay on those paths.
 set_max_delay 1627.604 -ignore_clock_latency -from [get_ports {aresetn rst_core_n}]
 # No hold relation exists for an input that is asynchronous to every clock.

@@ -555,8 +555,10 @@ the first routed layout of the change (run 52).
        in that cycle can make the latch metastable. The same race reached the
        working-set registers' inputs before the change.
      - low
-     - Open. Take run_n into the gate's enable through a flip-flop.
-     - none yet
+     - The configuration gate's enable comes from the link sequencer's
+       registers alone, and run_n reaches the link only through its reset
+       synchroniser and two plain stages.
+     - ``link_reset_tb``
    * - G4
      - Shift and capture. scan_en opens every new gate, also the two levels
        under the IFFT's gate. In capture a group takes its edge only when its

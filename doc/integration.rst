@@ -106,9 +106,9 @@ any model. clk_sel and the three resets are asynchronous. Their arcs are
 setup arcs against each clock whose registers they reach, the falling edges
 of clk_hi and clk_lo included for the enable flip-flops of the clock switch,
 and they have no hold arc, because the constraints give them no hold
-relation. aresetn and rst_core_n also reach the AXI ready and valid outputs
-and rpt_valid through no register, which the models give as delay arcs from
-the reset pin.
+relation. aresetn reaches the AXI ready and valid outputs through no
+register, and rst_core_n reaches rpt_valid through the asynchronous clear of
+a reset synchroniser. The models give both as delay arcs from the reset pin.
 
 Shift mode
 ~~~~~~~~~~
@@ -389,8 +389,9 @@ edge at the reference pin, and an output may change from that edge on.
      - 895 ps
      - 895 ps
 
-clk_sel and the three resets are asynchronous. They enter synchronisers, or
-gate the AXI handshake and rpt_valid directly. In the functional modes
+clk_sel and the three resets are asynchronous. They enter synchronisers, and
+aresetn and rst_core_n also gate the AXI handshake and rpt_valid without a
+register. In the functional modes
 their delay is bounded by a clk_hi period (clk_sel, rst_sleep_n) or an aclk
 period (aresetn, rst_core_n), and in shift by 10 ns.
 

@@ -425,8 +425,11 @@ Where requests meet
        at once, as a boundary before the previous symbol has been processed,
        or it comes after the end and is ignored
    * - clk_sel change during a window
-     - the window is aborted at once, with no reports, compression or drift
-       update, and CLK_ABORT is set
+     - the window is aborted at once and CLK_ABORT is set. No further report
+       is queued, no further profile-store group is written and the drift
+       predictor is not updated. In the end-of-window steps, the reports
+       already queued still come out, and the groups already written stay in
+       the window's region
    * - START during a window, END outside one
      - refused
 
@@ -480,7 +483,9 @@ assertion on, and the synchronised reset holds it until the fourth edge. The
 first window start from the assertion on raises SLEEP_RESTART and requests a
 clear. The sleep domain takes that request from the fifth edge on, so the
 restart ends at the seventh edge, or at the third edge after that start if the
-start is later. The core sees the end in its next four clk_core cycles. No
+start is later. The core sees the end in its next four clk_core cycles. A
+window that starts within four clk_core cycles of the assertion may not raise
+SLEEP_RESTART, and the next start then raises it. No
 other window start raises SLEEP_RESTART before the next assertion of
 rst_sleep_n, except that a core reset before a raised restart has ended can
 leave it pending, so the next window start may raise SLEEP_RESTART again.

@@ -310,14 +310,17 @@ through the fourth, and the fifth edge is its first normal one. The core may
 run up to two cycles of its old
 operation after the restart; these continue the state that it had, so the
 profile store is written only at addresses that the interrupted operation was
-already writing. ``rpt_valid`` and RE capture are gated directly by
-rst_core_n.
+already writing. RE capture is gated directly by rst_core_n. u_pwr has its
+own copy of the chain for the report port, so rpt_valid and the report
+queue's pop are low from the assertion of rst_core_n through the fourth
+clk_core edge after the restart.
 
 aresetn and rst_sleep_n take the same path in their own domains: a
 ``rst_sync`` and two plain flip-flops on aclk and on clk_sleep. The AXI ready
 and valid outputs drop with aresetn itself, so that they are low for the whole
-reset, and the sleep counter's Gray count and restart flag are forced to zero
-and one by rst_sleep_n itself until the counter's own reset takes over.
+reset. rst_sleep_n itself forces only the sleep counter's restart flag high
+until the counter's own reset takes over, and that reset clears the Gray
+count at a clk_sleep edge while the flag is high.
 
 A core reset sets the units idle, empties both RE buffer halves and the
 report queue, and returns u_drift to its reset state (period estimate
@@ -532,7 +535,10 @@ stored value. At half rate a clk_core cycle counts as two.
   core reads at the next window start. The prediction of that window is
   invalid, the previous start is forgotten and P_s is kept but needs a new
   measurement before the next valid prediction. The core clears the flag by a
-  synchronised request.
+  synchronised request. A window start that takes the restart before the
+  sleep reset has cleared the counter records zero as its start count when
+  the clear arrives. The clear neither starts nor ends a period measurement,
+  which waits for the counter's first step after the reset.
 
 Crossings
 ---------
@@ -558,25 +564,35 @@ Crossings
      - request toggle synchronised; data held until acknowledged (qualified)
    * - AXI command and profile-store read
      - clk_core
-     - request toggle synchronised, address held. Read data returns held,
-       with an acknowledge toggle
+     - request level synchronised, address held. The verdict and read data
+       return held, with a synchronised answer level and a due bit that
+       rises two clk_core edges before the answer
    * - clk_core status
      - aclk
      - held words with a toggle, and a synchronised core-in-reset bit
    * - sleep counter
      - clk_core
-     - Gray code through a two-flop synchroniser on each bit
+     - Gray code through a two-flop synchroniser on each bit, then a stage
+       that takes a value only when two samples agree. One bit changes at a
+       clk_sleep edge, except at the clear of a sleep reset, which comes while
+       the restart flag is high
    * - sleep restart flag
      - clk_core
-     - synchroniser, cleared by a synchronised request toggle from the core
+     - synchroniser and one more stage, so that it reaches the core in step
+       with the count, cleared by a synchronised request toggle from the core
    * - clk_core activity toggle
      - aclk
      - synchroniser
 
-Every request, seen and acknowledge flip-flop of a handshake between aclk and
-clk_core is reset by both resets, each synchronised into the other domain,
-and by the stopped-clock detector, so that a reset of either side, or a stop
-of clk_core, leaves no request that software did not make.
+Every request and seen flip-flop of a handshake between aclk and clk_core is
+reset by both resets, each synchronised into the other domain, and by the
+stopped-clock detector, so that a reset of either side, or a stop of
+clk_core, leaves no request that software did not make. The core's answer and
+the AXI side's answer and due synchronisers are kept through these resets, so
+that a command that acted before a reset reached the core is still answered
+from its verdict. A command whose due bit has risen when clk_core stops is
+answered from its verdict and acts when clk_core restarts. One stopped
+earlier is answered SLVERR and does not act.
 
 Floorplan
 ---------
