@@ -280,6 +280,42 @@ module axi_regs_tb;
   longint aclk_edges = 0;
   always @(posedge aclk_int) aclk_edges++;
 
+  // Answer-time bounds of core accesses in aclk cycles, from the accepting
+  // edge to the edge that samples the response, as in link_block_tb. A
+  // profile-store read also gets the stand-in's delay beyond the macro's.
+  localparam int RUNNING_FULL = 20;
+  localparam int RUNNING_HALF = 32;
+  localparam int STOPPED_FULL = 46;
+  localparam int STOPPED_HALF = 57;
+  localparam int SHARED_RUNNING = 54;
+  localparam int SHARED_STOPPED = 78;
+
+  int stops = 0;
+  int in_flight = 0;
+  int worst_class [3][2];
+
+  initial worst_class = '{default: 0};
+
+  always @(negedge core_clocks_on or negedge rst_core_n) stops++;
+
+  function automatic int answer_bound(bit stopped, bit shared, bit half, bit is_read);
+    int bound;
+    if (shared) bound = stopped ? SHARED_STOPPED : SHARED_RUNNING;
+    else if (stopped) bound = half ? STOPPED_HALF : STOPPED_FULL;
+    else bound = half ? RUNNING_HALF : RUNNING_FULL;
+    if (is_read) bound += half ? ps_delay_max : (ps_delay_max + 1) / 2;
+    return bound;
+  endfunction
+
+  task automatic note_answer(bit stopped, bit shared, bit half, bit is_read, int cycles, string what);
+    int group;
+    group = shared ? 2 : int'(stopped);
+    if (cycles > worst_class[group][half]) worst_class[group][half] = cycles;
+    check(cycles <= answer_bound(stopped, shared, half, is_read),
+          $sformatf("%s answered after %0d aclk cycles (%s rate, clk_core %s%s)", what, cycles, half ? "half" : "full",
+                    stopped ? "stopped" : "running", shared ? ", behind the other channel" : ""));
+  endtask
+
   // AXI master, driven after the falling edge, sampled at the rising edge
   int worst_core_answer = 0;
   int timeout_cycles = 200;
@@ -302,6 +338,12 @@ module axi_regs_tb;
     bit aw_done;
     bit w_done;
     int cycles;
+    int stops_before;
+    bit core;
+    bit stopped;
+    bit shared;
+    bit half;
+    core = (address == ADDR_CMD && strobe[0] && data[2:0] != 3'd0);
     aw_done = 1'b0;
     w_done = 1'b0;
     cycles = 0;
@@ -347,10 +389,16 @@ module axi_regs_tb;
         return;
       end
     end
+    stops_before = stops;
+    stopped = (core_clocks_on !== 1'b1 || rst_core_n !== 1'b1);
+    half = clk_sel;
+    if (core) in_flight++;
+    shared = (in_flight > 1);
     answer_cycles = 0;
     forever begin
       @(posedge aclk_int);
       answer_cycles++;
+      if (in_flight > 1) shared = 1'b1;
       if (aresetn !== 1'b1) begin
         response = 2'bzz;
         break;
@@ -363,6 +411,12 @@ module axi_regs_tb;
         check(1'b0, $sformatf("write to %h not answered", address));
         response = 2'bxx;
         break;
+      end
+    end
+    if (core) begin
+      in_flight--;
+      if (response !== 2'bzz) begin
+        note_answer(stopped || stops != stops_before, shared, half, 1'b0, answer_cycles, $sformatf("CMD write %h", data));
       end
     end
   endtask
@@ -380,6 +434,10 @@ module axi_regs_tb;
   task automatic axi_read_timed(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
                                 output longint accept_edge, output int answer_cycles);
     int cycles;
+    int stops_before;
+    bit stopped;
+    bit shared;
+    bit half;
     cycles = 0;
     @(negedge aclk_int);
     araddr = address;
@@ -396,12 +454,18 @@ module axi_regs_tb;
       end
     end
     accept_edge = aclk_edges;
+    stops_before = stops;
+    stopped = (core_clocks_on !== 1'b1 || rst_core_n !== 1'b1);
+    half = clk_sel;
+    if (address[11]) in_flight++;
+    shared = (in_flight > 1);
     @(negedge aclk_int);
     arvalid = 1'b0;
     answer_cycles = 0;
     forever begin
       @(posedge aclk_int);
       answer_cycles++;
+      if (in_flight > 1) shared = 1'b1;
       if (rvalid === 1'b1) begin
         data = rdata;
         response = rresp;
@@ -412,6 +476,10 @@ module axi_regs_tb;
         response = 2'bxx;
         break;
       end
+    end
+    if (address[11]) begin
+      in_flight--;
+      note_answer(stopped || stops != stops_before, shared, half, 1'b1, answer_cycles, $sformatf("PS_WINDOW read %h", address));
     end
   endtask
 
@@ -1439,6 +1507,12 @@ module axi_regs_tb;
   initial begin
     wait (phase == 8);
     $display("axi_regs_tb: core accesses answered within %0d aclk cycles", worst_core_answer);
+    $display("axi_regs_tb: core accesses with clk_core running answered within %0d aclk cycles at full rate, %0d at half rate",
+             worst_class[0][0], worst_class[0][1]);
+    $display("axi_regs_tb: core accesses with clk_core stopped answered within %0d aclk cycles at full rate, %0d at half rate",
+             worst_class[1][0], worst_class[1][1]);
+    $display("axi_regs_tb: core accesses behind the other channel answered within %0d aclk cycles at full rate, %0d at half rate",
+             worst_class[2][0], worst_class[2][1]);
     check(worst_core_answer <= 40, "core access answered later than 40 aclk cycles");
     $display("axi_regs_tb: %0d profile-store reads, %0d working-set loads", ps_reads, working_set_loads);
     $display("axi_regs_tb: %0d checks", checks);

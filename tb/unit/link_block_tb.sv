@@ -145,8 +145,57 @@ module link_block_tb;
   // AXI master; beat_taken marks the edge that accepts a write or a read
   event beat_taken;
   int   answer_cycles;
+  int   write_cycles;
+  int   read_cycles;
+
+  // Answer-time bounds of core accesses in aclk cycles, from the accepting
+  // edge to the edge that samples the response, at full and half rate. They
+  // allow for edges that coincide and for every synchroniser settling one edge
+  // late. Stopped covers a stop of clk_core or rst_core_n at any time between
+  // the two edges, and shared an access that overlaps one of the other
+  // channel, which waits for it.
+  localparam int RUNNING_FULL = 20;
+  localparam int RUNNING_HALF = 32;
+  localparam int STOPPED_FULL = 46;
+  localparam int STOPPED_HALF = 57;
+  localparam int SHARED_RUNNING = 54;
+  localparam int SHARED_STOPPED = 78;
+
+  int stops = 0;
+  int in_flight = 0;
+  int worst_class [3][2];
+
+  initial worst_class = '{default: 0};
+
+  always @(negedge hi_on or negedge lo_on or negedge rst_core_n) stops++;
+
+  function automatic bit clock_running();
+    return rst_core_n === 1'b1 && (clk_sel ? lo_on : hi_on);
+  endfunction
+
+  function automatic int answer_bound(bit stopped, bit shared, bit half);
+    if (shared) return stopped ? SHARED_STOPPED : SHARED_RUNNING;
+    if (stopped) return half ? STOPPED_HALF : STOPPED_FULL;
+    return half ? RUNNING_HALF : RUNNING_FULL;
+  endfunction
+
+  task automatic note_answer(bit stopped, bit shared, bit half, int cycles, string what);
+    int group;
+    group = shared ? 2 : int'(stopped);
+    if (cycles > worst_class[group][half]) worst_class[group][half] = cycles;
+    check(cycles <= answer_bound(stopped, shared, half),
+          $sformatf("%s answered after %0d aclk cycles (%s rate, clk_core %s%s)", what, cycles, half ? "half" : "full",
+                    stopped ? "stopped" : "running", shared ? ", behind the other channel" : ""));
+  endtask
 
   task automatic axi_write(input logic [11:0] address, input logic [31:0] data, output logic [1:0] response);
+    int stops_before;
+    int cycles;
+    bit stopped;
+    bit core;
+    bit shared;
+    bit half;
+    core = (address == ADDR_CMD && data[2:0] != 3'd0);
     @(negedge aclk);
     awaddr = address;
     awvalid = 1'b1;
@@ -155,40 +204,69 @@ module link_block_tb;
     wvalid = 1'b1;
     do @(posedge aclk); while (!(awready && wready));
     -> beat_taken;
+    stops_before = stops;
+    stopped = !clock_running();
+    half = clk_sel;
+    if (core) in_flight++;
+    shared = (in_flight > 1);
     @(negedge aclk);
     awvalid = 1'b0;
     wvalid = 1'b0;
-    answer_cycles = 0;
+    cycles = 0;
     while (bvalid !== 1'b1) begin
       @(posedge aclk);
-      answer_cycles++;
-      if (answer_cycles > 400) begin
+      cycles++;
+      if (in_flight > 1) shared = 1'b1;
+      if (cycles > 400) begin
         check(1'b0, $sformatf("write to %h not answered", address));
         break;
       end
     end
     response = bresp;
+    answer_cycles = cycles;
+    write_cycles = cycles;
+    if (core) begin
+      in_flight--;
+      note_answer(stopped || stops != stops_before, shared, half, cycles, $sformatf("CMD write %h", data));
+    end
   endtask
 
   task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    int stops_before;
+    int cycles;
+    bit stopped;
+    bit shared;
+    bit half;
     @(negedge aclk);
     araddr = address;
     arvalid = 1'b1;
     do @(posedge aclk); while (!arready);
     -> beat_taken;
+    stops_before = stops;
+    stopped = !clock_running();
+    half = clk_sel;
+    if (address[11]) in_flight++;
+    shared = (in_flight > 1);
     @(negedge aclk);
     arvalid = 1'b0;
-    answer_cycles = 0;
+    cycles = 0;
     while (rvalid !== 1'b1) begin
       @(posedge aclk);
-      answer_cycles++;
-      if (answer_cycles > 400) begin
+      cycles++;
+      if (in_flight > 1) shared = 1'b1;
+      if (cycles > 400) begin
         check(1'b0, $sformatf("read of %h not answered", address));
         break;
       end
     end
     data = rdata;
     response = rresp;
+    answer_cycles = cycles;
+    read_cycles = cycles;
+    if (address[11]) begin
+      in_flight--;
+      note_answer(stopped || stops != stops_before, shared, half, cycles, $sformatf("PS_WINDOW read %h", address));
+    end
   endtask
 
   task automatic write_okay(input logic [11:0] address, input logic [31:0] data, input string what);
@@ -421,6 +499,112 @@ module link_block_tb;
     end_window();
   endtask
 
+  // Stop clk_core right after each of the last edges before the answer of a
+  // COMMIT or a PS_WINDOW read, at each activity phase and restart phase.
+  // Edges are counted from the one that shows the request to the sequencer,
+  // and skip 0 stops after the answer edge, skip -1 does not stop.
+  localparam int COMMIT_EDGES = 16;
+  localparam int READ_EDGES   = 7;
+
+  task automatic stop_after_edges(int edges, int skip, real restart_delay);
+    do begin
+      @(posedge dut.clk_core);
+      #1.0;
+    end while (dut.u_regs.u_core.request_seen !== 1'b1);
+    repeat (edges - skip) @(posedge dut.clk_core);
+    #1.0;
+    check(dut.u_regs.u_core.answer === (skip == 0),
+          $sformatf("sweep stop %0d edges before the answer found answer %b", skip, dut.u_regs.u_core.answer));
+    if (clk_sel) lo_on = 1'b0; else hi_on = 1'b0;
+    wait (dut.u_regs.u_bus.core_ready === 1'b0);
+    #(50000.0 + restart_delay);
+    lo_on = 1'b1;
+    hi_on = 1'b1;
+  endtask
+
+  task automatic run_stop_sweep();
+    logic [1:0]  response;
+    logic [1:0]  read_response;
+    logic [31:0] data;
+    int          worst [2][2][2];
+    int          worst_shared [2][2];
+    int          rounds;
+
+    $display("link_block_tb: stop of clk_core swept through the last edges before the answer");
+    worst = '{default: 0};
+    worst_shared = '{default: 0};
+    rounds = 0;
+    program_set(SET_A);
+    for (int rate = 0; rate < 2; rate++) begin
+      clk_sel = rate[0];
+      aclk_cycles(30);
+      wait_core_ready();
+      end_window();
+      for (int phase = 0; phase < 8; phase++) begin
+        for (int kind = 0; kind < 4; kind++) begin
+          for (int activity_phase = 0; activity_phase < 4; activity_phase++) begin
+            for (int skip = -1; skip <= ((kind < 2) ? 6 : -1); skip++) begin
+              bit stopped;
+              aclk_cycles(10);
+              wait_core_ready();
+              aclk_cycles(10);
+
+              // align the access with the core's activity toggle
+              do begin
+                @(posedge dut.clk_core);
+                #1.0;
+              end while (dut.u_regs.u_core.activity_count != 2'(activity_phase));
+              stopped = (skip >= 0);
+              case (kind)
+                0: begin
+                  fork
+                    axi_write(ADDR_CMD, CMD_COMMIT, response);
+                    if (stopped) stop_after_edges(COMMIT_EDGES, skip, AXI_PERIOD * phase / 8.0);
+                  join
+                  if (write_cycles > worst[rate][0][stopped]) worst[rate][0][stopped] = write_cycles;
+                end
+                1: begin
+                  fork
+                    axi_read(12'h800 | 12'(16 * phase + 4 * activity_phase), data, response);
+                    if (stopped) stop_after_edges(READ_EDGES, skip, AXI_PERIOD * phase / 8.0);
+                  join
+                  if (read_cycles > worst[rate][1][stopped]) worst[rate][1][stopped] = read_cycles;
+                end
+                // a read accepted with a COMMIT waits for it
+                2: begin
+                  fork
+                    axi_write(ADDR_CMD, CMD_COMMIT, response);
+                    axi_read(12'h800 | 12'(16 * phase + 4 * activity_phase), data, read_response);
+                  join
+                  if (read_cycles > worst_shared[rate][1]) worst_shared[rate][1] = read_cycles;
+                end
+                // a COMMIT accepted one edge after a read waits for it
+                default: begin
+                  fork
+                    axi_read(12'h800 | 12'(16 * phase + 4 * activity_phase), data, read_response);
+                    begin
+                      @(posedge aclk);
+                      axi_write(ADDR_CMD, CMD_COMMIT, response);
+                    end
+                  join
+                  if (write_cycles > worst_shared[rate][0]) worst_shared[rate][0] = write_cycles;
+                end
+              endcase
+              rounds++;
+            end
+          end
+        end
+      end
+    end
+    $display("link_block_tb: %0d sweep rounds", rounds);
+    for (int rate = 0; rate < 2; rate++) begin
+      $display("link_block_tb: %s rate, COMMIT answered within %0d aclk cycles running and %0d stopped, PS_WINDOW within %0d running and %0d stopped",
+               rate ? "half" : "full", worst[rate][0][0], worst[rate][0][1], worst[rate][1][0], worst[rate][1][1]);
+      $display("link_block_tb: %s rate, COMMIT behind a read answered within %0d aclk cycles, PS_WINDOW behind a COMMIT within %0d",
+               rate ? "half" : "full", worst_shared[rate][0], worst_shared[rate][1]);
+    end
+  endtask
+
   // core-fed registers across aresetn alone
   task automatic run_axi_reset_reads();
     logic [31:0] core_values [7];
@@ -484,7 +668,14 @@ module link_block_tb;
     wait_core_ready();
     run_core_reset_races();
     run_clock_stop_races();
+    run_stop_sweep();
     run_axi_reset_reads();
+    $display("link_block_tb: core accesses with clk_core running answered within %0d aclk cycles at full rate (bound %0d), %0d at half rate (bound %0d)",
+             worst_class[0][0], RUNNING_FULL, worst_class[0][1], RUNNING_HALF);
+    $display("link_block_tb: core accesses with clk_core stopped answered within %0d aclk cycles at full rate (bound %0d), %0d at half rate (bound %0d)",
+             worst_class[1][0], STOPPED_FULL, worst_class[1][1], STOPPED_HALF);
+    $display("link_block_tb: core accesses behind the other channel answered within %0d aclk cycles at full rate, %0d at half rate (bounds %0d running, %0d stopped)",
+             worst_class[2][0], worst_class[2][1], SHARED_RUNNING, SHARED_STOPPED);
     $display("link_block_tb: %0d checks", checks);
     $display("link_block_tb: %0d passed, %0d failed", checks - failures, failures);
     if (failures != 0) begin
