@@ -433,6 +433,8 @@ module axi_regs_bus
   logic link_answered;
   logic write_refused;
   logic write_verdict;
+  logic lost;
+  logic lost_by_stop;
   logic [3:0] lost_count;
   logic lost_done;
 
@@ -442,20 +444,33 @@ module axi_regs_bus
   assign grant_read     = link_free & (read_step == STEP_WANT) & ~grant_write;
   assign link_answered  = request & answer_seen;
   assign write_refused  = |(request_cmd & ~answer_ok);
-  assign write_verdict  = (write_step == STEP_CORE) &
-                          (answer_seen | (~core_ready & lost_done & due_seen & cancel & ~core_down));
+  assign write_verdict  = (write_step == STEP_CORE) & (answer_seen | (lost_done & lost_by_stop));
 
   // After the link is lost with a command in the core, wait until an answer
-  // raised before the core saw the withdrawn request has crossed.
+  // raised before the core saw the withdrawn request has crossed. The wait
+  // runs to its end even when clk_core restarts and CORE_READY returns,
+  // because the core's sequencer is then reset and gives no answer. The due
+  // bit is taken when the stop is declared, since a restart can raise it for
+  // a command that the reset then drops.
   localparam logic [3:0] LOST_WAIT = 4'd8;
 
-  assign lost_done = (lost_count == LOST_WAIT);
+  assign lost_done = lost & (lost_count == LOST_WAIT);
 
   always_ff @(posedge aclk) begin
-    if (axi_rst | core_ready | (write_step != STEP_CORE)) begin
-      lost_count <= '0;
-    end else if (!lost_done) begin
-      lost_count <= lost_count + 4'd1;
+    if (axi_rst | (write_step != STEP_CORE)) begin
+      lost         <= 1'b0;
+      lost_by_stop <= 1'b0;
+      lost_count   <= '0;
+    end else if (!lost) begin
+      lost         <= ~core_ready;
+      lost_by_stop <= due_seen & cancel & ~core_down;
+    end else begin
+      if (lost_count != LOST_WAIT) begin
+        lost_count <= lost_count + 4'd1;
+      end
+      if (core_down) begin
+        lost_by_stop <= 1'b0;
+      end
     end
   end
 
@@ -561,7 +576,7 @@ module axi_regs_bus
           write_step_next = STEP_IDLE;
           write_respond   = 1'b1;
           write_resp_next = write_refused ? RESP_SLVERR : RESP_OKAY;
-        end else if (!core_ready && lost_done) begin
+        end else if (lost_done) begin
           write_step_next = STEP_IDLE;
           write_respond   = 1'b1;
           write_resp_next = RESP_SLVERR;

@@ -605,6 +605,84 @@ module link_block_tb;
     end
   endtask
 
+  // Stop clk_core right after each of the last edges before a COMMIT's or a
+  // START's answer, and restart it 0 to 20 aclk cycles after CORE_READY falls,
+  // while the link's own wait after the loss may still run. The command must
+  // be answered, OKAY with its effect or SLVERR without it.
+  localparam int START_EDGES = 5;
+
+  task automatic stop_early_restart(int edges, int skip, int restart_cycles);
+    do begin
+      @(posedge dut.clk_core);
+      #1.0;
+    end while (dut.u_regs.u_core.request_seen !== 1'b1);
+    repeat (edges - skip) @(posedge dut.clk_core);
+    #1.0;
+    if (clk_sel) lo_on = 1'b0; else hi_on = 1'b0;
+    wait (dut.u_regs.u_bus.core_ready === 1'b0);
+    aclk_cycles(restart_cycles);
+    #(real'($urandom_range(0, 1627)));
+    lo_on = 1'b1;
+    hi_on = 1'b1;
+  endtask
+
+  task automatic run_early_restart_races();
+    logic [1:0]  response;
+    logic [31:0] status;
+    int          rounds;
+    int          split;
+    int          outcome_okay;
+
+    $display("link_block_tb: COMMIT and START with clk_core restarted soon after CORE_READY falls");
+    rounds = 0;
+    split = 0;
+    outcome_okay = 0;
+    for (int rate = 0; rate < 2; rate++) begin
+      for (int is_commit = 0; is_commit < 2; is_commit++) begin
+        int edges;
+        edges = is_commit ? COMMIT_EDGES : START_EDGES;
+        for (int skip = 1; skip <= edges; skip++) begin
+          for (int restart_cycles = 0; restart_cycles <= 20; restart_cycles += 2) begin
+            clk_sel = rate[0];
+            aclk_cycles(30);
+            wait_core_ready();
+            end_window();
+            program_set(SET_A);
+            write_okay(ADDR_CMD, CMD_COMMIT, "COMMIT of set A");
+            if (is_commit) write_okay(12'h104, {20'd0, SET_B}, "TRP_SEQ(0) of set B");
+            aclk_cycles(10);
+            fork
+              axi_write(ADDR_CMD, is_commit ? CMD_COMMIT : CMD_START, response);
+              stop_early_restart(edges, skip, restart_cycles);
+            join
+            aclk_cycles(40);
+            wait_core_ready();
+            aclk_cycles(20);
+            rounds++;
+            if (response === OKAY) outcome_okay++;
+            if (is_commit) begin
+              if (response === OKAY && working_n_id() !== SET_B || response !== OKAY && working_n_id() !== SET_A) begin
+                split++;
+                check(1'b0, $sformatf("COMMIT stopped %0d edges before its answer and restarted %0d cycles after CORE_READY fell (%s rate) answered %b with working set %h",
+                                      skip, restart_cycles, rate ? "half" : "full", response, working_n_id()));
+              end
+            end else begin
+              read_status(status);
+              if (status[2] !== (response === OKAY)) begin
+                split++;
+                check(1'b0, $sformatf("START stopped %0d edges before its answer and restarted %0d cycles after CORE_READY fell (%s rate) answered %b with WINDOW_ACTIVE %b",
+                                      skip, restart_cycles, rate ? "half" : "full", response, status[2]));
+              end
+            end
+          end
+        end
+      end
+    end
+    $display("link_block_tb: %0d early restarts: %0d OKAY, %0d with the effect and the answer apart", rounds, outcome_okay,
+             split);
+    end_window();
+  endtask
+
   // core-fed registers across aresetn alone
   task automatic run_axi_reset_reads();
     logic [31:0] core_values [7];
@@ -670,6 +748,7 @@ module link_block_tb;
     run_clock_stop_races();
     run_stop_sweep();
     run_axi_reset_reads();
+    run_early_restart_races();
     $display("link_block_tb: core accesses with clk_core running answered within %0d aclk cycles at full rate (bound %0d), %0d at half rate (bound %0d)",
              worst_class[0][0], RUNNING_FULL, worst_class[0][1], RUNNING_HALF);
     $display("link_block_tb: core accesses with clk_core stopped answered within %0d aclk cycles at full rate (bound %0d), %0d at half rate (bound %0d)",
