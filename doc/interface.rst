@@ -183,9 +183,15 @@ as 0. Registers marked *core* need clk_core: every access to CMD and every
 read of PS_WINDOW answers SLVERR while the core is in reset, while aresetn is
 low, while clk_core is stopped, or while the block recovers from a stopped
 clock (STATUS.CORE_READY low). When clk_core stops, CORE_READY falls within
-21 aclk cycles after its last rising edge, and a core access that is still
-waiting then is answered one aclk cycle later. A core access answered SLVERR
-because the core is unavailable sets no sticky bit.
+21 aclk cycles after its last rising edge. A read that is still waiting then
+is answered one aclk cycle later, and a write to CMD within nine. A core
+access answered SLVERR because the core is unavailable sets no sticky bit.
+
+A core access is answered within 20 aclk cycles of its acceptance at full
+rate and 32 at half rate while clk_core runs, and within 54 when it waits for
+an access of the other channel. An access during which clk_core stops or the
+core is reset is answered within 46 aclk cycles at full rate and 57 at half
+rate, and within 78 behind an access of the other channel.
 
 .. list-table::
    :header-rows: 1
@@ -365,9 +371,12 @@ are held in the aclk domain and cleared by STATUS_CLR or aresetn.
 Commands
 ~~~~~~~~
 
-A write to CMD is answered only after the core has acted on it, within 40
-aclk cycles. BRESP is OKAY when every command bit that was set was accepted,
-and SLVERR otherwise. Commands act in the order COMMIT, START, END.
+A write to CMD is answered after the core has decided on it. BRESP is OKAY
+when every command bit that was set was accepted, and SLVERR otherwise.
+Commands act in the order COMMIT, START, END, at the edge that raises the
+answer and the two edges after it. A command whose decision was taken when
+clk_core stopped is answered from that decision and acts when clk_core
+restarts. Otherwise a command answered SLVERR has no effect.
 
 * COMMIT copies the shadow registers (WINDOW_CFG, DRIFT_CFG and the TRP
   registers) into holding registers in aclk, then into the working set in
@@ -386,8 +395,8 @@ and SLVERR otherwise. Commands act in the order COMMIT, START, END.
 Profile-store reads
 ~~~~~~~~~~~~~~~~~~~
 
-A read of PS_WINDOW is answered after the core has read the macro, within 40
-aclk cycles, with RRESP OKAY, or with SLVERR when the core is unavailable.
+A read of PS_WINDOW is answered after the core has read the macro, with
+RRESP OKAY, or with SLVERR when the core is unavailable.
 End-of-window compression has priority over these reads. A read of a word
 that the compression is writing returns either the old or the new word: the
 order is free, so read after WINDOW_DONE.
