@@ -75,7 +75,7 @@ proc fast_flavour {inst {size ""}} {
 set swapped 0
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
-    fast_flavour $inst [expr {[string match u_clk.* [$inst getName]] ? "x2" : "x4"}]
+    fast_flavour $inst [expr {[string match u_clk.* [$inst getName]] ? "x2" : [string match u_regs.u_core.u_status_gate.* [$inst getName]] ? "x5p33DC" : "x4"}]
     incr swapped
   }
 }
