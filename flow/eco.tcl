@@ -60,13 +60,14 @@ extract_routes
 # Repair slew, hold and setup, and route the changes
 # The estimates that placement and global routing repaired by leave a few nets just over their slew limit once
 # the routes are extracted, so the repair keeps a margin. Setup repair drives new inverter trees from small cells,
-# so slew is repaired again after it.
+# so slew is repaired again after it. Setup also keeps a margin, because the sign-off's extraction reads the core
+# reset's paths about 5 ps slower than this session does (run 72: -7.3 ps at sign-off, -2.4 ps here).
 global_route -start_incremental
 test_ports free
 repair_design -slew_margin 10
 test_ports held
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-repair_timing -setup
+repair_timing -setup -setup_margin 10
 test_ports free
 repair_design -slew_margin 15
 test_ports held
