@@ -86,7 +86,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fa
 # Propagate the clocks on the built tree, as the budgets below assume
 set_propagated_clock [all_clocks]
 
-set outside [list -clock clk_core -reference_pin [get_pins {u_ifft.u_select.words\[194\]$_DFFE_PP_/CLK}]]
+set outside [list -clock clk_core -reference_pin [get_pins {u_pwr.mem_addr\[3\]$_DFFE_PP_/CLK}]]
 set re_ports [get_ports {re_data[*] re_valid re_index[*] re_sos}]
 set_input_delay {*}$outside -max [expr {0.45 * $core_period}] $re_ports
 set_input_delay {*}$outside -min 0 $re_ports
@@ -106,7 +106,7 @@ set_output_delay {*}$outside -max [expr {0.40 * $core_period}] [get_ports {scan_
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # AXI4-Lite slave, east
-set outside [list -clock aclk -reference_pin [get_pins {u_regs.u_bus.shadow_trp\[424\]$_DFFE_PP_/CLK}]]
+set outside [list -clock aclk -reference_pin [get_pins {u_regs.u_bus.shadow_trp\[107\]$_DFFE_PP_/CLK}]]
 set axi_inputs [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready
                            s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*]
@@ -119,7 +119,7 @@ set_output_delay {*}$outside -min 0 $axi_outputs
 # Asynchronous inputs
 # clk_sel and rst_sleep_n enter synchronisers only, so their delay is bounded by a clk_hi period.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {clk_sel rst_sleep_n}]
-# aresetn and rst_core_n also gate the AXI handshake and rpt_valid directly, so their bound is an aclk period,
+# aresetn and rst_core_n also gate the AXI handshake and rpt_valid without a register, so their bound is an aclk period,
 # which includes the output delay on those paths.
 set_max_delay 1627.604 -ignore_clock_latency -from [get_ports {aresetn rst_core_n}]
 # No hold relation exists for an input that is asynchronous to every clock.
