@@ -226,7 +226,7 @@ accumulator write has completed:
    find the peak, once to find the first arrival. It queues one report for
    each TRP that accumulated at least one profile, and u_cmp compresses the
    taps of the second read into the profile store.
-2. u_drift applies the rate correction and the new period measurement.
+2. u_drift takes the new period measurement and then applies the rate correction.
 3. The window-done status is set, and the window count advances.
 
 Clocks, modes and resets

@@ -66,3 +66,7 @@ run,netlist,change,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 67,as 60,signoff run --release on run 66's build with the clone at 493433e: SIGNOFF PASS (31 passed) with faults 14 of 14 and the record 18 of 18; power 37.127 mW,signoff,22.4,0.0,9.8,- / -,0,33467
 68,as 60,after the release and not committed: the status gate ICGx5p33DC in place of ICGx4 before the clock tree; every clock report line passes at SS TT and FF but the trunk (244.9 ps): insertion 342.1 ps; skew 59.9 ps; gate and leaf 68.9 ps; bench pulse 400.7 ps high and 401.2 ps low at SS; sign-off not run,route,10.6,0.0,13.1,- / -,0,33431
 69,as 60,after the release and not committed: every unit and group gate ICGx5p33DC before the clock tree: gate and leaf 71.5 ps at the RE buffer's output registers; insertion 342.5 ps; skew 71.4 ps; bench pulse 400.5 ps high and 401.4 ps low at SS,route,19.7,0.0,12.2,- / -,0,33518
+70,release 2.3 RTL before the link's last mend (d0f47ac),first layout of the mended RTL with release 2.2's flow: insertion 340.8 ps; skew 62.8 ps; trunk 248.0 ps; gate and leaf 79.4 ps; bench pulse 400.7 ps high and 401.0 ps low at SS; crossings failed on four entries (the due bit unlisted; the report port's synchroniser into the queue; the cancel's plain stage into the link's synchronisers),route,9.7,0.0,12.3,- / -,0,not kept
+71,release 2.3 RTL (1f57742),as 70 with the link's last mend and the crossing entries rewritten: crossings and sign-off timing pass; clock report misses the bench pulse's low phase at every corner (398.8 ps at SS; 399.1 ps at TT; 398.7 ps at FF); insertion 346.4 ps; skew 62.9 ps; gate and leaf 72.3 ps,route,14.1,0.0,12.3,- / -,0,33550
+72,as 71,the status gate ICGx5p33DC before the clock tree: every pulse line passes (bench pulse 400.5/401.7 ps at SS; 401.9/401.3 at TT; 402.9/400.3 at FF); insertion 342.7 ps; skew 62.7 ps; gate and leaf 86.1 ps; trunk 267.1 ps; sign-off setup -7.3 ps at SS (five endpoints of the core reset),route,-2.4,-,11.8,- / -,0,not kept
+73,as 71,as 72 with 10 ps of setup margin in the route stage's repair: clock report as run 72; sign-off timing passes in all modes and corners,route,12.4,0.0,11.2,- / -,0,33446
