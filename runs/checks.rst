@@ -455,3 +455,74 @@ only when the RTL patch fails; the damaged copy printed ``Hunk #1 FAILED at
 33`` when the patch was tried on it by hand. In run 30 (``--release`` on the
 build of ``make signoff`` of commit 922fe79) all four were caught (``PASS
 faults 4 of 4 items passed, 350 s``).
+
+Release 2.3
+-----------
+
+Each bench that release 2.3 adds, and each check added to an older bench,
+was run on the RTL of release 2.2 (``git archive`` of commit af70c4e into a
+build folder), which holds the faults that they test for, and then on the
+mended RTL. The answer-time checks were shown failing with their bounds set
+one cycle below the largest answer seen, in copies that were not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - ``core_reset_tb``
+     - release 2.2's ``pwr``
+     - 146 passed, 9 failed (``rpt_valid 1 with no report queued``,
+       ``report queue pop 1`` at the first clk_core edge after the restart)
+   * - ``window_end_tb``
+     - release 2.2's ``ctx`` and ``re_buf``
+     - 11 passed, 14 failed (``STATUS.RE_ORDER set``, ``report 0 is
+       0000000100000000``)
+   * - ``ctx_tb``, ``order_error`` pulse check
+     - release 2.2's ``ctx`` and ``re_buf``
+     - FAIL (``order_error pulsed 2 times``)
+   * - ``clk_abort_tb``
+     - release 2.2's ``pwr`` and ``ctx``
+     - 3207 passed, 8 failed (``4 reports of the aborted window``, ``128
+       profile-store words written by the aborted window``)
+   * - ``pwr_tb``, abort in each end-of-window state
+     - release 2.2's ``pwr``
+     - FAIL, 4890 errors
+   * - ``drift_rate_tb``
+     - release 2.2's ``drift``
+     - 2 passed, 5 failed (estimate error -40, -70, -92.5, -110, -122.5
+       clk_hi cycles a period)
+   * - ``model/tests/test_drift.py``
+     - release 2.2's model
+     - 3 failed (error -40.0 to -70.0 after the slowdown)
+   * - ``sleep_crossing_tb``
+     - release 2.2's ``sleep_cnt`` and ``drift``
+     - 3735 passed, 39 failed (``sleep count changed from 00003a to 000000
+       1008 units after a clk_sleep edge``, a prediction over about 2^24
+       sleep cycles)
+   * - ``link_reset_tb``
+     - release 2.2's ``axi_regs_core`` and ``axi_regs_bus``
+     - 54 passed, 89 failed (``aresetn reached registers on clk_core before
+       its two plain stages``)
+   * - ``link_block_tb``
+     - release 2.2's register link
+     - PS_WINDOW answered OKAY with 00000000 (3 of 64), COMMIT_REFUSED set
+       by a valid COMMIT (1 of 48), commands answered SLVERR with their
+       effect (5 of 112), core-fed registers read wrong after aresetn (4)
+   * - ``link_block_tb``, early restarts
+     - the register link of commit d0f47ac (the first mend of the link)
+     - ``write to 004 not answered``, every later access stalled, and the
+       run timed out
+   * - ``link_block_tb``, answer times
+     - bounds one cycle below the largest answer seen
+     - 153 failures at half rate (``CMD write 00000001 answered after 23
+       aclk cycles (half rate, clk_core running)``), and likewise at full
+       rate
+   * - ``axi_regs_tb``, answer times
+     - bounds one cycle below the largest answer seen
+     - 3 failures (``CMD write 00000003 answered after 48 aclk cycles
+       (half rate, clk_core stopped)``)
+
+The full-rate running bound of ``axi_regs_tb`` set one below 21 did not
+fail, because that bench's largest full-rate command time is below it.
