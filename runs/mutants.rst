@@ -295,3 +295,42 @@ the reset. It no longer judges the clk_core edges between a fall of
 rst_core_n and the rise of ``rst``, two at most before the clock switch stops
 clk_core. The sign-off's bench runs from zeros, and its gate simulations and
 mutant runs carry no RTL assertions, so none of its checks saw the failure.
+
+Release 2.3
+-----------
+
+The sign-off's mutant check on release 2.3's RTL (``signoff run --only
+lock,design,bench,mutants,coverage`` on commit 1f57742) draws new mutants,
+since the RTL changed. Its survivors are 5, 26 and 27 of all modules and 103
+and 108 of the control logic, and the check passes on its counts. Survivors
+5 and 26 are those of release 2.2 (under the same numbers as in its runs).
+The locked bench does not reach the other three, so each was built by hand
+as a copy of ``rtl/`` (not kept) and run through ``make unit CHECK_RTL=...``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Mutation
+     - Copy
+     - ``make unit``
+   * - 27
+     - ``ev_re_order`` never toggles (``rtl/ibiza_prs.sv``), so RE_ORDER is
+       never set
+     - the toggle replaced by 0
+     - ``window_end_tb`` fails (24 passed, 1 failed: RE_ORDER not set by an
+       RE that falls in its symbol)
+   * - 103
+     - ``u_pwr.eow_trp`` held in its reset
+     - the step to the next TRP replaced by 0
+     - ``pwr_tb``, ``pwr_vectors``, ``window_end_tb`` and ``link_block_tb``
+       fail
+   * - 108
+     - ``lost_count`` in ``axi_regs_bus`` never counts, so a command lost
+       with clk_core stopped is never answered
+     - the count's condition replaced by 0
+     - ``axi_regs_tb`` fails (1737 failed) and ``link_block_tb`` times out
+
+The copy of survivor 103 approximates the mutation (the sign-off holds the
+register's reset condition at 1, the copy holds its next value at 0), so
+that row shows the benches' reach and not the sign-off's mutant itself.
