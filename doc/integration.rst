@@ -8,7 +8,7 @@ floorplan are in the Ibiza-PRS design plan. Unless a figure names another
 run, it was measured on the layout of run 25 (commit cda8769), the layout of
 release 1.0, whose constraints trace clk_core's latency through the clock
 switch. The figures of later releases that differ are given under each
-release's own section, the last being Release 2.2.
+release's own section, the last being Release 2.3.
 
 Views
 -----
@@ -55,7 +55,7 @@ committed view with the one just built (the LEF, the constraints and the
 reports exactly, the models' figures within 1%). ``make signoff`` writes the
 views before the check runs. After a layout change, refresh the folder with
 ``make views copy-views`` and commit ``views/``. The views now in ``views/``
-were written from the layout of run 60 (release 2.2).
+were written from the layout of run 73 (release 2.3).
 
 The constraint files are written from the project's constraints on the
 routed design. Each port budget counts from the clock arrival at one
@@ -797,6 +797,63 @@ The project's own ``make ir-drop``, at SS with the macros at the
 specification's power, reads 0.51% on VDD and 0.49% on VSS (run 64), and is
 the safer one to budget with: the top's drop to the M7 straps must then stay
 within 2.49% on VDD and 2.51% on VSS.
+
+Release 2.3
+-----------
+
+Release 2.3 is a new layout from synthesis, with the outline, pins, macro
+places and power grid of release 2.2 and the same LEF file, byte for byte. It
+mends faults at the ports (see the Ibiza-PRS interface for the rules that
+now hold), and the following matter at the top:
+
+* rst_core_n reaches rpt_valid through the asynchronous clear of a reset
+  synchroniser in the block, so the models' arc from rst_core_n to
+  rpt_valid changes, and rpt_valid stays low through the fourth clk_core
+  edge after the restart.
+* A core access can take longer than 40 aclk cycles when clk_core stops
+  during it or when it waits for an access of the other channel. The
+  interface gives the answer time of each case.
+* The drift predictor's rate correction now subtracts the scaled residual,
+  so a driver that read PERIOD after a corrected window sees the estimate
+  move toward the sleep clock's period.
+
+Read the new timing models, constraints and insertion reports from
+``views/``. The insertion of clk_core in the full mode from clk_hi, in ps,
+from ``views/insertion_full.rpt`` (run 73's layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Least
+     - Mean
+     - Most
+     - Skew
+     - clk_hi to clk_lo
+   * - SS
+     - 280.0
+     - 328.1
+     - 342.7
+     - 62.7
+     - 0.8
+   * - TT
+     - 211.4
+     - 247.6
+     - 258.7
+     - 47.3
+     - 0.8
+   * - FF
+     - 175.2
+     - 205.0
+     - 215.5
+     - 40.3
+     - 0.8
+
+Budget the block's power with the workload figure of the sign-off's power
+check: 36.97 mW at TT (run 74), of which 25.38 mW is in the macros and 2.95
+mW in the clock network. The workload's energy is 9.77 uJ. The sign-off's IR
+check reads a static drop of 0.43% on VDD and 0.48% on VSS with the grid fed
+over its M7 pins (run 74).
 
 Estimates from the macros' typical views
 ----------------------------------------

@@ -770,7 +770,7 @@ registers gave the shortest clk_core low phase at SS.
      - ``word``, 256
    * - ``u_regs.u_core.u_config_gate``
      - clk_core
-     - ``load_pending`` and ``run_n``
+     - ``answer_raise`` with the COMMIT's verdict
      - ``trp_cfg`` and ``win_cfg``, 498
    * - ``u_regs.u_core.u_status_gate``
      - clk_core

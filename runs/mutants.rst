@@ -299,13 +299,15 @@ mutant runs carry no RTL assertions, so none of its checks saw the failure.
 Release 2.3
 -----------
 
-The sign-off's mutant check on release 2.3's RTL (``signoff run --only
-lock,design,bench,mutants,coverage`` on commit 1f57742) draws new mutants,
-since the RTL changed. Its survivors are 5, 26 and 27 of all modules and 103
-and 108 of the control logic, and the check passes on its counts. Survivors
-5 and 26 are those of release 2.2 (under the same numbers as in its runs).
-The locked bench does not reach the other three, so each was built by hand
-as a copy of ``rtl/`` (not kept) and run through ``make unit CHECK_RTL=...``:
+The sign-off's mutant check on release 2.3's RTL draws new mutants, since
+the RTL changed. In ``signoff run --only lock,design,bench,mutants,coverage``
+on commit 1f57742 its survivors were 5, 26 and 27 of all modules and 103 and
+108 of the control logic. In run 74, the whole sign-off of run 73's layout,
+they were the same with 110 of the control logic added (27 of 30 and 17 of
+20 caught), and the check passes on its counts. Survivors 5, 26 and 110 are
+those of release 2.2 (see the release 2.2 record). The locked bench does not
+reach the other three, so each was built by hand as a copy of ``rtl/`` (not
+kept) and run through ``make unit CHECK_RTL=...``:
 
 .. list-table::
    :header-rows: 1
