@@ -1273,3 +1273,41 @@ them in release 2.2) the default wire width: the root net
 502.3 ohm and 21.3 fF in the router's extraction. The low phase with its
 parasitics is 2.2 ps shorter than release 2.1's (396.45 ps), because the
 tree has more trunk nets under the rule.
+
+Release 2.3 (runs 70 to 73 and 76)
+----------------------------------
+
+Release 2.3 changes the RTL in a few places, and the tree built on each new
+netlist moves the bench pulse's low phase by about 2 ps (see the release 2.3
+record). Run 71's tree missed the low phase at every corner in the router's
+timer (398.8 ps at SS), and run 72's, built with the status gate as
+ICGx5p33DC, passes every line. Run 73 is run 72's tree with a setup margin in
+the route stage's repair. On run 73's layout, rebuilt in a fresh clone in run
+76, the three timers give for the bench pulse:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Timer and parasitics
+     - SS high/low (ps)
+     - TT high/low (ps)
+     - FF high/low (ps)
+   * - router, own extraction (``make clock-report``)
+     - 400.5 / 401.7
+     - 401.9 / 401.3
+     - 402.9 / 400.4
+   * - OpenSTA, router's extraction (``make clock-report-sta-routes``)
+     - 400.3 / 401.8
+     - 401.9 / 401.4
+     - 402.9 / 400.3
+   * - OpenSTA, sign-off's parasitics (``make clock-report-sta``)
+     - 400.7 / 393.1
+     - 402.0 / 391.4
+     - 402.9 / 391.2
+
+The sign-off command of version 1.6d was tried again on this layout. Its
+extraction still gives the trunk nets under the ``clock_trunk`` rule the
+default wire width: the root net ``clknet_0__2797_`` has 1,759.8 ohm and
+12.5 fF in its SPEF at SS, against 484.1 ohm and 20.5 fF in the router's
+extraction. The low phase with its parasitics is 1.2 ps shorter at SS than
+release 2.2's (394.3 ps).
