@@ -526,3 +526,16 @@ one cycle below the largest answer seen, in copies that were not kept.
 
 The full-rate running bound of ``axi_regs_tb`` set one below 21 did not
 fail, because that bench's largest full-rate command time is below it.
+
+Run 75, ``signoff run --release`` on run 73's build before the project's own
+checks had written their netlists there, failed on the faults (6 of 14): six
+entries found no placed DEF or netlist to damage, and two failed on the
+release's changes. ``make unit`` now lists more failing benches ahead of
+``pwr_tb``, so the line read ``unit: failed: window_end_tb seed 1, pwr_tb seed
+1, ...`` and the entry's text no longer matched; the entry now quotes
+``pwr_tb seed 1, pwr_vectors seed 1``. The SS check of the full mode's
+timing model fails clean on the open row of its pessimism (see signoff
+pending), so ``abstract_re_valid_setup_optimistic`` moves to FF, as it did in
+release 2.0: on run 73's views the clean FF check passes (most optimistic
++0.9 ps, most pessimistic +10.5 ps) and the damaged one fails (``most
+optimistic -10.7 ps at re_valid clk_hi setup_rising rise``).

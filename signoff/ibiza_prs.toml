@@ -35,7 +35,7 @@ built = "build/views/*.rpt"
 name = "unit_queue_nonempty_late"
 build = "python3 tests/faults/damage.py replace rtl/pwr_queue.sv \"assign nonempty = (count != '0);\" 'assign nonempty = (count > 1);'"
 command = "make unit"
-says = "unit: failed: pwr_tb seed 1"
+says = "pwr_tb seed 1, pwr_vectors seed 1"
 release = true
 
 [[fault]]
@@ -121,8 +121,8 @@ release = true
 
 [[fault]]
 name = "abstract_re_valid_setup_optimistic"
-build = "python3 tests/faults/damage.py lib-arc build/views/ibiza_prs_full_SS.lib re_valid clk_hi setup_rising rise_constraint -10"
-command = "make check-abstract-full-SS"
+build = "python3 tests/faults/damage.py lib-arc build/views/ibiza_prs_full_FF.lib re_valid clk_hi setup_rising rise_constraint -10"
+command = "make check-abstract-full-FF"
 says = "at re_valid clk_hi setup_rising rise"
 needs = ["build/views/ibiza_prs.v", "build/views/ibiza_prs.spef"]
 release = true
