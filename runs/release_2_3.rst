@@ -187,3 +187,88 @@ The gate and leaf stage moved to the RE buffer's write data in runs 72 and
 73 (86.1 ps behind the RE buffer's write group gate, four leaves of 64
 sinks), and the trunk to a scan lockup latch (267.1 ps). Both are plan
 budgets that release 2.2 also missed, and stay open.
+
+Sign-off and release runs
+-------------------------
+
+Run 74 is ``signoff run --record`` on run 73's build with its views
+committed: SIGNOFF PASS (29 passed), 16 figures written to
+``runs/signoff.csv``. Run 75, ``--release`` on the same build, failed the
+planted faults (6 of 14) and passed every other check with the record 18 of
+18: that build had not run the project's own checks, so six faults found no
+placed DEF or netlist to damage, and two entries no longer fitted the
+release (see the record of the own checks, Release 2.3).
+
+Run 76 is ``make signoff CPUS=0-7 THREADS=8`` in a fresh clone of commit
+c60c164 with an empty build folder. It rebuilt run 73's layout: the clock
+report, the views and every figure of the sign-off equal runs 73 and 74. Its
+sign-off run failed only the record, which was committed after the clone
+(``fail excepted_endpoints: 3732, recorded as 4424``). Its own checks gave 11
+passed and 3 failed, each miss on a row of ``signoff/pending``:
+
+::
+
+   FAIL  stage/full/slow/trunk: 267.1 ps at scan_lockup_1/CLK, limit 110
+   FAIL  stage/full/slow/gate and leaf: 86.1 ps at u_re_buf.bank_wdata[109]$_DFF_P_/CLK, limit 70
+   FAIL  pulse_timers/bench/slow/all/low: router 401.7 ps at u_re_buf.g_out[3].data[147]$_DFF_P_/CLK, OpenSTA 393.1 ps at u_re_buf.g_out[3].data[228]$_DFF_P_/CLK; lowest 393.1 ps, limit 400
+   FAIL  abstract/full/SS: 1018 arcs of 247 ports, most optimistic +1.8 ps at scan_out[5] clk_hi early_rising fall (limit 3), most pessimistic +21.1 ps at s_axi_araddr[6] aclk hold_rising fall (limit 20)
+
+The gate simulation, the scan shift of the final netlist (16 chains of 957
+or 958 flip-flops, 15,319 in all), the X check, the clock paths, the SLVT
+share (8.7%), the utilization (52.4%), ``make ir-drop`` (0.77% on VDD and
+0.84% on VSS), the OpenSTA pulse lines with the router's extraction, the
+floorplan check, and the scan shift and equivalence of the placed netlist
+pass.
+
+Run 77 is ``signoff run signoff/ibiza_prs.toml --release`` once on run
+76's build with the clone brought to commit fca1002, after run 76's own
+checks had ended:
+
+::
+
+   PASS  faults       14 of 14 items passed, 413 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ibiza_prs: 31 passed; not applicable: frozen, antenna, levels
+
+Release 2.3 is commit fca1002.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.3 (runs 74 and 76)
+     - Release 2.2 (runs 63 and 66)
+   * - power at TT on the workload
+     - 36.97 mW (9.77 uJ)
+     - 37.13 mW (9.81 uJ)
+   * - setup, hold
+     - +17.0 ps, +9.6 ps
+     - +22.4 ps, +9.8 ps
+   * - insertion, skew at SS
+     - 342.7 ps, 62.7 ps
+     - 350.0 ps, 68.0 ps
+   * - bench pulse, router, SS
+     - 400.5 ps high, 401.7 ps low
+     - 400.6 ps high, 401.5 ps low
+   * - IR drop, sign-off and ``make ir-drop``
+     - 0.43/0.48%, 0.77/0.84%
+     - 0.28/0.30%, 0.51/0.49%
+   * - cell area, placed cells
+     - 12,298 um2, 80,821
+     - 12,319 um2, 81,448
+   * - coverage, lines and branches
+     - 98.8%, 98.6%
+     - 99.0%, 98.9%
+   * - mutants caught
+     - 27 of 30, 17 of 20
+     - 27 of 30, 17 of 20
+
+Not checked
+-----------
+
+The benches of release 2.3 run on the RTL only, with hierarchical probes, so
+they cannot run on the netlist. No bench simulates a metastable or late
+synchroniser, the sleep count's agreeing-samples stage, or an access
+overlapped by one of the other channel across a stop of clk_core. ``make
+signoff`` was run once, in a fresh clone of a commit before the record; the
+release run then read the committed record on that build.

@@ -70,3 +70,7 @@ run,netlist,change,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 71,release 2.3 RTL (1f57742),as 70 with the link's last mend and the crossing entries rewritten: crossings and sign-off timing pass; clock report misses the bench pulse's low phase at every corner (398.8 ps at SS; 399.1 ps at TT; 398.7 ps at FF); insertion 346.4 ps; skew 62.9 ps; gate and leaf 72.3 ps,route,14.1,0.0,12.3,- / -,0,33550
 72,as 71,the status gate ICGx5p33DC before the clock tree: every pulse line passes (bench pulse 400.5/401.7 ps at SS; 401.9/401.3 at TT; 402.9/400.3 at FF); insertion 342.7 ps; skew 62.7 ps; gate and leaf 86.1 ps; trunk 267.1 ps; sign-off setup -7.3 ps at SS (five endpoints of the core reset),route,-2.4,-,11.8,- / -,0,not kept
 73,as 71,as 72 with 10 ps of setup margin in the route stage's repair: clock report as run 72; sign-off timing passes in all modes and corners,route,12.4,0.0,11.2,- / -,0,33446
+74,as 73,signoff run --record on run 73's build with its views committed: SIGNOFF PASS (29 passed); power 36.973 mW; IR drop 0.43% VDD and 0.48% VSS; mutants 27 of 30 and 17 of 20; coverage 98.8% and 98.6%,signoff,17.0,0.0,9.6,- / -,0,33446
+75,as 73,signoff run --release on run 73's build at commit 857ae94: SIGNOFF FAIL on the planted faults alone (6 of 14: no placed DEF or netlists in that build; two entries out of date); record 18 of 18,signoff,17.0,0.0,9.6,- / -,0,33446
+76,as 73,make signoff CPUS=0-7 THREADS=8 in a fresh clone of c60c164 with an empty build: same layout and figures as runs 73 and 74; sign-off failed only the record (committed after the clone: excepted endpoints 3732 against 4424); own checks 11 passed and 3 failed (clock-report: trunk and gate and leaf; clock-report-sta: 393.1 ps; check-views: +21.1 ps pessimistic at SS),signoff,17.0,0.0,9.6,- / -,0,33446
+77,as 73,signoff run --release on run 76's build with the clone at fca1002 after run 76's own checks ended: SIGNOFF PASS (31 passed) with faults 14 of 14 and the record 18 of 18; power 36.973 mW,signoff,17.0,0.0,9.6,- / -,0,33446
