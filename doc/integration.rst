@@ -853,7 +853,10 @@ Budget the block's power with the workload figure of the sign-off's power
 check: 36.97 mW at TT (run 74), of which 25.38 mW is in the macros and 2.95
 mW in the clock network. The workload's energy is 9.77 uJ. The sign-off's IR
 check reads a static drop of 0.43% on VDD and 0.48% on VSS with the grid fed
-over its M7 pins (run 74).
+over its M7 pins (run 74). The project's own ``make ir-drop``, at SS with the
+macros at the specification's power, reads 0.77% on VDD and 0.84% on VSS (run
+76), and is the safer one to budget with: the top's drop to the M7 straps
+must then stay within 2.23% on VDD and 2.16% on VSS.
 
 Estimates from the macros' typical views
 ----------------------------------------

@@ -21,6 +21,13 @@ layout, the patched sources and the metal-only change, and signs off release
      - Commit
      - Change
      - Release runs
+   * - 2.3
+     - 857ae94
+     - Nine faults at the ports and in the crossings mended in the RTL, the
+       crossing entries and the documents made true of the design, with the
+       layout built again from synthesis
+     - 76 (``make signoff`` in a fresh clone of c60c164) and 77
+       (``--release``)
    * - 2.2
      - 493433e
      - Clock gates on each macro and on the register groups that idle for
@@ -49,6 +56,34 @@ layout, the patched sources and the metal-only change, and signs off release
      - 0519653
      - First release, the layout of run 25
      - 27 (``make signoff`` and ``--release``)
+
+Release 2.3
+-----------
+
+Release 2.3 changes the RTL, so its layout is built again from synthesis,
+with the outline, pins, macro places and power grid of release 2.2 and the
+same LEF file:
+
+* The report port closes from a core reset's assertion through the fourth
+  clk_core edge after the restart, the re_sos that ends a window ends RE
+  capture at once, and a window abort stops the end-of-window steps.
+* The register link keeps the core-fed registers through an AXI reset,
+  answers a command either OKAY with its effect or SLVERR without it across
+  a stop of clk_core or a core reset, and has two plain stages after each of
+  its reset synchronisers.
+* The rate correction subtracts the scaled residual from the period
+  estimate, in the plan, the reference model and the RTL.
+* The sleep count stays Gray-coded except at the clear of a sleep reset, and
+  reaches the core in step with the restart flag.
+* The status registers' clock gate is ICGx5p33DC, and the route stage's
+  setup repair keeps 10 ps of margin.
+
+The faults, their benches, the layouts and the runs that did not reach the
+targets are in the record of release 2.3. The workload draws 36.97 mW at TT
+(run 74). Run 76, ``make signoff`` in a fresh clone of c60c164, rebuilt run
+73's layout with the same figures, and run 77, ``--release`` on its build
+with the clone at fca1002, ended in SIGNOFF PASS. Four rows of
+``signoff/pending`` stay open (see the README).
 
 Release 2.2
 -----------
