@@ -146,7 +146,9 @@ A report is presented with rpt_valid high and held until rpt_ready is high at
 a rising edge of clk_core. Reports come out in TRP order after the end of each
 window, one for each TRP that accumulated at least one profile. A window in
 which no TRP did gives no report, and from release 1.1 it sets EMPTY_WINDOW
-in STATUS.
+in STATUS. The end-of-window steps find the report of every TRP first and
+release them together, so rpt_valid rises only after the last one is found.
+The profile store is written after the release.
 
 .. list-table::
    :header-rows: 1
@@ -168,8 +170,9 @@ in STATUS.
    * - 31:0
      - peak power P_max
 
-The queue holds eight reports, the one on rpt_data included. A report that
-finds the queue full is dropped and counted in REPORT_DROPS.
+The queue holds eight reports, the one on rpt_data and those not yet
+released included. A report that finds the queue full is dropped, and the
+window's drops are counted in REPORT_DROPS at the release.
 
 Registers
 ---------
@@ -346,7 +349,8 @@ STATUS:
    * - 12
      - CLK_ABORT
      - sticky
-     - clk_sel changed during a window, which was aborted
+     - clk_sel changed during a window before its reports were released,
+       and the window was aborted
    * - 13
      - SLEEP_RESTART
      - sticky
@@ -434,11 +438,11 @@ Where requests meet
        at once, as a boundary before the previous symbol has been processed,
        or it comes after the end and is ignored
    * - clk_sel change during a window
-     - the window is aborted at once and CLK_ABORT is set. No further report
-       is queued, no further profile-store group is written and the drift
-       predictor is not updated. In the end-of-window steps, the reports
-       already queued still come out, and the groups already written stay in
-       the window's region
+     - before the window's reports are released, the window is aborted at
+       once and CLK_ABORT is set. It gives no report, writes no profile-store
+       word and does not update the drift predictor. From the release on, the
+       change does not abort the window: the compression completes at the new
+       rate and WINDOW_DONE is set
    * - START during a window, END outside one
      - refused
 

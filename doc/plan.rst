@@ -222,12 +222,22 @@ ignored.
 The end-of-window steps start once the scheduler is idle and the last
 accumulator write has completed:
 
-1. For each TRP in order, u_pwr reads its 32 accumulator words twice: once to
-   find the peak, once to find the first arrival. It queues one report for
-   each TRP that accumulated at least one profile, and u_cmp compresses the
-   taps of the second read into the profile store.
-2. u_drift takes the new period measurement and then applies the rate correction.
-3. The window-done status is set, and the window count advances.
+1. For each TRP in order that accumulated at least one profile, u_pwr reads
+   its 32 accumulator words twice: once to find the peak, once to find the
+   first arrival. It puts one report into the queue, held back from rpt_valid.
+2. The reports are released together, and u_drift takes the new period
+   measurement and then applies the rate correction.
+3. u_pwr reads the accumulator words of every TRP a third time, and u_cmp
+   compresses the taps into the profile store. A TRP without a profile is
+   written as zeros.
+4. The window-done status is set, and the window count advances.
+
+A clk_sel change aborts the window only up to the release. The abort drops the
+held reports and the drops counted for them, so an aborted window leaves no
+report, no profile-store word and no drift update. After the release nothing
+in the steps depends on the rate, because u_drift keeps the rate the window
+started with for its end steps. Step 3 takes 2,048 cycles and adds 256
+cycles for each TRP with a profile to the end-of-window steps.
 
 Clocks, modes and resets
 ------------------------

@@ -37,6 +37,7 @@ module ctx
   input  logic                   ifft_idle,
   input  logic                   acc_done,
   output logic                   eow_start,
+  input  logic                   eow_commit,
   input  logic                   eow_done,
   output logic                   ev_overrun,
   output logic                   ev_clk_abort,
@@ -51,7 +52,8 @@ module ctx
     W_RUN,
     W_CLOSE,
     W_FINISH,
-    W_EOW
+    W_EOW,
+    W_STORE
   } win_state_t;
 
   // scheduler states
@@ -98,7 +100,9 @@ module ctx
   logic       boundary;
   logic       final_boundary;
 
-  assign abort_window = clk_sel_changed & (win_state != W_IDLE);
+  // Once the reports are released the window can no longer be aborted, and
+  // the compression completes at the new rate.
+  assign abort_window = clk_sel_changed & (win_state != W_IDLE) & (win_state != W_STORE);
   assign win_abort    = abort_window;
   assign count_end    = (win_cfg.sym_count != 8'd0) & (symbol_count == win_cfg.sym_count);
 
@@ -260,10 +264,16 @@ module ctx
           end
 
           W_EOW: begin
+            if (eow_commit) begin
+              win_state <= W_STORE;
+              win_end   <= 1'b1;
+            end
+          end
+
+          W_STORE: begin
             if (eow_done) begin
               win_state      <= W_IDLE;
               win_active     <= 1'b0;
-              win_end        <= 1'b1;
               ev_window_done <= ~ev_window_done;
               window_count   <= window_count + 16'd1;
             end

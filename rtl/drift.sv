@@ -47,6 +47,16 @@ module drift
     end
   end
 
+  // Keep the window's rate for its end steps, because clk_sel may change once
+  // the reports are released.
+  logic window_half;
+
+  always_ff @(posedge clk) begin
+    if (win_start) begin
+      window_half <= n_half;
+    end
+  end
+
   // sleep domain inputs
   logic [23:0] gray_sync;
   logic        restart_sync;
@@ -384,7 +394,7 @@ module drift
   // residual is subtracted as its inverse plus one.
   always_ff @(posedge clk) begin
     end_position <= {1'b0, ref_w0} + {5'd0, end_peak};
-    if (n_half) begin
+    if (window_half) begin
       end_clocks <= 17'({end_position, 4'd0}) + 17'({end_position, 2'd0});
     end else begin
       end_clocks <= 17'({end_position, 3'd0}) + 17'({end_position, 1'd0});

@@ -231,6 +231,7 @@ module ibiza_prs
   logic         ifft_idle;
   logic         acc_done;
   logic         eow_start;
+  logic         eow_commit;
   logic         eow_done;
   logic         ev_overrun;
   logic         ev_clk_abort;
@@ -274,6 +275,7 @@ module ibiza_prs
     .ifft_idle       (ifft_idle),
     .acc_done        (acc_done),
     .eow_start       (eow_start),
+    .eow_commit      (eow_commit),
     .eow_done        (eow_done),
     .ev_overrun      (ev_overrun),
     .ev_clk_abort    (ev_clk_abort),
@@ -374,6 +376,7 @@ module ibiza_prs
     .acc_done       (acc_done),
     .eow_start      (eow_start),
     .win_abort      (win_abort),
+    .eow_commit     (eow_commit),
     .eow_done       (eow_done),
     .cmp_valid      (cmp_valid),
     .cmp_trp        (cmp_trp),

@@ -22,6 +22,7 @@ module pwr
   output logic                   acc_done,
   input  logic                   eow_start,
   input  logic                   win_abort,
+  output logic                   eow_commit,
   output logic                   eow_done,
   output logic                   cmp_valid,
   output logic [2:0]             cmp_trp,
@@ -39,7 +40,7 @@ module pwr
   output logic                   window_empty
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     EOW_IDLE,
     EOW_PEAK,
     EOW_PEAK_WAIT,
@@ -47,13 +48,17 @@ module pwr
     EOW_FIRST_WAIT,
     EOW_REPORT,
     EOW_ZERO,
-    EOW_DRAIN
+    EOW_DRAIN,
+    EOW_NEXT,
+    EOW_COMMIT,
+    EOW_STORE
   } eow_state_t;
 
   typedef enum logic [1:0] {
     KIND_PEAK,
     KIND_FIRST,
-    KIND_ZERO
+    KIND_ZERO,
+    KIND_STORE
   } kind_t;
 
   localparam int SIDE_WIDTH = 13;
@@ -352,19 +357,27 @@ module pwr
   end
 
   // end of window sequence
+  // The reports of every TRP are found first and released together, and
+  // only then are the taps read a third time for the compression. A window
+  // abort can come only before the release, so an aborted window leaves no
+  // report and no profile-store word.
   logic [2:0] eow_trp;
   logic [7:0] eow_count;
   logic       range_limited;
   logic       count_end;
+  logic       last_trp;
   logic       peak_done;
   logic       first_done;
   logic       push_report;
 
   assign range_limited = n_half & (trp_cfg[eow_trp].comb == 2'd3);
   assign count_end     = (eow_count == 8'hFF);
-  assign eow_read      = ((eow_state == EOW_PEAK) || (eow_state == EOW_FIRST)) && (eow_count[2:0] == 3'd0);
+  assign last_trp      = (eow_trp == 3'(NUM_TRP - 1));
+  assign eow_read      = ((eow_state == EOW_PEAK) || (eow_state == EOW_FIRST) || (eow_state == EOW_STORE))
+                       && (eow_count[2:0] == 3'd0);
   assign eow_read_addr = {eow_trp, eow_count[7:3]};
   assign push_report   = (eow_state == EOW_REPORT) & ~win_abort;
+  assign eow_commit    = (eow_state == EOW_COMMIT);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -385,7 +398,18 @@ module pwr
             eow_trp      <= '0;
             eow_count    <= '0;
             ref_reported <= 1'b0;
-            eow_state    <= has_profile[0] ? EOW_PEAK : EOW_ZERO;
+            eow_state    <= EOW_NEXT;
+          end
+        end
+
+        // reports
+        EOW_NEXT: begin
+          if (has_profile[eow_trp]) begin
+            eow_state <= EOW_PEAK;
+          end else if (last_trp) begin
+            eow_state <= EOW_COMMIT;
+          end else begin
+            eow_trp <= eow_trp + 3'd1;
           end
         end
         EOW_PEAK: begin
@@ -410,20 +434,33 @@ module pwr
             eow_state <= EOW_REPORT;
           end
         end
-        EOW_REPORT, EOW_ZERO: begin
-          if (eow_state == EOW_ZERO) begin
-            eow_count <= eow_count + 8'd1;
-          end
-          if (eow_state == EOW_REPORT && eow_trp == win_cfg.ref_trp) begin
+        EOW_REPORT: begin
+          if (eow_trp == win_cfg.ref_trp) begin
             ref_reported <= 1'b1;
             ref_peak     <= peak_tau;
           end
-          if (eow_state == EOW_REPORT || count_end) begin
-            if (eow_trp == 3'(NUM_TRP - 1)) begin
+          if (last_trp) begin
+            eow_state <= EOW_COMMIT;
+          end else begin
+            eow_trp   <= eow_trp + 3'd1;
+            eow_state <= EOW_NEXT;
+          end
+        end
+
+        // release, then compression
+        EOW_COMMIT: begin
+          eow_trp   <= '0;
+          eow_count <= '0;
+          eow_state <= has_profile[0] ? EOW_STORE : EOW_ZERO;
+        end
+        EOW_STORE, EOW_ZERO: begin
+          eow_count <= eow_count + 8'd1;
+          if (count_end) begin
+            if (last_trp) begin
               eow_state <= EOW_DRAIN;
             end else begin
               eow_trp   <= eow_trp + 3'd1;
-              eow_state <= has_profile[eow_trp + 3'd1] ? EOW_PEAK : EOW_ZERO;
+              eow_state <= has_profile[eow_trp + 3'd1] ? EOW_STORE : EOW_ZERO;
             end
           end
         end
@@ -449,12 +486,14 @@ module pwr
   logic       token_issue;
   kind_t      issue_kind;
 
-  assign token_issue = (eow_state == EOW_PEAK) || (eow_state == EOW_FIRST) || (eow_state == EOW_ZERO);
+  assign token_issue = (eow_state == EOW_PEAK) || (eow_state == EOW_FIRST) || (eow_state == EOW_STORE)
+                     || (eow_state == EOW_ZERO);
 
   always_comb begin
     case (eow_state)
       EOW_PEAK:  issue_kind = KIND_PEAK;
       EOW_FIRST: issue_kind = KIND_FIRST;
+      EOW_STORE: issue_kind = KIND_STORE;
       default:   issue_kind = KIND_ZERO;
     endcase
   end
@@ -586,7 +625,8 @@ module pwr
     if (rst) begin
       peak_value <= '0;
       peak_tau   <= '0;
-    end else if (eow_state == EOW_IDLE || eow_state == EOW_REPORT || eow_state == EOW_ZERO) begin
+    end else if (eow_state != EOW_PEAK && eow_state != EOW_PEAK_WAIT && eow_state != EOW_FIRST
+                 && eow_state != EOW_FIRST_WAIT) begin
       peak_value <= '0;
       peak_tau   <= '0;
     end else if (run_valid && (run_high_gt || (run_high_eq && run_low_gt))) begin
@@ -648,7 +688,7 @@ module pwr
     if (rst || win_abort) begin
       cmp_valid <= 1'b0;
     end else begin
-      cmp_valid <= e1_valid & (e1_kind != KIND_PEAK);
+      cmp_valid <= e1_valid & ((e1_kind == KIND_STORE) | (e1_kind == KIND_ZERO));
     end
   end
 
@@ -656,7 +696,7 @@ module pwr
     cmp_trp   <= e1_trp;
     cmp_tau   <= e1_tau;
     cmp_value <= e1_value;
-    cmp_has   <= (e1_kind == KIND_FIRST);
+    cmp_has   <= (e1_kind == KIND_STORE);
   end
 
   // report port enable
@@ -684,7 +724,7 @@ module pwr
   // report queue
   logic [63:0] report;
   logic        queue_nonempty;
-  logic        queue_dropped;
+  logic        queue_full;
 
   assign report = {eow_trp, pred_valid, acc_exp[eow_trp][3:0], first_tau, peak_tau,
                    profile_count[eow_trp], peak_value};
@@ -697,24 +737,39 @@ module pwr
     .rst       (rst),
     .push      (push_report),
     .push_data (report),
+    .commit    (eow_commit),
+    .discard   (win_abort),
     .pop       (rpt_ready & report_open),
     .head      (rpt_data),
     .nonempty  (queue_nonempty),
-    .dropped   (queue_dropped)
+    .full      (queue_full)
   );
 
   assign rpt_valid = queue_nonempty & report_open;
 
-  // dropped reports
+  // dropped reports, counted when the window's reports are released
+  logic [3:0]  drops_held;
+  logic [16:0] drops_sum;
+
+  assign drops_sum = {1'b0, report_drops} + {13'd0, drops_held};
+
+  always_ff @(posedge clk) begin
+    if (rst || win_abort) begin
+      drops_held <= '0;
+    end else if (eow_commit) begin
+      drops_held <= '0;
+    end else if (push_report && queue_full) begin
+      drops_held <= drops_held + 4'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       ev_report_drop <= 1'b0;
       report_drops   <= '0;
-    end else if (queue_dropped) begin
+    end else if (eow_commit && !win_abort && drops_held != '0) begin
       ev_report_drop <= ~ev_report_drop;
-      if (report_drops != 16'hFFFF) begin
-        report_drops <= report_drops + 16'd1;
-      end
+      report_drops   <= drops_sum[16] ? 16'hFFFF : drops_sum[15:0];
     end
   end
 

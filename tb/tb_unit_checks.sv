@@ -67,13 +67,13 @@ module tb_pwr_checks
   input logic       gate_en,
   input logic       tap_valid,
   input logic       eow_start,
-  input logic [2:0] eow_state,
+  input logic [3:0] eow_state,
   input logic [2:0] token_valid,
   input logic [2:0] eow_trp,
   input logic [7:0] eow_count
 );
 
-  localparam logic [2:0] EOW_IDLE = 3'd0;
+  localparam logic [3:0] EOW_IDLE = 4'd0;
 
   // judge nothing before the first reset has acted
   bit armed = 1'b0;
