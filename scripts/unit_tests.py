@@ -24,6 +24,7 @@ BENCHES = [
     ("drift", "drift_vectors.py"),
     ("drift_rate", None),
     ("sleep_crossing", None),
+    ("sleep_agree", None),
     ("axi_regs", None),
     ("link_reset", None),
     ("link_block", None),
