@@ -28,6 +28,7 @@ module pwr_tb;
   logic                   acc_done;
   logic                   eow_start;
   logic                   win_abort;
+  logic                   eow_commit;
   logic                   eow_done;
   logic                   cmp_valid;
   logic [2:0]             cmp_trp;
@@ -53,6 +54,7 @@ module pwr_tb;
   int              ref_count [NUM_TRP];
   logic [63:0]     expected_reports [$];
   int              expected_drops;
+  int              drop_events;
   int              errors;
   int              checks;
   int              max_tail;
@@ -185,7 +187,8 @@ module pwr_tb;
   endtask
 
   // expected reports of the window
-  task automatic expect_reports();
+  task automatic expect_reports(output int dropped);
+    dropped = 0;
     for (int t = 0; t < NUM_TRP; t++) begin
       longint unsigned peak;
       longint unsigned threshold;
@@ -211,7 +214,7 @@ module pwr_tb;
         expected_reports.push_back({3'(t), pred_valid, 4'(ref_exp[t]), 8'(first_tau), 8'(peak_tau),
                                     8'(ref_count[t]), 32'(peak)});
       end else begin
-        expected_drops++;
+        dropped++;
       end
     end
   endtask
@@ -273,10 +276,73 @@ module pwr_tb;
     end
   end
 
+  // codes of pwr's report steps and release, in the order of its state type
+  localparam logic [3:0] S_PEAK       = 4'd1;
+  localparam logic [3:0] S_PEAK_WAIT  = 4'd2;
+  localparam logic [3:0] S_FIRST      = 4'd3;
+  localparam logic [3:0] S_FIRST_WAIT = 4'd4;
+  localparam logic [3:0] S_REPORT     = 4'd5;
+  localparam logic [3:0] S_NEXT       = 4'd8;
+  localparam logic [3:0] S_COMMIT     = 4'd9;
+
+  // release of the window's reports
+  // Until the release no tap may reach the compression and the drop count may not move, and when the queue held
+  // no report at eow_start, rpt_valid must stay low. The window's drops must be counted at the release edge.
+  bit          release_watch;
+  bit          queue_was_empty;
+  int          releases;
+  int          release_cycle;
+  int          window_drops;
+  int          drops_at_start;
+  logic        drop_event_at_start;
+
+  always @(posedge clk) begin
+    if (release_watch) begin
+      release_cycle++;
+      if (releases == 0) begin
+        checks++;
+        if (cmp_valid || (queue_was_empty && rpt_valid) || report_drops != 16'(drops_at_start)
+            || ev_report_drop != drop_event_at_start) begin
+          errors++;
+          $error("before the release: cmp_valid %b, rpt_valid %b, report_drops %0d (was %0d), ev %b (was %b)",
+                 cmp_valid, rpt_valid, report_drops, drops_at_start, ev_report_drop, drop_event_at_start);
+        end
+      end else if (releases == 1 && release_cycle == 1) begin
+        checks++;
+        if (report_drops != 16'(drops_at_start + window_drops)
+            || ev_report_drop != (drop_event_at_start ^ (window_drops != 0))) begin
+          errors++;
+          $error("one cycle after the release: report_drops %0d ev %b, want %0d and %b", report_drops,
+                 ev_report_drop, drops_at_start + window_drops, drop_event_at_start ^ (window_drops != 0));
+        end
+      end
+      if (eow_commit) begin
+        releases++;
+        release_cycle = 0;
+      end
+    end
+  end
+
+  task automatic watch_release(int dropped, bit empty);
+    queue_was_empty     = empty;
+    releases            = 0;
+    release_cycle       = 0;
+    window_drops        = dropped;
+    drops_at_start      = int'(report_drops);
+    drop_event_at_start = ev_report_drop;
+    release_watch       = 1'b1;
+  endtask
+
   // end of window, with the report queue state checked after
   task automatic end_window(int ref_trp_sel);
     int cycles;
-    expect_reports();
+    int dropped;
+    bit empty_before;
+    empty_before = (expected_reports.size() == 0);
+    expect_reports(dropped);
+    watch_release(dropped, empty_before);
+    expected_drops += dropped;
+    if (dropped != 0) drop_events++;
     cmp_index = 0;
     in_eow = 1;
     @(negedge clk);
@@ -293,7 +359,13 @@ module pwr_tb;
         break;
       end
     end
+    release_watch = 1'b0;
     in_eow = 0;
+    checks++;
+    if (releases != 1) begin
+      errors++;
+      $error("%0d releases in the end-of-window steps", releases);
+    end
     if (dump != 0) $fdisplay(dump, "eow %0d %0d %0d", ref_reported, ref_peak, report_drops);
     checks++;
     if (window_empty !== !(ref_has.or())) begin
@@ -344,21 +416,14 @@ module pwr_tb;
     end
   endtask
 
-  // End-of-window steps aborted in one state of one TRP. The reports queued before the abort still come out,
-  // and nothing of the window follows it.
-  task automatic aborted_end(logic [2:0] state, int trp);
+  // End-of-window steps aborted in one state of one TRP, before the release. None of the window's reports may
+  // ever be visible, no tap may reach the compression and no drop may be counted; the reports committed before
+  // the window stay in the queue as they were.
+  task automatic aborted_end(logic [3:0] state, int trp, bit hold = 1'b0);
     int cycles;
-    int kept;
-    logic [63:0] window_reports [$];
-    expect_reports();
-    window_reports = expected_reports;
-    expected_reports.delete();
-    foreach (window_reports[i]) begin
-      if (window_reports[i][63:61] < 3'(trp)) begin
-        expected_reports.push_back(window_reports[i]);
-      end
-    end
-    kept = expected_reports.size();
+    int earlier;
+    earlier = expected_reports.size();
+    watch_release(0, earlier == 0);
     cmp_index = 0;
     in_eow = 1;
     @(negedge clk);
@@ -380,31 +445,57 @@ module pwr_tb;
     win_abort = 1'b0;
     repeat (300) begin
       checks++;
-      if (dut.eow_state != 3'd0 || dut.token_valid != 3'd0 || dut.push_report || cmp_valid || eow_done) begin
+      if (dut.eow_state != 4'd0 || dut.token_valid != 3'd0 || dut.push_report || eow_commit || cmp_valid
+          || eow_done || (earlier == 0 && rpt_valid)) begin
         errors++;
-        $error("after the abort: state %0d, tokens %b, push %b, cmp_valid %b, eow_done %b", dut.eow_state,
-               dut.token_valid, dut.push_report, cmp_valid, eow_done);
+        $error("after the abort: state %0d, tokens %b, push %b, eow_commit %b, cmp_valid %b, eow_done %b, rpt_valid %b",
+               dut.eow_state, dut.token_valid, dut.push_report, eow_commit, cmp_valid, eow_done, rpt_valid);
         break;
       end
       @(negedge clk);
     end
+    release_watch = 1'b0;
     in_eow = 0;
-    $display("abort in state %0d of TRP %0d, %0d cycles after eow_start: %0d taps streamed, %0d reports kept", state,
-             trp, cycles, cmp_index, kept);
-    drain_reports();
+    checks++;
+    if (releases > 1 || (releases == 1 && state != S_COMMIT)) begin
+      errors++;
+      $error("release before the abort in state %0d", state);
+    end
+    $display("abort in state %0d of TRP %0d, %0d cycles after eow_start: %0d taps streamed, %0d earlier reports",
+             state, trp, cycles, cmp_index, earlier);
+    check_drops();
+    if (!hold) drain_reports();
   endtask
 
   task automatic check_drops();
     checks++;
-    if (report_drops != 16'(expected_drops) || ev_report_drop != expected_drops[0]) begin
+    if (report_drops != 16'(expected_drops) || ev_report_drop != drop_events[0]) begin
       errors++;
-      $error("report_drops %0d ev %0d, want %0d", report_drops, ev_report_drop, expected_drops);
+      $error("report_drops %0d ev %0d, want %0d and %0d", report_drops, ev_report_drop, expected_drops,
+             drop_events[0]);
     end
   endtask
 
-  // states of the aborts: peak pass, its wait, first-arrival pass, its wait, report, zero TRP, drain
-  logic [2:0] abort_states [7] = '{3'd1, 3'd2, 3'd3, 3'd4, 3'd5, 3'd6, 3'd7};
-  int         abort_trps [7]   = '{0, 2, 2, 5, 2, 3, 7};
+  // Take exactly count reports from the queue, then hold it.
+  task automatic take_reports(int count);
+    int target;
+    target = reports_seen + count;
+    ready_percent = 100;
+    wait (reports_seen == target);
+    ready_percent = 0;
+    repeat (2) @(negedge clk);
+  endtask
+
+  task automatic three_trps();
+    start_window();
+    send_profile(0, 5, 10, 20000);
+    send_profile(2, 6, 10, 20000);
+    send_profile(5, 7, 10, 20000);
+  endtask
+
+  logic [3:0] abort_states [10] = '{S_NEXT, S_PEAK, S_NEXT, S_PEAK_WAIT, S_FIRST, S_FIRST_WAIT, S_REPORT, S_REPORT,
+                                    S_NEXT, S_COMMIT};
+  int         abort_trps [10]   = '{0, 0, 1, 2, 2, 5, 0, 5, 7, 7};
 
   initial begin
     string dump_name;
@@ -414,6 +505,8 @@ module pwr_tb;
     checks = 0;
     max_tail = 0;
     expected_drops = 0;
+    drop_events = 0;
+    release_watch = 1'b0;
     reports_seen = 0;
     cmp_busy = 0;
     cmp_index = 0;
@@ -537,20 +630,57 @@ module pwr_tb;
     if (dump != 0) $fclose(dump);
     dump = 0;
 
-    // windows 6 to 12: the end-of-window steps aborted in each state, outside the record
-    $display("windows 6 to 12: end-of-window steps aborted");
+    // windows 6 to 15: the report steps aborted in each state, outside the record
+    $display("windows 6 to 15: end-of-window steps aborted before the release");
     win_cfg.thr_shift = 4'd2;
     win_cfg.ref_trp = 3'd2;
     foreach (abort_states[i]) begin
-      start_window();
-      send_profile(0, 5, 10, 20000);
-      send_profile(2, 6, 10, 20000);
-      send_profile(5, 7, 10, 20000);
+      three_trps();
       aborted_end(abort_states[i], abort_trps[i]);
     end
 
-    // window 13: a whole window after the aborts
-    $display("window 13: after the aborts");
+    // windows 16 to 19: aborts behind released reports, which then come out unchanged
+    $display("windows 16 to 19: aborts behind three released reports");
+    ready_percent = 0;
+    three_trps();
+    end_window(2);
+    check_drops();
+    three_trps();
+    aborted_end(S_FIRST, 0, 1'b1);
+    three_trps();
+    aborted_end(S_REPORT, 5, 1'b1);
+    three_trps();
+    aborted_end(S_COMMIT, 7, 1'b1);
+    drain_reports();
+
+    // windows 20 to 27: a full queue, with drops counted at the release and never for an aborted window
+    $display("windows 20 to 27: drops at a full queue");
+    ready_percent = 0;
+    start_window();
+    for (int t = 0; t < NUM_TRP; t++) begin
+      send_profile(t, 6, 10, 5000);
+    end
+    end_window(2);
+    check_drops();
+    three_trps();
+    aborted_end(S_REPORT, 5, 1'b1);
+    take_reports(2);
+    three_trps();
+    end_window(2);
+    check_drops();
+    three_trps();
+    aborted_end(S_COMMIT, 7, 1'b1);
+    take_reports(1);
+    three_trps();
+    aborted_end(S_FIRST_WAIT, 5, 1'b1);
+    three_trps();
+    end_window(2);
+    check_drops();
+    drain_reports();
+    check_drops();
+
+    // window 28: a whole window after the aborts
+    $display("window 28: after the aborts");
     start_window();
     send_profile(1, 4, 10, 9000);
     send_profile(6, 4, 10, 9000);
