@@ -16,6 +16,7 @@ module ctx_tb;
   logic                   win_active;
   logic                   win_start;
   logic                   win_end;
+  logic                   win_abort;
   logic                   capture_en;
   logic                   sos_seen;
   logic                   order_error;
@@ -39,6 +40,7 @@ module ctx_tb;
   logic                   ifft_idle = 1'b1;
   logic                   acc_done = 1'b0;
   logic                   eow_start;
+  logic                   eow_commit = 1'b0;
   logic                   eow_done = 1'b0;
   logic                   ev_overrun;
   logic                   ev_clk_abort;
@@ -86,6 +88,7 @@ module ctx_tb;
     .win_active      (win_active),
     .win_start       (win_start),
     .win_end         (win_end),
+    .win_abort       (win_abort),
     .capture_en      (capture_en),
     .sos_seen        (sos_seen),
     .close_half      (close_half),
@@ -108,6 +111,7 @@ module ctx_tb;
     .ifft_idle       (ifft_idle),
     .acc_done        (acc_done),
     .eow_start       (eow_start),
+    .eow_commit      (eow_commit),
     .eow_done        (eow_done),
     .ev_overrun      (ev_overrun),
     .ev_clk_abort    (ev_clk_abort),
@@ -419,27 +423,45 @@ module ctx_tb;
     end
   end
 
-  // end-of-window stand-in
-  int eow_wait = 0;
-  int eow_count = 0;
-  int win_end_count = 0;
+  // end-of-window stand-in: the release some cycles after eow_start, the end some cycles after the release
+  typedef enum {
+    E_IDLE,
+    E_REPORTS,
+    E_STORE
+  } eow_phase_t;
+
+  eow_phase_t eow_phase = E_IDLE;
+  int         eow_wait = 0;
+  int         eow_count = 0;
+  int         eow_aborts = 0;
+  int         win_end_count = 0;
 
   always @(posedge clk) begin
-    eow_done <= 1'b0;
+    eow_commit <= 1'b0;
+    eow_done   <= 1'b0;
     if (!rst) begin
-      if (eow_start) begin
+      if (win_abort && eow_phase != E_IDLE) begin
+        eow_phase = E_IDLE;
+        eow_aborts++;
+      end else if (eow_start) begin
         if (fft_state != F_IDLE || job_trp.size() != 0) begin
           fail("eow_start before the last profile is in");
         end
-        if (eow_wait != 0) begin
+        if (eow_phase != E_IDLE) begin
           fail("second eow_start");
         end
-        eow_wait = $urandom_range(2, 60);
+        eow_phase = E_REPORTS;
+        eow_wait  = $urandom_range(2, 60);
         eow_count++;
-      end else if (eow_wait > 0) begin
+      end else if (eow_phase != E_IDLE) begin
         eow_wait--;
-        if (eow_wait == 0) begin
+        if (eow_wait == 0 && eow_phase == E_REPORTS) begin
+          eow_commit <= 1'b1;
+          eow_phase = E_STORE;
+          eow_wait  = $urandom_range(2, 60);
+        end else if (eow_wait == 0) begin
           eow_done <= 1'b1;
+          eow_phase = E_IDLE;
         end
       end
       if (win_end) begin
@@ -449,23 +471,29 @@ module ctx_tb;
   end
 
   // window, event and counter checks
-  logic       eow_done_late = 1'b0;
-  logic       window_done_late = 1'b0;
+  // win_end follows the release by one cycle unless the window was aborted at it, and the window is counted one
+  // cycle after eow_done.
+  logic        commit_late = 1'b0;
+  logic        abort_late = 1'b0;
+  logic        eow_done_late = 1'b0;
+  logic        window_done_late = 1'b0;
   logic [15:0] window_count_late = '0;
 
   always @(posedge clk) begin
+    commit_late       <= eow_commit;
+    abort_late        <= win_abort;
     eow_done_late     <= eow_done;
     window_done_late  <= ev_window_done;
     window_count_late <= window_count;
     if (!rst) begin
-      if (win_end != eow_done_late) begin
-        fail("win_end not one cycle after eow_done");
+      if (win_end != (commit_late & ~abort_late)) begin
+        fail("win_end not one cycle after eow_commit");
       end
-      if (win_end && (ev_window_done == window_done_late || window_count != window_count_late + 16'd1)) begin
-        fail("win_end without window_count and ev_window_done");
+      if (eow_done_late && (ev_window_done == window_done_late || window_count != window_count_late + 16'd1)) begin
+        fail("eow_done without window_count and ev_window_done");
       end
-      if (!win_end && (ev_window_done != window_done_late || window_count != window_count_late)) begin
-        fail("window_count or ev_window_done moved without win_end");
+      if (!eow_done_late && (ev_window_done != window_done_late || window_count != window_count_late)) begin
+        fail("window_count or ev_window_done moved without eow_done");
       end
       if (capture_en && !win_active) begin
         fail("capture_en outside a window");
@@ -578,6 +606,41 @@ module ctx_tb;
     cmd_end = 1'b0;
     queue_jobs(symbol - 1);
     wait_window_end();
+  endtask
+
+  // END, then a clk_sel change at one point of the end-of-window steps
+  string change_points [5] = '{"before the release", "in the release cycle", "in the first cycle after the release",
+                               "after the release", "with eow_done"};
+
+  task automatic end_with_change(int point);
+    drain_jobs();
+    idle(20);
+    cmd_end = 1'b1;
+    @(negedge clk);
+    cmd_end = 1'b0;
+    queue_jobs(symbol - 1);
+    case (point)
+      0: begin
+        do @(negedge clk); while (eow_phase != E_REPORTS);
+        while (eow_wait > 1 && $urandom_range(2) != 0) @(negedge clk);
+      end
+      1: begin
+        do @(negedge clk); while (eow_commit !== 1'b1);
+      end
+      2: begin
+        do @(negedge clk); while (win_end !== 1'b1);
+      end
+      3: begin
+        do @(negedge clk); while (win_end !== 1'b1);
+        while (eow_wait > 1 && $urandom_range(2) != 0) @(negedge clk);
+      end
+      default: begin
+        do @(negedge clk); while (eow_done !== 1'b1);
+      end
+    endcase
+    clk_sel_changed = 1'b1;
+    @(negedge clk);
+    clk_sel_changed = 1'b0;
   endtask
 
   // TRP settings
@@ -816,6 +879,36 @@ module ctx_tb;
     end
     idle(300);
 
+    $display("ctx_tb: clk_sel change in the end-of-window steps");
+    for (int point = 0; point < 5; point++) begin
+      int  aborts_before;
+      int  ends_before;
+      bit  abort_expected;
+      aborts_before  = abort_toggles;
+      ends_before    = win_end_count;
+      abort_expected = (point < 2);
+      pulse_start();
+      next_symbol(20);
+      next_symbol(20);
+      end_with_change(point);
+      if (abort_expected) begin
+        idle(3);
+        if (win_active || abort_toggles != aborts_before + 1 || win_end_count != ends_before) begin
+          fail($sformatf("clk_sel change %s did not abort the window", change_points[point]));
+        end
+        idle(100);
+        if (eow_phase != E_IDLE || int'(window_count) != window_count_expected) begin
+          fail($sformatf("window aborted %s went on", change_points[point]));
+        end
+      end else begin
+        wait_window_end();
+        check_window_end(change_points[point]);
+        if (abort_toggles != aborts_before || win_end_count != ends_before + 1) begin
+          fail($sformatf("clk_sel change %s aborted the window", change_points[point]));
+        end
+      end
+    end
+
     $display("ctx_tb: window after the abort, END right after a re_sos");
     pulse_start();
     next_symbol(30);
@@ -833,9 +926,9 @@ module ctx_tb;
     if (longint'(max_profile) != profile_max + longint'(START_DELAY)) begin
       fail($sformatf("max_profile %0d, expected %0d", max_profile, profile_max + longint'(START_DELAY)));
     end
-    if (eow_count != window_count_expected || win_end_count != window_count_expected) begin
-      fail($sformatf("%0d eow_start and %0d win_end for %0d windows", eow_count, win_end_count,
-                     window_count_expected));
+    if (eow_count != window_count_expected + eow_aborts || win_end_count != window_count_expected) begin
+      fail($sformatf("%0d eow_start, %0d aborted in the end-of-window steps, and %0d win_end for %0d windows",
+                     eow_count, eow_aborts, win_end_count, window_count_expected));
     end
     if (order_errors != 0) begin
       fail($sformatf("order_error pulsed %0d times", order_errors));
