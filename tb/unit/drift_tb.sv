@@ -206,11 +206,12 @@ module drift_tb;
     end
   endfunction
 
-  // start a window in the middle of a sleep period
+  // Start a window in the middle of a sleep period. With flip_after set, n_half changes that many cycles after
+  // win_end, and the end steps must still use the rate that the window started with.
   int start_latency_max;
 
   task automatic window(bit half, bit drift_en, bit meas_en, int m, int gain, int periods, bit reported,
-                        int w0, int peak, bit at_once = 0);
+                        int w0, int peak, bit at_once = 0, int flip_after = -1);
     longint count;
     bit     restart;
     bit     meas_ok;
@@ -270,6 +271,10 @@ module drift_tb;
     @(negedge clk);
     win_end = 1'b0;
     ref_reported = 1'b0;
+    if (flip_after >= 0) begin
+      repeat (flip_after) @(negedge clk);
+      n_half = ~half;
+    end
     model_end(half, gain, reported, w0, peak, meas_ok, cycles, m);
     repeat (20) @(negedge clk);
     $display("  window end: measured %0d (%0d core cycles), period %08h", meas_ok, cycles, ref_period);
@@ -439,6 +444,12 @@ module drift_tb;
     repeat (500) @(negedge clk);
     window(0, 1, 1, 0, 1, 6, 1, 100, 101, 1);
     window(0, 1, 0, 0, 1, 2, 1, 100, 101);
+
+    $display("windows 11 to 15: n_half changes 0 to 3 cycles after win_end");
+    for (int delay = 0; delay < 4; delay++) begin
+      window(delay % 2, 1, 0, 0, 2, 2, 1, 300 + 7 * delay, 40 + 13 * delay, 0, delay);
+    end
+    window(0, 1, 0, 0, 2, 2, 1, 300, 60);
 
     $display("core reset: the predictor forgets its start and measurement");
     @(negedge clk);
