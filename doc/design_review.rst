@@ -5,8 +5,9 @@ The plan was reviewed before any RTL was written, against the requirements
 alone, by working concrete cases through it. A second round of cases followed
 later, a layout review of the constraints, run records and layout picture
 after the first complete sign-off runs, a release review before release
-1.0 was cut again, a review of the clock switch revision of release 2.0, and a review of the
-clock gates of release 2.2. Each entry below gives the failing case,
+1.0 was cut again, a review of the clock switch revision of release 2.0, a review of the
+clock gates of release 2.2, and a review of the end-of-window release of
+release 2.4. Each entry below gives the failing case,
 its severity, what changed in the plan, and the test or run that covers it.
 Where that test does not exist yet, the entry says so.
 
@@ -598,3 +599,64 @@ the first routed layout of the change (run 52).
      - The branch is restored. On release 2.1's layout the report gives its
        recorded 342.1 ps and 401.5 ps again.
      - ``make clock-report``
+
+End-of-window release of release 2.4
+------------------------------------
+
+Release 2.4 holds a window's reports in the queue until every TRP's report
+is found, releases them at one clk_core edge, and only then reads the taps a
+third time for the compression, so that a clk_sel change can abort the window
+only before the release (see the plan, End of a window). The cases below
+were worked through the RTL of the power, context and drift units cycle by
+cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A clk_sel change reaches the context unit in the release cycle. The
+       context unit takes the abort ahead of the release, and the power unit
+       returns to idle, so the queue discards the held reports, keeps its
+       commit pointer and clears the held drops in the same edge. No fault
+       found.
+     - none
+     - none
+     - ``ctx_tb`` and ``pwr_tb`` (aborts in the release cycle),
+       ``clk_abort_tb`` (sweep up to the release)
+   * - E2
+     - A change one cycle after the release does not abort the window, but
+       the drift unit's end steps read n_half two edges after the release to
+       convert the peak position, so the correction took the new rate. The
+       same race existed in release 2.3 for a change right after a window.
+     - serious
+     - The drift unit keeps the rate of the window start for its end steps.
+     - ``drift_tb`` (n_half changed 0 to 3 cycles after the release)
+   * - E3
+     - START during the compression. WINDOW_ACTIVE stays set until the
+       compression ends, so START is refused, and the accumulator is not
+       written before the next window starts. No fault found.
+     - none
+     - none
+     - ``clk_abort_tb`` (window after a change in the compression)
+   * - E4
+     - Queue full. The held reports take places in the queue, a pop of a
+       released report frees one for a later push, and a report that finds
+       the queue full is dropped as before. The drops are counted at the
+       release, and not at all for an aborted window.
+     - none
+     - none
+     - ``pwr_tb`` (full and nearly full queue, with and without an abort)
+   * - E5
+     - Report latency. The first report of a window now waits for the report
+       steps of every TRP, up to 4,300 clk_core cycles after the steps start,
+       where it came after the first TRP's steps before. No limit of the
+       requirements is affected, and the interface states the order.
+     - minor
+     - none
+     - none

@@ -423,8 +423,9 @@ between wake windows only, and keep both clocks running from the change
 until four cycles of clk_lo have passed. Hold clk_sel stable until the
 active-source status bit follows it, because a pulse of a few nanoseconds on
 clk_sel can turn both legs of the switch on together. A change during a
-window aborts the window and sets CLK_ABORT. Keep both clocks running for the
-same time after every assertion of rst_core_n.
+window, up to the release of its reports in the end-of-window steps, aborts
+the window and sets CLK_ABORT. A later change lets the window complete. Keep
+both clocks running for the same time after every assertion of rst_core_n.
 
 Assert rst_core_n only with no window in progress. The core's synchronous
 reset needs two clk_core edges, and the switch stops clk_core within one or

@@ -442,7 +442,9 @@ Where requests meet
        once and CLK_ABORT is set. It gives no report, writes no profile-store
        word and does not update the drift predictor. From the release on, the
        change does not abort the window: the compression completes at the new
-       rate and WINDOW_DONE is set
+       rate and WINDOW_DONE is set. clk_sel is synchronised to clk_core, so a
+       change in the last three clk_core cycles before the release may let
+       the window complete
    * - START during a window, END outside one
      - refused
 
