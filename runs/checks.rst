@@ -539,3 +539,63 @@ pending), so ``abstract_re_valid_setup_optimistic`` moves to FF, as it did in
 release 2.0: on run 73's views the clean FF check passes (most optimistic
 +0.9 ps, most pessimistic +10.5 ps) and the damaged one fails (``most
 optimistic -10.7 ps at re_valid clk_hi setup_rising rise``).
+
+Release 2.4
+-----------
+
+The benches that release 2.4 changes were run on the RTL of release 2.3
+(``git archive`` of commit fca1002 into a build folder) and then on the RTL
+of commit 9ed34e4. ``pwr_tb`` and ``ctx_tb`` drive the new release input of
+the context unit and the new output of the power unit, so they cannot be
+built on release 2.3's RTL. Each of their new checks was instead run on a
+changed copy of the mended RTL (not kept), one change per copy, with seed 1.
+``sleep_agree_tb`` checks a stage that release 2.3 already had, so it was
+run on a copy of ``rtl/`` whose count stage loads at every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - ``clk_abort_tb``
+     - release 2.3's RTL
+     - 26878 passed, 20 failed (``middle abort to half rate: 2 reports
+       taken, expected 0``, ``59 profile-store words differ``, ``late abort
+       to full rate: 128 profile-store words differ``)
+   * - ``drift_tb``, rate changed after the window end
+     - release 2.3's ``drift``
+     - 717 checks, 6 errors (``period 8de48000, want 91368000`` with n_half
+       changed at the window end); ``drift_vectors`` 4 differences
+   * - ``pwr_tb``, reports held until the release
+     - reports visible before the release
+     - ``before the release: ... rpt_valid 1``
+   * - ``pwr_tb``, abort before the release
+     - the abort keeps the held reports
+     - ``after the abort: ... rpt_valid 1``
+   * - ``pwr_tb``, drops counted at the release
+     - drops counted when pushed
+     - ``report_drops 1 (was 0)``
+   * - ``pwr_tb``, drops of an aborted window
+     - held drops kept through an abort
+     - ``one cycle after the release: report_drops 6 ev 0, want 4 and 0``
+   * - ``pwr_tb``, compression after the release
+     - first-arrival taps sent to the compression
+     - ``cmp stream 0: ... has 0``
+   * - ``ctx_tb``, no abort after the release
+     - the context unit aborts after the release too
+     - ``in the first cycle after the release: window_count 6, expected 7``
+   * - ``ctx_tb``, drift update at the release
+     - ``win_end`` at the end of the compression
+     - ``win_end not one cycle after eow_commit``
+   * - ``ctx_tb``, abort before the release
+     - no abort in the end-of-window steps
+     - ``clk_sel change before the release did not abort the window``
+   * - ``sleep_agree_tb``
+     - the core's sleep count loads at every cycle
+     - 558 passed, 807 failed (``core sleep count went from 20 to 16``,
+       ``start took 16, a value that the sleep domain did not hold``)
+
+On the RTL of release 2.4, ``make unit`` passes 24 of 24 with seed 1 and
+``UNIT_SEEDS="1 2"`` 48 of 48 (``clk_abort_tb`` 27843 and 27836 passed,
+``sleep_agree_tb`` 856 passed with each seed), and ``make bench-checks`` passes 12 of 12.

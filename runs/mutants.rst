@@ -336,3 +336,47 @@ kept) and run through ``make unit CHECK_RTL=...``:
 The copy of survivor 103 approximates the mutation (the sign-off holds the
 register's reset condition at 1, the copy holds its next value at 0), so
 that row shows the benches' reach and not the sign-off's mutant itself.
+
+Release 2.4
+-----------
+
+In run 79, the whole sign-off of run 78's layout, the mutant check caught 27
+of 30 and 16 of 20 and passes on its counts. Its survivors were 5, 26 and 27
+of all modules and 106, 107, 109 and 110 of the control logic. Survivors 5
+and 26 are those of release 2.2 (see the release 2.2 record). The others
+were built by hand as copies of ``rtl/`` (under the build folder, not kept)
+and run through ``make unit CHECK_RTL=...`` with seed 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Mutation
+     - Copy
+     - ``make unit``
+   * - 27
+     - ``ev_re_order`` never toggles (``rtl/ibiza_prs.sv``)
+     - the toggle replaced by 0
+     - ``window_end_tb`` fails (24 passed, 1 failed)
+   * - 106
+     - ``u_drift.window_half`` loads at every cycle but the window start
+     - the load condition inverted
+     - ``drift_tb`` and ``drift_vectors`` fail
+   * - 107
+     - ``lost_count`` in ``axi_regs_bus`` never counts
+     - the count's condition replaced by 0
+     - ``axi_regs_tb`` fails (1737 failed) and ``link_block_tb`` times out
+   * - 109
+     - ``u_pwr.eow_trp`` held in its reset
+     - each step to the next TRP replaced by 0
+     - ``window_end_tb``, ``pwr_vectors``, ``link_block_tb``,
+       ``core_reset_tb`` and ``clk_abort_tb`` fail, ``pwr_tb`` times out
+   * - 110
+     - ``u_pwr.u_tap.busy`` inverted
+     - the same
+     - ``pwr_tb`` fails
+
+As in release 2.3, the copy of survivor 109 approximates the mutation (the
+sign-off holds the register's reset condition at 1, the copy holds its next
+value at 0), so that row shows the benches' reach and not the sign-off's
+mutant itself.
