@@ -1311,3 +1311,38 @@ default wire width: the root net ``clknet_0__2797_`` has 1,759.8 ohm and
 12.5 fF in its SPEF at SS, against 484.1 ohm and 20.5 fF in the router's
 extraction. The low phase with its parasitics is 1.2 ps shorter at SS than
 release 2.2's (394.3 ps).
+
+Release 2.4 (runs 78 and 80)
+----------------------------
+
+Release 2.4 changes the power, context and drift units, and the tree built
+on its netlist by the unchanged flow passes every pulse line in the router.
+On run 78's layout, rebuilt in a fresh clone in run 80, the three timers
+give for the bench pulse:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Timer and parasitics
+     - SS high/low (ps)
+     - TT high/low (ps)
+     - FF high/low (ps)
+   * - router, own extraction (``make clock-report``)
+     - 400.6 / 402.5
+     - 401.9 / 401.6
+     - 402.9 / 401.0
+   * - OpenSTA, router's extraction (``make clock-report-sta-routes``)
+     - 400.6 / 402.5
+     - 401.9 / 401.7
+     - 402.9 / 401.1
+   * - OpenSTA, sign-off's parasitics (``make clock-report-sta``)
+     - 400.7 / 394.4
+     - 402.0 / 394.9
+     - 402.9 / 395.0
+
+The high phase's 0.6 ps of room at SS is at the switch's output, as in
+release 2.2. The sign-off command of version 1.6d still gives the trunk nets
+under the ``clock_trunk`` rule the default wire width: the root net
+``clknet_0__2802_`` has 1,775.6 ohm and 12.8 fF in its SPEF at SS (run 79),
+against 489.1 ohm and 20.9 fF in the router's extraction, summed over the
+net's resistors and taken from its total capacitance.

@@ -74,3 +74,6 @@ run,netlist,change,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 75,as 73,signoff run --release on run 73's build at commit 857ae94: SIGNOFF FAIL on the planted faults alone (6 of 14: no placed DEF or netlists in that build; two entries out of date); record 18 of 18,signoff,17.0,0.0,9.6,- / -,0,33446
 76,as 73,make signoff CPUS=0-7 THREADS=8 in a fresh clone of c60c164 with an empty build: same layout and figures as runs 73 and 74; sign-off failed only the record (committed after the clone: excepted endpoints 3732 against 4424); own checks 11 passed and 3 failed (clock-report: trunk and gate and leaf; clock-report-sta: 393.1 ps; check-views: +21.1 ps pessimistic at SS),signoff,17.0,0.0,9.6,- / -,0,33446
 77,as 73,signoff run --release on run 76's build with the clone at fca1002 after run 76's own checks ended: SIGNOFF PASS (31 passed) with faults 14 of 14 and the record 18 of 18; power 36.973 mW,signoff,17.0,0.0,9.6,- / -,0,33446
+78,release 2.4 RTL (9ed34e4),from synthesis with release 2.3's flow: every pulse line passes in the router (bench pulse 400.6/402.5 ps at SS; 401.9/401.6 at TT; 402.9/401.0 at FF); insertion 341.0 ps; skew 52.6 ps; trunk 247.3 ps; gate and leaf 71.8 ps,route,21.7,0.0,12.1,- / -,0,33391
+79,as 78,signoff run --record on run 78's build with its views committed: SIGNOFF PASS (29 passed); power 36.934 mW; IR drop 0.35% VDD and 0.36% VSS; mutants 27 of 30 and 16 of 20; coverage 98.7% and 98.6%,signoff,27.8,0.0,6.8,- / -,0,33391
+80,as 78,make signoff CPUS=7-14 THREADS=8 in a fresh clone of fcee181 with an empty build: same layout and figures as runs 78 and 79; sign-off failed only the record (committed after the clone); own checks 11 passed and 3 failed (clock-report: trunk and gate and leaf; clock-report-sta: 394.4 ps; check-views: -20.6 ps pessimistic at SS in the shift mode),signoff,27.8,0.0,6.8,- / -,0,33391
