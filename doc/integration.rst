@@ -8,7 +8,7 @@ floorplan are in the Ibiza-PRS design plan. Unless a figure names another
 run, it was measured on the layout of run 25 (commit cda8769), the layout of
 release 1.0, whose constraints trace clk_core's latency through the clock
 switch. The figures of later releases that differ are given under each
-release's own section, the last being Release 2.3.
+release's own section, the last being Release 2.4.
 
 Views
 -----
@@ -858,6 +858,62 @@ over its M7 pins (run 74). The project's own ``make ir-drop``, at SS with the
 macros at the specification's power, reads 0.77% on VDD and 0.84% on VSS (run
 76), and is the safer one to budget with: the top's drop to the M7 straps
 must then stay within 2.23% on VDD and 2.16% on VSS.
+
+Release 2.4
+-----------
+
+Release 2.4 is a new layout from synthesis, with the outline, pins, macro
+places and power grid of release 2.3 and the same LEF file. At the top it
+changes the following:
+
+* The reports of a window come out only after the report steps of every
+  TRP have ended, all released at one clk_core edge, where they came out
+  one by one before. The end-of-window steps take 256 clk_core cycles more
+  for each TRP with a profile, so WINDOW_DONE is set later by as much.
+* A clk_sel change aborts a window only until its reports are released. An
+  aborted window gives no report and writes no profile-store word, and a
+  change after the release lets the window complete.
+
+Read the new timing models, constraints and insertion reports from
+``views/``. The insertion of clk_core in the full mode from clk_hi, in ps,
+from ``views/insertion_full.rpt`` (run 78's layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Least
+     - Mean
+     - Most
+     - Skew
+     - clk_hi to clk_lo
+   * - SS
+     - 288.4
+     - 326.1
+     - 341.0
+     - 52.6
+     - 0.9
+   * - TT
+     - 218.3
+     - 245.8
+     - 256.5
+     - 38.2
+     - 0.9
+   * - FF
+     - 181.4
+     - 203.2
+     - 214.5
+     - 33.1
+     - 0.8
+
+Budget the block's power with the workload figure of the sign-off's power
+check: 36.93 mW at TT (run 79), of which 25.39 mW is in the macros and 2.94
+mW in the clock network. The workload's energy is 9.80 uJ. The sign-off's IR
+check reads a static drop of 0.35% on VDD and 0.36% on VSS with the grid fed
+over its M7 pins (run 79). The project's own ``make ir-drop``, at SS with the
+macros at the specification's power, reads 0.51% on VDD and 0.50% on VSS (run
+80), and is the safer one to budget with: the top's drop to the M7 straps
+must then stay within 2.49% on VDD and 2.50% on VSS.
 
 Estimates from the macros' typical views
 ----------------------------------------

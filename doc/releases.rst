@@ -22,7 +22,7 @@ layout, the patched sources and the metal-only change, and signs off release
      - Change
      - Release runs
    * - 2.3
-     - 857ae94
+     - fca1002
      - Nine faults at the ports and in the crossings mended in the RTL, the
        crossing entries and the documents made true of the design, with the
        layout built again from synthesis
