@@ -243,12 +243,16 @@ written again from its databases, and the hand-off views of run 20.
      - Clean, damaged
    * - ``unit_queue_nonempty_late``
      - ``make unit``
-     - ``pwr_queue`` non-empty only from two entries
-     - ``unit: failed: pwr_tb seed 1, pwr_vectors seed 1``
+     - ``pwr_queue`` non-empty only from two released entries (from
+       release 2.4; from two entries before)
+     - ``unit: failed: window_end_tb seed 1, pwr_tb seed 1, pwr_vectors
+       seed 1, core_reset_tb seed 1, clk_abort_tb seed 1`` (release 2.4;
+       the entry quotes ``pwr_tb seed 1, pwr_vectors seed 1``)
      - 4.8 s, 4.8 s
-   * - ``xcheck_queue_count_unreset``
+   * - ``xcheck_queue_commit_unreset``
      - ``make xcheck``
-     - ``pwr_queue`` count left out of the reset
+     - ``pwr_queue`` commit pointer left out of the reset (from release
+       2.4; the count, named ``xcheck_queue_count_unreset``, before)
      - ``375308 samples of 22 control outputs, 375320 errors``
      - 0.7 s, 1.3 s
    * - ``scan_chain_si_tied``

@@ -33,14 +33,14 @@ built = "build/views/*.rpt"
 # Each damages one file of the copy and runs the check without a stage of the flow, so that it takes minutes.
 [[fault]]
 name = "unit_queue_nonempty_late"
-build = "python3 tests/faults/damage.py replace rtl/pwr_queue.sv \"assign nonempty = (count != '0);\" 'assign nonempty = (count > 1);'"
+build = "python3 tests/faults/damage.py replace rtl/pwr_queue.sv \"assign nonempty = (commit_ptr != read_ptr);\" 'assign nonempty = ((commit_ptr - read_ptr) > 1);'"
 command = "make unit"
 says = "pwr_tb seed 1, pwr_vectors seed 1"
 release = true
 
 [[fault]]
-name = "xcheck_queue_count_unreset"
-build = "python3 tests/faults/damage.py replace rtl/pwr_queue.sv \"count     <= '0;\" ''"
+name = "xcheck_queue_commit_unreset"
+build = "python3 tests/faults/damage.py replace rtl/pwr_queue.sv \"commit_ptr <= '0;\" ''"
 command = "make xcheck"
 says = "xcheck_tb: 0 passed, 1 failed"
 release = true
