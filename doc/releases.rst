@@ -21,6 +21,14 @@ layout, the patched sources and the metal-only change, and signs off release
      - Commit
      - Change
      - Release runs
+   * - 2.4
+     - e38b73a
+     - The end-of-window steps release a window's reports together before
+       the compression, so that a clk_sel change aborts a window only with
+       no report, store word or drift update, with the layout built again
+       from synthesis
+     - 80 (``make signoff`` in a fresh clone of fcee181) and 81
+       (``--release``)
    * - 2.3
      - fca1002
      - Nine faults at the ports and in the crossings mended in the RTL, the
@@ -56,6 +64,28 @@ layout, the patched sources and the metal-only change, and signs off release
      - 0519653
      - First release, the layout of run 25
      - 27 (``make signoff`` and ``--release``)
+
+Release 2.4
+-----------
+
+Release 2.4 changes the RTL, so its layout is built again from synthesis,
+with release 2.3's flow, outline, pins, macro places and power grid and the
+same LEF file:
+
+* The end-of-window steps find every TRP's report first and hold it in the
+  queue, release the window's reports together at one clk_core edge, and
+  then read the taps a third time for the compression. A clk_sel change
+  aborts a window only before the release, and the abort discards the held
+  reports and their drops.
+* The drift unit's end steps use the rate of the window start.
+* A bench feeds corrupted samples to the sleep count's stage that takes a
+  count only when two samples agree.
+
+The record of release 2.4 gives the benches, the layout and the runs. The
+workload draws 36.93 mW at TT (run 79). Run 80, ``make signoff`` in a
+fresh clone of fcee181, rebuilt run 78's layout with the same figures, and
+run 81, ``--release`` on its build with the clone at e38b73a, ended in
+SIGNOFF PASS. Four rows of ``signoff/pending`` stay open (see the README).
 
 Release 2.3
 -----------

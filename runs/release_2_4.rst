@@ -198,3 +198,23 @@ The sign-off's extraction of the clock trunk was measured again on run 79's
 parasitics: the root net ``clknet_0__2802_`` has 1,775.6 ohm and 12.8 fF at
 SS, against 489.1 ohm and 20.9 fF in the router's extraction, so the
 ``tool:`` row stays.
+
+The two planted faults of the report queue no longer found their text in
+the queue of release 2.4, which has no count register. They now damage the
+commit pointer's test and reset (see the record of the own checks, Planted
+faults), and both were run on damaged copies before the release run.
+
+Run 81 is ``signoff run signoff/ibiza_prs.toml --release`` once on run 80's
+build, with the clone brought to commit e38b73a:
+
+.. code-block:: text
+
+   PASS  faults       14 of 14 items passed, 421 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ibiza_prs: 31 passed; not applicable: frozen, antenna, levels
+
+Release 2.4 is commit e38b73a. Four rows of ``signoff/pending`` stay open:
+the trunk and the gate and leaf stage against the plan's budgets, the
+clk_core pulse in OpenSTA with the sign-off's parasitics (``tool:``), and
+the shift model's early arc from rst_core_n to rpt_valid.
+
