@@ -78,6 +78,7 @@ module axi_regs_bus
   logic core_sync_n;
   logic core_down;
   logic link_rst;
+  logic status_rst;
   logic answer_seen;
   logic due_seen;
   logic status_seen;
@@ -91,8 +92,9 @@ module axi_regs_bus
     .rst_n_out (core_sync_n)
   );
 
-  assign core_down = ~core_sync_n;
-  assign link_rst  = axi_rst | core_down | cancel;
+  assign core_down  = ~core_sync_n;
+  assign link_rst   = axi_rst | core_down | cancel;
+  assign status_rst = core_down | cancel;
 
   // The answer and its verdict are followed through a link reset, because a
   // command can act after the reset has withdrawn its request.
@@ -110,9 +112,11 @@ module axi_regs_bus
     .q   (due_seen)
   );
 
+  // The status word's handshake runs through aresetn, so that its copy
+  // follows the core while the AXI side is reset.
   sync_bits u_status_sync (
     .clk (aclk),
-    .rst (link_rst),
+    .rst (status_rst),
     .d   (status_request),
     .q   (status_seen)
   );
@@ -291,7 +295,7 @@ module axi_regs_bus
   assign event_flip  = status_take ? event_now : 7'd0;
 
   always_ff @(posedge aclk) begin
-    if (link_rst) begin
+    if (status_rst) begin
       status_ack <= 1'b0;
     end else if (status_take) begin
       status_ack <= 1'b1;

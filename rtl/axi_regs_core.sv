@@ -81,6 +81,12 @@ module axi_regs_core
 
   assign link_rst = core_rst | ~core_alive_n | ~axi_alive_n | ~run_n;
 
+  // The status word carries no request of software's, so aresetn leaves its
+  // handshake running and the AXI side's copy follows the core through it.
+  logic status_rst;
+
+  assign status_rst = core_rst | ~core_alive_n | ~run_n;
+
   // activity toggle, only while the core is out of reset
   logic [1:0] activity_count;
   logic       activity_enable;
@@ -112,14 +118,14 @@ module axi_regs_core
 
   sync_bits u_status_ack_sync (
     .clk (clk),
-    .rst (link_rst),
+    .rst (status_rst),
     .d   (status_ack),
     .q   (status_ack_seen)
   );
 
   // status word toward aclk
   always_ff @(posedge clk) begin
-    if (link_rst) begin
+    if (status_rst) begin
       status_request <= 1'b0;
     end else if (!status_request && !status_ack_seen) begin
       status_request <= 1'b1;
