@@ -6,7 +6,8 @@ module link_block_tb;
   localparam real HI_PERIOD    = 813.802;
   localparam real LO_PERIOD    = 1627.604;
   localparam real AXI_PERIOD   = 1627.604;
-  localparam real SLEEP_PERIOD = 30517578.0;
+  // The sleep clock runs at 37,510 clk_hi cycles, off the reset estimate of PERIOD, so that a measurement moves it.
+  localparam real SLEEP_PERIOD = 30525713.0;
 
   localparam logic [1:0] OKAY   = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -15,6 +16,7 @@ module link_block_tb;
   localparam logic [11:0] ADDR_STATUS       = 12'h008;
   localparam logic [11:0] ADDR_STATUS_CLR   = 12'h00C;
   localparam logic [11:0] ADDR_WINDOW_CFG   = 12'h010;
+  localparam logic [11:0] ADDR_DRIFT_CFG    = 12'h014;
   localparam logic [11:0] ADDR_PS_REGION    = 12'h018;
   localparam logic [11:0] ADDR_REPORT_DROPS = 12'h01C;
   localparam logic [11:0] ADDR_WINDOW_COUNT = 12'h020;
@@ -71,8 +73,13 @@ module link_block_tb;
   logic        rst_core_n = 1'b0;
   logic        aresetn = 1'b0;
   logic        rst_sleep_n = 1'b0;
+  logic [31:0] re_data = '0;
+  logic        re_valid = 1'b0;
+  logic [11:0] re_index = '0;
+  logic        re_sos = 1'b0;
   logic [63:0] rpt_data;
   logic        rpt_valid;
+  logic        rpt_ready = 1'b1;
   logic [11:0] awaddr = '0;
   logic        awvalid = 1'b0;
   logic        awready;
@@ -100,13 +107,13 @@ module link_block_tb;
     .rst_core_n    (rst_core_n),
     .aresetn       (aresetn),
     .rst_sleep_n   (rst_sleep_n),
-    .re_data       (32'd0),
-    .re_valid      (1'b0),
-    .re_index      (12'd0),
-    .re_sos        (1'b0),
+    .re_data       (re_data),
+    .re_valid      (re_valid),
+    .re_index      (re_index),
+    .re_sos        (re_sos),
     .rpt_data      (rpt_data),
     .rpt_valid     (rpt_valid),
-    .rpt_ready     (1'b1),
+    .rpt_ready     (rpt_ready),
     .s_axi_awaddr  (awaddr),
     .s_axi_awvalid (awvalid),
     .s_axi_awready (awready),
@@ -143,10 +150,11 @@ module link_block_tb;
   endtask
 
   // AXI master; beat_taken marks the edge that accepts a write or a read
-  event beat_taken;
-  int   answer_cycles;
-  int   write_cycles;
-  int   read_cycles;
+  event    beat_taken;
+  realtime beat_time;
+  int      answer_cycles;
+  int      write_cycles;
+  int      read_cycles;
 
   // Answer-time bounds of core accesses in aclk cycles, from the accepting
   // edge to the edge that samples the response, at full and half rate. They
@@ -204,6 +212,7 @@ module link_block_tb;
     wvalid = 1'b1;
     do @(posedge aclk); while (!(awready && wready));
     -> beat_taken;
+    beat_time = $realtime;
     stops_before = stops;
     stopped = !clock_running();
     half = clk_sel;
@@ -242,6 +251,7 @@ module link_block_tb;
     arvalid = 1'b1;
     do @(posedge aclk); while (!arready);
     -> beat_taken;
+    beat_time = $realtime;
     stops_before = stops;
     stopped = !clock_running();
     half = clk_sel;
@@ -736,6 +746,315 @@ module link_block_tb;
     $display("link_block_tb: %0d reads of core-fed registers after aresetn gave a value other than the core's", wrong);
   endtask
 
+  // RE port and report monitor
+  // REs and rpt_ready change at the falling edge of the selected clock, and reports are taken at its rising edge.
+  // A report at full rate can come and go between two aclk edges, so releases are counted at rpt_valid itself.
+  logic        core_clock;
+  logic [63:0] reports [$];
+  int          releases = 0;
+
+  assign core_clock = clk_sel ? clk_lo : clk_hi;
+
+  always @(posedge core_clock) begin
+    if (rpt_valid === 1'b1 && rpt_ready === 1'b1) reports.push_back(rpt_data);
+  end
+
+  always @(posedge rpt_valid) releases++;
+
+  task automatic send_re(bit sos, int index);
+    @(negedge core_clock);
+    re_valid = 1'b1;
+    re_sos = sos;
+    re_index = 12'(index);
+    re_data = $urandom() & 32'h0FFF_0FFF;
+  endtask
+
+  task automatic idle_re();
+    @(negedge core_clock);
+    re_valid = 1'b0;
+    re_sos = 1'b0;
+    re_index = '0;
+    re_data = '0;
+  endtask
+
+  task automatic set_report_ready(bit ready);
+    @(negedge core_clock);
+    rpt_ready = ready;
+  endtask
+
+  // TRP 0, or TRPs 0 and 1, with drift correction (gain shift 6) and one-period measurement
+  task automatic program_window(bit two_trps);
+    for (int t = 0; t < 2; t++) begin
+      logic [11:0] base;
+      base = 12'(12'h100 + 16 * t);
+      write_okay(base, (t == 0 || two_trps) ? {18'd0, 2'(t), 4'd0, 4'(t), 1'b0, 2'(t), 1'b1} : 32'd0,
+                 $sformatf("TRP_CTRL(%0d)", t));
+      write_okay(base + 12'h4, 32'(100 + 100 * t), $sformatf("TRP_SEQ(%0d)", t));
+      write_okay(base + 12'h8, {7'd0, 9'd100, 4'd0, 12'd100}, $sformatf("TRP_BAND(%0d)", t));
+      write_okay(base + 12'hC, 32'd0, $sformatf("TRP_WIN(%0d)", t));
+    end
+    write_okay(ADDR_WINDOW_CFG, 32'd0, "WINDOW_CFG");
+    write_okay(ADDR_DRIFT_CFG, 32'h0000_00C3, "DRIFT_CFG");
+  endtask
+
+  // The core's own values are read from the hierarchy, because no port shows them ahead of the held status word.
+  function automatic logic [31:0] core_value(logic [11:0] address);
+    case (address)
+      ADDR_WINDOW_COUNT: return {16'd0, dut.core_status.window_count};
+      ADDR_MAX_PROFILE:  return {16'd0, dut.core_status.max_profile};
+      ADDR_REPORT_DROPS: return {16'd0, dut.core_status.report_drops};
+      ADDR_PERIOD:       return dut.core_status.period;
+      ADDR_PHASE_STEP:   return dut.core_status.phase_step;
+      ADDR_DRIFT:        return dut.core_status.drift;
+      default:           return {28'd0, dut.core_status.prediction_invalid, dut.core_status.window_active, clk_sel,
+                                 1'b1};
+    endcase
+  endfunction
+
+  function automatic string field_name(logic [11:0] address);
+    case (address)
+      ADDR_WINDOW_COUNT: return "WINDOW_COUNT";
+      ADDR_MAX_PROFILE:  return "MAX_PROFILE";
+      ADDR_REPORT_DROPS: return "REPORT_DROPS";
+      ADDR_PERIOD:       return "PERIOD";
+      ADDR_PHASE_STEP:   return "PHASE_STEP";
+      ADDR_DRIFT:        return "DRIFT";
+      default:           return "STATUS[3:0]";
+    endcase
+  endfunction
+
+  int stale_reads = 0;
+
+  task automatic check_read(string name, logic [11:0] address, logic [31:0] data, logic [1:0] response,
+                            logic [31:0] expected, int accept_edge);
+    bit ok;
+    if (address == ADDR_STATUS) data &= 32'h0000_000F;
+    ok = (response === OKAY && data === expected);
+    if (!ok) stale_reads++;
+    check(ok, $sformatf("%s: %s accepted at edge %0d after aresetn answered %b with %h, core %h", name,
+                        field_name(address), accept_edge, response, data, expected));
+  endtask
+
+  // core values that change while aresetn alone is low
+  task automatic run_reset_during_windows();
+    logic [11:0] addresses [7];
+    logic [31:0] at_assertion [7];
+    logic [31:0] data;
+    logic [1:0]  response;
+    int          changed [7];
+    int          order [$];
+    int          first_choice [13];
+    int          windows_done;
+    int          queued;
+    int          drops;
+    int          profile_cycles;
+    int          taken;
+
+    $display("link_block_tb: core values that change while aresetn is low");
+    addresses = '{ADDR_WINDOW_COUNT, ADDR_STATUS, ADDR_MAX_PROFILE, ADDR_REPORT_DROPS, ADDR_PERIOD,
+                  ADDR_PHASE_STEP, ADDR_DRIFT};
+    changed = '{default: 0};
+
+    // The first beat reads WINDOW_COUNT, except in windows 7, 8, 9 and 12, where it reads PERIOD, REPORT_DROPS,
+    // MAX_PROFILE and STATUS if the core changed them while aresetn was low.
+    first_choice = '{default: 0};
+    first_choice[7] = 4;
+    first_choice[8] = 3;
+    first_choice[9] = 2;
+    first_choice[12] = 1;
+
+    // clear the counters and the drift predictor at half rate
+    clk_sel = 1'b1;
+    aclk_cycles(30);
+    wait_core_ready();
+    rst_core_n = 1'b0;
+    #(LO_PERIOD * 6.0);
+    rst_core_n = 1'b1;
+    aclk_cycles(30);
+    wait_core_ready();
+    set_report_ready(1'b1);
+    reports.delete();
+    windows_done = 0;
+    queued = 0;
+    drops = 0;
+    profile_cycles = 0;
+    taken = 0;
+
+    // Windows 1 to 8 run at half rate with TRPs 0 and 1 and windows 9 to 12 at full rate with TRP 0. Reports
+    // are held from window 4 to window 8, so the queue is full at window 8 and both its reports are dropped. A
+    // held report hides the later releases at the port, so those windows take aresetn after END. Windows 1, 7
+    // and 9 wait 2.5 sleep periods before their symbol, so that a period measurement completes and PERIOD takes
+    // it at the release while aresetn is low.
+    for (int window = 1; window <= 12; window++) begin
+      bit    half;
+      bit    hold;
+      bit    after_end;
+      bit    measure;
+      int    trps;
+      int    accepted;
+      int    releases_before;
+      int    assert_edges;
+      int    low_edges;
+      int    waited;
+      int    accept_edge;
+      int    first;
+      real   first_edge;
+      real   aclk_period;
+      string name;
+
+      half = (window <= 8);
+      hold = (window >= 4 && window <= 8);
+      measure = (window == 1 || window == 7 || window == 9);
+      after_end = (measure || hold);
+      trps = half ? 2 : 1;
+      name = $sformatf("window %0d (%s rate)", window, half ? "half" : "full");
+
+      // drain the held reports and change the rate
+      if (window == 9) begin
+        set_report_ready(1'b1);
+        aclk_cycles(100);
+        check(reports.size() == taken + queued,
+              $sformatf("%0d reports after rpt_ready rose, expected %0d", reports.size() - taken, queued));
+        taken = reports.size();
+        queued = 0;
+        clk_sel = 1'b0;
+        aclk_cycles(30);
+        wait_core_ready();
+      end
+      if (window == 4) set_report_ready(1'b0);
+
+      // COMMIT, START, one symbol of REs, END
+      program_window(half);
+      write_okay(ADDR_CMD, CMD_COMMIT | CMD_START, $sformatf("%s: COMMIT and START", name));
+      if (measure) #(SLEEP_PERIOD * 2.5);
+      releases_before = releases;
+      send_re(1'b1, 100);
+      for (int k = 100 + (half ? 1 : 2); k < 1300; k += (half ? 1 : 2)) send_re(1'b0, k);
+      idle_re();
+      write_okay(ADDR_CMD, CMD_END, $sformatf("%s: END", name));
+
+      // wait for the release of the reports
+      if (!after_end) begin
+        waited = 0;
+        while (releases == releases_before && waited < 20000) begin
+          @(posedge aclk);
+          waited++;
+        end
+        check(releases != releases_before, $sformatf("%s: no report within %0d aclk cycles of END", name, waited));
+      end
+
+      // assert aresetn before the count steps
+      assert_edges = $urandom_range(1, 8);
+      aclk_cycles(assert_edges);
+      #(real'($urandom_range(0, 1500)));
+      for (int i = 0; i < 7; i++) at_assertion[i] = core_value(addresses[i]);
+      aresetn = 1'b0;
+      check(at_assertion[0] == 32'(windows_done),
+            $sformatf("%s: WINDOW_COUNT stepped to %0d before aresetn fell", name, at_assertion[0]));
+
+      // hold it until well after the step
+      waited = 0;
+      while (core_value(ADDR_WINDOW_COUNT) == at_assertion[0] && waited < 30000) begin
+        @(posedge aclk);
+        waited++;
+      end
+      check(core_value(ADDR_WINDOW_COUNT) != at_assertion[0],
+            $sformatf("%s: the core's window count did not step within %0d aclk cycles of aresetn", name, waited));
+      low_edges = waited + $urandom_range(200, 2000);
+      aclk_cycles(low_edges - waited);
+      #(real'($urandom_range(100, 1500)));
+      for (int i = 0; i < 7; i++) begin
+        if (core_value(addresses[i]) !== at_assertion[i]) changed[i]++;
+      end
+
+      // the core's counts against the interface
+      windows_done++;
+      accepted = (trps < 8 - queued) ? trps : 8 - queued;
+      drops += trps - accepted;
+      if (hold) queued += accepted;
+      if (!half) profile_cycles = 7719; else if (profile_cycles == 0) profile_cycles = 4135;
+      check(core_value(ADDR_WINDOW_COUNT) == 32'(windows_done),
+            $sformatf("%s: core window count %0d", name, core_value(ADDR_WINDOW_COUNT)));
+      check(core_value(ADDR_MAX_PROFILE) == 32'(profile_cycles),
+            $sformatf("%s: core MAX_PROFILE %0d, expected %0d", name, core_value(ADDR_MAX_PROFILE), profile_cycles));
+      check(core_value(ADDR_REPORT_DROPS) == 32'(drops),
+            $sformatf("%s: core REPORT_DROPS %0d, expected %0d", name, core_value(ADDR_REPORT_DROPS), drops));
+      check(core_value(ADDR_STATUS) == {29'd0, half, 1'b1} || core_value(ADDR_STATUS) == {28'd1, 1'b0, half, 1'b1},
+            $sformatf("%s: core STATUS[3:0] %h", name, core_value(ADDR_STATUS)));
+      if (window == 1) begin
+        check(core_value(ADDR_PERIOD) != 32'h927C_0000,
+              $sformatf("%s: PERIOD %h did not take the measurement", name, core_value(ADDR_PERIOD)));
+      end
+
+      // release, with the first read presented after the first edge
+      first = first_choice[window];
+      if (core_value(addresses[first]) === at_assertion[first]) first = 0;
+      aresetn = 1'b1;
+      @(posedge aclk);
+      first_edge = $realtime;
+      accept_edge = 1;
+      @(negedge aclk);
+      araddr = addresses[first];
+      arvalid = 1'b1;
+      do begin
+        @(posedge aclk);
+        accept_edge++;
+        if (accept_edge == 2) aclk_period = $realtime - first_edge;
+      end while (arready !== 1'b1 && accept_edge < 40);
+      @(negedge aclk);
+      arvalid = 1'b0;
+      waited = 0;
+      while (rvalid !== 1'b1 && waited < 40) begin
+        @(posedge aclk);
+        waited++;
+      end
+      check(accept_edge == 5, $sformatf("%s: first read accepted at edge %0d after aresetn", name, accept_edge));
+      check_read(name, addresses[first], rdata, rvalid === 1'b1 ? rresp : 2'bxx, core_value(addresses[first]),
+                 accept_edge);
+
+      // WINDOW_COUNT, then the other fields, changed ones first, each followed by WINDOW_COUNT
+      order.delete();
+      if (first != 0) order.push_back(0);
+      for (int i = 1; i < 7; i++) begin
+        if (i != first && core_value(addresses[i]) !== at_assertion[i]) order.push_back(i);
+      end
+      for (int i = 1; i < 7; i++) begin
+        if (i != first && core_value(addresses[i]) === at_assertion[i]) order.push_back(i);
+      end
+      foreach (order[i]) begin
+        for (int pair = 0; pair < (order[i] == 0 ? 1 : 2); pair++) begin
+          logic [11:0] address;
+          address = (pair == 0) ? addresses[order[i]] : ADDR_WINDOW_COUNT;
+          axi_read(address, data, response);
+          check_read(name, address, data, response, core_value(address),
+                     $rtoi((beat_time - first_edge) / aclk_period + 0.5) + 1);
+        end
+      end
+
+      // reports of the window
+      if (!hold) begin
+        aclk_cycles(10);
+        check(reports.size() == taken + trps, $sformatf("%s: %0d reports, expected %0d", name, reports.size() - taken,
+                                                        trps));
+        taken = reports.size();
+      end
+      $display("link_block_tb: %s: aresetn low from %0d aclk edges after %s for %0d edges, first read %s, PERIOD %h, DRIFT %h",
+               name, assert_edges, after_end ? "END" : "the release", low_edges, field_name(addresses[first]),
+               core_value(ADDR_PERIOD), core_value(ADDR_DRIFT));
+    end
+
+    // one profile in every report
+    foreach (reports[i]) begin
+      check(reports[i][39:32] == 8'd1, $sformatf("report %0d has %0d profiles", i, reports[i][39:32]));
+    end
+    $display("link_block_tb: %0d reports taken, %0d dropped", reports.size(), drops);
+    $display("link_block_tb: windows in which the core changed a value while aresetn was low: %s %0d, %s %0d, %s %0d, %s %0d, %s %0d, %s %0d, %s %0d",
+             field_name(addresses[0]), changed[0], field_name(addresses[1]), changed[1], field_name(addresses[2]),
+             changed[2], field_name(addresses[3]), changed[3], field_name(addresses[4]), changed[4],
+             field_name(addresses[5]), changed[5], field_name(addresses[6]), changed[6]);
+    $display("link_block_tb: %0d reads after aresetn gave a value other than the core's", stale_reads);
+  endtask
+
   initial begin
     #(LO_PERIOD * 10.0);
     rst_core_n = 1'b1;
@@ -749,6 +1068,7 @@ module link_block_tb;
     run_stop_sweep();
     run_axi_reset_reads();
     run_early_restart_races();
+    run_reset_during_windows();
     $display("link_block_tb: core accesses with clk_core running answered within %0d aclk cycles at full rate (bound %0d), %0d at half rate (bound %0d)",
              worst_class[0][0], RUNNING_FULL, worst_class[0][1], RUNNING_HALF);
     $display("link_block_tb: core accesses with clk_core stopped answered within %0d aclk cycles at full rate (bound %0d), %0d at half rate (bound %0d)",
