@@ -367,10 +367,13 @@ STATUS:
        Release 1.0 reads it as 0
 
 The live and sticky core bits and the RO core counters reach aclk through a
-held status word, so they lag the core by up to 16 aclk cycles. DRIFT and
+held status word, so they lag the core by up to 16 aclk cycles. The word
+keeps crossing while aresetn is low, so the same lag holds from the first
+beat accepted after the release. DRIFT and
 PHASE_STEP of a window read their new values within 120 aclk cycles after
 its START is answered. Sticky bits
-are held in the aclk domain and cleared by STATUS_CLR or aresetn.
+are held in the aclk domain and cleared by STATUS_CLR or aresetn, and an
+event that reaches aclk while aresetn is low sets none.
 
 Commands
 ~~~~~~~~
