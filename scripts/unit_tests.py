@@ -98,7 +98,7 @@ def main():
     parser.add_argument("--rtl", type=pathlib.Path, default=ROOT / "rtl", help="RTL folder")
     parser.add_argument("--out", type=pathlib.Path, required=True, help="build folder")
     parser.add_argument("--seeds", default="1", help="seeds, separated by spaces")
-    parser.add_argument("--only", default="", help="benches to run, separated by spaces")
+    parser.add_argument("--only", default="", help="benches to run without their _tb, separated by spaces")
     parser.add_argument("--timeout", type=float, default=240.0, help="seconds for one run")
     args = parser.parse_args()
 
@@ -107,6 +107,9 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     seeds = args.seeds.split()
     only = set(args.only.split())
+    unknown = only - {name for name, checker in BENCHES}
+    if unknown:
+        parser.error(f"no bench named {', '.join(sorted(unknown))} (names drop the _tb)")
     results = []
     started = time.monotonic()
 
