@@ -603,3 +603,33 @@ run on a copy of ``rtl/`` whose count stage loads at every cycle.
 On the RTL of release 2.4, ``make unit`` passes 24 of 24 with seed 1 and
 ``UNIT_SEEDS="1 2"`` 48 of 48 (``clk_abort_tb`` 27843 and 27836 passed,
 ``sleep_agree_tb`` 856 passed with each seed), and ``make bench-checks`` passes 12 of 12.
+
+Release 2.5
+-----------
+
+The new last part of ``link_block_tb`` drops aresetn after each of twelve
+windows' reports are released and holds it low until well after the core's
+window count has stepped. It was run on the RTL of release 2.4 (``git
+archive`` of commit e509bd2 into a build folder) and then on the RTL of
+commit ca1284b, with seeds 1 and 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Seed 1
+     - Seed 2
+   * - release 2.4
+     - 10730 passed, 12 failed (``window 1 (half rate): WINDOW_COUNT
+       accepted at edge 5 after aresetn answered 00 with 00000000, core
+       00000001``)
+     - 10731 passed, 12 failed
+   * - release 2.5
+     - 10742 passed, 0 failed
+     - 10743 passed, 0 failed
+
+On release 2.4 the first read after every release fails, and PERIOD,
+REPORT_DROPS, MAX_PROFILE and STATUS read stale in the windows that read
+them first. On the RTL of release 2.5, ``make unit`` passes 24 of 24 with
+seed 1 and ``UNIT_SEEDS="1 2"`` 48 of 48, ``make bench-checks`` passes 12
+of 12, and the model's tests pass (70).
