@@ -81,3 +81,4 @@ run,netlist,change,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 82,release 2.5 RTL (ca1284b),from synthesis with release 2.4's flow: every pulse line passes in the router (bench pulse 400.7/400.7 ps at SS; 401.9/402.1 at TT; 402.9/402.5 at FF); insertion 349.9 ps; skew 58.6 ps; trunk 269.0 ps; gate and leaf 80.9 ps,route,18.5,0.0,12.4,- / -,0,33365
 83,as 82,signoff run --record on run 82's build with its views committed: SIGNOFF PASS (29 passed); power 36.951 mW; IR drop 0.30% VDD and 0.26% VSS; mutants 27 of 30 and 16 of 20; coverage 98.7% and 98.6%,signoff,22.6,0.0,9.5,- / -,0,33365
 84,as 82,make signoff CPUS=7-14 THREADS=8 in a fresh clone of 106566f with an empty build: same layout and figures as runs 82 and 83; sign-off SIGNOFF PASS (30 passed; record included); own checks 11 passed and 3 failed (clock-report: trunk and gate and leaf; clock-report-sta: 394.9 ps; check-views: 22.1 ps pessimistic at SS in the full and half modes and 25.8 ps in the shift mode),signoff,22.6,0.0,9.5,- / -,0,33365
+85,as 82,signoff run --release on run 84's build with the clone at 5587557 after run 84's own checks ended: SIGNOFF PASS (31 passed) with faults 14 of 14 and the record 18 of 18; power 36.951 mW,signoff,22.6,0.0,9.5,- / -,0,33365
