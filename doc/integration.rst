@@ -915,6 +915,56 @@ macros at the specification's power, reads 0.51% on VDD and 0.50% on VSS (run
 80), and is the safer one to budget with: the top's drop to the M7 straps
 must then stay within 2.49% on VDD and 2.50% on VSS.
 
+Release 2.5
+-----------
+
+Release 2.5 is a new layout from synthesis, with the outline, pins, macro
+places and power grid of release 2.4 and the same LEF file. At the top, the
+counters and live STATUS bits keep following the core while aresetn is low,
+so a read from the first beat accepted after the release gives the core's
+value within the usual lag of 16 aclk cycles.
+
+Read the new timing models, constraints and insertion reports from
+``views/``. The insertion of clk_core in the full mode from clk_hi, in ps,
+from ``views/insertion_full.rpt`` (run 82's layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Least
+     - Mean
+     - Most
+     - Skew
+     - clk_hi to clk_lo
+   * - SS
+     - 291.3
+     - 333.4
+     - 349.9
+     - 58.6
+     - 0.8
+   * - TT
+     - 221.1
+     - 252.0
+     - 264.5
+     - 43.4
+     - 0.8
+   * - FF
+     - 182.5
+     - 208.2
+     - 218.5
+     - 36.0
+     - 0.8
+
+Budget the block's power with the workload figure of the sign-off's power
+check: 36.95 mW at TT (run 83), of which 25.39 mW is in the macros and 3.01
+mW in the clock network. The workload's energy is 9.80 uJ. The sign-off's IR
+check reads a static drop of 0.30% on VDD and 0.26% on VSS with the grid fed
+over its M7 pins (run 83). The project's own ``make ir-drop``, at SS with the
+macros at the specification's power, reads 0.53% on VDD and 0.49% on VSS (run
+84), and is the safer one to budget with: the top's drop to the M7 straps
+must then stay within 2.47% on VDD and 2.51% on VSS.
+
 Estimates from the macros' typical views
 ----------------------------------------
 

@@ -21,6 +21,13 @@ layout, the patched sources and the metal-only change, and signs off release
      - Commit
      - Change
      - Release runs
+   * - 2.5
+     - 5587557
+     - The held status word keeps crossing while aresetn is low, so the
+       core-fed registers read the core's values from the first beat after
+       an AXI reset, with the layout built again from synthesis
+     - 84 (``make signoff`` in a fresh clone of 106566f) and 85
+       (``--release``)
    * - 2.4
      - e38b73a
      - The end-of-window steps release a window's reports together before
@@ -64,6 +71,26 @@ layout, the patched sources and the metal-only change, and signs off release
      - 0519653
      - First release, the layout of run 25
      - 27 (``make signoff`` and ``--release``)
+
+Release 2.5
+-----------
+
+Release 2.5 changes the RTL, so its layout is built again from synthesis,
+with release 2.4's flow, outline, pins, macro places and power grid and the
+same LEF file:
+
+* The held status word's request, acknowledge and synchronisers are reset
+  by the core reset and the cancel of a stopped clk_core only, so the word
+  keeps crossing while aresetn is low.
+* ``link_block_tb`` runs windows whose end falls while aresetn is low and
+  reads the core-fed registers from the first beat after the release.
+
+The record of release 2.5 gives the bench, the layout and the runs. The
+workload draws 36.95 mW at TT (run 83). Run 84, ``make signoff`` in a
+fresh clone of 106566f, rebuilt run 82's layout with the same figures, and
+run 85, ``--release`` on its build with the clone at 5587557, ended in
+SIGNOFF PASS.
+Four rows of ``signoff/pending`` stay open (see the README).
 
 Release 2.4
 -----------
