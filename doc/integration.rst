@@ -8,7 +8,7 @@ floorplan are in the Ibiza-PRS design plan. Unless a figure names another
 run, it was measured on the layout of run 25 (commit cda8769), the layout of
 release 1.0, whose constraints trace clk_core's latency through the clock
 switch. The figures of later releases that differ are given under each
-release's own section, the last being Release 2.4.
+release's own section, the last of which is the current release.
 
 Views
 -----
