@@ -596,16 +596,18 @@ Crossings
 
 Every request and seen flip-flop of a handshake between aclk and clk_core is
 reset by both resets, each synchronised into the other domain, and by the
-stopped-clock detector, so that a reset of either side, or a stop of
-clk_core, leaves no request that software did not make. The held status
-word is the exception: it carries no request, so its handshake is reset by
-the core reset and the stopped-clock detector only, and it keeps crossing
-while aresetn is low. The core's answer and
-the AXI side's answer and due synchronisers are kept through these resets, so
-that a command that acted before a reset reached the core is still answered
-from its verdict. A command whose due bit has risen when clk_core stops is
-answered from its verdict and acts when clk_core restarts. One stopped
-earlier is answered SLVERR and does not act.
+stopped-clock detector, so that a reset of either side, or a stop of clk_core,
+leaves no request that software did not make. The held status word is the
+exception: it carries no request, so its handshake is reset by the core reset
+and the stopped-clock detector only, and it keeps crossing while aresetn is
+low. The stopped-clock detector itself is reset by the core reset only, so
+that CORE_READY follows clk_core through an AXI reset. The core's answer is
+kept through an AXI reset and the stopped-clock detector, and the AXI side's
+answer and due synchronisers through a core reset and the stopped-clock
+detector, so that a command that acted before a reset reached the core is
+still answered from its verdict. A command whose due bit has risen when
+clk_core stops is answered from its verdict and acts when clk_core restarts.
+One stopped earlier is answered SLVERR and does not act.
 
 Floorplan
 ---------

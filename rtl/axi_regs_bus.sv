@@ -121,9 +121,11 @@ module axi_regs_bus
     .q   (status_seen)
   );
 
+  // The stopped-clock detector follows clk_core through an AXI reset, so only
+  // the core reset restarts it.
   sync_bits u_activity_sync (
     .clk (aclk),
-    .rst (axi_rst),
+    .rst (core_down),
     .d   (activity),
     .q   (activity_seen)
   );
@@ -146,7 +148,7 @@ module axi_regs_bus
   assign clock_stopped   = quiet_count[4];
 
   always_ff @(posedge aclk) begin
-    if (axi_rst) begin
+    if (core_down) begin
       activity_last <= 1'b0;
     end else begin
       activity_last <= activity_seen;
@@ -155,7 +157,7 @@ module axi_regs_bus
 
   // ignore changes until the synchroniser holds samples taken after a reset
   always_ff @(posedge aclk) begin
-    if (axi_rst | core_down) begin
+    if (core_down) begin
       activity_warm <= 2'd0;
     end else if (activity_warm != 2'd3) begin
       activity_warm <= activity_warm + 2'd1;
@@ -164,7 +166,7 @@ module axi_regs_bus
 
   // count aclk cycles without a change
   always_ff @(posedge aclk) begin
-    if (axi_rst | activity_change) begin
+    if (core_down | activity_change) begin
       quiet_count <= 5'd0;
     end else if (!clock_stopped) begin
       quiet_count <= quiet_count + 5'd1;
@@ -177,7 +179,7 @@ module axi_regs_bus
   logic activity_once;
 
   always_ff @(posedge aclk) begin
-    if (axi_rst | core_down | (clock_stopped & ~activity_change)) begin
+    if (core_down | (clock_stopped & ~activity_change)) begin
       activity_once <= 1'b0;
     end else if (activity_change) begin
       activity_once <= 1'b1;
@@ -185,9 +187,7 @@ module axi_regs_bus
   end
 
   always_ff @(posedge aclk) begin
-    if (axi_rst) begin
-      cancel <= 1'b0;
-    end else if (core_down | (clock_stopped & ~activity_change)) begin
+    if (core_down | (clock_stopped & ~activity_change)) begin
       cancel <= 1'b1;
     end else if (activity_change & activity_once) begin
       cancel <= 1'b0;
