@@ -1055,6 +1055,240 @@ module link_block_tb;
     $display("link_block_tb: %0d reads after aresetn gave a value other than the core's", stale_reads);
   endtask
 
+  // aresetn while clk_core is stopped
+  // CORE_READY must fall within 21 aclk cycles of the last clk_core edge and stay low through an AXI reset.
+  localparam real ACLK_PERIOD = AXI_PERIOD * 0.999983;
+  localparam real READY_FALL  = 21.0;
+
+  realtime core_edge_time = 0.0;
+  realtime ready_fall_time = 0.0;
+  realtime ready_rise_time = 0.0;
+  int      stopped_reads = 0;
+  int      stopped_late_reads = 0;
+  int      stopped_ready_reads = 0;
+
+  function automatic string after_release(realtime accepted, realtime release_time);
+    if (release_time == 0.0) return "";
+    return $sformatf(", %.1f after the release", (accepted - release_time) / ACLK_PERIOD);
+  endfunction
+
+  // Reads taken within 21 aclk cycles of the last edge may still see CORE_READY high.
+  task automatic check_stopped_status(string name, logic [31:0] data, logic [1:0] response, realtime accepted,
+                                      realtime last_edge, realtime release_time);
+    real since_edge;
+    since_edge = (accepted - last_edge) / ACLK_PERIOD;
+    stopped_reads++;
+    if (since_edge > READY_FALL) begin
+      stopped_late_reads++;
+      if (data[0] !== 1'b0) stopped_ready_reads++;
+      check(response === OKAY && data[0] === 1'b0,
+            $sformatf("%s: STATUS read accepted %.1f aclk cycles after the last clk_core edge%s answered %b with CORE_READY %b",
+                      name, since_edge, after_release(accepted, release_time), response, data[0]));
+    end
+  endtask
+
+  task automatic run_stopped_axi_reset();
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [1:0]  response;
+    logic [1:0]  write_response;
+    int          resets [2][2];
+    int          both_stops;
+    int          writes;
+    int          refused;
+    int          early_writes;
+    int          case_number;
+    real         worst_fall;
+    real         worst_recovery;
+
+    $display("link_block_tb: aresetn pulsed while clk_core is stopped");
+    resets = '{default: 0};
+    both_stops = 0;
+    writes = 0;
+    refused = 0;
+    early_writes = 0;
+    case_number = 0;
+    worst_fall = 0.0;
+    worst_recovery = 0.0;
+    for (int rate = 0; rate < 2; rate++) begin
+      for (int round = 0; round < 18; round++) begin
+        bit      is_short;
+        bit      both;
+        bit      with_write;
+        int      pattern;
+        int      delay;
+        int      reads_before;
+        real     low_time;
+        real     fall;
+        real     recovery;
+        realtime last_edge;
+        realtime assert_time;
+        realtime release_time;
+        realtime restart_time;
+        string   name;
+
+        // two long cases to one short, with and without a START and a stop of both clocks
+        is_short = (round % 3 == 2);
+        pattern = is_short ? round / 3 : round / 3 * 2 + round % 3;
+        with_write = is_short || pattern[0];
+        both = is_short ? pattern[0] : pattern[1];
+        delay = is_short ? $urandom_range(1, 15) : $urandom_range(100, 1100);
+        case_number++;
+        name = $sformatf("%s rate, %s case %0d", rate ? "half" : "full", is_short ? "short" : "long", case_number);
+
+        // no window in progress and no sticky bit set
+        clk_sel = rate[0];
+        aclk_cycles(30);
+        wait_core_ready();
+        end_window();
+        aclk_cycles(20);
+        write_okay(ADDR_STATUS_CLR, 32'h0000_FF00, "STATUS_CLR");
+        read_status(status);
+        check(status[15:8] === 8'd0, $sformatf("%s: sticky bits %h before the stop", name, status[15:8]));
+
+        // stop right after a rising edge, so that the clock stays low
+        #(real'($urandom_range(0, 1627)));
+        @(posedge dut.clk_core);
+        last_edge = $realtime;
+        #1.0;
+        if (both || !clk_sel) hi_on = 1'b0;
+        if (both || clk_sel) lo_on = 1'b0;
+        if (both) both_stops++;
+        assert_time = last_edge + (real'(delay) + real'($urandom_range(0, 999)) / 1000.0) * ACLK_PERIOD;
+
+        // poll STATUS until shortly before the reset
+        reads_before = stopped_reads;
+        while ($realtime + 12.0 * ACLK_PERIOD < assert_time) begin
+          axi_read(ADDR_STATUS, data, response);
+          check_stopped_status(name, data, response, beat_time, last_edge, 0.0);
+        end
+        #(assert_time - $realtime);
+        if (!is_short) begin
+          fall = (ready_fall_time - last_edge) / ACLK_PERIOD;
+          if (fall > worst_fall) worst_fall = fall;
+          check(dut.u_regs.u_bus.core_ready === 1'b0 && ready_fall_time > last_edge && fall <= READY_FALL,
+                $sformatf("%s: CORE_READY %b, last fall %.1f aclk cycles after the last clk_core edge",
+                          name, dut.u_regs.u_bus.core_ready, fall));
+        end
+
+        // two aclk edges and 0 to 8 ns low
+        aresetn = 1'b0;
+        aclk_cycles(2);
+        #(real'($urandom_range(0, 8000)));
+        low_time = ($realtime - assert_time) / ACLK_PERIOD;
+        aresetn = 1'b1;
+        release_time = $realtime;
+
+        // STATUS reads, and a START, presented at the release
+        write_response = 2'bxx;
+        fork
+          begin
+            int      accept_edge;
+            int      waited;
+            realtime accepted;
+            araddr = ADDR_STATUS;
+            arvalid = 1'b1;
+            accept_edge = 0;
+            do begin
+              @(posedge aclk);
+              accept_edge++;
+            end while (arready !== 1'b1 && accept_edge < 40);
+            accepted = $realtime;
+            @(negedge aclk);
+            arvalid = 1'b0;
+            waited = 0;
+            while (rvalid !== 1'b1 && waited < 40) begin
+              @(posedge aclk);
+              waited++;
+            end
+            check(accept_edge == 5, $sformatf("%s: STATUS read at the release accepted at edge %0d", name, accept_edge));
+            check_stopped_status(name, rdata, rvalid === 1'b1 ? rresp : 2'bxx, accepted, last_edge, release_time);
+            while ($realtime < release_time + 60.0 * ACLK_PERIOD) begin
+              axi_read(ADDR_STATUS, data, response);
+              check_stopped_status(name, data, response, beat_time, last_edge, release_time);
+            end
+          end
+          if (with_write) begin
+            int      accept_edge;
+            int      cycles;
+            realtime accepted;
+            awaddr = ADDR_CMD;
+            awvalid = 1'b1;
+            wdata = CMD_START;
+            wstrb = 4'hF;
+            wvalid = 1'b1;
+            accept_edge = 0;
+            do begin
+              @(posedge aclk);
+              accept_edge++;
+            end while (!(awready === 1'b1 && wready === 1'b1) && accept_edge < 40);
+            accepted = $realtime;
+            @(negedge aclk);
+            awvalid = 1'b0;
+            wvalid = 1'b0;
+            cycles = 0;
+            while (bvalid !== 1'b1) begin
+              @(posedge aclk);
+              cycles++;
+              if (cycles > 400) begin
+                check(1'b0, $sformatf("%s: START at the release not answered", name));
+                break;
+              end
+            end
+            write_response = bresp;
+            writes++;
+            if (bresp === SLVERR) refused++;
+            if ((accepted - last_edge) / ACLK_PERIOD <= READY_FALL) early_writes++;
+            check(accept_edge == 5, $sformatf("%s: START at the release accepted at edge %0d", name, accept_edge));
+            note_answer(1'b1, 1'b0, clk_sel, cycles, $sformatf("%s: START at the release", name));
+
+            // clk_core is stopped at acceptance, so the answer is SLVERR also before the stop is declared
+            check(bresp === SLVERR, $sformatf("%s: START accepted %.1f aclk cycles after the last clk_core edge answered %b",
+                                              name, (accepted - last_edge) / ACLK_PERIOD, bresp));
+          end
+        join
+        check(core_edge_time == last_edge, $sformatf("%s: clk_core rose %.1f aclk cycles after the stop", name,
+                                                     (core_edge_time - last_edge) / ACLK_PERIOD));
+
+        // restart both clocks and wait for CORE_READY
+        restart_time = $realtime;
+        lo_on = 1'b1;
+        hi_on = 1'b1;
+        wait_core_ready();
+        recovery = (ready_rise_time - restart_time) / ACLK_PERIOD;
+        if (recovery > worst_recovery) worst_recovery = recovery;
+
+        // a COMMIT and a profile-store read served again
+        program_set(SET_A + 12'(case_number));
+        axi_write(ADDR_CMD, CMD_COMMIT, response);
+        check(response === OKAY, $sformatf("%s: COMMIT after the restart answered %b", name, response));
+        aclk_cycles(10);
+        check(working_n_id() === SET_A + 12'(case_number),
+              $sformatf("%s: working set %h after the COMMIT", name, working_n_id()));
+        axi_read(12'h800 | 12'($urandom_range(0, 511) * 4), data, response);
+        check(response === OKAY, $sformatf("%s: PS_WINDOW read after the restart answered %b", name, response));
+
+        // the refused START left no sticky bit and no window
+        read_status(status);
+        check(status[15:8] === 8'd0, $sformatf("%s: sticky bits %h after the recovery", name, status[15:8]));
+        check(status[2] === 1'b0, $sformatf("%s: WINDOW_ACTIVE set after a START answered %b", name, write_response));
+        resets[rate][is_short]++;
+        $display("link_block_tb: %s: %s stopped, aresetn %0d aclk cycles after the last edge for %.1f, %0d STATUS reads%s, CORE_READY back %.1f cycles after the restart",
+                 name, both ? "clk_hi and clk_lo" : (clk_sel ? "clk_lo" : "clk_hi"), delay, low_time,
+                 stopped_reads - reads_before, with_write ? $sformatf(", START answered %b", write_response) : "",
+                 recovery);
+      end
+    end
+    $display("link_block_tb: aresetn with clk_core stopped: %0d long and %0d short at full rate, %0d long and %0d short at half rate, %0d with both clocks stopped",
+             resets[0][0], resets[0][1], resets[1][0], resets[1][1], both_stops);
+    $display("link_block_tb: %0d STATUS reads of a stopped core, %0d accepted after the detection time, %0d of those with CORE_READY 1",
+             stopped_reads, stopped_late_reads, stopped_ready_reads);
+    $display("link_block_tb: %0d START writes at the release, %0d answered SLVERR, %0d accepted within %.0f aclk cycles of the last edge",
+             writes, refused, early_writes, READY_FALL);
+    $display("link_block_tb: CORE_READY fell at most %.1f aclk cycles after the last clk_core edge (bound %.0f), and returned at most %.1f cycles after the restart",
+             worst_fall, READY_FALL, worst_recovery);
+  endtask
+
   initial begin
     #(LO_PERIOD * 10.0);
     rst_core_n = 1'b1;
@@ -1069,6 +1303,7 @@ module link_block_tb;
     run_axi_reset_reads();
     run_early_restart_races();
     run_reset_during_windows();
+    run_stopped_axi_reset();
     $display("link_block_tb: core accesses with clk_core running answered within %0d aclk cycles at full rate (bound %0d), %0d at half rate (bound %0d)",
              worst_class[0][0], RUNNING_FULL, worst_class[0][1], RUNNING_HALF);
     $display("link_block_tb: core accesses with clk_core stopped answered within %0d aclk cycles at full rate (bound %0d), %0d at half rate (bound %0d)",
@@ -1082,5 +1317,10 @@ module link_block_tb;
     end
     $finish;
   end
+
+  // Edge monitors follow the initial blocks, so that the earlier parts keep their random sequences.
+  always @(posedge dut.clk_core) core_edge_time = $realtime;
+  always @(negedge dut.u_regs.u_bus.core_ready) ready_fall_time = $realtime;
+  always @(posedge dut.u_regs.u_bus.core_ready) ready_rise_time = $realtime;
 
 endmodule
