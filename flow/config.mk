@@ -85,6 +85,11 @@ export CLOCK_MACRO_BUFFER = BUFx16f_ASAP7_75t_SL
 export CLOCK_MACRO_GATE = ICGx8DC_ASAP7_75t_SL
 export CTS_ARGS = -buf_list {$(CLOCK_BUFFERS)} -root_buf BUFx24_ASAP7_75t_SL -no_inverters -apply_ndr none \
 	-max_skew 40 -max_slew 50
+# A tree buffer of the smallest size that drives CLOCK_BRANCH_FANOUT or more buffers is made CLOCK_BRANCH_BUFFER once
+# the tree stands. At SS such a BUFx6f took 35 to 44 ps, and the latest branch of run 86 ran through two of them to
+# an insertion of 356.2 ps.
+export CLOCK_BRANCH_BUFFER = BUFx12f_ASAP7_75t_SL
+export CLOCK_BRANCH_FANOUT = 3
 
 # Clock trunk
 # flow/clock_trunk.tcl can replace the top of the tree with runs of repeaters, one buffer each span (um). The runs

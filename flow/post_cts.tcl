@@ -112,6 +112,34 @@ foreach entry $macro_clock_nets {
 }
 puts "Macro clocks: $gated macros behind their own clock gates"
 puts "Macro clocks: $hung macros on buffers of their own"
+
+# Strengthen the branch points of the tree
+# The tree builder balances every branch to its latest one, so a slow branch point sets the insertion of the whole
+# tree. Leaves and the padding stages, which drive fewer buffers, keep their size.
+set smallest [lindex $::env(CLOCK_BUFFERS) end]
+set branch_master [$db findMaster $::env(CLOCK_BRANCH_BUFFER)]
+set strengthened 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $smallest} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      incr buffers
+    }
+  }
+  if {$buffers >= $::env(CLOCK_BRANCH_FANOUT)} {
+    $inst swapMaster $branch_master
+    puts "Clock branches: [$inst getName] drives $buffers buffers, now $::env(CLOCK_BRANCH_BUFFER)"
+    incr strengthened
+  }
+}
+puts "Clock branches: $strengthened buffers strengthened"
 detailed_placement
 
 # Read the constraints again on the built tree
