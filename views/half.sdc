@@ -87,7 +87,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fa
 # Propagate the clocks on the built tree, as the budgets below assume
 set_propagated_clock [all_clocks]
 
-set outside [list -clock clk_core -reference_pin [get_pins {u_ifft.plain_zero\[0\]\[16\]$_DFF_P_/CLK}]]
+set outside [list -clock clk_core -reference_pin [get_pins {u_re_buf.g_out\[1\].data\[240\]$_DFF_P_/CLK}]]
 set re_ports [get_ports {re_data[*] re_valid re_index[*] re_sos}]
 set_input_delay {*}$outside -max [expr {0.45 * $core_period}] $re_ports
 set_input_delay {*}$outside -min 0 $re_ports
@@ -107,7 +107,7 @@ set_output_delay {*}$outside -max [expr {0.40 * $core_period}] [get_ports {scan_
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # AXI4-Lite slave, east
-set outside [list -clock aclk -reference_pin [get_pins {u_regs.u_bus.hold_trp\[145\]$_DFF_P_/CLK}]]
+set outside [list -clock aclk -reference_pin [get_pins {u_regs.u_bus.hold_trp\[167\]$_DFF_P_/CLK}]]
 set axi_inputs [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready
                            s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*]

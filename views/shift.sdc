@@ -88,7 +88,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fa
 # Propagate the clocks on the built tree, as the budgets below assume
 set_propagated_clock [all_clocks]
 
-set outside [list -clock clk_core -reference_pin [get_pins {u_ifft.plain_zero\[0\]\[16\]$_DFF_P_/CLK}]]
+set outside [list -clock clk_core -reference_pin [get_pins {u_re_buf.g_out\[1\].data\[240\]$_DFF_P_/CLK}]]
 set_input_delay {*}$outside -max [expr {0.40 * $scan_period}] [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max [expr {0.40 * $scan_period}] [get_ports {scan_out[*]}]
@@ -106,7 +106,7 @@ set_output_delay {*}$outside -max [expr {0.40 * $scan_period}] [get_ports {rpt_d
 set_output_delay {*}$outside -min 0 [get_ports {rpt_data[*] rpt_valid}]
 
 # AXI4-Lite slave, at the scan clock
-set outside [list -clock scan_clk -reference_pin [get_pins {u_regs.u_bus.b_resp\[0\]$_DFFE_PP_/CLK}]]
+set outside [list -clock scan_clk -reference_pin [get_pins {u_regs.u_bus.status_copy\[86\]$_DFFE_PP_/CLK}]]
 set axi_inputs [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready
                            s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*]
