@@ -633,3 +633,32 @@ REPORT_DROPS, MAX_PROFILE and STATUS read stale in the windows that read
 them first. On the RTL of release 2.5, ``make unit`` passes 24 of 24 with
 seed 1 and ``UNIT_SEEDS="1 2"`` 48 of 48, ``make bench-checks`` passes 12
 of 12, and the model's tests pass (70).
+
+Release 2.6
+-----------
+
+The new last part of ``link_block_tb`` stops clk_core between windows and
+pulses aresetn while it is stopped, long after the stop or inside the
+detection time, and reads STATUS from the release on. It was run on the RTL
+of release 2.5 (``git archive`` of commit 4d74c2a into a build folder) and
+then on the RTL of commit c0b740f, with seeds 1 and 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Seed 1
+     - Seed 2
+   * - release 2.5
+     - 16,865 passed, 197 failed (``full rate, long case 1: STATUS read
+       accepted 394.4 aclk cycles after the last clk_core edge, 4.7 after
+       the release answered 00 with CORE_READY 1``)
+     - 16,668 passed, 186 failed
+   * - release 2.6
+     - 17,062 passed, 0 failed
+     - 16,854 passed, 0 failed
+
+On release 2.5 every one of the 36 cases fails, the long ones at their first
+six reads after the release. On the RTL of release 2.6, ``make unit`` with
+``UNIT_SEEDS="1 2"`` passes 48 of 48, ``make bench-checks`` passes 12 of 12,
+``make xcheck`` passes, and the model's tests pass (70).

@@ -408,3 +408,30 @@ table, and run through ``make unit CHECK_RTL=...`` with seed 1:
        ``core_reset_tb`` and ``clk_abort_tb`` fail (18 passed, 6 failed)
    * - 110
      - ``pwr_tb`` fails
+
+Release 2.6
+-----------
+
+In run 88, the whole sign-off of run 87's layout, the mutant check caught 27
+of 30 and 16 of 20 and passes on its counts. It drew the same survivors as
+in release 2.5, survivor 107 still at line 473 of ``rtl/axi_regs_bus.sv``.
+Survivors 27 to 110 were built again as copies of release 2.6's ``rtl/``
+(under the build folder, not kept) with the changes of the release 2.4
+table, and run through ``make unit CHECK_RTL=...`` with seed 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - ``make unit`` on the copy
+   * - 27
+     - ``window_end_tb`` fails (23 passed, 1 failed)
+   * - 106
+     - ``drift_tb`` and ``drift_vectors`` fail (22 passed, 2 failed)
+   * - 107
+     - ``axi_regs_tb`` fails (1737 failed) and ``link_block_tb`` times out
+   * - 109
+     - ``window_end_tb``, ``pwr_tb``, ``pwr_vectors``, ``link_block_tb``,
+       ``core_reset_tb`` and ``clk_abort_tb`` fail (18 passed, 6 failed)
+   * - 110
+     - ``pwr_tb`` fails (23 passed, 1 failed)

@@ -82,3 +82,7 @@ run,netlist,change,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 83,as 82,signoff run --record on run 82's build with its views committed: SIGNOFF PASS (29 passed); power 36.951 mW; IR drop 0.30% VDD and 0.26% VSS; mutants 27 of 30 and 16 of 20; coverage 98.7% and 98.6%,signoff,22.6,0.0,9.5,- / -,0,33365
 84,as 82,make signoff CPUS=7-14 THREADS=8 in a fresh clone of 106566f with an empty build: same layout and figures as runs 82 and 83; sign-off SIGNOFF PASS (30 passed; record included); own checks 11 passed and 3 failed (clock-report: trunk and gate and leaf; clock-report-sta: 394.9 ps; check-views: 22.1 ps pessimistic at SS in the full and half modes and 25.8 ps in the shift mode),signoff,22.6,0.0,9.5,- / -,0,33365
 85,as 82,signoff run --release on run 84's build with the clone at 5587557 after run 84's own checks ended: SIGNOFF PASS (31 passed) with faults 14 of 14 and the record 18 of 18; power 36.951 mW,signoff,22.6,0.0,9.5,- / -,0,33365
+86,release 2.6 RTL (c0b740f),from synthesis with release 2.5's flow: insertion 356.2 ps at SS against 350 (the latest six leaves below two BUFx6f branch points); skew 64.7 ps; trunk 258.4 ps; gate and leaf 69.6 ps; bench pulse 400.6/400.5 ps at SS; not kept,route,23.7,0.0,12.1,- / -,0,33388
+87,as 86,again from the floorplan (the placed database equals run 86's) with each smallest tree buffer that drives three or more buffers made BUFx12f (12 buffers): insertion 346.7 ps at SS; skew 54.2 ps; trunk 252.8 ps; gate and leaf 69.0 ps; every pulse line passes in the router (bench pulse 400.7/400.7 ps at SS; 401.9/402.0 at TT; 402.9/402.9 at FF),route,20.8,0.0,12.3,- / -,0,33401
+88,as 86,signoff run --record on run 87's build with its views committed: SIGNOFF PASS (29 passed); power 37.036 mW; IR drop 0.44% VDD and 0.49% VSS; mutants 27 of 30 and 16 of 20; coverage 98.7% and 98.6%,signoff,28.2,0.0,10.7,- / -,0,33401
+89,as 86,make signoff CPUS=7-14 THREADS=8 in a fresh clone of 3ed40ad with an empty build: same layout and figures as runs 87 and 88; sign-off SIGNOFF PASS (30 passed; record included); own checks 12 passed and 2 failed (clock-report: trunk; clock-report-sta: 395.6 ps); check-views within its limits (18.0 ps pessimistic at most),signoff,28.2,0.0,10.7,- / -,0,33401
