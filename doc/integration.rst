@@ -965,6 +965,59 @@ macros at the specification's power, reads 0.53% on VDD and 0.49% on VSS (run
 84), and is the safer one to budget with: the top's drop to the M7 straps
 must then stay within 2.47% on VDD and 2.51% on VSS.
 
+Release 2.6
+-----------
+
+Release 2.6 is a new layout from synthesis, with the outline, pins, macro
+places and power grid of release 2.5 and the same LEF file. Its ports and
+registers are those of release 2.5.
+
+Read the new timing models, constraints and insertion reports from
+``views/``. The insertion of clk_core in the full mode from clk_hi, in ps,
+from ``views/insertion_full.rpt`` (run 87's layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Least
+     - Mean
+     - Most
+     - Skew
+     - clk_hi to clk_lo
+   * - SS
+     - 292.5
+     - 328.5
+     - 346.7
+     - 54.2
+     - 0.9
+   * - TT
+     - 219.9
+     - 249.0
+     - 261.6
+     - 41.7
+     - 0.9
+   * - FF
+     - 179.8
+     - 206.4
+     - 218.7
+     - 38.9
+     - 0.8
+
+Budget the block's power with the workload figure of the sign-off's power
+check: 37.04 mW at TT (run 88), of which 25.39 mW is in the macros and 3.02
+mW in the clock network. The workload's energy is 9.82 uJ. The sign-off's IR
+check reads a static drop of 0.44% on VDD and 0.49% on VSS with the grid fed
+over its M7 pins (run 88). The project's own ``make ir-drop``, at SS with the
+macros at the specification's power, reads 0.63% on VDD and 0.59% on VSS
+(run 89), and is the safer one to budget with: the top's drop to the M7
+straps must then stay within 2.37% on VDD and 2.41% on VSS.
+
+Every timing model of run 87 passes the comparison with flat timing (``make
+check-views`` in run 89). The models are at most 1.6 ps optimistic
+(``scan_out[3]`` at SS) and 18.0 ps pessimistic (the hold of
+``s_axi_awaddr[5]`` at SS, 12.3 ps at TT and 9.1 ps at FF).
+
 Estimates from the macros' typical views
 ----------------------------------------
 

@@ -21,6 +21,13 @@ layout, the patched sources and the metal-only change, and signs off release
      - Commit
      - Change
      - Release runs
+   * - 2.6
+     - 132654e
+     - CORE_READY follows clk_core through an AXI reset, because the
+       stopped-clock detector is reset by the core reset alone, with the
+       layout built again from synthesis
+     - 89 (``make signoff`` in a fresh clone of 3ed40ad) and 90
+       (``--release``)
    * - 2.5
      - 5587557
      - The held status word keeps crossing while aresetn is low, so the
@@ -71,6 +78,29 @@ layout, the patched sources and the metal-only change, and signs off release
      - 0519653
      - First release, the layout of run 25
      - 27 (``make signoff`` and ``--release``)
+
+Release 2.6
+-----------
+
+Release 2.6 changes the RTL, so its layout is built again from synthesis,
+with release 2.5's outline, pins, macro places and power grid and the same
+LEF file:
+
+* The AXI side's stopped-clock detector and its cancel are reset by the
+  core reset alone, so CORE_READY reads 0 from the first beat after an AXI
+  reset while clk_core is stopped, and a stop is declared within 21 aclk
+  cycles of the last edge whether or not aresetn was pulsed.
+* ``link_block_tb`` pulses aresetn while clk_core is stopped and reads
+  STATUS from the release on.
+* Once the clock tree stands, each of its buffers of the smallest size that
+  drives three or more buffers is made a BUFx12f, which brought the
+  insertion from 356.2 to 346.7 ps at SS.
+
+The record of release 2.6 gives the bench, the layout and the runs. The
+workload draws 37.04 mW at TT (run 88). Run 89, ``make signoff`` in a
+fresh clone of 3ed40ad, rebuilt run 87's layout with the same figures, and
+run 90, ``--release`` on its build with the clone at 132654e, ended in
+SIGNOFF PASS. Two rows of ``signoff/pending`` stay open (see the README).
 
 Release 2.5
 -----------

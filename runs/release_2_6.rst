@@ -209,3 +209,18 @@ trunk was measured again on run 88's parasitics: the root net
 ``clknet_0__2802_`` has 1,747.4 ohm and 13.0 fF at SS, against 494.5 ohm
 and 21.9 fF in the router's extraction of the final layout, so the
 ``tool:`` row stays.
+
+Run 90 is ``signoff run signoff/ibiza_prs.toml --release`` once on run 89's
+build, with the clone brought to commit 132654e:
+
+.. code-block:: text
+
+   PASS  faults       14 of 14 items passed, 331 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ibiza_prs: 31 passed; not applicable: frozen, antenna, levels
+
+Release 2.6 is commit 132654e. Two rows of ``signoff/pending`` stay open:
+the trunk against the plan's budget and the clk_core pulse in OpenSTA with
+the sign-off's parasitics (``tool:``). The answer time of a core access
+across a stop of clk_core stays a listed miss against release 2.2's 40 aclk
+cycles.

@@ -86,3 +86,4 @@ run,netlist,change,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 87,as 86,again from the floorplan (the placed database equals run 86's) with each smallest tree buffer that drives three or more buffers made BUFx12f (12 buffers): insertion 346.7 ps at SS; skew 54.2 ps; trunk 252.8 ps; gate and leaf 69.0 ps; every pulse line passes in the router (bench pulse 400.7/400.7 ps at SS; 401.9/402.0 at TT; 402.9/402.9 at FF),route,20.8,0.0,12.3,- / -,0,33401
 88,as 86,signoff run --record on run 87's build with its views committed: SIGNOFF PASS (29 passed); power 37.036 mW; IR drop 0.44% VDD and 0.49% VSS; mutants 27 of 30 and 16 of 20; coverage 98.7% and 98.6%,signoff,28.2,0.0,10.7,- / -,0,33401
 89,as 86,make signoff CPUS=7-14 THREADS=8 in a fresh clone of 3ed40ad with an empty build: same layout and figures as runs 87 and 88; sign-off SIGNOFF PASS (30 passed; record included); own checks 12 passed and 2 failed (clock-report: trunk; clock-report-sta: 395.6 ps); check-views within its limits (18.0 ps pessimistic at most),signoff,28.2,0.0,10.7,- / -,0,33401
+90,as 86,signoff run --release on run 89's build with the clone at 132654e after run 89's own checks ended: SIGNOFF PASS (31 passed) with faults 14 of 14 and the record 18 of 18; power 37.036 mW,signoff,28.2,0.0,10.7,- / -,0,33401
